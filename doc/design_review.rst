@@ -229,7 +229,155 @@ open.
      - +test=errors, with 282-beat frames behind waiting packets, one of them
        with headers that state 64 bytes of payload. Passes.
 
-3 Open items
+3 Review of the later changes
+=============================
+
+Three later changes of the architecture were reviewed in the same way, by a
+review that read the requirements and the specification documents but not
+the RTL: the record line of each received packet in the receive ring, the
+response queue of eight entries with its drop rule, and the link reset that
+re-sends deliveries from the receive half. The review was worked by hand and
+ran no simulation. Table 3 lists its findings, with the RTL or specification
+change that followed. Two were RTL faults and are fixed, three are
+limitations now stated for the integrator, and the rest were faults of the
+specification alone.
+
+.. list-table:: Table 3. Findings on the later changes
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-01
+     - The MAC client starts 2-beat frames every 2 cycles on uncached QPs.
+       Verdicts wait for fills, all four frame tags are held, and the tenth
+       frame has no tag for its verdict. No outcome was stated.
+     - medium
+     - Specification only. First beats must be at least 3 cycles apart, which
+       the MAC client keeps, also while it catches up after a clock switch
+       (the interface specification Section 3.1, the integration notes Sections 2 and 9).
+       The four tags follow from three frames between header and verdict
+       (the plan Section 10.1).
+     - Open. Twelve 2-beat requests 3 cycles apart on uncached QPs, in both
+       modes.
+   * - LR-02
+     - The reissue engine could read a record line that lies behind the write
+       pointer before its record is written, and deliver stale lines.
+     - medium
+     - No RTL fault: the engine reads a record only once the count of written
+       records shows it. Stated in the plan Section 10.1.
+     - Open. A four-state run from power-up with the first frame on an
+       uncached QP.
+   * - LR-03
+     - The record's LENGTH is not the number of lines that the packet took,
+       so freeing by it loses a line after a frame with bytes past its IP
+       length.
+     - low
+     - No RTL fault: the record holds the beat lines written and the engine
+       frees that count. Stated in the plan Section 10.1 and
+       the interface specification Section 6.
+     - Open. A 96-byte frame with an IP length of 44, and a 5-beat non-IP
+       frame, each followed by a request.
+   * - LR-04
+     - The plan gave 170 two-beat packets for a full ring. Under the 37-line
+       rule the figure is 159.
+     - low
+     - Figure corrected (the plan Section 10.1).
+     - Open. The 159th 2-beat request is acknowledged and the 160th gets an
+       RNR NAK.
+   * - LR-05
+     - Held responses keep shared queue entries for the whole READ. Seven QPs
+       with a READ outstanding and a held ACK leave one entry, so every
+       request on the port is dropped until a READ completes.
+     - high
+     - Not fixed in the RTL, because a held-response mask per QP is a new
+       structure. The limitation and what the emulator must do (hand over
+       READ responses well within the requesters' retry time) are stated in
+       the interface specification Section 4.2 and the integration notes Section 4. The
+       mutual hold of two ports is case SR-04.
+     - Open. +test=deadlock is the two-port form and fails as a known miss.
+   * - LR-06
+     - Retry exhaustion, set-up and tear-down left a QP's held responses in
+       the queue, where they stayed until a core reset or were sent out of
+       order.
+     - high
+     - Fixed in the RTL. Set-up, tear-down and the change to ERROR discard
+       the QP's held responses (the interface specification Section 4.2).
+     - Open. A READ and a WRITE on one QP, then tear-down; a WRITE on another
+       QP is acknowledged. A unit test of the response queue was run outside
+       the repository only.
+   * - LR-07
+     - The check for two free entries missed the entries of a decision made
+       one cycle before, so an accepted request could find no entry for its
+       ACK.
+     - medium
+     - Fixed in the RTL. Room counts the response being written and a waiting
+       CNP (the interface specification Section 4.2).
+     - Open. tready low, two entries free, a CE request on an uncached QP
+       followed by a request on a cached one.
+   * - LR-08
+     - The queue's order was not stated, so PSN order on one QP could not be
+       told from a fault.
+     - low
+     - No RTL fault: the queue sends oldest first and a replacing response
+       keeps its place. Order between QPs is free (the interface specification Section
+       4.2).
+     - Open. ACK 100 leaves before NAK 101.
+   * - LR-09
+     - RX_DROPPED had two definitions.
+     - low
+     - Table 7 of the interface specification lists every source of the count.
+     - Open. One free entry and an in-sequence request raise RX_DROPPED by
+       one.
+   * - LR-10
+     - The END count crossing from the bridge to the engine could be cleared
+       by rst_emu_n while the engine read it, so deliveries were sent twice
+       or lost.
+     - high
+     - No RTL fault: the count is not cleared by rst_emu_n alone and is read
+       only after the release. The crossing and the count's width are now in
+       the plan Sections 6 and 10.3 and Tables 8 and 9.
+     - Open. rst_emu_n swept over a clk_emu period against an END flit.
+   * - LR-11
+     - If rst_emu_n reaches the two ends of the link on different clk_emu
+       edges, a flit can be taken by one end and counted as unsent by the
+       other, so a delivery arrives twice or a message is lost.
+     - high
+     - Not fixed, because the fix needs sequence numbers on the link.
+       the interface specification Table 9 and the integration notes Sections 3, 4 and 9
+       require both ends to see rst_emu_n fall between the same two clk_emu
+       edges, and state the outcome otherwise.
+     - Open.
+   * - LR-12
+     - Notices in the transmit FIFO (ACKED, ERROR) are lost at the link reset
+       and never sent again.
+     - medium
+     - Not fixed in the RTL. The emulator recovers QP state by a QP_COMMAND
+       read after each link reset (the interface specification Table 9,
+       the integration notes Section 4). The core-reset ERROR notice is already
+       sent again.
+     - Open.
+   * - LR-13
+     - After a core reset, a later link reset could count END flits from
+       before the core reset and lose a newer delivery.
+     - medium
+     - No RTL fault: END flits from before the core reset are written off.
+       Deliveries from before a core reset are not sent again
+       (the interface specification Table 9).
+     - Open.
+   * - LR-14
+     - A credit that the emulator returns before the block's edge 2 after the
+       link reset is lost for good.
+     - medium
+     - Specification only. The emulator returns its first credit at its own
+       edge 4 and counts from its own edge 2 (the integration notes Section 4,
+       the interface specification Table 8).
+     - Open. 64 credits from edge 2 give 64 flits.
+
+4 Open items
 ============
 
 The second review's case SR-04 (two adapters that fill both transmit halves
@@ -244,7 +392,6 @@ while every received packet misses (doc/plan.rst Section 9.3), and a READ
 finds an RNR NAK when the outstanding-read table is full (doc/interface.rst
 Section 4.2).
 
-Three later changes of the architecture have not yet had a review of their
-own: the record line of each received packet in the receive ring, the
-response queue of eight entries with its drop rule, and the link reset that
-empties the transmit FIFO and re-sends from the receive half.
+Of the findings on the later changes (Table 3), LR-05, LR-11 and LR-12 are
+limitations stated for the integrator and not removed, and no finding of
+Table 3 has a testbench run of its own yet.

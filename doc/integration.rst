@@ -50,16 +50,17 @@ registers, so the edge at the mac_clk pin is the edge that the MAC budgets of
 Section 9 count from. mac_clk follows a clock switch. It stops for up to
 12.8 ns and then runs at the new period, so the MAC client must take a stopped
 clock and a change of period. At 200 Gbit/s a gap of 12.8 ns is 320 bytes, or
-10 beats, which the MAC client must hold on its line side.
+10 beats, which the MAC client must hold on its line side. It must keep the
+frame spacing of Section 9 while it catches up afterwards.
 
 3 Resets
 ========
 
 The block has four active-low resets, one for each clock domain. Each may be
-asserted at any time without regard to its clock, and is released through a
-synchronizer inside the block. What each reset does alone and the first cycle
-in which each port then accepts a transfer are given in doc/interface.rst
-Tables 8 and 9.
+asserted at any time without regard to its clock, except that rst_emu_n must
+fall as Section 4 says, and each is released through a synchronizer inside the
+block. What each reset does alone and the first cycle in which each port then
+accepts a transfer are given in doc/interface.rst Tables 8 and 9.
 
 A reset must stay low over at least two rising edges of its own running
 clock, because the datapath registers reset synchronously. For rst_core_n the
@@ -81,8 +82,9 @@ At power-up the resets are released in this order:
 Only step 2 must come before step 4, because rst_core_n acts only while
 clk_core runs. Later, each reset may be used alone in mid-traffic. After
 rst_core_n alone all QPs are FREE, and the emulator must set its QPs up again.
-The block gives no notice of this on the link. STATUS.CORE_RESET shows it on
-the APB, and software must tell the emulator.
+The block announces this on the link with an ERROR flit of code 3 before any
+other flit (interface specification, Table 9), and STATUS.CORE_RESET shows it
+on the APB.
 
 4 Emulator link
 ===============
@@ -94,8 +96,10 @@ handshake that shows each side the other is out of reset. Each direction has a
 flits. After the release:
 
 1. Each sender starts with no credits.
-2. Each receiver returns its 64 credits one a cycle, the block from the
-   edge that doc/interface.rst Table 8 gives.
+2. Each receiver returns its 64 credits one a cycle. The block returns its
+   first credit at its own edge 3 and counts credits from its own edge 2,
+   edge 0 being the first edge at which its synchronizer samples rst_emu_n
+   high (interface specification, Table 8).
 3. A sender may send a flit in the cycle after it receives a credit, and only
    while it holds one.
 4. A packet that was partly sent in either direction when the reset came is
@@ -103,15 +107,60 @@ flits. After the release:
    had not sent, and the block sends again from its receive half each
    delivery that it had not sent whole.
 
+The emulator must return no credit that reaches the block before the block's
+edge 2, and it must count the block's credits from the block's edge 3 at the
+latest. A credit that either end misses is lost to its sender until the next
+link reset. When the release reaches both ends within one clk_emu period, an
+emulator that returns its first credit at its own edge 4 after the release,
+and counts credits from its own edge 2, meets both rules.
+
+Both ends must decide by the same rule which flits were sent: a flit is sent
+when a rising edge of clk_emu takes it with valid high while rst_emu_n is
+high. They agree only when rst_emu_n falls at both ends between the same two
+rising edges of clk_emu, far enough from both that each end applies the reset
+to its link registers before the next edge. The chip must therefore drive
+rst_emu_n from a register on the falling edge of clk_emu, with a skew of
+rst_emu_n and clk_emu between the two ends that is small against half a period
+(2.5 ns). If rst_emu_n falls at a rising edge, the two ends can disagree about
+the flit at that edge. A delivery can then reach the emulator twice, and a
+packet, COMPLETION or QP_SETUP from the emulator can be lost or taken twice (a
+lost COMPLETION leaves PEND too high until the QP is set up again). The link
+carries no sequence numbers, so neither end can detect this.
+
+The notices in the block's transmit FIFO (ACKED, ERROR of codes 1 and 2, and
+CNP_RECEIVED) are lost at a link reset and are not sent again. A later ACKED
+of the same QP covers a lost one, but a QP with nothing more outstanding gets
+none. After each link reset the emulator must therefore take the state of
+every QP with requests outstanding from its QP record, which software reads
+back with QP command 2. A PSN behind UPSN has been acknowledged, and STATE
+ERROR means that the chain was freed at retry exhaustion. An ERROR flit of
+code 3 that a link reset removed is sent again by the block.
+
 Only rst_emu_n restarts the credits. rst_core_n leaves the link running, the
-block discards the emulator's flits up to the next PACKET, COMPLETION or
-QP_SETUP flit, and their credits return as usual. A delivery that rst_core_n
-cuts short ends with an END flit whose abort bit is set, and the emulator must
-discard that packet.
+block discards the emulator's flits while it is asserted and then up to the
+end of the message that it cut, and their credits return as usual. A delivery
+that rst_core_n cuts short ends with an END flit whose abort bit is set, and
+the emulator must discard that packet.
+
+Deliveries that were whole in the block's transmit FIFO when rst_core_n was
+asserted are still sent, but a link reset before they leave loses them,
+because the core reset emptied the receive half. They had been acknowledged
+to the fabric, so the emulator must treat the state of those QPs as unknown
+and set them up again, as it does after the ERROR flit of code 3.
 
 The link keeps its full rate while a credit takes at most 64 clk_emu cycles
 to return. After the block's share, the emulator's wires and logic may take up
 to 58 of them (doc/plan.rst Section 10.3).
+
+While a QP has an RDMA READ outstanding, the block holds that QP's ACK, NAK
+and RNR NAK in its shared response queue until the READ's last response has
+been sent, and with held responses on seven QPs it drops every request that it
+receives (interface specification, Section 4.2). The emulator must therefore
+hand over READ responses well within the requesters' retry time (retry
+timeout times retry count), and it should hand them over ahead of its own new
+requests, because the block reads the emulator's FIFO in order and only while
+five transmit pages are free. Where that cannot be met, fewer than seven QPs
+may have READs outstanding at once.
 
 5 Power
 =======
@@ -270,9 +319,16 @@ Besides these, the chip must:
 * drive each input with a cell no weaker than the one named, and load each
   output with no more than the load given,
 * apply the resets as Section 3 says,
+* start frames on mac_rx at least 3 core cycles apart, counted from first
+  beat to first beat (interface specification, Section 3.1), also while the
+  MAC client catches up after a clock switch,
 * apply rst_emu_n to the emulator's end of the link together with the block,
-  and follow the credit rules of Section 4,
-* tell the emulator after a core reset, so that it sets up its QPs again,
+  falling between the same two rising edges of clk_emu at both ends, and
+  follow the credit rules of Section 4,
+* have the emulator set up its QPs again after the ERROR flit of code 3 that
+  follows a core reset, and recover its notices after a link reset as
+  Section 4 says,
+* have the emulator hand over READ responses as Section 4 says,
 * keep the bump, package and chip supply within 1.0% of static drop, and
 * place the MAC client next to the west edge and leave the block's area free
   of chip signal routing.

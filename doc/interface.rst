@@ -96,6 +96,13 @@ table is cleared (Section 8). The block never lowers it in normal operation, so
 the MAC sees one beat a cycle. Overload is handled by dropping packets inside
 the block and answering with RNR NAKs, never by back-pressure.
 
+The block takes at most one new frame every 3 cycles. The first beat of a frame
+must therefore come at least 3 cycles after the first beat of the frame before
+it, so a 2-beat frame is followed by at least one idle cycle, while frames of 3
+beats or more meet the rule by their length. The block does not check this
+spacing. A frame that starts sooner can overwrite the state of an earlier frame
+that is still being judged, and the outcome of both frames is then not defined.
+
 A frame is parsed as Ethernet II with at most one 802.1Q tag, then IPv4 without
 options (IHL 5) or IPv6 without extension headers, then UDP with destination
 port 4791, then the InfiniBand base transport header (BTH) and the extended
@@ -239,28 +246,62 @@ or when it is the last or only packet of its message. A READ is answered by its
 read responses, which the emulator builds. The block may coalesce due ACKs of
 one QP: an ACK that has not started on the MAC is replaced by a newer one of
 the same QP. Every due ACK is therefore covered by an ACK with an equal or
-later PSN.
+later PSN, unless it was held and then discarded as stated below.
 
 Responses on one QP leave in PSN order. While READ is not zero, every ACK,
 NAK (PSN) and RNR NAK of that QP is held, a newer one replacing a held one,
 and the held response is sent after the last or only read response that
 brings READ to zero. READ is lowered, and a held response released, when the
 last beat of a READ's last or only response has been read for sending, not
-when the emulator hands the response over.
+when the emulator hands the response over. A set-up or tear-down of the QP
+(Sections 5.2 and 7.4) and its change to ERROR at retry exhaustion
+(Section 4.3) discard its held response, which is then never sent, because no
+READ response can release it any more.
 
 An accepted request whose IP ECN field is CE causes a CNP to its sender. CNPs
 of one QP that have not started on the MAC are coalesced into one.
 
 Responses wait for the MAC in a queue of eight entries, each of which keeps
-the addresses of the packet that it answers. Coalescing keeps one entry for
-each QP and kind (ACK, NAK, RNR NAK and CNP), and a held response takes the
-entry of its kind. An entry is freed when its packet starts toward the MAC,
-so with mac_tx_tready low one more response, or an ACK with its CNP, waits in
-the transmit path. While fewer than two entries are free, because mac_tx_tready
-has been low or many QPs are owed a response, a received request is dropped
-silently, as if the fabric had lost it, and counted in RX_DROPPED, and its
-requester recovers it at its retry timeout. A CNP that finds no free entry is
-dropped.
+the addresses of the packet that it answers. A new ACK, NAK (PSN) or RNR NAK
+replaces the newest queued ACK, NAK or RNR NAK of its QP when that one is of
+the same kind and has not started, and otherwise takes an entry of its own. A
+held response replaces the held response of its QP whatever its kind, so a QP
+has at most one held entry. A CNP replaces a queued CNP of its QP that has not
+started. The queue sends the oldest entry that is not held and whose QP has no
+older ACK, NAK or RNR NAK waiting, and a replacing response keeps the place of
+the one that it replaces. This keeps the responses of one QP in PSN order.
+CNPs are not ordered against the other responses of their QP, and the order
+between QPs is not specified. An entry is freed when its packet starts toward
+the MAC, so with mac_tx_tready low one more response, or an ACK with its CNP,
+waits in the transmit path.
+
+A request needs up to two entries, one for its response and one for its CNP.
+Its verdict counts as taken the entries that earlier verdicts have claimed but
+not yet filled, which are at most two (the response decided in the cycle before
+and a CNP still waiting for its entry). A request is dropped silently when
+fewer than two entries are then left, because mac_tx_tready has been low or
+many QPs are owed a response. It is counted in RX_DROPPED, as if the fabric had
+lost it, and its requester recovers it at its retry timeout. By the same count,
+a sequence error that finds fewer than two entries left sends no NAK (PSN) and
+leaves STATE unchanged, and a duplicate SEND or WRITE gets no ACK. Neither is
+counted.
+
+A CNP takes its entry in the first cycle in which no other response is queued.
+It is dropped when it finds no free entry, and also when a later request on
+another QP claims a CNP in a cycle in which it also queues a response, because
+the block keeps one waiting CNP. That can happen only when verdicts that waited
+for a QP fill are applied in consecutive cycles.
+
+Held responses take entries of the same queue. With held responses on seven
+QPs one entry is left, so every request on every QP is dropped until one of
+those QPs has its last READ answered. A held entry is freed only as fast as the
+emulator hands over READ responses, which can take longer than the requesters'
+retries. Two blocks that send requests to each other can wait for each other
+in this way: the transmit pages that keep one block's READ responses in the
+emulator's FIFO (Section 6) hold requests that the other block drops, and the
+same holds the other way. Only retry exhaustion, which moves a QP to ERROR,
+ends the wait. The integration notes (Section 4) give what the emulator must
+do to avoid this.
 
 4.3 Responses received (requester)
 ----------------------------------
@@ -295,6 +336,13 @@ The walk of an ACK, NAK (PSN) or RNR NAK stops at a READ whose responses have
 not all been taken, and the chain is then sent again from that READ with RTRY
 advanced. RTRY advances on a NAK (PSN), on such a re-send and on a timeout
 alike, and the chain is freed when RTRY would reach 7 by any of them.
+
+Received ACKs, NAKs (PSN) and RNR NAKs, and the READ responses that free chain
+packets, wait in four places until the QP table applies them. An ACK is merged
+into the newest waiting event of its QP when that one is an ACK too. Any other
+ACK, NAK or RNR NAK that finds the four places taken is dropped and counted in
+RX_DROPPED, and a READ response that needs a place then is not taken, as if
+the fabric had lost it.
 
 A received CNP produces a CNP_RECEIVED notice, and a CNP_RECEIVED notice of a
 QP that has not yet been sent may stand for later ones of the same QP. The deadline of a QP with a
@@ -372,7 +420,10 @@ PACKET flit's QPN names the local QP, and its PSN and opcode must equal the
 packet's BTH. A packet whose END flit has the abort bit set is discarded.
 Requests on one QP must be handed in PSN order. A packet handed for a QP that
 is not READY or NAK_SENT is discarded, and an ERROR notice with code 2 is
-returned.
+returned. READ responses must be handed in the order in which their READs were
+delivered, over all QPs, because each is matched against the oldest READ
+delivered and not yet answered. A READ response whose QP or PSN does not fall
+in that READ is discarded and counted in RX_DROPPED.
 
 A COMPLETION lowers PEND of its QP by the count. It counts request
 deliveries only, duplicate READs included and READ responses never, and it is
@@ -386,19 +437,22 @@ count exceeds PEND sets PEND to 0.
 =========
 
 The receive half holds 512 lines of 32 bytes in arrival order. Every frame,
-responses and frames that fail a check included, is written when it finds
-room and skipped at delivery when it is not to be delivered. A packet takes
-one line for its record (QPN, PSN, opcode, length and verdict, written once
-the verdict is known) and one line for each beat, and there is no other limit
-on the number of packets waiting for delivery. A packet is written from its
-first beat when 37 lines are free, enough for the longest packet. When fewer
-than 37 lines are free at a first beat, the packet is not written. It is then still
-checked and its QP state still acts on it (ACKs, NAKs and CNPs need no
-lines), but a request is refused with an RNR NAK and a read response is lost,
-so the READ is sent again at its deadline. A frame that runs past 36 beats is
-written no further, fails the length check, and its remaining beats are
-discarded up to tlast. A packet that fails a check is skipped and its lines
-are freed in order, so packets after it are not disturbed.
+responses and frames that fail a check included, is written when it finds room
+and skipped at delivery when it is not to be delivered. A packet takes one line
+for its record (QPN, PSN, opcode, LENGTH, verdict and the number of beat lines
+written, once the verdict is known) and one line for each beat written, and
+there is no other limit on the number of packets waiting for delivery. Lines
+are freed in arrival order, those of a packet by the number of beat lines
+written, whatever its LENGTH, once it has been skipped or its END flit has been
+sent on the link. A packet is written from its first beat when 37 lines are
+free, enough for the longest packet. When fewer than 37 lines are free at a
+first beat, the packet is not written. It is then still checked and its QP
+state still acts on it (ACKs, NAKs and CNPs need no lines), but a request is
+refused with an RNR NAK and a read response is lost, so the READ is sent again
+at its deadline. A frame that runs past 36 beats is written no further, fails
+the length check, and its remaining beats are discarded up to tlast. A packet
+that fails a check is skipped and its lines are freed in order, so packets
+after it are not disturbed.
 
 The transmit half holds 64 pages of 256 bytes. A packet from the emulator takes
 ``ceil(LENGTH / 256)`` pages from a free list. The emulator's FIFO is read only
@@ -431,7 +485,10 @@ PSLVERR. Writes honour PSTRB.
    0x00C    TIMEBASE         RW      core    15:0 cycles a tick on clk_hi (reset 1000), 31:16 on clk_lo (reset 625)
    0x010    TIMEOUT          RW      core    5:0 retry delay in ticks (reset 16), 13:8 RNR delay in ticks (reset 4)
    0x020    RX_PACKETS       RO      core    frames received
-   0x024    RX_DROPPED       RO      core    frames dropped by Table 3
+   0x024    RX_DROPPED       RO      core    frames dropped by Table 3, requests dropped for want of response
+                                             entries (Section 4.2), received ACKs and NAKs dropped for want of
+                                             a waiting place (Section 4.3), and READ responses from the
+                                             emulator that answer no outstanding READ (Section 5.2)
    0x028    RX_ERRORS        RO      core    frames with tuser or a length fault
    0x02C    ICRC_ERRORS      RO      core    ICRC faults
    0x030    SEQ_NAKS         RO      core    NAK (PSN) sent
@@ -499,7 +556,8 @@ edge at which the synchronizer samples the reset high (edge 0).
                 edge 3 is served.
    rst_emu_n    emu_rx_credit returns the first of its credits at edge 3; the
                 emulator may send a flit in the cycle after each credit.
-                Credits on emu_tx_credit are counted from edge 2.
+                Credits on emu_tx_credit are counted from edge 2, and a credit
+                before edge 2 is lost.
    rst_ft_n     dma_in_valid sampled at edge 2 and later is passed on.
    presetn      an APB transfer whose setup phase is at edge 2 or later is
                 served.
@@ -516,27 +574,41 @@ Table 9 gives what each reset does alone.
                 zero, STATE FREE, before any packet or set-up is taken, so a QP
                 must be set up again. The staging halves are emptied.
                 mac_rx_tready and mac_tx_tvalid are low. The bridge FIFOs, credits
-                and emulator side are not reset. The core side discards the
-                emulator's flits up to the next PACKET, COMPLETION or QP_SETUP
-                flit, and their credits return as usual. A delivery to the
-                emulator cut short by the reset is completed with zero data flits
-                to its LENGTH and an END flit with abort set. Then an ERROR flit
-                with QPN 0 and code 3 is sent before any other flit, at power-up
-                too, so that the emulator knows that every QP must be set up
-                again. Requests already acknowledged but not yet delivered are
-                lost with the receive half.
+                and emulator side are not reset. While the reset is asserted the
+                core side reads and drops every flit from the emulator, and
+                after it the rest of a message that the reset cut, finding the
+                end of each message from its LENGTH. The credits of these flits
+                return as usual. A delivery to the emulator cut short by the
+                reset is completed with zero data flits to its LENGTH and an END
+                flit with abort set. Then an ERROR flit with QPN 0 and code 3 is
+                sent before any other flit, at power-up too, so that the
+                emulator knows that every QP must be set up again. Deliveries
+                already whole in the bridge FIFO are still sent. Requests
+                already acknowledged but not yet delivered are lost with the
+                receive half.
    rst_emu_n    The credits and the emulator side restart. From the emulator,
                 whole messages in the FIFO are kept and a partly written one is
                 dropped; if the core side had begun to read that partly written
                 message, it is ended for the core side with an aborted END. The
                 block then returns a credit for each free entry. Toward the
-                emulator the FIFO is emptied and notices in it are lost, and every
-                delivery whose END flit had not been sent on the link is sent
-                again from the receive half, in order. A flit counts as sent on
-                the link when a rising edge of clk_emu takes it with emu_tx_valid
-                high while rst_emu_n is high. rst_core_n and rst_emu_n asserted
-                together empty both FIFOs, so both must be asserted together at
-                power-up while the clocks run.
+                emulator the FIFO is emptied. A flit counts as sent on the link
+                when a rising edge of clk_emu takes it with emu_tx_valid high
+                while rst_emu_n is high. The block counts the END flits of
+                deliveries sent in this way, keeps the count through rst_emu_n
+                and reads it only after the release. Every delivery written since
+                the last rst_core_n whose END flit was not counted is then sent
+                again whole from the receive half, in order. Deliveries written
+                before the last rst_core_n are not sent again, since their lines
+                were emptied with the receive half. The ACKED, ERROR and
+                CNP_RECEIVED notices in the FIFO are lost and not sent again,
+                except an ERROR flit of code 3, which is sent again. The emulator
+                must count a flit as sent by the same rule, and both ends agree
+                only when rst_emu_n falls at both in the same clk_emu cycle
+                (integration notes, Section 4). Otherwise a delivery, or a
+                message from the emulator, that is on the link at that edge can
+                be lost or taken twice. rst_core_n and rst_emu_n asserted
+                together empty both FIFOs and clear the count, so both must be
+                asserted together at power-up while the clocks run.
    rst_ft_n     Both valid stages clear and dma_out_valid is low. Data registers
                 have no reset.
    presetn      Registers in the pclk domain return to their reset values, and the

@@ -296,17 +296,20 @@ are given in doc/interface.rst Tables 8 and 9.
    ==========  ==============  ==========================================  ====================================
    rst_core_n  clk_core        pclk (STATUS.CORE_RESET, PSLVERR on core    all core units and the core side
                                registers)                                  of the bridge, not its pointers
-   rst_emu_n   clk_emu         clk_core (core-side FIFO pointers), pclk    emulator side, both FIFOs, credits
-                               (STATUS.LINK_RESET)
+   rst_emu_n   clk_emu         clk_core (core-side FIFO pointers), pclk    emulator side, both FIFOs, credits,
+                               (STATUS.LINK_RESET)                         not the sent END count
    rst_ft_n    clk_hi          none                                        the two feedthrough valid stages
    presetn     pclk            clock mux enable flops                      APB register file, clock select
    ==========  ==============  ==========================================  ====================================
 
-After rst_core_n the core writes all 256 QP records FREE, one a cycle, before it
-takes a packet or a set-up. The resets need no order among themselves, with
-one exception at power-up. The clock mux has no defined state until presetn
-has been asserted, so rst_core_n must be released after presetn has been
-asserted once (doc/integration.rst Section 3).
+After rst_core_n the core writes all 256 QP records FREE, one a cycle, before
+it takes a packet or a set-up. The count of delivery END flits sent on the link
+(Section 10.3) is cleared only when rst_core_n and rst_emu_n are asserted
+together, as at power-up, and it does not advance while rst_emu_n is asserted.
+The resets need no order among themselves, with one exception at power-up. The
+clock mux has no defined state until presetn has been asserted, so rst_core_n
+must be released after presetn has been asserted once (doc/integration.rst
+Section 3).
 
 7 Clock-domain crossings
 ========================
@@ -327,6 +330,9 @@ used inside one clock without a proof or a testbench assertion.
                                         clk_core      clk_emu       the two-clock macros
    Bridge read pointers                 clk_core,     clk_emu,      Gray code, two-flop synchronizers
                                         clk_emu       clk_core
+   Counts of sent END flits (6 bits)    clk_emu       clk_core      Gray code, two-flop synchronizers, read
+   and core reset announcements                                     after a link reset only once the
+   (2 bits)                                                         transmit reader has settled
    CONTROL.CLOCK_SELECT                 pclk          clk_hi,       enable flop pairs on each source's falling
                                                       clk_lo        edge
    CLOCK_ACTIVE, SWITCHING              mux enables   pclk          two-flop synchronizers
@@ -526,21 +532,37 @@ stretch the tick to 65.5 us on clk_hi, which allows delays up to about 2.0 ms.
 Banks 0 and 1 of the staging buffer form the receive half, 2 x 256 lines of
 32 bytes, or 512 lines and 16,384 bytes. It is a ring that keeps packets in
 arrival order until the reissue engine has delivered them. A packet is written
-as it arrives. Its first line is kept for its record (QPN, PSN, opcode,
-length and verdict) and each beat takes one more line, so the longest packet
-needs 37 lines. The write pointer never moves back, because the next packet
-is being written by the time a verdict arrives. Four small entries, one for
-each frame tag, carry a frame from its first beat to its verdict, and the
-record is then written into the reserved line, in a cycle in which the stream
-writer uses the other bank. The reissue engine reads each record first, then
-delivers the packet's lines or skips them, and frees them in order. The number
-of waiting packets is therefore limited by the lines alone: a burst of
-two-beat frames holds up to 512 / 3 = 170 packets.
+as it arrives. Its first line is kept for its record and each beat takes one
+more line, so the longest packet needs 37 lines. The write pointer never moves
+back, because the next packet is being written by the time a verdict arrives.
+Four small entries, one for each frame tag, carry a frame from its first beat
+to its verdict, and the record is then written into the reserved line, in a
+cycle in which the stream writer uses the other bank. The four tags rest on
+the MAC client starting frames at least 3 cycles apart (interface
+specification, Section 3.1). At that rate the pipeline model (protocol models,
+Section 2) holds at most three frames between header and verdict, and the
+fourth tag takes the frame whose first beats are arriving.
+
+The record holds the packet's LENGTH, QPN, PSN and opcode, the verdict
+(deliver or skip), the duplicate flag of a READ delivered again, and LINES,
+the number of beat lines written (1 to 36). Records are written in arrival
+order, one for each packet that was written, and the staging buffer counts
+them. The reissue engine reads the record at its position only once that count
+shows it written, so a line left from before a reset, or from the previous
+turn of the ring, is never taken for a record. It then delivers the packet's
+lines or skips them, and frees the record line and LINES beat lines in order.
+LINES counts the beats written, not LENGTH, because a frame can carry bytes
+after its IP length and a frame that fails a check may have no usable LENGTH.
+The lines of a delivered packet are freed only once its END flit has been
+counted as sent on the link (Section 10.3), so that a link reset can send it
+again, and the lines of skipped packets behind it wait with it.
 
 A packet is written only when 37 lines are free at its first beat, so the ring
 takes new packets while at most 512 - 37 = 475 lines are in use, and it can
 hold 13 longest packets (13 x 37 = 481 lines). What happens to a packet
-that finds no room is specified in doc/interface.rst Section 6.
+that finds no room is specified in doc/interface.rst Section 6. The number of
+waiting packets is otherwise limited by the lines alone. Two-beat frames take
+3 lines each, so a burst of them holds up to floor(475 / 3) + 1 = 159 packets.
 
 The ring drains at the link rate, so a full ring holds 16,384 x 8 / 25.6 =
 5.12 us of deliveries. Under a sustained 200 Gbit/s stream of requests it
@@ -604,6 +626,19 @@ The emulator's wires and logic may take the other 58 cycles (290 ns) without
 slowing the link. The core side reads a flit every core cycle, 5 times the
 link rate in FUNC_HI and 3.1 times in FUNC_LO, so the FIFO fills only while the
 core holds it back for pages or QP table cycles (Section 9.3).
+
+The emulator side counts the END flits of deliveries that leave on
+emu_tx_valid, modulo 64, and passes the count to the core in Gray code. An END
+flit with abort set is not counted. The reissue engine frees the lines of a
+delivery once the count shows its END flit sent. After a link reset it takes
+the count again only once the transmit reader has settled, which happens after
+the release and before any flit can be sent, so the count is then final. The
+engine compares the count with its own count of END flits written, which
+survives rst_core_n, and at rst_core_n it writes off the END flits written
+before the reset. At most 16 deliveries wait for their END flit to be counted,
+and at most 11 END flits written before a core reset can still be unsent, so
+fewer than 32 are ever outstanding and the sign of the 6-bit difference tells
+a new count from one still owed for written-off END flits.
 
 11 Memories
 ===========

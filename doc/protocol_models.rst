@@ -89,7 +89,7 @@ gives the sizes.
    QP_COUNT          1        256 QPs
    FABRIC_DEPTH      2        any
    LINK_DEPTH        2        64 flits each way
-   RING_SLOTS        1        14 packets of 36 lines
+   RING_SLOTS        1        13 packets of 37 lines
    PAGE_COUNT        2        64 pages
    PEND_LIMIT        2        31
    READ_LIMIT        3        7

@@ -187,9 +187,12 @@ module tsa
 
   logic               resp_valid;
   resp_request_t      resp_request;
+  logic               resp_claim;
   logic               resp_room;
+  logic               resp_cnp_room;
   logic               resp_release_valid;
   logic [7:0]         resp_release_qpn;
+  logic               resp_discard;
 
   logic               txq_valid;
   logic               txq_ready;
@@ -244,9 +247,12 @@ module tsa
     .end_status         (rx_end),
     .resp_valid         (resp_valid),
     .resp_request       (resp_request),
+    .resp_claim         (resp_claim),
     .resp_room          (resp_room),
+    .resp_cnp_room      (resp_cnp_room),
     .resp_release_valid (resp_release_valid),
     .resp_release_qpn   (resp_release_qpn),
+    .resp_discard       (resp_discard),
     .txq_valid          (txq_valid),
     .txq_ready          (txq_ready),
     .txq_data           (txq_data),
@@ -298,9 +304,12 @@ module tsa
     .address            (rx_address),
     .resp_valid         (resp_valid),
     .resp_request       (resp_request),
+    .resp_claim         (resp_claim),
     .resp_room          (resp_room),
+    .resp_cnp_room      (resp_cnp_room),
     .resp_release_valid (resp_release_valid),
     .resp_release_qpn   (resp_release_qpn),
+    .resp_discard       (resp_discard),
     .cfg_rnr_delay      (cfg_rnr_delay),
     .beat_valid         (rsp_beat_valid),
     .beat_ready         (rsp_beat_ready),

@@ -27,9 +27,12 @@ module tsa_engine
   // Response generator
   output logic                    resp_valid,
   output resp_request_t           resp_request,
+  output logic                    resp_claim,
   input  logic                    resp_room,
+  input  logic                    resp_cnp_room,
   output logic                    resp_release_valid,
   output logic [7:0]              resp_release_qpn,
+  output logic                    resp_discard,
 
   // Transmit scheduler
   output logic                    txq_valid,
@@ -176,9 +179,12 @@ module tsa_engine
     .frame_room                (frame_room),
     .resp_valid                (resp_valid),
     .resp_request              (resp_request),
+    .resp_claim                (resp_claim),
     .resp_room                 (resp_room),
+    .resp_cnp_room             (resp_cnp_room),
     .resp_release_valid        (resp_release_valid),
     .resp_release_qpn          (resp_release_qpn),
+    .resp_discard              (resp_discard),
     .verdict_valid             (verdict_valid),
     .verdict_tag               (verdict_tag),
     .verdict_deliver           (verdict_deliver),

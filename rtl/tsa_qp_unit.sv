@@ -24,9 +24,12 @@ module tsa_qp_unit
   // Response generator
   output logic                    resp_valid,
   output resp_request_t           resp_request,
+  output logic                    resp_claim,
   input  logic                    resp_room,
+  input  logic                    resp_cnp_room,
   output logic                    resp_release_valid,
   output logic [7:0]              resp_release_qpn,
+  output logic                    resp_discard,
 
   // Verdicts to the receive half
   output logic                    verdict_valid,
@@ -728,6 +731,7 @@ module tsa_qp_unit
   logic [2:0]          request_push_kind;
   logic [23:0]         request_push_psn;
   logic                want_release;
+  logic                want_discard;
   logic                want_read_record;
   logic                count_dropped;
   logic                count_cnp_received;
@@ -765,6 +769,7 @@ module tsa_qp_unit
     request_push_kind  = REQ_ACK;
     request_push_psn   = loop_event.psn;
     want_release       = 1'b0;
+    want_discard       = 1'b0;
     want_read_record   = 1'b0;
     count_dropped      = 1'b0;
     count_cnp_received = 1'b0;
@@ -883,9 +888,8 @@ module tsa_qp_unit
           end
         end
 
-        // Set-up and tear-down
-        // A tear-down keeps the counts, but releases held responses, since
-        // the READ responses that would release them are refused from now on
+        // Set-up and tear-down. Held responses are discarded, because no
+        // READ of the old set-up can release them any more.
         EV_SETUP: begin
           loop_write    = 1'b1;
           updated.state = select_event.flags[0] ? QP_READY : QP_FREE;
@@ -899,7 +903,7 @@ module tsa_qp_unit
             updated.read = '0;
             updated.dln  = '0;
           end
-          want_release = select_record.read != 3'd0;
+          want_discard = select_record.read != 3'd0;
           lead_clear   = 1'b1;
           if (select_record.chn) begin
             want_walk      = 1'b1;
@@ -1036,6 +1040,7 @@ module tsa_qp_unit
         want_walk_mode   = WALK_FREE_ALL;
         want_notice      = 1'b1;
         want_notice_kind = NOTICE_ERROR;
+        want_discard     = select_record.read != 3'd0;
         count_failure    = 1'b1;
         lead_clear       = 1'b1;
       end else if (retry_charge) begin
@@ -1052,6 +1057,8 @@ module tsa_qp_unit
   logic                cnp_pending_q;
   resp_request_t       cnp_request_q;
   resp_request_t       response_next;
+
+  assign resp_claim = cnp_pending_q;
 
   always_comb begin
     response_next            = '0;
@@ -1076,7 +1083,7 @@ module tsa_qp_unit
       if (want_response) begin
         resp_valid   <= 1'b1;
         resp_request <= response_next;
-      end else if (cnp_pending_q && resp_room) begin
+      end else if (cnp_pending_q && resp_cnp_room) begin
         resp_valid   <= 1'b1;
         resp_request <= cnp_request_q;
       end
@@ -1111,7 +1118,7 @@ module tsa_qp_unit
       notice_valid        <= want_notice;
       walk_valid          <= want_walk;
       append_result_valid <= want_append_result;
-      resp_release_valid  <= want_release;
+      resp_release_valid  <= want_release || want_discard;
       qp_read_valid       <= want_read_record;
 
       events                       <= '0;
@@ -1152,6 +1159,7 @@ module tsa_qp_unit
     append_result_tail        <= loop_valid ? current.tail : '0;
     append_result_ack_request <= append_ack_request;
     resp_release_qpn          <= loop_event.qpn;
+    resp_discard              <= want_discard;
     if (want_read_record)
       qp_read_record <= current;
   end

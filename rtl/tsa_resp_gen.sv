@@ -21,9 +21,12 @@ module tsa_resp_gen
   /* verilator lint_off UNUSEDSIGNAL */
   input  resp_request_t      resp_request,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               resp_claim,
   output logic               resp_room,
+  output logic               resp_cnp_room,
   input  logic               resp_release_valid,
   input  logic [7:0]         resp_release_qpn,
+  input  logic               resp_discard,
   // Delay fields are limited to 31 ticks, so bit 5 is not used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]         cfg_rnr_delay,
@@ -209,7 +212,10 @@ module tsa_resp_gen
     end
   end
 
-  assign resp_room = free_count >= (INDEX+1)'(2);
+  // A decision is written a cycle after it is made, and a CNP may wait
+  // longer, so both are counted against the free entries as claimed
+  assign resp_room     = free_count >= (INDEX+1)'(2) + (INDEX+1)'(resp_valid) + (INDEX+1)'(resp_claim);
+  assign resp_cnp_room = free_count > (INDEX+1)'(resp_valid);
 
   always_comb begin
     request_entry.kind = resp_request.kind;
@@ -285,6 +291,12 @@ module tsa_resp_gen
         end
         if (take && pick[i]) begin
           entry_started[i] <= 1'b1;
+        end
+        // A QP set up, torn down or moved to ERROR discards its held
+        // responses, because the READ that holds them is never answered
+        if (resp_release_valid && resp_discard && entry_hold[i] &&
+            entry_qpn[i] == resp_release_qpn) begin
+          entry_valid[i] <= 1'b0;
         end
         if (write[i] && merge == '0) begin
           entry_valid[i] <= 1'b1;
