@@ -60,6 +60,7 @@ PHASE_RX_IDLE = 17
 PHASE_READ_OUT = 18
 PHASE_SYNC_EMU = 19
 PHASE_RETRY_GAPS = 20
+PHASE_APB_COMMAND = 21
 
 MODE_NORMAL = 0
 MODE_ACKREQ_ONLY = 1
@@ -225,8 +226,9 @@ class Program:
         self.apb_write(m.REG_QP_INDEX, qpn)
         self.apb_write(m.REG_QP_COMMAND, 3)
 
-    def read_qp(self, qpn, mask=m.RECORD_MASK_SPEC):
-        record = self.model.qps[qpn].word()
+    def read_qp(self, qpn, mask=m.RECORD_MASK_SPEC, record=None):
+        if record is None:
+            record = self.model.qps[qpn].word()
         self.apb_write(m.REG_QP_INDEX, qpn)
         self.apb_write(m.REG_QP_COMMAND, 2)
         for i in range(4):
@@ -504,6 +506,23 @@ def latency_probes(program, qpns):
         program.wait(60)
 
 
+def held_acks_probe(program, readers, qpn):
+    """Held ACKs of three QPs take the first three response queue entries,
+    so the probe's ACK takes the fourth. Held responses send nothing, so the
+    probe is uncontended and must leave within the latency bound."""
+    reads = []
+    for reader in readers:
+        read = program.packet(reader, m.READ_REQUEST, dma_length=100)
+        program.send(read.frame(), gap=2)
+        reads.append((reader, read))
+    for reader in readers:
+        program.request(reader, m.SEND_ONLY, 16, gap=2)
+    latency_probes(program, [qpn])
+    for reader, read in reads:
+        program.read_responses(reader, read.frame(), 100)
+    program.quiet()
+
+
 def transmit_window(program, qpn, figure):
     """Twelve long requests held while tready is low, then sent at one beat a cycle."""
     program.set(SET_TREADY, 0)
@@ -629,6 +648,7 @@ def run_workload():
         latency_probes(p, [25])
         p.read_responses(26, read.frame(), 100)
         p.quiet()
+        held_acks_probe(p, [26, 27, 28], 25)
         transmit_window(p, 28 + mode, mode)
         p.quiet()
         mixed_traffic(p, responders[:6], [28, 29], 27)
@@ -712,6 +732,7 @@ def run_errors():
     ]
     ipv6_flow = peer_flow(6, True)
     frames.append(m.Packet(ipv6_flow, m.SEND_ONLY, 6, 0, bytes(64), ip_protocol=0).frame())
+    frames.append(m.Packet(peer_flow(6, False, 0x0AB), m.SEND_ONLY, 6, 0, bytes(64), ethertype=0x0806).frame())
     options = bytearray(base.frame())
     options[14] = 0x46
     frames.append(bytes(options))
@@ -741,6 +762,18 @@ def run_errors():
         p.request(11, m.SEND_ONLY, 100, ack_request=True)
     p.quiet()
     p.read_qp(11)
+
+    # Addresses for which the first fold of the IPv4 header checksum
+    # carries, in the ACK of QP 12 and in the CNP of QP 13
+    p.mark()
+    for qpn, host in ((12, 74), (13, 62)):
+        p.flows[qpn] = m.Flow(bytes([0x02, 0x00, 0x00, 0x00, 0x10, qpn]), BLOCK_MAC, bytes([128, 0, 1, host]),
+                              bytes([254, 220, 186, 152]), False, None, 0xC000 + qpn)
+    p.request(12, m.SEND_ONLY, 32)
+    p.request(13, m.SEND_ONLY, 32, ecn=3)
+    p.quiet()
+    for qpn in (12, 13):
+        p.flows[qpn] = peer_flow(qpn)
 
     # A 282-beat frame on a nearly full receive half, once with headers that
     # state its length and once with headers that state 64 bytes. Deliveries
@@ -957,6 +990,25 @@ def run_ordering():
     response_queue_full(p, [30, 31, 32, 33, 34, 35, 20, 29], 36)
     held_queue_reuse(p, [160, 161, 162, 163], 168, [164, 165], 167)
 
+    # Two-beat packets back to back, the opcode changing from each packet to
+    # the next, on two QPs and with the peer's ACKs between them
+    p.mark()
+    p.pace = False
+    pattern = [m.SEND_ONLY, m.SEND_FIRST, m.SEND_LAST]
+    for i in range(24):
+        p.request(31 + i % 2, pattern[i % 3], 4, gap=0)
+    p.quiet()
+    p.read_qp(31)
+    p.read_qp(32)
+    for i in range(24):
+        if i % 3 == 1:
+            p.send(peer_ack_frame(p, 33, 0))
+        else:
+            p.request(33, pattern[i % 3], 4, gap=0)
+    p.quiet()
+    p.read_qp(33)
+    p.pace = True
+
     # Multi-packet messages: MSN moves on the last packet only
     p.mark()
     p.request(25, m.SEND_FIRST, 1024)
@@ -1042,6 +1094,14 @@ def run_registers():
     p.apb_read(m.REG_TIMEOUT, 0x00001F05, 0x3F3F)
     p.apb_write(m.REG_TIMEOUT, 0x00000207, strobe=0x1)
     p.apb_read(m.REG_TIMEOUT, 0x00001F07, 0x3F3F)
+
+    # Delay fields are limited to 31 ticks
+    p.apb_write(m.REG_TIMEOUT, 0x00003F20)
+    p.apb_read(m.REG_TIMEOUT, 0x00001F1F, 0x3F3F)
+    p.apb_write(m.REG_TIMEOUT, 0x0000053A, strobe=0x2)
+    p.apb_read(m.REG_TIMEOUT, 0x0000051F, 0x3F3F)
+    p.apb_write(m.REG_TIMEOUT, 0x00002B0C, strobe=0x1)
+    p.apb_read(m.REG_TIMEOUT, 0x0000050C, 0x3F3F)
     p.apb_write(m.REG_TIMEOUT, m.TIMEOUT_RESET)
 
     p.mark()
@@ -1106,6 +1166,88 @@ def page_check(p, qpn):
     p.phase(PHASE_WAIT_CREDITS, 60000)
     p.set(SET_TREADY, 1)
     p.quiet()
+
+
+def empty_read(p, qpn):
+    """A READ with a DMA length of 0 takes one response PSN."""
+    p.mark()
+    read = p.packet(qpn, m.READ_REQUEST, dma_length=0)
+    p.send(read.frame())
+    p.read_responses(qpn, read.frame(), 0)
+    p.quiet()
+    p.read_qp(qpn)
+    p.request(qpn, m.SEND_ONLY, 16)
+    p.quiet()
+    p.read_qp(qpn)
+
+
+def read_done_after_setup(p, qpn, sender):
+    """A set-up clears READ while the last response of a READ waits behind a
+    long packet that tready holds. READ must stay 0 when that response is
+    then sent, and later READs of the QP are accepted."""
+    p.mark()
+    read = p.packet(qpn, m.READ_REQUEST, dma_length=100)
+    p.send(read.frame())
+    p.wait_delivery(qpn, read.psn)
+    p.set(SET_TREADY, 0)
+    p.hand(sender, m.WRITE_ONLY, 1024)
+    p.read_responses(qpn, read.frame(), 100, wait=False)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.wait(100)
+
+    # The response has not been read for sending yet
+    waiting = p.model.qps[qpn].word() | (1 << 80)
+    p.read_qp(qpn, 7 << 80, record=waiting)
+    p.setup(qpn, epsn=0x230000, upsn=0x4400, via_apb=True)
+    p.read_qp(qpn)
+    p.set(SET_TREADY, 1)
+    p.quiet()
+    p.read_qp(qpn)
+    for i in range(2):
+        read = p.packet(qpn, m.READ_REQUEST, dma_length=64)
+        p.send(read.frame(), gap=4)
+        p.read_responses(qpn, read.frame(), 64)
+    p.quiet()
+    p.read_qp(qpn)
+
+
+def hand_aborted(p, qpn, length):
+    """A request whose END flit has abort set, at the next PSN, with other data."""
+    psn = p.block_psn[qpn]
+    flow = p.block_flow(qpn)
+    if length:
+        packet = m.Packet(flow, m.SEND_ONLY, remote_qpn(qpn), psn, payload_bytes(qpn, psn, length, 0xC3))
+        body = packet.without_icrc()
+    else:
+        body = b""
+    p.emu(m.packet_flits(qpn, psn, m.SEND_ONLY, body, abort=True))
+
+
+def emulator_discards(p, qpn, dead):
+    """Packets of the emulator that the block discards: an aborted request,
+    an aborted one without data, and a read response for a QP that is not
+    set up, which is also answered by an ERROR notice with code 2."""
+    p.mark()
+    hand_aborted(p, qpn, 200)
+    hand_aborted(p, qpn, 0)
+    p.hand(qpn, m.SEND_ONLY, 200)
+    hand_aborted(p, qpn, 1000)
+    p.hand(qpn, m.SEND_ONLY, 64)
+    p.quiet()
+    p.model.qps[qpn].upsn = p.block_psn[qpn]
+    p.model.qps[qpn].chain = []
+    p.read_qp(qpn)
+
+    p.teardown(dead)
+    flow = p.block_flow(dead)
+    packet = m.Packet(flow, m.READ_RESP_ONLY, remote_qpn(dead), 0x123, payload_bytes(dead, 0x123, 64, 0x3C),
+                      aeth=(0x1F, 0))
+    p.emu(m.packet_flits(dead, 0x123, m.READ_RESP_ONLY, packet.without_icrc()))
+    p.op(OP_EXP_NOTICE, 0, *flit_words(m.error_flit(dead, 2)))
+    p.quiet()
+    p.read_qp(dead)
+    p.setup(dead, epsn=0x600, upsn=0x6600)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
 
 
 def full_ring_answers(p, fill_qpns, acker, reader, repeat=None):
@@ -1343,6 +1485,10 @@ def run_reads():
         p.hand(42, m.SEND_ONLY, 128)
     p.quiet()
 
+    empty_read(p, 41)
+    read_done_after_setup(p, 20, 42)
+    emulator_discards(p, 42, 6)
+
     full_ring_answers(p, fill_qpns, 48, 49, last_read)
     full_read_table(p, table_qpns, 172)
     p.check_counters(["RX_PACKETS", "RX_DROPPED", "RX_ERRORS", "ICRC_ERRORS"])
@@ -1459,6 +1605,33 @@ def deadline_rearm(p, qpn, tick, delay):
     p.read_qp(qpn)
 
 
+def retry_exhaustion(p, qpn, other, hold_at_last):
+    """QP qpn's peer is silent until its chain is freed at the seventh
+    deadline. A long WRITE of QP other and a new SEND of qpn are handed
+    after the sixth replay while tready is low. With hold_at_last the WRITE
+    is sent and tready falls at its last beat, so that the SEND is read for
+    sending but has not reached the MAC when the chain is freed."""
+    p.mark()
+    p.apb_write(m.REG_TIMEOUT, (2 << 8) | 12)
+    p.model.timeout = (2 << 8) | 12
+    p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
+    p.completions(qpn, False)
+    p.request(qpn, m.SEND_ONLY, 16)
+    p.request(qpn, m.SEND_ONLY, 16)
+    p.hand(qpn, m.WRITE_ONLY, 1024)
+    p.hand(qpn, m.SEND_ONLY, 512)
+    p.phase(PHASE_HOLD_REPLAYS, qpn, 6)
+    p.hand(other, m.WRITE_ONLY, 1024)
+    p.hand(qpn, m.SEND_ONLY, 64)
+    if hold_at_last:
+        p.phase(PHASE_WAIT_CREDITS, 20000)
+        p.set(SET_TREADY, 3)
+    p.op(OP_EXP_NOTICE, 0, *flit_words(m.error_flit(qpn, 1)))
+    p.phase(PHASE_NOTICES, 8000)
+    p.set(SET_TREADY, 1)
+    p.quiet()
+
+
 def run_replay():
     p = Program("replay", "go-back-N replay, retry timeouts and exhaustion, and the page free list")
     p.start(timebase=(62 << 16) | 100, timeout=(2 << 8) | 31)
@@ -1500,22 +1673,7 @@ def run_replay():
     # Retry exhaustion. The retry delay of 12 ticks lets a long packet of
     # another QP reach the MAC after the sixth replay and hold it, so that a
     # new request of the dying QP waits behind it at the seventh deadline.
-    p.mark()
-    p.apb_write(m.REG_TIMEOUT, (2 << 8) | 12)
-    p.model.timeout = (2 << 8) | 12
-    p.set(SET_RESP_MODE, 45 | (MODE_SILENT << 8))
-    p.completions(45, False)
-    p.request(45, m.SEND_ONLY, 16)
-    p.request(45, m.SEND_ONLY, 16)
-    p.hand(45, m.WRITE_ONLY, 1024)
-    p.hand(45, m.SEND_ONLY, 512)
-    p.phase(PHASE_HOLD_REPLAYS, 45, 6)
-    p.hand(44, m.WRITE_ONLY, 1024)
-    p.hand(45, m.SEND_ONLY, 64)
-    p.op(OP_EXP_NOTICE, 0, *flit_words(m.error_flit(45, 1)))
-    p.phase(PHASE_NOTICES, 8000)
-    p.set(SET_TREADY, 1)
-    p.quiet()
+    retry_exhaustion(p, 45, 44, hold_at_last=False)
     p.model.retry_exhaust(45)
 
     # A COMPLETION for a QP in ERROR is ignored, so PEND stays at 2
@@ -1579,11 +1737,35 @@ def run_replay():
     return p
 
 
+def ack_request_headers(p, qpns):
+    """The AckReq bit sits at another offset in frames with a VLAN tag and
+    in IPv6 frames. One answered request fixes UPSN, and the peer then
+    answers only AckReq, so that requests four or more ahead of UPSN must
+    carry it. The rest are answered when they are sent again."""
+    p.mark()
+    for qpn in qpns:
+        p.hand(qpn, m.SEND_ONLY, 64)
+    p.quiet()
+    for qpn in qpns:
+        p.set(SET_RESP_MODE, qpn | (MODE_ACKREQ_ONLY << 8))
+    for i in range(8):
+        for qpn in qpns:
+            p.hand(qpn, m.SEND_ONLY, 64)
+    p.quiet()
+    for qpn in qpns:
+        p.phase(PHASE_NO_REPLAY, qpn, 1)
+        p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
+
+
 def run_ack_request():
     p = Program("ack_request", "64 KB WRITE to a peer that acknowledges only on AckReq")
     p.start(timebase=(62 << 16) | 100, timeout=(2 << 8) | 31)
+    p.setup(41, epsn=0x41000, upsn=0x810000, vlan=0x0321)
+    p.setup(42, epsn=0x42000, upsn=0x820000, ipv6=True)
     setup_many(p, [40, 47])
     p.clear_counters()
+
+    ack_request_headers(p, [41, 42])
 
     p.mark()
     p.set(SET_RESP_MODE, 40 | (MODE_ACKREQ_ONLY << 8))
@@ -1773,6 +1955,22 @@ def run_apb_reset():
     p.apb_read(m.REG_STATUS, 0, 0xF)
     p.read_qp(90)
     p.check_counters(["RX_PACKETS"])
+
+    # presetn at steps of 1.1 ns while a QP_COMMAND crosses into the core
+    # and waits for the QP table, with a read of the core after each. The
+    # commands are reads, and tear-downs of QP 93, which is not set up, so
+    # that a command cut short leaves the same record as one taken.
+    p.mark()
+    p.model.setup(93, 0, 0, 0, enable=False)
+    for step in range(14):
+        for command in ((90 if step % 2 else 91) | (2 << 8), 93 | (3 << 8)):
+            p.phase(PHASE_APB_COMMAND, 4000 + 1100 * step, 30, command)
+            p.apb_read(m.REG_TIMEOUT, (6 << 8) | 12, 0x3F3F)
+            p.read_qp(90)
+    p.read_qp(93)
+    reset_traffic(p, responders, 92, 8)
+    p.quiet()
+    p.read_qp(91)
     return p
 
 
@@ -1829,6 +2027,58 @@ def run_deadlock():
     return p
 
 
+def run_queue_full_drops():
+    p = Program("queue_full_drops", "requests that are not in sequence while fewer than two response queue entries are free")
+    p.start()
+    owed = [30, 31, 32, 33, 34, 35, 36, 37]
+    setup_many(p, owed + [38, 39])
+    p.clear_counters()
+
+    # QP 38 has an answered READ, so that it can be repeated
+    p.mark()
+    for qpn in (38, 39):
+        p.request(qpn, m.SEND_ONLY, 16)
+    read = p.packet(38, m.READ_REQUEST, dma_length=64)
+    p.send(read.frame())
+    p.read_responses(38, read.frame(), 64)
+    p.quiet()
+
+    # Eight owed ACKs behind a low tready leave one entry free. A request in
+    # sequence, a repeated SEND, a repeated READ and a SEND three PSNs ahead
+    # must then all be dropped and counted in RX_DROPPED.
+    p.mark()
+    p.set(SET_TREADY, 0)
+    for qpn in owed:
+        p.request(qpn, m.SEND_ONLY, 16, gap=4)
+    frames = [p.packet(37, m.SEND_ONLY, length=16, advance=False).frame(),
+              p.packet(38, m.SEND_ONLY, psn=m.psn_add(p.fabric_psn[38], -2), length=16, advance=False).frame(),
+              read.frame(),
+              p.packet(39, m.SEND_ONLY, psn=m.psn_add(p.fabric_psn[39], 3), length=16, advance=False).frame()]
+    for i, frame in enumerate(frames):
+        if p.send(frame, gap=40 if i == 0 else 10).counter != "RX_DROPPED":
+            raise RuntimeError("%s: the model took a request that the full queue must drop" % p.name)
+    p.phase(PHASE_RX_IDLE, 100)
+    p.check_counters(["RX_DROPPED"])
+    p.set(SET_TREADY, 1)
+    p.quiet()
+    p.check_counters(["RX_DROPPED", "SEQ_NAKS"])
+    p.read_qp(38)
+    p.read_qp(39)
+    return p
+
+
+def run_exhaust_in_path():
+    p = Program("exhaust_in_path", "retry exhaustion while a request of the QP waits in the transmit path")
+    p.start(timebase=(62 << 16) | 100, timeout=(2 << 8) | 31)
+    setup_many(p, [44, 45])
+    p.clear_counters()
+    retry_exhaustion(p, 45, 44, hold_at_last=True)
+    p.model.retry_exhaust(45)
+    p.set(SET_RESP_MODE, 45 | (MODE_NORMAL << 8))
+    p.check_counters(["RETRY_FAILURES"])
+    return p
+
+
 RUNS = {
     "workload": run_workload,
     "errors": run_errors,
@@ -1843,6 +2093,8 @@ RUNS = {
     "rst_apb": run_apb_reset,
     "clock_switch": run_clock_switch,
     "deadlock": run_deadlock,
+    "queue_full_drops": run_queue_full_drops,
+    "exhaust_in_path": run_exhaust_in_path,
 }
 
 

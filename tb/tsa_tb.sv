@@ -665,6 +665,15 @@ module tsa_tb;
     case (tready_mode)
       0: mac_tx_tready = 0;
       1: mac_tx_tready = 1;
+
+      // Ready until the last beat of a long frame is offered, then held low
+      3: begin
+        mac_tx_tready = 1;
+        if (mac_tx_tvalid === 1'b1 && mac_tx_tlast === 1'b1 && tx_in_frame && tx_frame.size() >= 512) begin
+          mac_tx_tready = 0;
+          tready_mode = 0;
+        end
+      end
       default: mac_tx_tready = ($urandom % 2) == 0;
     endcase
     #0.001;
@@ -1783,6 +1792,7 @@ module tsa_tb;
       PHASE_READ_OUT:     phase_read_out(int'(value1), int'(value2), int'(value3));
       PHASE_SYNC_EMU:     @(posedge clk_emu);
       PHASE_RETRY_GAPS:   phase_retry_gaps(int'(value1), value2, value3);
+      PHASE_APB_COMMAND:  phase_apb_command(value1, value2, value3);
       default:            fail($sformatf("unknown phase %0d", phase));
     endcase
   endtask
@@ -2184,6 +2194,70 @@ module tsa_tb;
     period = $realtime - period;
     if (magnitude(period - period_hi_ns) > 0.005)
       fail($sformatf("mac_clk period %0.3f ns after presetn, expected clk_hi", period));
+  endtask
+
+  // presetn while a QP_COMMAND read or tear-down waits in the core
+  // handshake. The transfer is cut by the reset, and the program checks
+  // only outcomes that do not depend on whether the command was taken.
+  // The next transfer from edge 2 must find the handshake idle, and
+  // QP_DATA must keep its reset value. offset_ps counts from the start of
+  // the access phase; command holds the QPN in 7:0 and the operation in 9:8.
+  task automatic phase_apb_command(logic [31:0] offset_ps, logic [31:0] hold_ns, logic [31:0] command);
+    logic [31:0] rdata;
+    bit slverr;
+    realtime done_time;
+    longint release_edge;
+    realtime deadline;
+    bit completed;
+    apb_lock();
+    apb_transfer(1, 16'h080, {24'd0, command[7:0]}, 4'hF, rdata, slverr, done_time);
+    if (slverr) fail("QP_INDEX write failed");
+    @(negedge pclk);
+    apb_paddr = 16'h094;
+    apb_pwrite = 1;
+    apb_pwdata = {30'd0, command[9:8]};
+    apb_pstrb = 4'hF;
+    apb_psel = 1;
+    apb_penable = 0;
+    @(negedge pclk);
+    apb_penable = 1;
+
+    // PREADY lasts a pclk cycle, so sampling every 0.5 ns sees any completion
+    deadline = $realtime + real'(offset_ps) / 1000.0;
+    completed = 0;
+    while ($realtime + 0.5 <= deadline) begin
+      #0.5;
+      if (apb_pready === 1'b1) completed = 1;
+    end
+    #(deadline - $realtime);
+    if (completed || apb_pready === 1'b1)
+      fail($sformatf("QP_COMMAND %0d completed within %0d ps of its access phase, before the reset",
+                     command[9:8], offset_ps));
+    presetn = 0;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    #(real'(hold_ns));
+    @(posedge pclk);
+    #2.1;
+    presetn = 1;
+    @(posedge pclk);
+    #0.001;
+    release_edge = apb_edge;
+    do @(negedge pclk); while (apb_edge + 1 - release_edge < 2);
+
+    // A core register, then QP_DATA, from edge 2
+    apb_transfer(0, 16'h010, 32'h0, 4'h0, rdata, slverr, done_time);
+    if (slverr)
+      fail($sformatf("TIMEOUT read after presetn cut a QP command (%0d ps): PSLVERR", offset_ps));
+    for (int i = 0; i < 4; i++) begin
+      apb_transfer(0, 16'(16'h084 + 4 * i), 32'h0, 4'h0, rdata, slverr, done_time);
+      if (slverr || rdata != 32'h0)
+        fail($sformatf("QP_DATA%0d after presetn cut a QP command (%0d ps): 0x%08x, error %b",
+                       i, offset_ps, rdata, slverr));
+    end
+    apb_unlock();
   endtask
 
   task automatic phase_counters();

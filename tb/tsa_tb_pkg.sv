@@ -57,6 +57,7 @@ package tsa_tb_pkg;
   localparam int PHASE_READ_OUT     = 18;
   localparam int PHASE_SYNC_EMU     = 19;
   localparam int PHASE_RETRY_GAPS   = 20;
+  localparam int PHASE_APB_COMMAND  = 21;
 
   // Responder modes of the fabric peer
   localparam int MODE_NORMAL      = 0;
