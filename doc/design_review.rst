@@ -279,15 +279,16 @@ specification alone.
      - No RTL fault: the record holds the beat lines written and the engine
        frees that count. Stated in the plan Section 10.1 and
        the interface specification Section 6.
-     - Open. A 96-byte frame with an IP length of 44, and a 5-beat non-IP
-       frame, each followed by a request.
+     - +test=errors: the padded SEND is delivered with LENGTH 54, the
+       non-IP frame is dropped, and the requests after both arrive intact.
+       Passes.
    * - LR-04
      - The plan gave 170 two-beat packets for a full ring. Under the 37-line
        rule the figure is 159.
      - low
      - Figure corrected (the plan Section 10.1).
-     - Open. The 159th 2-beat request is acknowledged and the 160th gets an
-       RNR NAK.
+     - +test=errors: with the credits spent, the 159th 2-beat request is
+       acknowledged and the 160th gets an RNR NAK. Passes.
    * - LR-05
      - Held responses keep shared queue entries for the whole READ. Seven QPs
        with a READ outstanding and a held ACK leave one entry, so every
@@ -306,9 +307,10 @@ specification alone.
      - high
      - Fixed in the RTL. Set-up, tear-down and the change to ERROR discard
        the QP's held responses (the interface specification Section 4.2).
-     - Open. A READ and a WRITE on one QP, then tear-down; a WRITE on another
-       QP is acknowledged. A unit test of the response queue was run outside
-       the repository only.
+     - +test=replay: seven QPs with held ACKs are torn down or set up again
+       and seven reach retry exhaustion; no held ACK leaves, and a WRITE on a
+       new QP and on the same QP is acknowledged within 13 cycles. Passes,
+       and fails on the RTL before the fix.
    * - LR-07
      - The check for two free entries missed the entries of a decision made
        one cycle before, so an accepted request could find no entry for its
@@ -316,8 +318,11 @@ specification alone.
      - medium
      - Fixed in the RTL. Room counts the response being written and a waiting
        CNP (the interface specification Section 4.2).
-     - Open. tready low, two entries free, a CE request on an uncached QP
-       followed by a request on a cached one.
+     - +test=ordering: two entries free, a CE request on an uncached QP
+       followed by a request on a cached QP; the second is dropped and
+       counted, then accepted when sent again. Passes, and fails on the RTL
+       before the fix. The case reaches its state by internal timing, which
+       the ports do not show.
    * - LR-08
      - The queue's order was not stated, so PSN order on one QP could not be
        told from a fault.
@@ -325,13 +330,12 @@ specification alone.
      - No RTL fault: the queue sends oldest first and a replacing response
        keeps its place. Order between QPs is free (the interface specification Section
        4.2).
-     - Open. ACK 100 leaves before NAK 101.
+     - +test=ordering: ACK 100 leaves before NAK 101. Passes.
    * - LR-09
      - RX_DROPPED had two definitions.
      - low
      - Table 7 of the interface specification lists every source of the count.
-     - Open. One free entry and an in-sequence request raise RX_DROPPED by
-       one.
+     - +test=ordering: RX_DROPPED rises by one for the queue drop. Passes.
    * - LR-10
      - The END count crossing from the bridge to the engine could be cleared
        by rst_emu_n while the engine read it, so deliveries were sent twice
@@ -340,7 +344,9 @@ specification alone.
      - No RTL fault: the count is not cleared by rst_emu_n alone and is read
        only after the release. The crossing and the count's width are now in
        the plan Sections 6 and 10.3 and Tables 8 and 9.
-     - Open. rst_emu_n swept over a clk_emu period against an END flit.
+     - +test=rst_emu: rst_emu_n placed from -2.45 to +2.45 ns around the edge
+       that takes an END flit, in 100 ps steps, in both modes; every delivery
+       arrives whole, once. Passes.
    * - LR-11
      - If rst_emu_n reaches the two ends of the link on different clk_emu
        edges, a flit can be taken by one end and counted as unsent by the
@@ -350,7 +356,8 @@ specification alone.
        the interface specification Table 9 and the integration notes Sections 3, 4 and 9
        require both ends to see rst_emu_n fall between the same two clk_emu
        edges, and state the outcome otherwise.
-     - Open.
+     - Open. The testbench drives one rst_emu_n to both ends and cannot show
+       it.
    * - LR-12
      - Notices in the transmit FIFO (ACKED, ERROR) are lost at the link reset
        and never sent again.
@@ -359,7 +366,7 @@ specification alone.
        read after each link reset (the interface specification Table 9,
        the integration notes Section 4). The core-reset ERROR notice is already
        sent again.
-     - Open.
+     - Open. The lost notices cannot be seen at the ports.
    * - LR-13
      - After a core reset, a later link reset could count END flits from
        before the core reset and lose a newer delivery.
@@ -367,7 +374,9 @@ specification alone.
      - No RTL fault: END flits from before the core reset are written off.
        Deliveries from before a core reset are not sent again
        (the interface specification Table 9).
-     - Open.
+     - +test=rst_core: the core reset with two whole deliveries and one
+       partial in the FIFO, a later request and a link reset; the later
+       request arrives once. Passes.
    * - LR-14
      - A credit that the emulator returns before the block's edge 2 after the
        link reset is lost for good.
@@ -375,7 +384,8 @@ specification alone.
      - Specification only. The emulator returns its first credit at its own
        edge 4 and counts from its own edge 2 (the integration notes Section 4,
        the interface specification Table 8).
-     - Open. 64 credits from edge 2 give 64 flits.
+     - +test=rst_emu: 64 credits from edge 2 give 64 flits, and from edge 1
+       the first is lost and 63 flits are sent. Passes.
 
 4 Open items
 ============
@@ -393,5 +403,5 @@ finds an RNR NAK when the outstanding-read table is full (doc/interface.rst
 Section 4.2).
 
 Of the findings on the later changes (Table 3), LR-05, LR-11 and LR-12 are
-limitations stated for the integrator and not removed, and no finding of
-Table 3 has a testbench run of its own yet.
+limitations stated for the integrator and not removed. LR-01, LR-02, LR-05,
+LR-11 and LR-12 have no testbench case of their own.

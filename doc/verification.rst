@@ -11,8 +11,8 @@ design stands once as ``dut`` with its default parameters (QP_CACHE_ENTRIES 8).
 The testbench neither reaches inside it nor writes files, so the same runs
 apply to the synthesized and routed netlists.
 
-Expected results come from a Python reference model of doc/interface.rst
-(model/tsa_model.py). The case generator (scripts/gen_cases.py) drives the
+Expected results come from a Python reference model of the interface
+specification (model/tsa_model.py). The case generator (scripts/gen_cases.py) drives the
 model through each scenario and writes one program per run into tests/cases/,
 as hex words that the testbench reads with ``$readmemh``. A program holds the
 frames for the MAC receive port, the messages that the emulator hands the
@@ -51,7 +51,10 @@ still waiting, so that a long burst does not hold its answers back past the
 block's retry deadlines. The emulator returns a credit for every flit that it takes, sends a
 COMPLETION for every request delivery it is given (duplicate READs included,
 read responses never), and can withhold credits or completions on command or
-send COMPLETION flits of its own.
+send COMPLETION flits of its own. It can also return a set number of credits
+and then stop. A flit from the block counts as taken only when the clk_emu
+edge that takes it finds rst_emu_n high. After a link reset the emulator
+returns its first credit at edge 2, or at edge 1 where a case asks for it.
 
 Run the testbench from the repository root with Verilator::
 
@@ -74,68 +77,82 @@ and with ``BENCH FAIL`` and ``$error`` otherwise. A watchdog ends a run after
 3 ms of simulated time. A quiet point that is not reached within 60 us is
 reported and passed over, and the third such miss ends the run, because the
 design is then taken to be stuck. The first twelve runs are the bench's list
-for sign-off. +test=deadlock is not in that list. It is run by the project's
-own simulation target as a listed miss (Section 3).
+for sign-off. The last three fail on the present design and are not in that
+list. The project's own simulation target runs them as listed misses, with
+their reasons in tests/known_misses.txt (Sections 3 and 10).
 
 .. table:: Table 1. Runs
 
-   ====================  ==================================================================  ==============
-   Plusargs              Content                                                             Cases
-   ====================  ==================================================================  ==============
-   +test=workload        Sustained traffic in FUNC_HI, switch to FUNC_LO by CONTROL, same    DR-08, DR-11,
-                         traffic again. Back-to-back long packets, 96 two-beat packets one   F7, F10, F11
-                         every 3 cycles on 24 QPs, latency probes, 12 preloaded long
-                         emulator packets, requests both ways, a READ answered by the
-                         emulator, a CNP, counter and register reads. In each mode then
-                         10,000 cycles of misses with COMPLETION flits and a lost ACK.
-                         Prints the figures.
-   +test=errors          Each bad frame followed back to back by good packets of other QPs:  DR-01, SR-05
-                         ICRC, tuser, PSN ahead (NAK once, then silent), payload over the
-                         MTU, frame shorter than its IP length, 37 beats, non-RoCE frames,
-                         unsupported opcode, TVer 1, QPN above 255, QP not set up, a padded
-                         60-byte frame, IPv6 with VLAN and EPSN wrap. Two 282-beat frames
-                         behind ten waiting long packets. RNR NAKs on a full receive half.
-   +test=reads           READ then WRITE on one QP, 12 READs from the fabric answered by     DR-02, DR-03,
-                         the emulator, 8 READs from the emulator answered by the peer. An    SR-01, F1, F2,
-                         ACK, a read response and a repeated READ that meet a full receive   F3, F4, F5
-                         half. 128 READs outstanding, with an in-sequence and a repeated
-                         READ that find the table full. Then the counterexample cases and a
-                         QP with READ at 7. Ends with the 64-page burst.
-   +test=replay          A request dropped on one QP while another goes on, requests held    DR-02, DR-05,
-                         behind tready, stale NAK and RNR NAK, retries of a QP kept in the   SR-03, F9
-                         cache, an RNR NAK and its replay with stale ACKs while it is due,
-                         a chain whose second request leaves half a retry delay after the
-                         first, retry exhaustion with a COMPLETION for the QP in ERROR, an
-                         ACK that arrives while the replay of its packet waits, a lost ACK
-                         on a QP evicted by traffic on 21 others. Ends with the 64-page
-                         burst.
-   +test=ack_request     64 KB WRITE to a peer that ACKs only on AckReq, ending with the     DR-07, DR-02
-                         64-page burst.
-   +test=ordering        Duplicate SEND and READ, PEND at 31 with a repeated READ and the    DR-03, F8
-                         RNR timer code, back-to-back verdicts and completions on one QP,
-                         a COMPLETION above PEND, the least recently used QP against
-                         COMPLETION fills, ACK and CNP coalescing, a full response queue,
-                         an ACK and a NAK of one QP behind held ACKs of four others,
-                         multi-packet messages, a received CNP, received CNPs of four QPs
-                         behind a stalled link, set-up of a QP in use, tear-down.
-   +test=registers       Every register, byte strobes, read-only and unmapped addresses,
-                         QP set-up, read-back and tear-down through QP_COMMAND, counters
-                         and their clearing.
-   +test=rst_core        rst_core_n alone in mid-traffic, while a QP that is not set up      DR-04, SR-02
-                         again holds a chain with a running deadline. Packets of that QP
-                         from both sides afterwards.
-   +test=rst_emu         A READ and a WRITE whole in the block's FIFO at rst_emu_n, then     DR-04, F6
-                         rst_emu_n alone in mid-traffic and the credit count, then once
-                         more while the emulator is part way through a long packet and a
-                         delivery is on the link. A QP_SETUP flit offered during each reset
-                         must have no effect.
-   +test=rst_ft          rst_ft_n alone in mid-traffic, twice, with tready random.           DR-04
-   +test=rst_apb         presetn alone in mid-traffic in FUNC_LO.                            DR-04
-   +test=clock_switch    Six CONTROL switches, both ways, under traffic, each at another
-                         phase of pclk against the sources, with tready random.
-   +test=deadlock        The block's side of two adapters that fill both transmit halves     SR-04
-                         while each holds its ACKs behind a READ.
-   ====================  ==================================================================  ==============
+   ======================  ==================================================================  ==============
+   Plusargs                Content                                                             Cases
+   ======================  ==================================================================  ==============
+   +test=workload          Sustained traffic in FUNC_HI, switch to FUNC_LO by CONTROL, same    DR-08, DR-11,
+                           traffic again. Back-to-back long packets, 96 two-beat packets one   F7, F10, F11,
+                           every 3 cycles on 24 QPs, latency probes, 12 preloaded long         LR-01
+                           emulator packets, requests both ways, a READ answered by the
+                           emulator, a CNP, counter and register reads. In each mode then
+                           10,000 cycles of misses with COMPLETION flits and a lost ACK.
+                           Prints the figures.
+   +test=errors            Each bad frame followed back to back by good packets of other QPs:  DR-01, SR-05,
+                           ICRC, tuser, PSN ahead (NAK once, then silent), payload over the    LR-03, LR-04
+                           MTU, frame shorter than its IP length, 37 beats, non-RoCE frames,
+                           unsupported opcode, TVer 1, QPN above 255, QP not set up, a padded
+                           60-byte frame, a 96-byte frame with an IP length of 44, a 5-beat
+                           non-IP frame, IPv6 with VLAN and EPSN wrap. Two 282-beat frames
+                           behind ten waiting long packets. RNR NAKs on a full receive half,
+                           and 160 two-beat requests with no credit left in the block.
+   +test=reads             READ then WRITE on one QP, 12 READs from the fabric answered by     DR-02, DR-03,
+                           the emulator, 8 READs from the emulator answered by the peer. An    SR-01, F1, F2,
+                           ACK, a read response and a repeated READ that meet a full receive   F3, F4, F5
+                           half. 128 READs outstanding, with an in-sequence and a repeated
+                           READ that find the table full. Then the counterexample cases and a
+                           QP with READ at 7. Ends with the 64-page burst.
+   +test=replay            A request dropped on one QP while another goes on, requests held    DR-02, DR-05,
+                           behind tready, stale NAK and RNR NAK, retries of a QP kept in the   SR-03, F9,
+                           cache, an RNR NAK and its replay with stale ACKs while it is due,   LR-06
+                           a chain whose second request leaves half a retry delay after the
+                           first, retry exhaustion with a COMPLETION for the QP in ERROR, an
+                           ACK that arrives while the replay of its packet waits, a lost ACK
+                           on a QP evicted by traffic on 21 others. Held ACKs of seven QPs
+                           discarded by tear-down and set-up, and of seven more by retry
+                           exhaustion, each followed by latency probes. Ends with the
+                           64-page burst.
+   +test=ack_request       64 KB WRITE to a peer that ACKs only on AckReq, ending with the     DR-07, DR-02
+                           64-page burst.
+   +test=ordering          Duplicate SEND and READ, PEND at 31 with a repeated READ and the    DR-03, F8,
+                           RNR timer code, back-to-back verdicts and completions on one QP,    LR-07, LR-08,
+                           a COMPLETION above PEND, the least recently used QP against         LR-09
+                           COMPLETION fills, ACK and CNP coalescing, a full response queue
+                           met by an in-sequence SEND, a repeated SEND and a SEND ahead of
+                           EPSN, back-to-back verdicts with two entries free, ACK 100 and NAK
+                           101 of one QP in entries of swapped age, an ACK and a NAK of one
+                           QP behind held ACKs of four others, multi-packet messages, a
+                           received CNP, received CNPs of five QPs behind a stalled link,
+                           set-up of a QP in use, tear-down.
+   +test=registers         Every register, byte strobes, read-only and unmapped addresses,
+                           QP set-up, read-back and tear-down through QP_COMMAND, counters
+                           and their clearing.
+   +test=rst_core          rst_core_n alone in mid-traffic, while a QP that is not set up      DR-04, SR-02,
+                           again holds a chain with a running deadline. Packets of that QP     LR-13
+                           from both sides afterwards. Then rst_core_n with two deliveries
+                           whole and one in part in the block's FIFO, followed by rst_emu_n.
+   +test=rst_emu           A READ and a WRITE whole in the block's FIFO at rst_emu_n, then     DR-04, F6,
+                           rst_emu_n alone in mid-traffic and the credit count, then once      LR-10, LR-14
+                           more while the emulator is part way through a long packet and a
+                           delivery is on the link. The emulator's first credit at edge 1.
+                           rst_emu_n placed from 2.45 ns before to 2.45 ns after the edge
+                           that takes an END flit, in steps of 100 ps, in both modes. A
+                           QP_SETUP flit offered during each reset must have no effect.
+   +test=rst_ft            rst_ft_n alone in mid-traffic, twice, with tready random.           DR-04
+   +test=rst_apb           presetn alone in mid-traffic in FUNC_LO.                            DR-04
+   +test=clock_switch      Six CONTROL switches, both ways, under traffic, each at another
+                           phase of pclk against the sources, with tready random.
+   +test=deadlock          The block's side of two adapters that fill both transmit halves     SR-04, LR-05
+                           while each holds its ACKs behind a READ.
+   +test=queue_full_drops  A repeated READ while one response queue entry is free.
+   +test=exhaust_in_path   Retry exhaustion while a request of the dying QP waits in the
+                           transmit path behind a frame that mac_tx_tready holds.
+   ======================  ==================================================================  ==============
 
 The 64-page burst holds mac_tx_tready low and hands eleven 5-page packets, one
 4-page packet and one 5-page packet. The FIFO is read only while five pages
@@ -180,11 +197,11 @@ WRITE, and then holds every response on the QP, as an adapter does whose own
 half is full and whose READ is unanswered. The block's emulator hands a READ
 and twelve long WRITEs, which leave fewer than five pages free, and then the
 read response to the peer's READ. The run requires that read response to
-leave within 2,000 cycles, which the rule of Section 6 of doc/interface.rst,
-that the emulator's FIFO is read only while five pages are free, does not
-allow. The peer is then released so that the run ends. The run stays a listed
-miss until the fix of SR-04 is adopted. A pair of blocks, each with its own emulator, is not
-simulated.
+leave within 2,000 cycles, which the rule of Section 6 of the interface
+specification, that the emulator's FIFO is read only while five pages are
+free, does not allow. The peer is then released so that the run ends. The run
+stays a listed miss until the fix of SR-04 is adopted. A pair of blocks, each
+with its own emulator, is not simulated.
 
 SR-05 (+test=errors). Ten long packets wait in the receive half with credits
 withheld, and a 282-beat frame arrives, followed by four short requests. The
@@ -272,22 +289,23 @@ full receive half must be dropped, and so must one that meets a full
 outstanding-read table, while an in-sequence READ then gets an RNR NAK.
 +test=ordering sends a repeated READ at PEND 31, which must be dropped as
 well, and a COMPLETION of 5 to a QP with PEND 2, after which PEND must read 0,
-and 1 after one more request. It also holds tready low while SENDs on seven
-QPs each become owed an ACK, which leaves one queue entry free. An in-sequence
-SEND on QP 36 that follows 40 cycles later must be neither delivered nor
-answered, and RX_DROPPED must rise by one. Once tready is high again and the
-seven ACKs have left, the same SEND is sent again and must be acknowledged and
-delivered. +test=replay sends a NAK and an RNR NAK whose
-PSN is behind UPSN, which must cause no replay and leave RTRY at 0, then a
-current NAK, which must cause exactly one. It also sends a COMPLETION for a
-QP in ERROR, whose PEND must stay at 2.
+and 1 after one more request. It also holds tready low while SENDs on eight
+QPs each become owed an ACK. The first waits in the transmit path and seven
+take queue entries, which leaves one free. An in-sequence SEND on QP 36 that
+follows 40 cycles later must be neither delivered nor answered, and
+RX_DROPPED must rise by one. Once tready is high again and the eight ACKs have
+left, the same SEND is sent again and must be acknowledged and delivered.
++test=replay sends a NAK and an RNR NAK whose PSN is behind UPSN, which must
+cause no replay and leave RTRY at 0, then a current NAK, which must cause
+exactly one. It also sends a COMPLETION for a QP in ERROR, whose PEND must
+stay at 2.
 
 5 Checks
 ========
 
 Table 3 lists the checks and states where the testbench accepts more than one
-outcome. Tolerance is given only where doc/interface.rst leaves the order or
-timing free.
+outcome. Tolerance is given only where the interface specification leaves
+the order or timing free.
 
 .. table:: Table 3. Checks
 
@@ -301,6 +319,8 @@ timing free.
    ACK and NAK frames           Byte by byte against the model. An ACK may stand for earlier due
                                 ACKs of its QP, and every due ACK must be covered by an ACK of an
                                 equal or later PSN. NAKs and RNR NAKs appear exactly once.
+   ACK latency                  The ACK of each latency probe starts within 13 cycles of the
+                                probe's last beat, on a transmit side that is otherwise idle.
    Response order               ACKs, NAKs and read responses of one QP leave in PSN order. The
                                 answer to a repeated READ starts again at the READ's first PSN.
    Held responses               No ACK, NAK or RNR NAK of a QP with a PSN at or past an accepted
@@ -308,6 +328,8 @@ timing free.
                                 repeated READ counting as a READ of its own. A held response
                                 must not leave once a newer one of its QP has replaced it, the
                                 newer one counting from 13 cycles after its request's last beat.
+                                One discarded by a set-up, tear-down or retry exhaustion of its
+                                QP must never leave.
    CNP frames                   Byte by byte. Each CNP answers a CE-marked request accepted
                                 before it started, and every such request is answered.
    Emulator packets sent        Byte by byte as handed, ICRC recomputed, AckReq free unless the
@@ -322,12 +344,15 @@ timing free.
                                 and code 3 must arrive exactly once, before any delivery or
                                 notice that the reset did not find already queued.
    Link reset                   A message that the emulator had partly sent is sent again whole
-                                and must then be taken once. Every delivery whose END flit the
-                                emulator had not taken must come again whole, once and in order
-                                of arrival at the MAC, so a delivery cut short stays the next one
-                                expected. A notice still owed at the reset may be lost, and
-                                comes at most once. The emulator sends no flit in the three
-                                clk_emu edges before it asserts rst_emu_n.
+                                and must then be taken once. A flit from the block is taken when
+                                the clk_emu edge that takes it finds rst_emu_n high. Every
+                                delivery written since the last core reset whose END flit was
+                                not taken must come again whole, once and in order of arrival at
+                                the MAC, so a delivery cut short stays the next one expected.
+                                Deliveries written before the last core reset must not come
+                                again. A notice still owed at the reset may be lost, and comes
+                                at most once. The emulator sends no flit in the three clk_emu
+                                edges before it asserts rst_emu_n.
    QPs not set up again         No frame of any kind for a QP that held a chain at rst_core_n and
                                 was not set up afterwards.
    ICRC                         Valid on every frame the block sends.
@@ -339,7 +364,8 @@ timing free.
    Credits                      From power-up, the block never sends a flit without a credit,
                                 never returns more than 64, and holds the emulator's 64 again at
                                 every quiet point. With returns stopped it must spend exactly
-                                the credits it holds.
+                                the credits it holds, a credit returned before edge 2 after a
+                                link reset not counted.
    MAC protocol                 mac_rx_tready high outside a core reset. tkeep all ones except on
                                 the last beat, contiguous there. A beat not taken is held.
    Counters and records         Against the model through APB. ACKS_SENT, SEQ_NAKS, RNR_NAKS,
@@ -359,6 +385,9 @@ packet that could be accepted or refused depending on the drain is given both
 outcomes (RNR NAK, or ACK and delivery), its delivery becomes required only if
 its ACK is seen, and its QP is set up again afterwards. The QP table counts
 are checked after such a case only where they do not depend on the outcome.
+The 160-packet case of +test=errors avoids the drain altogether: the block
+first spends all 64 credits that it holds on deliveries of exactly 64 flits,
+so that no line is freed while the receive half fills.
 
 The response queue decides whether a request is taken while responses wait
 for the MAC. The model gives each QP one entry for each kind (ACK, NAK, RNR
@@ -367,12 +396,16 @@ keep its entry until the MAC takes its first beat. It follows mac_tx_tready as
 the program sets it, and takes the queue to be empty while tready is high,
 because responses then leave faster than requests arrive. Programs therefore
 rely on a full queue only with tready held low, and otherwise keep to a few
-owed responses.
+owed responses. While fewer than two entries are free the model drops an
+in-sequence request and a repeated READ and counts them in RX_DROPPED, and it
+answers neither a sequence error nor a repeated SEND or WRITE. A set-up, a
+tear-down or retry exhaustion frees the QP's held entry.
 
 The edges of Table 8 are counted from the first rising edge of the port's
 clock after the reset input rises (edge 0). A beat, flit or transfer offered
 at the stated edge must be taken there, and one offered earlier must not be.
-The emulator returns its first credit after rst_emu_n at edge 2. Because the
+The emulator returns its first credit after rst_emu_n at edge 2, except in
+the case of +test=rst_emu that returns it at edge 1. Because the
 design resets its registers synchronously from the synchronizer, outputs are
 judged from the second edge after a reset falls.
 
@@ -413,47 +446,39 @@ six pclk periods of the switch, four for the status and two for the read.
 7 Results
 =========
 
-Table 5 gives the results of every run on commit dc76f3e with the working
-tree's uncommitted changes to the top level, emulator bridge, engine, QP unit,
-reissue engine and staging buffer. The testbench was built by Verilator 5.046
-at -O1 and each run took one thread, one run after another. The twelve listed
-runs took 9.5 s together, and +test=deadlock 0.2 s. Run times include the
-60 us waits of quiet points that were not reached.
+Table 5 gives the results of every run on the RTL of commit b196c20, which
+holds the fixes of LR-06 and LR-07, with the cases of Section 10. The
+testbench was built by Verilator 5.046 at -O1 and each run took one thread,
+one run after another, by the project's simulation target. The twelve listed
+runs took 9.8 s together.
 
-.. table:: Table 5. Results on commit dc76f3e with the working tree's RTL changes
+.. table:: Table 5. Results on the RTL of commit b196c20
 
-   ====================  ============  ====================================================================
-   Run                   Result        Failing checks
-   ====================  ============  ====================================================================
-   +test=workload        pass, 2.9 s   F7, F10 (replays after 567 and 450 cycles) and F11 pass in both
-                                       modes.
-   +test=errors          pass, 0.6 s
-   +test=reads           pass, 1.1 s   F1 to F5 pass. In F2 RNR NAK 0x102 leaves after response 0x101.
-   +test=replay          pass, 1.0 s
-   +test=ack_request     pass, 0.6 s
-   +test=ordering        fail, 1.5 s   Full response queue: with seven ACKs owed behind a low tready,
-                                       the SEND of QP 36 is acknowledged and delivered instead of
-                                       dropped, and RX_DROPPED stays 0. Its repeat is then a duplicate,
-                                       so the expected delivery never comes (one 60 us wait) and the
-                                       record of QP 36 reads EPSN 0x024001. Every other check passes.
-   +test=registers       pass, 0.3 s
-   +test=rst_core        pass, 0.3 s
-   +test=rst_emu         pass, 0.4 s
-   +test=rst_ft          pass, 0.1 s
-   +test=rst_apb         pass, 0.1 s
-   +test=clock_switch    pass, 0.6 s
-   +test=deadlock        fail, 0.2 s   Known miss (SR-04): the read response is not sent within 2,000
-                                       cycles.
-   ====================  ============  ====================================================================
-
-In the failing case the eight ACKs leave in the order of their requests once
-tready rises. The first of them had been presented on mac_tx_tdata since 12
-cycles after its request's last beat, so the block took a request while seven
-responses were owed and one of them waited at the MAC. The testbench counts
-that response in the queue (Section 8). A variant in which a second SEND on
-the second of the seven QPs owed a second ACK passed, because the block then
-sent that QP's two ACKs separately, which leaves the same free entries under
-either reading. It was run once and is not kept.
+   ======================  ============  ==================================================================
+   Run                     Result        Notes
+   ======================  ============  ==================================================================
+   +test=workload          pass, 2.4 s   F7, F10 (replays after 633 and 897 cycles) and F11 pass in both
+                                         modes.
+   +test=errors            pass, 0.5 s   The 159th two-beat request is acknowledged and the 160th gets
+                                         an RNR NAK.
+   +test=reads             pass, 1.0 s   F1 to F5 pass.
+   +test=replay            pass, 1.1 s   Every latency probe after the discarded held ACKs is within 13
+                                         cycles.
+   +test=ack_request       pass, 0.6 s
+   +test=ordering          pass, 0.7 s
+   +test=registers         pass, 0.1 s
+   +test=rst_core          pass, 0.3 s
+   +test=rst_emu           pass, 2.1 s   The block spends 63 credits after a first credit at edge 1, and
+                                         64 otherwise. 100 link resets placed against END flits.
+   +test=rst_ft            pass, 0.1 s
+   +test=rst_apb           pass, 0.4 s
+   +test=clock_switch      pass, 0.4 s
+   +test=deadlock          fail          Listed miss (SR-04): the read response is not sent within 2,000
+                                         cycles.
+   +test=queue_full_drops  fail          Listed miss: the repeated READ is delivered, and RX_DROPPED stays
+                                         0 where 1 is expected.
+   +test=exhaust_in_path   fail          Listed miss: QP 45 sends request 0x802d02 after its ERROR notice.
+   ======================  ============  ==================================================================
 
 The figures of +test=workload on the same build are given in Table 6.
 
@@ -471,12 +496,13 @@ The figures of +test=workload on the same build are given in Table 6.
    ack_latency_cycles           13
    ===========================  =======
 
-Every ACK latency sample was again 13 cycles, so no margin is left against
-the specification's 13. In +test=clock_switch the switches took 6.3 to 8.9 ns
-by the measure of Section 6, and the narrowest pulse on mac_clk was 0.500 ns.
-In +test=replay the lost ACK on the evicted QP was retried 727 cycles after
-the request left, with the retry delay at 4 ticks of 100 cycles, and the two
-replays of F9 followed their previous sends by 500 and 512 cycles.
+The largest of the 16 latency samples was 13 cycles, so no margin is left
+against the specification's 13. In +test=clock_switch the switches took 6.3
+to 8.9 ns by the measure of Section 6, and the narrowest pulse on mac_clk was
+0.500 ns. In +test=replay the lost ACK on the evicted QP was retried 727
+cycles after the request left, with the retry delay at 4 ticks of 100 cycles,
+and the two replays of F9 followed their previous sends by 490 and 512
+cycles.
 
 Changed checks were run on programs with their expected results written from
 a wrong model. With PEND wrapping modulo 32 on a COMPLETION above it,
@@ -492,15 +518,9 @@ with "block sent 63 flits on 64 credits".
 8 Readings of the specification
 ===============================
 
-Where doc/interface.rst is silent, the testbench takes the reading below.
+Where the interface specification is silent, the testbench takes the reading
+below.
 
-* Whether a line is free again once its packet's END flit has left on the
-  link, or once it has left the receive half, and whether lines are freed a
-  packet or a beat at a time, is open. The full-half cases accept every such
-  outcome.
-* A flit is sent on the link when a rising edge of clk_emu takes it while
-  rst_emu_n is high. A flit on emu_tx_data when rst_emu_n falls is not taken,
-  so a delivery whose END flit it was must be sent again.
 * A flit counts as in the FIFO at rst_emu_n once three clk_emu edges have
   passed after it was taken, so the emulator sends nothing in the three edges
   before it asserts the reset.
@@ -523,35 +543,45 @@ Where doc/interface.rst is silent, the testbench takes the reading below.
   waits behind mac_tx_tready, so retry exhaustion can fall while that request
   waits, and the request is then never sent.
 * A request whose first beat was on the MAC before its QP's chain was freed
-  may finish. Only requests that start later are faults.
+  may finish. Only requests that start later are faults. A request that has
+  only been read for sending still waits to be sent, so after retry
+  exhaustion it must not leave. The design sends it (+test=exhaust_in_path).
+* A repeated READ that finds fewer than two free entries is dropped and
+  counted in RX_DROPPED, because Section 4.2 of the interface specification
+  exempts only a sequence error and a repeated SEND or WRITE from that rule.
+  The design delivers it (+test=queue_full_drops).
 * A response keeps its queue entry until the MAC takes its first beat, so a
   response presented on mac_tx_tdata while tready is low still fills an
   entry.
-* The kinds of the queue are ACK, NAK (PSN), RNR NAK and CNP. A response held
-  behind a READ takes one entry of its QP, which a newer held response of any
-  kind takes over.
-* A request is judged against the free entries when its verdict is known, so
-  a request that follows the last owed response by 40 cycles meets the queue
-  that those responses left.
-* A CNP cannot find the queue full at the ports, because a request is taken
-  only while two entries are free and causes at most one response and one
-  CNP. That drop is not tested.
 * A response of a READ that was sent again is taken only from UPSN on. The
   clause for the READ's first PSN applies only while UPSN is behind that PSN,
   so a response that was taken before is dropped.
 
+A READ that is outstanding when its QP is torn down or moved to ERROR is
+never answered, because a READ response handed for a QP that is not READY
+or NAK_SENT is discarded. Section 5.2 of the interface specification matches
+every READ response against the oldest READ not yet answered, so by that
+rule every later READ response of every QP is discarded and counted in
+RX_DROPPED until rst_core_n. A probe run after the cases of LR-06 showed
+this: a READ on QP 50, answered by the emulator, was counted in RX_DROPPED
+and never sent. The specification does not say whether a discarded response
+answers its READ, so no run checks either outcome, and the cases of LR-06
+come last in +test=replay for this reason.
+
 The following are not checked: the values of the core registers and counters
-after rst_core_n, QP record fields other than STATE after rst_core_n, TIMEOUT
-fields written above 31, a read of QP_COMMAND, RTRY and UPSN after retry
-exhaustion, RETRIES after a replay that an ACK cancelled before it left, a
-set-up that arrives while a packet of its QP is between its first beat and
-its verdict, the number of credits returned right after rst_emu_n (only their
-total by the next quiet point), whether a second due ACK of a QP takes a
-response queue entry of its own, an ACK, NAK or RNR NAK that meets four
-waiting requester events (the design drops it and counts it in RX_DROPPED,
-which doc/interface.rst does not state), RTRY after an RNR NAK whose walk
-stops at a READ, an ACK whose walk frees packets before it stops at a READ,
-and counter wrap. The runs have not yet been repeated on a netlist.
+after rst_core_n, QP record fields other than STATE after rst_core_n, a read
+of QP_COMMAND, RTRY and UPSN after retry exhaustion, RETRIES after a replay
+that an ACK cancelled before it left, a set-up that arrives while a packet of
+its QP is between its first beat and its verdict, the number of credits
+returned right after rst_emu_n (only their total by the next quiet point), a
+second due ACK of a QP replacing the first in its queue entry, an ACK, NAK or
+RNR NAK that meets four waiting requester events (dropped and counted in
+RX_DROPPED by Section 4.3 of the interface specification, but reached by no
+case), a CNP dropped for want of an entry or behind the one waiting CNP, a
+frame that starts less than 3 cycles after the one before it, RTRY after an
+RNR NAK whose walk stops at a READ, an ACK whose walk frees packets before it
+stops at a READ, and counter wrap. The runs have not yet been repeated on a
+netlist.
 
 9 Mutant cases
 ==============
@@ -559,9 +589,11 @@ and counter wrap. The runs have not yet been repeated on a netlist.
 The sign-off mutants check drew 30 mutants over all modules and 20 in
 control logic from the RTL at commit 41025c0. With the bench of that commit
 21 of the 30 and 13 of the 20 were caught, and one more was proved
-equivalent. Cases were then added in two rounds. Table 7 lists each survivor
-with the case that now catches it, or the reason why no case does. The
-numbers are those of the check's list at 41025c0.
+equivalent. Cases were then added in three rounds, and then the cases of
+Section 10. Table 7 lists each survivor with the case that now catches it, or
+the reason why no case does.
+The numbers are those of the check's list at 41025c0. A mutant drawn only
+later has its later number in parentheses.
 
 .. table:: Table 7. Survivors of the mutants check at 41025c0
 
@@ -571,8 +603,8 @@ numbers are those of the check's list at 41025c0.
    3       reissue engine, CNP notice merge    None. The mutant differs only when four notices wait and a CNP
                                                arrives for a QP whose CNP_RECEIVED notice is among them. The
                                                design then merges the two notices and the mutant does not, and
-                                               doc/interface.rst (Section 4.3) allows both. The second check,
-                                               on the changed reissue engine, no longer draws it.
+                                               the interface specification (Section 4.3) allows both. The
+                                               second check, on the changed reissue engine, no longer draws it.
    5       bridge, write pointer at link       None. During rst_emu_n the Gray copy of the write pointer carries
            reset                               bit 5 inverted. The core side reads the FIFO only in its run
                                                state, which it enters after the writer's busy flag has fallen
@@ -613,18 +645,28 @@ numbers are those of the check's list at 41025c0.
    97      reissue engine, notice spill        +test=ordering, received CNPs of QPs 33, 34, 35 and 20 while
                                                three WRITE deliveries hold the link. The fourth waits in the
                                                spill register, and with the mutant its notice never comes.
-   98      response generator, same-QP match   Not caught. +test=workload now takes a latency probe on QP 25
-                                               while QP 26 holds an ACK behind its READ, and the probe's ACK left
-                                               in 12 cycles with the mutant too: the mutant inverts the compare
-                                               of one pair of queue entries only, and the held ACK and the probe
-                                               did not stand in that pair.
+   98      response generator, same-QP match   +test=workload. QPs 26, 27 and 28 each hold an ACK behind a READ
+                                               in the first three queue entries, so that the ACK of a latency
+                                               probe on QP 25 takes the fourth. With the mutant the run fails
+                                               with "latency probe QP 25 PSN 0x019005 was contended".
+   (3)     response generator, CNP room        None. The signal is read only for a CNP that waits for its entry.
+                                               Every response and CNP is decided only while two entries are left
+                                               after those already claimed, so a waiting CNP always finds an
+                                               entry and the signal is high whenever it is read. Stuck at 1 it
+                                               changes nothing at the ports. Reasoned from the RTL, not proved.
+                                               Drawn in the RTL of commit b196c20 only.
+   (8)     reissue engine, CNP notice order    None. The mutant changes the order in which CNP_RECEIVED notices
+                                               of different QPs reach the emulator. The interface specification
+                                               states no order and no bound between the notices of different
+                                               QPs (Sections 4.3 and 5.2), so no port check decides it.
    102     QP unit, requester event queue      Not answered. The queue holds four ACK, NAK and RNR NAK events
                                                while a chain walk is in flight or the notice queue toward the
                                                emulator is full. The design drops a fifth and counts it in
                                                RX_DROPPED, and the mutant overwrites the oldest instead.
-                                               doc/interface.rst states neither drop, so the outcome is not
-                                               decided by the specification (Section 8 lists it). Read from the
-                                               RTL, not run.
+                                               The interface specification (Section 4.3) now states the design's
+                                               drop and its count, but not when the four places fill, which
+                                               depends on the notice queue inside the block. No case can force
+                                               them full from the ports (Section 8). Read from the RTL, not run.
    105     QP unit, verdict slot opcode        Not answered. The slot then takes the opcode in the cycle after
                                                the header, from the header bus as it stands. Not analysed in
                                                full.
@@ -642,7 +684,7 @@ numbers are those of the check's list at 41025c0.
 The CNP case found a fault of the design at 41025c0. With five CNPs of
 different QPs behind the stalled link, three notices fill the queue, the
 fourth takes the spill register and the fifth is lost, so the notice of QP 20
-never arrives. doc/interface.rst (Section 4.3) requires a notice for every
+never arrives. The interface specification (Section 4.3) requires a notice for every
 received CNP. Commit c2dc18b keeps a pending bit for each QP instead, and the
 case in +test=ordering now sends the CNPs of five QPs (33 to 36 and 20), which
 the design of 41025c0 fails and the present one passes.
@@ -671,7 +713,7 @@ state.
 The same probe showed that with mac_tx_tready low the ACK and the CNP of one
 CE-marked request, which reach the queue in consecutive cycles, both leave it
 for the transmit path, so two responses wait there. Each entry is still freed
-when its packet starts toward the MAC, but doc/interface.rst (Section 4.2)
+when its packet starts toward the MAC, but the interface specification (Section 4.2)
 says that one more response waits in the transmit path, and the model takes
 one. A program that fills the queue in that order therefore expects a drop
 that the design does not make. The held-queue case avoids that order.
@@ -688,24 +730,167 @@ commit c2dc18b, which changed the reissue engine, and took 10.7 s together
 was not run again. The mutants check was run on the same RTL (``signoff run
 signoff/tsa.toml --only mutants -j 4 --out build/signoff/mut2``). Its draw
 moved in the reissue engine: the CNP notice merge (3) is no longer drawn, and
-a mutant of the CNP order in that file is drawn as 8 and survives. No case
-was attempted for it. Table 8 gives the results.
+a mutant of the CNP order in that file is drawn as 8 and survives.
+
+The third round holds the coverage cases of commit c3e7919, among them the
+held ACKs ahead of the probe that catch mutant 98. Its run (``signoff run
+signoff/tsa.toml --only lock,design,bench,mutants -j 4 --out
+build/signoff/cov-mut``) caught 25 of 30 and 15 of 20. The last row of
+Table 8 is the run with the cases of Section 10 on the RTL of commit b196c20
+(``signoff run signoff/tsa.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/signoff/lr-final``).
 
 .. table:: Table 8. Mutants check before and after the cases
 
-   ==============  ==================  ==================  ==================  =====
-   Draw            At 41025c0          First round         Second round        Bar
-   ==============  ==================  ==================  ==================  =====
-   All modules     21 of 30 (70%)      23 of 30 (76.7%)    25 of 30 (83.3%)    85%
-   Control logic   13 of 20 (65%)      14 of 20 (70%)      14 of 20 (70%)      70%
-   ==============  ==================  ==================  ==================  =====
+   ===============================  ==================  ==================
+   Bench and RTL                    All modules         Control logic
+   ===============================  ==================  ==================
+   Bench and RTL of 41025c0         21 of 30 (70%)      13 of 20 (65%)
+   First round, RTL of 41025c0      23 of 30 (76.7%)    14 of 20 (70%)
+   Second round, RTL of c2dc18b     25 of 30 (83.3%)    14 of 20 (70%)
+   Third round (coverage cases)     25 of 30 (83.3%)    15 of 20 (75%)
+   Review cases, RTL of b196c20     24 of 30 (80%)      15 of 20 (75%)
+   Bar                              85%                 70%
+   ===============================  ==================  ==================
 
-The draw over all modules is still one mutant short of its bar. Its
-survivors are 4, 9, 12 and 22, which Table 7 leaves without a case, and 8.
-The control draw meets its bar with no margin.
+The last run passed the twelve runs, with 99.1% of lines and 98.6% of
+branches covered. The RTL of commit b196c20 changed the draw over all
+modules. Its survivors are 3 (the CNP room), 5 (the Gray copy of the bridge
+write pointer, 4 in the second check), 8, 9, 12 and 22. Each has a row in
+Table 7, and none has a case, because none changes an outcome that the
+interface specification fixes. The mutant that the third round numbered 3 is
+no longer drawn. The draw over all modules is therefore two mutants short of
+its bar, and the control draw meets its bar with one mutant to spare.
 
-A last run with the probe of mutant 98 and the five-QP CNP case
-(``signoff run signoff/tsa.toml --only lock,design,bench,mutants -j 12
---out build/signoff/func5``, on the RTL of commit c2dc18b) passed the twelve
-runs and gave the same mutant result as the second round: 25 of 30 and 14 of
-20, with survivors 4, 8, 9, 12 and 22 over all modules.
+10 Cases of the review of the later changes
+===========================================
+
+The review of the record lines in the receive ring, the response queue and
+the link reset (the design review, Section 3) found fourteen faults, LR-01 to
+LR-14. Table 9 gives the case that covers each one at the ports. QPs are set
+up by QP_SETUP flits or over the APB, and cycles are core cycles.
+
+.. table:: Table 9. Cases of the review of the later changes
+
+   =======  ================  ===================================================================
+   Finding  Run               Stimulus and check
+   =======  ================  ===================================================================
+   LR-01    +test=workload    No case of its own. The burst of 96 two-beat packets, one every 3
+                              cycles, rotates over 24 QPs, three times the cache, so that with
+                              least recently used replacement every packet finds its QP
+                              uncached. That is reasoned from the replacement order, not seen
+                              at the ports. Every ACK must match the model and every packet in
+                              sequence must be delivered, in both modes.
+   LR-02    none              Not run. The case needs X in the staging SRAM model at power-up,
+                              which this two-state testbench cannot hold.
+   LR-03    +test=errors      A SEND only of 58 bytes (IP length 44) padded to 96 bytes, three
+                              beats, must be delivered with LENGTH 54, and two requests behind
+                              it must arrive intact. A 5-beat frame with EtherType 0x0806 must
+                              be dropped and counted in RX_DROPPED, and two requests behind it
+                              must arrive intact.
+   LR-04    +test=errors      Emulator credits are stopped, and the block spends the 64 it holds
+                              on deliveries of exactly 64 flits, so that no line is freed
+                              afterwards. 160 two-beat SENDs follow, one every 3 cycles over six
+                              QPs. The 159th must be acknowledged, and delivered once credits
+                              return, and the 160th must get an RNR NAK.
+   LR-05    +test=deadlock    The two-port form of the case (SR-04). Listed miss.
+   LR-06    +test=replay      QPs 76 to 82 each have a READ that the emulator does not answer
+                              and a WRITE only whose ACK is held, so that seven held entries
+                              leave one free. QPs 76 to 79 are torn down and QPs 80 to 82 set up
+                              again over the APB, and no held ACK may ever leave. A WRITE only
+                              on QP 90, just set up, then on QP 76, set up again, and on QP 80
+                              must each be acknowledged within 13 cycles. QPs 83 to 89 then hold
+                              ACKs in the same way while the peer ignores their requests, until
+                              retry exhaustion moves all seven to ERROR. A WRITE only on QP 91,
+                              just set up, and then on QP 83, set up again, must each be
+                              acknowledged within 13 cycles.
+   LR-07    +test=ordering    QP 210 is used, then pushed out of the cache by QP 211 and QPs 212
+                              to 218. With tready low, SENDs on QPs 212 to 218 leave one ACK in
+                              the transmit path and six in the queue, so two entries are free.
+                              A CE-marked WRITE only on QP 210 is followed without an idle cycle
+                              by a WRITE only on QP 211. The first must get its ACK and CNP, and
+                              the second must be dropped. Sent again after tready rises, the
+                              second must be acknowledged and delivered.
+   LR-08    +test=ordering    QP 221 at EPSN 100. With tready low and three 1,024-byte WRITEs of
+                              the emulator waiting, SENDs on QPs 212 to 214 and a WRITE last 100
+                              on QP 221 make four owed ACKs. 40 cycles after tready rises the
+                              first owed ACK has left, and a WRITE only 102 on QP 221 makes
+                              NAK 101, which takes the freed entry. ACK 100 must leave first.
+   LR-09    +test=ordering    In the LR-07 case, RX_DROPPED must rise by one for the dropped
+                              request, read before and after tready rises. The full queue case
+                              (SEND on QP 36, Section 4) checks the same.
+   LR-10    +test=rst_emu     Requests on QPs 70 to 73 keep deliveries on the link. rst_emu_n is
+                              asserted at 50 offsets from 2.45 ns before to 2.45 ns after the
+                              clk_emu edge that takes the END flit of a delivery, in steps of
+                              100 ps, in FUNC_HI and again in FUNC_LO, with a quiet point after
+                              each. A delivery whose END flit that edge took must not come again,
+                              and any other must come again whole, exactly once.
+   LR-11    none              Not run. The testbench drives one rst_emu_n to both ends of the
+                              link, so the two ends always see the same edge.
+   LR-12    none              Not run. The interface specification states that the notices are
+                              lost, and which ones were in the FIFO cannot be seen at the ports
+                              (Section 8).
+   LR-13    +test=rst_core    The block spends its credits as in LR-04. Deliveries A and B of 31
+                              flits on QPs 60 and 61 and the first two flits of C on QP 62 fill
+                              the block's FIFO of 64 flits, and rst_core_n is pulsed. Request D
+                              on QP 5 is accepted at edge 260. The emulator returns 62 credits,
+                              so that A and B are sent, and rst_emu_n follows. The ERROR notice
+                              of code 3 must come before any other flit, D exactly once, and C
+                              never.
+   LR-14    +test=rst_emu     After a link reset the emulator returns its 64 credits from edge
+                              2, and with returns then stopped the block must send exactly 64
+                              flits. After a later link reset it returns them from edge 1. That
+                              credit is lost, and the block must send exactly 63. The next link
+                              reset, with credits from edge 2, restores 64.
+   =======  ================  ===================================================================
+
+Whether the cases reach the states that they aim at cannot be seen at the
+ports. Each case was therefore run once against an input known to be wrong,
+and Table 10 gives the first failure that each reported. The pre-fix RTL is
+that of the parent of commit b196c20. The wrong programs, RTL copies and
+testbench copies were made outside the repository and are not kept. That the
+two verdicts of LR-07 come in consecutive cycles was seen only in a copy of
+the pre-fix RTL that printed its verdicts.
+
+.. table:: Table 10. Cases run against a wrong input
+
+   =======  ==========================================  ==============================================
+   Case     Wrong input                                 First failure reported
+   =======  ==========================================  ==============================================
+   LR-03    Program that expects the 96-byte frame's    unexpected delivery QP 7 PSN 0x007001 opcode
+            padding in its delivery                     0x04 length 54
+   LR-04    Program that expects the 160th request      QP 18 unexpected RNR NAK PSN 0x01201a
+            accepted
+   LR-04    Program that expects the 159th request      QP 17 unexpected ACK PSN 0x00031a
+            refused
+   LR-06    Pre-fix RTL, tear-down and set-up           QP 76 ACK PSN 0x04c001 left while READ PSN
+                                                        0x04c000 (open)
+   LR-06    Pre-fix RTL, retry exhaustion               not quiet after 60 us: deliveries(next QP 91
+                                                        PSN 0x000700), and RX_DROPPED 1 for 0
+   LR-07    Pre-fix RTL                                 QP 211 unexpected ACK PSN 0x0d3001, and the
+                                                        CNP of QP 210 never sent
+   LR-08    RTL copy whose queue picks the lowest       QP 221 ACK PSN 0x000064 after a response with
+            index and keeps no order within a QP        PSN 0x000065
+   LR-09    Pre-fix RTL                                 APB read 0x024: 0x00000001, expected
+                                                        0x00000002
+   LR-10    Testbench that takes a flit when            the block sent a flit without a credit, at
+            rst_emu_n was high half a period before     the first offset before the edge
+            the edge
+   LR-13    Testbench that expects C again after the    delivery QP 5 PSN 0x005000 came with 1
+            link reset                                  expected deliveries before it missing
+   LR-14    Program and testbench that count the        block sent 63 flits on 64 credits
+            credit at edge 1
+   =======  ==========================================  ==============================================
+
+The corrected Section 4.2 of the interface specification also settled what
+the queue does with requests that are not in sequence. +test=ordering now
+sends, behind eight owed ACKs, a repeated SEND on QP 21 and a SEND three PSNs
+ahead on QP 23. Neither may be answered or counted, and QP 23 must stay
+READY and accept its next request. With a program that answered both as if
+the queue had room, the run failed with a missing ACK of QP 21 and SEQ_NAKS
+read as 0 for 1. The rest of the former +test=queue_full_drops, the repeated
+READ, stays a listed miss: the section exempts no repeated READ from the drop
+rule, and the design delivers it. +test=exhaust_in_path stays a listed miss
+as well, because Section 4.3 still says that packets of the chain that wait
+to be sent are never sent after retry exhaustion, and the design sends one
+that it had read for sending before.

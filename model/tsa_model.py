@@ -571,6 +571,7 @@ class Model:
     # Set-up and tear-down, by flit or QP_COMMAND
     def setup(self, qpn, rqpn, epsn, upsn, enable=True):
         qp = self.qps[qpn]
+        self.discard_held(qpn)
         if enable:
             qp.epsn = epsn
             qp.upsn = upsn
@@ -610,6 +611,10 @@ class Model:
 
     def queue_free(self):
         return RESPONSE_QUEUE_ENTRIES - len(self.queue)
+
+    def discard_held(self, qpn):
+        """Set-up, tear-down and ERROR drop the QP's held response unsent."""
+        self.queue.discard((qpn, RESP_HELD))
 
     def _queue_responses(self, qpn, out):
         qp = self.qps[qpn]
@@ -663,8 +668,14 @@ class Model:
             out.counter = "RX_DROPPED"
             return out
         if p.opcode <= READ_REQUEST:
-            # Too few free queue entries: dropped as if the fabric had lost it
+            # Too few free queue entries. A sequence error and a repeated
+            # SEND or WRITE then go unanswered and uncounted, and every other
+            # request is dropped as if the fabric had lost it.
             if self.queue_free() < RESPONSE_QUEUE_RESERVE:
+                behind = not psn_ahead_or_equal(p.psn, qp.epsn)
+                ahead = p.psn != qp.epsn and not behind
+                if ahead or behind and p.opcode != READ_REQUEST:
+                    return out
                 self.counters["RX_DROPPED"] += 1
                 out.counter = "RX_DROPPED"
                 return out
@@ -825,6 +836,7 @@ class Model:
             or pages_in_use >= 48
 
     def _exhaust(self, qp, qpn):
+        self.discard_held(qpn)
         qp.chain = []
         qp.rtry = 0
         qp.state = ERROR

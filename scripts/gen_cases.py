@@ -39,6 +39,8 @@ SET_RESP_EPSN = 6
 SET_GONE = 7
 SET_RESP_SKIP = 8
 SET_RESP_RNR = 9
+SET_DISCARD_HELD = 10
+SET_CREDIT_LIMIT = 11
 
 PHASE_TX_MEASURE = 1
 PHASE_CLOCK_SWITCH = 2
@@ -61,6 +63,7 @@ PHASE_READ_OUT = 18
 PHASE_SYNC_EMU = 19
 PHASE_RETRY_GAPS = 20
 PHASE_APB_COMMAND = 21
+PHASE_LINK_AT_END = 22
 
 MODE_NORMAL = 0
 MODE_ACKREQ_ONLY = 1
@@ -660,6 +663,56 @@ def run_workload():
     return p
 
 
+def line_count_frames(p, qpn, followers):
+    """A 3-beat frame whose IP length covers its first 58 bytes, and a
+    5-beat frame that is not IP. Their lines are freed by the beats
+    written, so the requests behind them must arrive intact (LR-03)."""
+    p.mark()
+    frame = p.packet(qpn, m.SEND_ONLY, length=0).frame()
+    p.send(frame + payload_bytes(qpn, 0, 96 - len(frame), 0x96))
+    followers(2)
+    p.quiet()
+    p.mark()
+    arp = m.Packet(p.flows[qpn], m.SEND_ONLY, qpn, 0, bytes(100), ethertype=0x0806).frame()
+    if m.beats(len(arp)) != 5:
+        raise RuntimeError("%s: the non-IP frame is not 5 beats" % p.name)
+    p.send(arp)
+    followers(2)
+    p.quiet()
+
+
+def ring_limit(p, filler, qpns):
+    """With no credit left in the block, nothing drains from the receive
+    half. A 2-beat request takes 3 lines, so the 159th finds 38 lines free
+    and is accepted, and the 160th finds 35 and gets an RNR NAK (LR-04)."""
+    p.mark()
+    p.set(SET_CREDITS, 0)
+    p.phase(PHASE_CREDIT_COUNT, 64, 0)
+
+    # Eight deliveries of 7 flits and one of 8 spend the 64 credits
+    for i in range(9):
+        p.request(filler, m.SEND_ONLY, 32 if i == 8 else 16, gap=4)
+    p.phase(PHASE_RX_IDLE, 300)
+    p.phase(PHASE_CREDIT_COUNT, 64, 100)
+    p.lines = 0
+
+    p.pace = False
+    for i in range(159):
+        p.request(qpns[i % len(qpns)], m.SEND_ONLY, 4, gap=1)
+    refused = qpns[159 % len(qpns)]
+    if p.lines != 477:
+        raise RuntimeError("%s: %d lines in use before the 160th request" % (p.name, p.lines))
+    outcome = p.send(p.packet(refused, m.SEND_ONLY, length=4, advance=False).frame(), gap=1, room=False)
+    if outcome.responses[0].kind != m.RESP_NAK_RNR:
+        raise RuntimeError("%s: the model did not refuse the 160th request" % p.name)
+    p.phase(PHASE_RX_IDLE, 100)
+    p.set(SET_CREDITS, 1)
+    p.quiet()
+    p.pace = True
+    p.check_counters(["RNR_NAKS"])
+    p.read_qp(refused)
+
+
 def run_errors():
     p = Program("errors", "receive checks, each bad frame followed back to back by good ones")
     p.start()
@@ -756,6 +809,8 @@ def run_errors():
     followers()
     p.quiet()
 
+    line_count_frames(p, 7, followers)
+
     # IPv6 with a VLAN tag and EPSN wrapping through zero
     p.mark()
     for i in range(4):
@@ -806,6 +861,8 @@ def run_errors():
     set_up_again(p, open_qpns)
     p.quiet()
     p.pace = True
+
+    ring_limit(p, 14, [15, 16, 17, 18, 19, 21])
 
     p.check_counters(["RX_PACKETS", "RX_DROPPED", "RX_ERRORS", "ICRC_ERRORS", "SEQ_NAKS"])
     p.phase(PHASE_COUNTERS)
@@ -867,6 +924,87 @@ def response_queue_full(p, owed, dropped):
     p.read_qp(dropped)
 
 
+def queue_full_others(p, owed, repeated, ahead):
+    """Behind eight owed ACKs, a repeated SEND gets no ACK and a SEND
+    ahead of EPSN no NAK, neither is counted, and STATE stays READY."""
+    p.mark()
+    p.request(repeated, m.SEND_ONLY, 16)
+    p.quiet()
+    p.set(SET_TREADY, 0)
+    for qpn in owed:
+        p.request(qpn, m.SEND_ONLY, 16, gap=4)
+    p.request(repeated, m.SEND_ONLY, 16, psn=m.psn_add(p.fabric_psn[repeated], -1), gap=40)
+    expected = p.fabric_psn[ahead]
+    p.request(ahead, m.SEND_ONLY, 16, psn=m.psn_add(expected, 3), gap=10)
+    p.fabric_psn[ahead] = expected
+    p.phase(PHASE_RX_IDLE, 100)
+    p.check_counters(["RX_DROPPED", "SEQ_NAKS"])
+    p.set(SET_TREADY, 1)
+    p.quiet()
+    p.check_counters(["RX_DROPPED", "SEQ_NAKS"])
+    p.read_qp(ahead)
+    p.request(ahead, m.SEND_ONLY, 16)
+    p.quiet()
+    p.read_qp(ahead)
+
+
+def claimed_entries(p, uncached, cached, owed):
+    """Six owed ACKs and one in the transmit path leave two entries free. A
+    CE-marked request on a QP that the owed ones pushed out of the cache
+    takes both, and a request on a cached QP follows so closely that its
+    verdict comes in the cycle after. The second must then be dropped and
+    counted, and is accepted when it is sent again (LR-07, LR-09)."""
+    p.mark()
+    p.request(uncached, m.SEND_ONLY, 16)
+    p.request(cached, m.SEND_ONLY, 16, gap=20)
+    p.phase(PHASE_RX_IDLE, 50)
+    p.set(SET_TREADY, 0)
+    for qpn in owed:
+        p.request(qpn, m.SEND_ONLY, 16, gap=4)
+    p.pace = False
+    p.request(uncached, m.WRITE_ONLY, 16, ecn=3, gap=40)
+    second = p.packet(cached, m.WRITE_ONLY, length=16)
+    if p.send(second.frame()).counter != "RX_DROPPED":
+        raise RuntimeError("%s: the model took the request that claimed entries must drop" % p.name)
+    p.pace = True
+    p.phase(PHASE_RX_IDLE, 100)
+    p.check_counters(["RX_DROPPED"])
+    p.set(SET_TREADY, 1)
+    p.quiet()
+    p.check_counters(["RX_DROPPED"])
+    p.send(second.frame())
+    p.quiet()
+    p.read_qp(cached)
+    p.read_qp(uncached)
+
+
+def nak_in_freed_entry(p, others, qpn, sender):
+    """Owed ACKs of three QPs take the first entries and ACK 100 of QPN the
+    fourth. The first of them leaves behind a long packet and frees its
+    entry, which NAK 101 then takes. ACK 100 must leave first (LR-08)."""
+    p.mark()
+    p.setup(qpn, epsn=100, upsn=0x9000)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.set(SET_TREADY, 0)
+    for i in range(3):
+        p.hand(sender, m.WRITE_ONLY, 1024)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.wait(100)
+    for other in others:
+        p.request(other, m.SEND_ONLY, 16, gap=4)
+    p.request(qpn, m.WRITE_LAST, 16, gap=4)
+    p.phase(PHASE_RX_IDLE, 30)
+    p.set(SET_TREADY, 1)
+    p.wait(40)
+    p.request(qpn, m.WRITE_ONLY, 16, psn=102)
+    p.fabric_psn[qpn] = 101
+    p.quiet()
+    p.request(qpn, m.SEND_ONLY, 16)
+    p.request(qpn, m.SEND_ONLY, 16, gap=4)
+    p.quiet()
+    p.read_qp(qpn)
+
+
 def held_queue_reuse(p, readers, sender, owed, qpn):
     """Held ACKs of four QPs behind their READs keep the first queue entries.
     Long packets of the emulator then let one response out between two of
@@ -914,7 +1052,7 @@ def held_queue_reuse(p, readers, sender, owed, qpn):
 def run_ordering():
     p = Program("ordering", "responses in PSN order, duplicates, RNR, coalescing and CNPs")
     p.start()
-    setup_many(p, list(range(20, 37)) + list(range(160, 176)) + list(range(180, 204)))
+    setup_many(p, list(range(20, 37)) + list(range(160, 176)) + list(range(180, 204)) + list(range(210, 223)))
     p.clear_counters()
 
     # Duplicates: a SEND is ACKed again, a READ delivered again with its flag
@@ -988,6 +1126,9 @@ def run_ordering():
     p.read_qp(24)
 
     response_queue_full(p, [30, 31, 32, 33, 34, 35, 20, 29], 36)
+    queue_full_others(p, [30, 31, 32, 33, 34, 35, 20, 29], 21, 23)
+    claimed_entries(p, 210, 211, list(range(212, 219)))
+    nak_in_freed_entry(p, [212, 213, 214], 221, 222)
     held_queue_reuse(p, [160, 161, 162, 163], 168, [164, 165], 167)
 
     # Two-beat packets back to back, the opcode changing from each packet to
@@ -1632,6 +1773,78 @@ def retry_exhaustion(p, qpn, other, hold_at_last):
     p.quiet()
 
 
+def held_write_acks(p, qpns):
+    """Each QP is owed the ACK of a WRITE behind a READ that the emulator
+    does not answer, so seven held entries leave one queue entry free."""
+    for qpn in qpns:
+        p.send(p.packet(qpn, m.READ_REQUEST, dma_length=64).frame(), gap=4)
+        p.request(qpn, m.WRITE_ONLY, 16, gap=4)
+    for qpn in qpns:
+        p.wait_delivery(qpn, m.psn_add(p.fabric_psn[qpn], -1))
+
+    # The emulator's COMPLETIONs of both deliveries land before what follows
+    p.wait(300)
+    for qpn in qpns:
+        p.model.completion(qpn, p.model.qps[qpn].pend)
+
+
+def write_probes(p, qpns):
+    for qpn in qpns:
+        p.wait(60)
+        p.request(qpn, m.WRITE_ONLY, 64, probe=True)
+        p.wait(60)
+    p.quiet()
+
+
+def held_discard_setup(p, qpns, torn, fresh):
+    """Tear-down and set-up discard the held ACKs, which must never leave.
+    A WRITE on a QP just set up, on a torn-down QP set up again and on a
+    QP set up over its held ACK must each be acknowledged within 13
+    cycles (LR-06)."""
+    p.mark()
+    held_write_acks(p, qpns)
+    for qpn in qpns[:torn]:
+        p.teardown(qpn)
+        p.set(SET_DISCARD_HELD, qpn)
+    for qpn in qpns[torn:]:
+        p.set(SET_DISCARD_HELD, qpn)
+        p.setup(qpn, epsn=0x400 + qpn, upsn=0x4000, via_apb=True)
+    p.wait(200)
+    p.setup(fresh, epsn=0x500, upsn=0x5000, via_apb=True)
+    write_probes(p, [fresh])
+    p.setup(qpns[0], epsn=0x600, upsn=0x6000, via_apb=True)
+    write_probes(p, [qpns[0], qpns[torn]])
+    p.read_qp(qpns[1])
+    p.read_qp(qpns[torn])
+
+
+def held_discard_error(p, qpns, fresh, delay):
+    """Retry exhaustion moves seven QPs with held ACKs to ERROR, which
+    discards the ACKs. A WRITE on a QP just set up and on one of the seven
+    set up again must each be acknowledged within 13 cycles (LR-06)."""
+    p.mark()
+    p.apb_write(m.REG_TIMEOUT, (2 << 8) | delay)
+    p.model.timeout = (2 << 8) | delay
+    for qpn in qpns:
+        p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
+    held_write_acks(p, qpns)
+    for qpn in qpns:
+        p.hand(qpn, m.SEND_ONLY, 64)
+        p.op(OP_EXP_NOTICE, 0, *flit_words(m.error_flit(qpn, 1)))
+    p.phase(PHASE_NOTICES, 8000)
+    for qpn in qpns:
+        p.model.retry_exhaust(qpn)
+        p.set(SET_DISCARD_HELD, qpn)
+    p.quiet()
+    p.read_qp(qpns[1], m.RECORD_MASK_SPEC & ~(7 << 77) & ~((1 << 24) - 1 << 24))
+    p.setup(fresh, epsn=0x700, upsn=0x7000, via_apb=True)
+    write_probes(p, [fresh])
+    p.setup(qpns[0], epsn=0x800, upsn=0x8000, via_apb=True)
+    write_probes(p, [qpns[0]])
+    for qpn in qpns:
+        p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
+
+
 def run_replay():
     p = Program("replay", "go-back-N replay, retry timeouts and exhaustion, and the page free list")
     p.start(timebase=(62 << 16) | 100, timeout=(2 << 8) | 31)
@@ -1730,6 +1943,12 @@ def run_replay():
     p.quiet()
     tick = 100
     p.phase(PHASE_RETRY_TIME, 46, 3 * tick, 5 * tick + 768 + 200)
+
+    # Held ACKs of QPs whose READs stay unanswered. Their outstanding-read
+    # entries are never freed, so no READ is answered after this point.
+    setup_many(p, list(range(76, 92)))
+    held_discard_setup(p, list(range(76, 83)), 4, 90)
+    held_discard_error(p, list(range(83, 90)), 91, 4)
 
     page_check(p, 47)
     p.check_counters(["RETRY_FAILURES", "RX_DROPPED"])
@@ -1855,7 +2074,81 @@ def run_core_reset():
     p.read_qp(62)
     p.check_counters(["RX_PACKETS", "RX_DROPPED", "RX_ERRORS", "ICRC_ERRORS"])
     p.phase(PHASE_COUNTERS)
+
+    core_then_link_reset(p, [60, 61, 62], 64, 5, 67)
     return p
+
+
+def core_then_link_reset(p, qpns, filler, late, probe_qpn):
+    """Deliveries A and B wait whole in the block's FIFO and C in part when
+    rst_core_n comes. D is accepted after the reset, and the emulator then
+    returns credits for A and B only before rst_emu_n. D must come once
+    after the link reset, behind the ERROR notice of the core reset, and
+    C never (LR-13)."""
+    p.mark()
+    spend_credits(p, filler)
+
+    # 31 flits each, so that C's first two flits fill the FIFO
+    for qpn in qpns:
+        p.request(qpn, m.SEND_ONLY, 400, gap=4)
+    p.phase(PHASE_RX_IDLE, 300)
+    p.phase(PHASE_CORE_RESET, 10, 30)
+    p.model.core_reset()
+    p.lines = 0
+
+    p.setup(late, epsn=0x5000, upsn=0x500)
+    p.request(late, m.SEND_ONLY, 400, reset_probe=True)
+    p.phase(PHASE_RX_IDLE, 300)
+    p.set(SET_CREDIT_LIMIT, 62)
+    p.wait(1000)
+    p.phase(PHASE_LINK_RESET, 1, 40, probe_qpn)
+    p.set(SET_CREDITS, 1)
+    p.quiet()
+    p.read_qp(late)
+    p.read_qp(probe_qpn)
+
+
+def spend_credits(p, filler):
+    """Freeze the emulator's credit returns and let the block spend the 64
+    it holds on eight deliveries of 7 flits and one of 8."""
+    p.set(SET_CREDITS, 0)
+    p.phase(PHASE_CREDIT_COUNT, 64, 0)
+    for i in range(9):
+        p.request(filler, m.SEND_ONLY, 32 if i == 8 else 16, gap=4)
+    p.phase(PHASE_RX_IDLE, 300)
+    p.phase(PHASE_CREDIT_COUNT, 64, 100)
+
+
+def link_reset_sweep(p, responders, probe_qpn, step_ps=100):
+    """rst_emu_n placed against the edge that takes an END flit, from
+    2.45 ns before it to 2.45 ns after it. Whether that edge sent the END
+    flit decides alone whether the delivery comes again (LR-10)."""
+    p.pace = True
+    for offset in range(-2450, 2451, step_ps):
+        p.mark()
+        for i, qpn in enumerate(responders):
+            p.request(qpn, m.SEND_ONLY, 100 + 60 * i, gap=6)
+        p.phase(PHASE_LINK_AT_END, offset & FULL, 40, probe_qpn)
+        p.quiet()
+    p.read_qp(probe_qpn)
+
+
+def early_credit(p, qpn, probe_qpn):
+    """The emulator returns its 64 credits from edge 1. The first is lost,
+    so the block must send exactly 63 flits. A second link reset with
+    credits from edge 2 brings back all 64 (LR-14)."""
+    p.mark()
+    p.phase(PHASE_LINK_RESET, 10, 40, probe_qpn | (1 << 8))
+    p.phase(PHASE_CREDIT_COUNT, 63, 0)
+    p.request(qpn, m.WRITE_ONLY, 1024)
+    p.phase(PHASE_CREDIT_COUNT, 63, 800)
+    p.quiet()
+    p.phase(PHASE_LINK_RESET, 10, 40, probe_qpn)
+    p.phase(PHASE_CREDIT_COUNT, 64, 0)
+    p.request(qpn, m.WRITE_ONLY, 1024)
+    p.phase(PHASE_CREDIT_COUNT, 64, 800)
+    p.quiet()
+    p.read_qp(probe_qpn)
 
 
 def run_link_reset():
@@ -1892,6 +2185,11 @@ def run_link_reset():
     p.read_qp(79)
     p.phase(PHASE_NO_REPLAY, 74, 0)
     p.phase(PHASE_NO_REPLAY, 75, 0)
+
+    early_credit(p, 70, 79)
+    link_reset_sweep(p, responders, 79)
+    p.phase(PHASE_CLOCK_SWITCH, 1)
+    link_reset_sweep(p, responders, 79)
     p.check_counters(["RX_PACKETS", "RX_DROPPED", "RX_ERRORS", "ICRC_ERRORS"])
     return p
 
@@ -2028,42 +2326,33 @@ def run_deadlock():
 
 
 def run_queue_full_drops():
-    p = Program("queue_full_drops", "requests that are not in sequence while fewer than two response queue entries are free")
+    p = Program("queue_full_drops", "a repeated READ while fewer than two response queue entries are free")
     p.start()
     owed = [30, 31, 32, 33, 34, 35, 36, 37]
-    setup_many(p, owed + [38, 39])
+    setup_many(p, owed + [38])
     p.clear_counters()
 
     # QP 38 has an answered READ, so that it can be repeated
     p.mark()
-    for qpn in (38, 39):
-        p.request(qpn, m.SEND_ONLY, 16)
     read = p.packet(38, m.READ_REQUEST, dma_length=64)
     p.send(read.frame())
     p.read_responses(38, read.frame(), 64)
     p.quiet()
 
-    # Eight owed ACKs behind a low tready leave one entry free. A request in
-    # sequence, a repeated SEND, a repeated READ and a SEND three PSNs ahead
-    # must then all be dropped and counted in RX_DROPPED.
+    # Eight owed ACKs behind a low tready leave one entry free, and the
+    # repeated READ must then be dropped and counted like any request
     p.mark()
     p.set(SET_TREADY, 0)
     for qpn in owed:
         p.request(qpn, m.SEND_ONLY, 16, gap=4)
-    frames = [p.packet(37, m.SEND_ONLY, length=16, advance=False).frame(),
-              p.packet(38, m.SEND_ONLY, psn=m.psn_add(p.fabric_psn[38], -2), length=16, advance=False).frame(),
-              read.frame(),
-              p.packet(39, m.SEND_ONLY, psn=m.psn_add(p.fabric_psn[39], 3), length=16, advance=False).frame()]
-    for i, frame in enumerate(frames):
-        if p.send(frame, gap=40 if i == 0 else 10).counter != "RX_DROPPED":
-            raise RuntimeError("%s: the model took a request that the full queue must drop" % p.name)
+    if p.send(read.frame(), gap=40).counter != "RX_DROPPED":
+        raise RuntimeError("%s: the model took a request that the full queue must drop" % p.name)
     p.phase(PHASE_RX_IDLE, 100)
     p.check_counters(["RX_DROPPED"])
     p.set(SET_TREADY, 1)
     p.quiet()
-    p.check_counters(["RX_DROPPED", "SEQ_NAKS"])
+    p.check_counters(["RX_DROPPED"])
     p.read_qp(38)
-    p.read_qp(39)
     return p
 
 

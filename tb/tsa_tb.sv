@@ -986,6 +986,9 @@ module tsa_tb;
           else begin
             latency_samples++;
             if (trace) $display("ack latency QP %0d: %0d cycles", q, first_cycle - probe_cycle[i]);
+            if (first_cycle - probe_cycle[i] > 13)
+              fail($sformatf("latency probe QP %0d PSN 0x%06x acknowledged after %0d cycles, bound 13",
+                             q, probe_psn[i], first_cycle - probe_cycle[i]));
             if (first_cycle - probe_cycle[i] > worst_latency)
               worst_latency = first_cycle - probe_cycle[i];
           end
@@ -1203,7 +1206,9 @@ module tsa_tb;
   int           owed_credits = 0;
   longint       flits_from_block = 0;
   bit           credits_frozen = 0;
+  int           credit_limit = -1;
   longint       credit_start_edge = 0;
+  longint       link_release_edge = 0;
   bit           complete_enabled[256];
   int           complete_owed[256];
   int           deliveries_seen = 0;
@@ -1218,19 +1223,30 @@ module tsa_tb;
 
   always @(negedge clk_emu) begin
     longint upcoming;
+    logic valid;
+    logic [127:0] data;
+    bit during_reset;
     upcoming = emu_edge + 1;
     if (link_in_reset) begin
       emu_tx_credit = 0;
-    end else if (owed_credits > 0 && !credits_frozen && upcoming >= credit_start_edge) begin
+    end else if (owed_credits > 0 && !credits_frozen && credit_limit != 0 && upcoming >= credit_start_edge) begin
       emu_tx_credit = 1;
       owed_credits--;
-      block_credits++;
+      if (credit_limit > 0) credit_limit--;
+      // The block counts credits from edge 2 after the link reset
+      if (upcoming >= link_release_edge + 2) block_credits++;
     end else begin
       emu_tx_credit = 0;
     end
     #0.001;
-    if (emu_tx_valid === 1'b1) begin
-      if (link_in_reset && link_reset_seen)
+    valid = emu_tx_valid;
+    data = emu_tx_data;
+    during_reset = link_in_reset && link_reset_seen;
+
+    // A flit is sent only if the edge that takes it finds rst_emu_n high
+    #(period_emu_ns / 2.0 - 0.011);
+    if (valid === 1'b1) begin
+      if (during_reset)
         fail("emu_tx_valid high during the link reset");
       else if (!link_in_reset) begin
         if (block_credits <= 0)
@@ -1238,7 +1254,7 @@ module tsa_tb;
         block_credits--;
         owed_credits++;
         flits_from_block++;
-        receive_flit(emu_tx_data);
+        receive_flit(data);
       end
     end
   end
@@ -1610,7 +1626,14 @@ module tsa_tb;
     q = int'(value[7:0]);
     case (parameter_id)
       SET_TREADY: tready_mode = int'(value);
-      SET_CREDITS: credits_frozen = value == 0;
+      SET_CREDITS: begin
+        credits_frozen = value == 0;
+        credit_limit = -1;
+      end
+      SET_CREDIT_LIMIT: begin
+        credits_frozen = 0;
+        credit_limit = int'(value);
+      end
       SET_COMPLETE: begin
         for (int i = 0; i < 256; i++) begin
           if (value[9] || i == q) begin
@@ -1633,7 +1656,14 @@ module tsa_tb;
         have_response_psn[q] = 0;
         gone[q] = 0;
         error_cycle[q] = -1;
+        open_reads[q].delete();
       end
+      SET_DISCARD_HELD:
+        foreach (response_list[q][i])
+          if (response_list[q][i].held && !response_list[q][i].used) begin
+            response_list[q][i].covered = 1;
+            response_list[q][i].used = 1;
+          end
       SET_GONE: gone[q] = value[8];
       SET_RESP_SKIP: peer_skip[q] = int'(value[15:8]) - 1;
       SET_RESP_RNR: begin
@@ -1793,6 +1823,7 @@ module tsa_tb;
       PHASE_SYNC_EMU:     @(posedge clk_emu);
       PHASE_RETRY_GAPS:   phase_retry_gaps(int'(value1), value2, value3);
       PHASE_APB_COMMAND:  phase_apb_command(value1, value2, value3);
+      PHASE_LINK_AT_END:  phase_link_at_end(value1, value2, value3);
       default:            fail($sformatf("unknown phase %0d", phase));
     endcase
   endtask
@@ -1997,16 +2028,53 @@ module tsa_tb;
   // expected ones. Notices still owed may have been lost with the FIFO.
   bit emu_pause = 0;
 
-  task automatic phase_link_reset(logic [31:0] delay, logic [31:0] hold_ns, logic [31:0] probe_qpn_value);
-    logic [127:0] probe;
-    longint release_edge;
-    bit waiting;
+  task automatic phase_link_reset(logic [31:0] delay, logic [31:0] hold_ns, logic [31:0] setting);
     repeat (delay) @(posedge clk_emu);
 
     // Flits of the last two edges would still be on their way into the FIFO
     emu_pause = 1;
     repeat (3) @(posedge clk_emu);
     #0.7;
+    link_reset_assert(hold_ns, setting);
+  endtask
+
+  // rst_emu_n at offset_ps (signed) from the edge that takes an END flit of
+  // a delivery, so that the END flit is sent or not by that edge alone
+  task automatic phase_link_at_end(logic [31:0] offset_ps, logic [31:0] hold_ns, logic [31:0] setting);
+    realtime taken_edge;
+    realtime offset;
+    logic [127:0] packet_flit;
+    int waited;
+    offset = real'($signed(offset_ps)) / 1000.0;
+    emu_pause = 1;
+    repeat (3) @(posedge clk_emu);
+    waited = 0;
+    forever begin
+      @(negedge clk_emu);
+      #0.001;
+      // Data flits carry packet bytes, so the END flit is known by its place
+      if (emu_tx_valid === 1'b1 && message.size() > 0 && message.size() == message_expected - 1 && !link_in_reset)
+        break;
+      if (++waited > 4000) begin
+        fail("no END flit on the link to place the link reset against");
+        emu_pause = 0;
+        return;
+      end
+    end
+    taken_edge = $realtime - 0.001 + period_emu_ns / 2.0;
+    packet_flit = message[0];
+    #(taken_edge + offset - $realtime);
+    $display("link reset %0.2f ns from the edge that takes the END flit of QP %0d PSN 0x%06x", offset,
+             packet_flit[7:0], packet_flit[63:40]);
+    link_reset_assert(hold_ns, setting);
+  endtask
+
+  // setting holds the QPN of the set-up flit offered during the reset in
+  // 7:0, and in 15:8 the edge of the emulator's first credit (0 for edge 2)
+  task automatic link_reset_assert(logic [31:0] hold_ns, logic [31:0] setting);
+    logic [127:0] probe;
+    longint release_edge;
+    bit waiting;
     rst_emu_n = 0;
     link_in_reset = 1;
     emu_pause = 0;
@@ -2034,6 +2102,10 @@ module tsa_tb;
     if (emu_tx_valid === 1'b1)
       $display("flit 0x%032x on the link at rst_emu_n, not taken", emu_tx_data);
     message.delete();
+
+    // Deliveries written before the last core reset are not sent again
+    for (int i = delivery_queue.size() - 1; i >= 0; i--)
+      if (delivery_queue[i].pre_reset) delivery_queue.delete(i);
     foreach (notice_queue[i])
       notice_optional.push_back(notice_queue[i]);
     notice_queue.delete();
@@ -2043,7 +2115,7 @@ module tsa_tb;
     // Offer a set-up flit while the link is in reset
     probe = '0;
     probe[127:124] = FLIT_QP_SETUP;
-    probe[7:0] = probe_qpn_value[7:0];
+    probe[7:0] = setting[7:0];
     probe[71:48] = 24'h123456;
     probe[96] = 1;
     emu_drive_override = 1;
@@ -2062,7 +2134,8 @@ module tsa_tb;
     release_edge = emu_edge;
     link_in_reset = 0;
     link_reset_seen = 0;
-    credit_start_edge = release_edge + 2;
+    link_release_edge = release_edge;
+    credit_start_edge = release_edge + (setting[15:8] == 0 ? 2 : longint'(setting[15:8]));
     owed_credits = 64;
     waiting = emu_queue.size() > 0;
     fork
@@ -2490,6 +2563,7 @@ module tsa_tb;
     presetn = 1;
     @(posedge clk_emu);
     #0.001;
+    link_release_edge = emu_edge;
     credit_start_edge = emu_edge + 2;
     owed_credits = 64;
     link_in_reset = 0;

@@ -35,6 +35,8 @@ package tsa_tb_pkg;
   localparam int SET_GONE         = 7;
   localparam int SET_RESP_SKIP    = 8;
   localparam int SET_RESP_RNR     = 9;
+  localparam int SET_DISCARD_HELD = 10;
+  localparam int SET_CREDIT_LIMIT = 11;
 
   // Phases
   localparam int PHASE_TX_MEASURE   = 1;
@@ -58,6 +60,7 @@ package tsa_tb_pkg;
   localparam int PHASE_SYNC_EMU     = 19;
   localparam int PHASE_RETRY_GAPS   = 20;
   localparam int PHASE_APB_COMMAND  = 21;
+  localparam int PHASE_LINK_AT_END  = 22;
 
   // Responder modes of the fabric peer
   localparam int MODE_NORMAL      = 0;
