@@ -41,6 +41,7 @@ MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_256x256 fakeram7_128x64 fa
 SYNTH_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
 
 include tools/tools.mk
+include tools/sim.mk
 
 export THREADS PLATFORM_DIR
 export FLOW_DIR := $(abspath $(FLOW))
@@ -61,6 +62,13 @@ INPUTS_pdn       := flow/pdn.tcl $(SETTINGS) $(FLOW)/floorplan.def
 INPUTS_scan      := flow/scan.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW)/pdn.def
 INPUTS_place     := flow/place.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW)/scan.def
 INPUTS_timing    := flow/timing.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/place.def
+INPUTS_cts       := flow/cts.tcl flow/shift_balance.tcl $(SETTINGS) $(FLOW_SDC) \
+                    constraints/tsa_shift.sdc $(FLOW)/place.def
+INPUTS_grt       := flow/grt.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW)/cts.def
+INPUTS_route     := flow/route.tcl $(SETTINGS) $(FLOW)/grt.def
+INPUTS_eco       := flow/eco.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/route.def
+INPUTS_final     := flow/final.tcl $(SETTINGS) $(FLOW)/eco.def
+INPUTS_gds       := scripts/def_to_gds.py $(FLOW)/6_final.def
 INPUTS_cts_trial := flow/cts_trial.tcl flow/timing.tcl $(SETTINGS) $(FLOW_SDC) $(MODE_SDCS) $(FLOW)/place.def
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
@@ -69,6 +77,12 @@ $(STAMPS)/scan.inputs:      $(STAMPS)/pdn.done
 $(STAMPS)/place.inputs:     $(STAMPS)/scan.done
 $(STAMPS)/timing.inputs:    $(STAMPS)/place.done
 $(STAMPS)/cts_trial.inputs: $(STAMPS)/place.done
+$(STAMPS)/cts.inputs:       $(STAMPS)/place.done
+$(STAMPS)/grt.inputs:       $(STAMPS)/cts.done
+$(STAMPS)/route.inputs:     $(STAMPS)/grt.done
+$(STAMPS)/eco.inputs:       $(STAMPS)/route.done
+$(STAMPS)/final.inputs:     $(STAMPS)/eco.done
+$(STAMPS)/gds.inputs:       $(STAMPS)/final.done
 
 $(STAMPS)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -116,6 +130,92 @@ $(STAMPS)/timing.done: $(STAMPS)/timing.inputs
 	done
 	touch $@
 
+# Clock trees and the repairs that follow them
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW)/cts.log
+	$(LAYOUT) flow/shift_balance.tcl 2>&1 | tee $(FLOW)/shift_balance.log
+	touch $@
+
+# Global route with repair, then detailed route and filler
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	$(LAYOUT) flow/grt.tcl 2>&1 | tee $(FLOW)/grt.log
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/route.log
+	touch $@
+
+# Last violations mended on the routed database: hold at the fast
+# corner in each mode, then setup at the slow one, each pass on the
+# last one's database.
+ECO_PASSES := SHIFT:fast FUNC_LO:fast FUNC_HI:fast FUNC_LO:slow FUNC_HI:slow
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	cp $(FLOW)/route.odb $(FLOW)/eco_pass.odb
+	for pass in $(ECO_PASSES); do \
+	    mode=$${pass%:*}; corner=$${pass#*:}; \
+	    MODE=$$mode CORNER=$$corner MODE_SDC=constraints/tsa_$${mode,,}.sdc \
+	    ECO_IN=$(FLOW)/eco_pass.odb ECO_OUT=$(FLOW)/eco_next.odb \
+	    $(LAYOUT) flow/eco.tcl > $(FLOW)/eco_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    mv $(FLOW)/eco_next.odb $(FLOW)/eco_pass.odb; \
+	    mv $(FLOW)/eco_next.def $(FLOW)/eco.def; \
+	    cat $(FLOW)/eco_$${mode}_$$corner.rpt; \
+	done
+	mv $(FLOW)/eco_pass.odb $(FLOW)/eco.odb
+	touch $@
+
+# Final database, DEF, netlists and parasitics
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(LAYOUT) flow/final.tcl 2>&1 | tee $(FLOW)/final.log
+	touch $@
+
+# The cells' layouts merged under the routed DEF. The kit's SRAM
+# macros have no layout and stay their LEF views.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(STAMPS)/gds.done: $(STAMPS)/gds.inputs
+	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(FLOW)/6_final.def --top tsa \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,lef/asap7_tech_1x_201209.lef lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        lef/asap7sc7p5t_28_SL_1x_220121a.lef lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	        $(foreach macro,fakeram_256x64 fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64,lef/$(macro).lef), \
+	        --lef $(PLATFORM_DIR)/$(lef)) \
+	    $(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    $(foreach macro,fakeram_256x64 fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64,--black-box $(macro)) \
+	    -o $(FLOW)/6_final.gds 2>&1 | tee $(FLOW)/gds.log
+	touch $@
+
+# Every mode at both corners from the tree on, six sessions side
+# by side with two threads each. The slow corner's summary in
+# FUNC_HI holds the stage's figures for runs/.
+define tree_timing
+	status=0; \
+	for mode in FUNC_HI FUNC_LO SHIFT; do \
+	    for corner in slow fast; do \
+	        STAGE=$(1) MODE=$$mode CORNER=$$corner THREADS=2 MODE_SDC=constraints/tsa_$${mode,,}.sdc \
+	        $(LAYOUT) flow/timing.tcl > $(FLOW)/$(1)_$${mode}_$$corner.log 2>&1 & \
+	    done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -H . $(FLOW)/$(1)_*_summary.rpt; \
+	exit $$status
+endef
+
+.PHONY: timing-cts timing-grt timing-final
+timing-cts: cts
+	$(call tree_timing,cts)
+timing-grt: grt
+	$(call tree_timing,grt)
+timing-final: final
+	$(call tree_timing,6_final)
+
+# Static drop of the grid on the tree stage, fed under the bumps
+.PHONY: ir-estimate
+ir-estimate: cts
+	$(PYTHON) scripts/gen_power_sources.py $(FLOW)/pdn.def --pitch 40 --csv-dir $(FLOW) > $(FLOW)/ir_sources.toml
+	cmp $(FLOW)/ir_sources.toml signoff/tsa_power.toml
+	STAGE=cts $(LAYOUT) flow/ir_estimate.tcl > $(FLOW)/ir_cts.log 2>&1
+	cat $(FLOW)/ir_cts.rpt
+
 # Trial clock tree, judged in both functional modes
 $(STAMPS)/cts_trial.done: $(STAMPS)/cts_trial.inputs
 	$(LAYOUT) flow/cts_trial.tcl 2>&1 | tee $(FLOW)/cts_trial.log
@@ -131,8 +231,8 @@ $(STAMPS)/cts_trial.done: $(STAMPS)/cts_trial.inputs
 # Targets
 # ==============================================================
 
-.PHONY: synth floorplan pdn scan place timing cts-trial flow equivalence early \
-        check-floorplan check-floorplan-case clean-flow
+.PHONY: synth floorplan pdn scan place timing cts grt route eco final gds cts-trial flow equivalence early \
+        check-floorplan check-floorplan-case check-final clean-flow
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -141,6 +241,12 @@ scan:      $(STAMPS)/scan.done
 place:     $(STAMPS)/place.done
 timing:    $(STAMPS)/timing.done
 cts-trial: $(STAMPS)/cts_trial.done
+cts:       $(STAMPS)/cts.done
+grt:       $(STAMPS)/grt.done
+route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
+final:     $(STAMPS)/final.done
+gds:       $(STAMPS)/gds.done
 
 # Through global placement, with the placed timing of both modes
 flow: place timing
@@ -167,6 +273,20 @@ check-floorplan-case:
 	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; \
 	fi
 	grep -q 'dma_in_valid' $(FLOW)/floorplan_pin_moved.log
+	for case in utilization slvt; do \
+	    $(PYTHON) tests/cases/floorplan_bad_gen.py $$case > $(FLOW)/floorplan_$$case.def; \
+	    cmp tests/cases/floorplan_$$case.def $(FLOW)/floorplan_$$case.def || exit 1; \
+	    if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_$$case.def \
+	        --settings $(SETTINGS) --only $$case > $(FLOW)/floorplan_$$case.log 2>&1; then \
+	        echo "check_floorplan passed the $$case case"; exit 1; \
+	    fi; \
+	    grep -q '^FAIL' $(FLOW)/floorplan_$$case.log || exit 1; \
+	done
+
+# The same targets on the routed design, and the SLVT share there
+check-final: final
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/6_final.def --settings $(SETTINGS) \
+	    --chains $(FLOW)/scan_chains.txt --floorplan $(FLOW)/floorplan.def
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -189,8 +309,100 @@ model:
 ci:
 	scripts/ci.sh
 
-# Layout picture of the placed design, for the README
+# Layout picture of the routed design, for the README
 .PHONY: picture
-picture: place
-	PICTURE_DEF=$(FLOW)/place.def PICTURE_PNG=doc/images/tsa_placed.png QT_QPA_PLATFORM=offscreen \
+picture: final
+	PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=doc/images/tsa_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(FLOW)/picture.log 2>&1
+
+# ==============================================================
+# Project checks
+# ==============================================================
+
+# The netlist defaults to the placed one, and the routed netlist
+# has the same chains. The kit's cell models are read where they
+# lie.
+CHECKS        := $(BUILD)/checks
+CHECK_NETLIST ?= $(FLOW)/place.v
+SCAN_CHAINS   ?= $(FLOW)/scan_chains.txt
+CELL_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+                 $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+.PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case mux-switch mux-switch-case
+
+# Every chain shifted end to end on the netlist
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	    --cell-models $(CELL_MODELS) --out $(CHECKS)/scan_shift
+
+# Two scan inputs swapped between chains 2 and 9 must fail both
+scan-shift-case:
+	@mkdir -p $(CHECKS)/scan_shift_case
+	$(PYTHON) tests/cases/scan_swapped_inputs.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	    > $(CHECKS)/scan_shift_case/swapped.v
+	if $(PYTHON) scripts/scan_shift.py $(CHECKS)/scan_shift_case/swapped.v --chains $(SCAN_CHAINS) \
+	    --cell-models $(CELL_MODELS) --out $(CHECKS)/scan_shift_case > $(CHECKS)/scan_shift_case.log 2>&1; then \
+	    echo "scan_shift passed a netlist with two scan inputs swapped"; exit 1; \
+	fi
+	grep -q '^chain 2: [0-9]* wrong' $(CHECKS)/scan_shift_case/scan_shift.rpt
+	grep -q '^chain 9: [0-9]* wrong' $(CHECKS)/scan_shift_case/scan_shift.rpt
+	test "$$(grep -cE '^ +[0-9]+ +[0-9]+ .* FAIL$$' $(CHECKS)/scan_shift_case/scan_shift.rpt)" = 2
+
+# No control output unknown after reset, on the RTL and the netlist
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --designs rtl netlist --netlist $(CHECK_NETLIST) \
+	    --cell-models $(CELL_MODELS) --out $(CHECKS)/reset_xcheck
+
+# With rst_emu_n never asserted the link outputs stay unknown
+reset-xcheck-case:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/reset_xcheck.py --designs rtl --skip-reset rst_emu_n \
+	    --out $(CHECKS)/reset_xcheck_case > $(CHECKS)/reset_xcheck_case.log 2>&1; then \
+	    echo "reset_xcheck passed with rst_emu_n never asserted"; exit 1; \
+	fi
+	grep -q '^  emu_rx_credit unknown' $(CHECKS)/reset_xcheck_case/reset_xcheck.rpt
+	grep -q '^  emu_tx_valid unknown' $(CHECKS)/reset_xcheck_case/reset_xcheck.rpt
+
+# Both switch directions under traffic, on the RTL and the netlist
+mux-switch:
+	$(PYTHON) scripts/mux_switch.py --designs rtl netlist --netlist $(CHECK_NETLIST) \
+	    --cell-models $(CELL_MODELS) --out $(CHECKS)/mux_switch
+
+# A 200 ps pulse and a late switch into the monitor must fail, and
+# the clean switch of the same case must pass
+mux-switch-case:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/mux_switch.py --case tests/cases/mux_switch_late_glitch.txt \
+	    --out $(CHECKS)/mux_switch_case > $(CHECKS)/mux_switch_case.log 2>&1; then \
+	    echo "mux_switch passed a 200 ps pulse and a late switch"; exit 1; \
+	fi
+	grep -q 'clk_hi -> clk_lo: high pulse of 200 ps' $(CHECKS)/mux_switch_case/clock_switch.rpt
+	grep -q 'clk_hi -> clk_lo: switch of' $(CHECKS)/mux_switch_case/clock_switch.rpt
+	grep -q '^Case .*clk_lo -> clk_hi .*PASS$$' $(CHECKS)/mux_switch_case/clock_switch.rpt
+
+
+# ==============================================================
+# Sign-off
+# ==============================================================
+
+# Every result from a clean checkout to GDS, the sign-off command in
+# all three modes, and the project's own checks on the routed
+# design. Each step runs whatever the others give, and the summary
+# lists the failures. Outside CI.
+SIGNOFF_OUT    ?= $(BUILD)/signoff/tsa
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-shift-case \
+                  reset-xcheck reset-xcheck-case mux-switch mux-switch-case
+
+.PHONY: signoff
+signoff: gds
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FLOW)/6_final.v \
+	        > $(FLOW)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
+	    echo "$$check: $$(if echo "$$failed" | grep -qw $$check; then echo FAIL; else echo pass; fi)"; \
+	done; \
+	signoff run signoff/tsa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    > $(FLOW)/signoff_run.log 2>&1 || failed="$$failed signoff"; \
+	tail -n 1 $(FLOW)/signoff_run.log; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

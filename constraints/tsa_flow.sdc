@@ -188,3 +188,18 @@ foreach {from to} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# The same crossings from clk_lo's copy of the core clock, which
+# exists once the tree is built.
+if {$tree_built} {
+    foreach {from to} {
+        clk_core_lo clk_emu
+        clk_emu     clk_core_lo
+        clk_core_lo pclk
+        pclk        clk_core_lo
+        clk_hi      clk_core_lo
+    } {
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}

@@ -34,6 +34,21 @@ foreach master $macro_masters {
     lappend slow_libs $lib_dir/$master.lib
 }
 
+# Fast corner, FF 0.77 V 0 C, for hold from the clock tree on.
+# The macros have one typical view, which serves both corners.
+set fast_libs {}
+foreach vt {LVT SLVT} {
+    lappend fast_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach master $macro_masters {
+    lappend fast_libs $lib_dir/$master.lib
+}
+
 set site       asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -43,6 +58,13 @@ set site_width 0.054
 set dont_use_cells {
     DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
     *x1p*_ASAP7* *xp*_ASAP7* ICGx1_ASAP7_75t_L
+}
+
+# The kit's delay cells fall under the pattern above. Hold repair
+# from the tree on may take them, so that a short scan path gets one
+# cell in place of a chain of buffers.
+set hold_cells {
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 }
 
 # ==============================================================
@@ -112,15 +134,33 @@ set place_density   0.62
 set cts_buffers     {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set cts_root        BUFx16f_ASAP7_75t_SL
 set forward_buffer  BUFx4f_ASAP7_75t_SL
+set entry_buffer    BUFx16f_ASAP7_75t_SL
+set shift_pad_cell  HB1xp67_ASAP7_75t_L
+set shift_pad_least 15.0
 set insertion_limit 350.0
 set skew_limit      80.0
+
+# ==============================================================
+# Routing
+# ==============================================================
+
+set route_adjustment 0.25
+set eco_hold_margin  3.0
+# Filler of each threshold voltage, since a gap takes the implant
+# of the cells beside it and the taps are RVT.
+set filler_cells {}
+foreach vt {L SL R} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${master}_ASAP7_75t_$vt
+    }
+}
 
 # ==============================================================
 # Common steps
 # ==============================================================
 
-proc read_kit {} {
-    global tech_lef cell_lefs slow_libs
+proc read_kit {{corner slow}} {
+    global tech_lef cell_lefs
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
@@ -128,8 +168,27 @@ proc read_kit {} {
     foreach master $::macro_masters {
         read_lef $::platform_dir/lef/$master.lef
     }
-    foreach lib $slow_libs {
+    foreach lib [set ::${corner}_libs] {
         read_liberty $lib
+    }
+}
+
+# Both corners, for the stages from the clock tree on
+proc read_kit_corners {} {
+    global tech_lef cell_lefs slow_libs fast_libs
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach master $::macro_masters {
+        read_lef $::platform_dir/lef/$master.lef
+    }
+    define_corners slow fast
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
     }
 }
 

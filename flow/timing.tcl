@@ -1,23 +1,37 @@
 # ==============================================================
-# timing.tcl   one mode's timing on a placed database
+# timing.tcl   one mode's timing and clock budget at one corner
 # ==============================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set stage $::env(STAGE)
-set mode  $::env(MODE)
-set prefix $flow_dir/${stage}_$mode
+set stage  $::env(STAGE)
+set mode   $::env(MODE)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 
-read_kit
-read_db $flow_dir/$stage.odb
-if {$stage eq "cts_trial"} {
+# One corner a session, since with both loaded a generated clock's
+# latency mixes them. Placed stages are judged at the slow corner.
+set tree_stages {cts_trial cts_tree cts grt 6_final}
+if {$stage in $tree_stages} {
     set ::clock_tree_built 1
+    set prefix $flow_dir/${stage}_${mode}_$corner
+} else {
+    set prefix $flow_dir/${stage}_$mode
 }
+read_kit $corner
+read_db $flow_dir/$stage.odb
 read_constraints $::env(MODE_SDC)
 set_parasitics
 check_constraints ${prefix}_check_setup.rpt
 
-estimate_parasitics -placement
+# Extracted parasitics on the final database, estimates before it
+if {$stage eq "6_final"} {
+    read_spef $flow_dir/6_final.spef
+} elseif {$stage eq "grt"} {
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # ==============================================================
 # Slack
@@ -43,11 +57,23 @@ puts $report [format "hold_tns_ps   %.1f" [sta::time_sta_ui [sta::total_negative
 # Latest arrival at each rising-edge register, from the clock pin,
 # with the late derate. Macros are clocked early on purpose and
 # are listed apart.
+# A clock named with a leading '-' takes its registers out of the
+# group.
 proc insertion {clocks} {
     set times [dict create]
+    set others [dict create]
     foreach clock $clocks {
+        if {[string index $clock 0] eq "-"} {
+            foreach pin [all_registers -rise_clock [string range $clock 1 end] -edge_triggered -clock_pins] {
+                dict set others [get_full_name $pin] 1
+            }
+        }
+    }
+    foreach clock $clocks {
+        if {[string index $clock 0] eq "-"} continue
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            if {[dict exists $others [get_full_name $pin]]} continue
+            if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
             set arrival [get_property $pin arrival_max_rise]
             if {$arrival ne "" && $arrival ne "INF"} { dict set times [get_full_name $pin] $arrival }
         }
@@ -56,11 +82,23 @@ proc insertion {clocks} {
 }
 
 set failed {}
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set groups [dict create core clk_core]
-    if {$mode eq "FUNC_HI"} {
-        # The feedthrough and the core share clk_hi's skew budget.
-        dict set groups core_and_feedthrough {clk_core clk_hi}
+if {$stage in $tree_stages} {
+    # Registers by domain in each mode. clk_hi's budget spans the
+    # feedthrough and the core together, and in SHIFT every scanned
+    # register is one domain on scan_clk. The insertion budget holds
+    # from either source of the core mux, so SHIFT is held to the
+    # spread alone.
+    switch $mode {
+        FUNC_HI {
+            set groups [dict create core clk_core core_and_feedthrough {clk_core clk_hi} \
+                emulator clk_emu apb pclk]
+        }
+        FUNC_LO {
+            set groups [dict create core clk_core feedthrough {clk_hi -clk_core} emulator clk_emu apb pclk]
+        }
+        SHIFT {
+            set groups [dict create shift {clk_core scan_clk}]
+        }
     }
     puts $report [format "%-22s %7s %8s %8s %8s" registers count min_ps max_ps spread_ps]
     dict for {name clocks} $groups {
@@ -72,14 +110,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set least [tcl::mathfunc::min {*}$times]
         set most  [tcl::mathfunc::max {*}$times]
         puts $report [format "%-22s %7d %8.1f %8.1f %8.1f" $name [llength $times] $least $most [expr {$most - $least}]]
-        if {$most > $insertion_limit} {
+        if {$mode ne "SHIFT" && $most > $insertion_limit} {
             lappend failed [format "%s insertion %.1f ps over %.0f" $name $most $insertion_limit]
         }
         if {$most - $least > $skew_limit} {
             lappend failed [format "%s spread %.1f ps over %.0f" $name [expr {$most - $least}] $skew_limit]
         }
     }
-    puts $report "budget: insertion $insertion_limit ps from the clock pin, spread $skew_limit ps"
+    if {$mode eq "SHIFT"} {
+        puts $report "budget: spread $skew_limit ps, corner $corner"
+    } else {
+        puts $report "budget: insertion $insertion_limit ps from the clock pin, spread $skew_limit ps, corner $corner"
+    }
     puts $report [expr {[llength $failed] ? "MISSED: [join $failed {; }]" : "MET"}]
 }
 close $report

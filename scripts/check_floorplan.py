@@ -122,6 +122,22 @@ def check_utilization(report, design, sizes, settings):
                   f"{reached:.2f}% of {core:.0f} um2, target {target:.0f}% within 1 point")
 
 
+def check_vt(report, design, limit_pct):
+    counts = collections.Counter()
+    for component in design["components"]:
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", component["master"])
+        if not match or re.match(r"(TAPCELL|FILLER|DECAP)", component["master"]):
+            continue
+        counts[match.group(1)] += 1
+    cells = sum(counts.values())
+    if not cells:
+        report.result("slvt share", False, "no standard cell in the DEF")
+        return
+    share = 100.0 * counts["SL"] / cells
+    report.result("slvt share", share <= limit_pct,
+                  f"{counts['SL']} of {cells} cells SLVT ({share:.1f}%), limit {limit_pct:.0f}%")
+
+
 def macro_boxes(design, sizes):
     units = design["units"]
     boxes = []
@@ -243,15 +259,21 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the utilization")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF)
-    parser.add_argument("--only", choices=["pins"])
+    parser.add_argument("--only", choices=["pins", "utilization", "slvt"])
+    parser.add_argument("--slvt-limit", type=float, default=32.0, help="largest SLVT share, in percent")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     design = read_def(args.def_file)
     report = Report()
 
-    check_pins(report, design)
-    if args.only != "pins":
+    if args.only == "utilization":
+        check_utilization(report, design, read_lef_sizes(args.lef_dir), settings)
+    elif args.only == "slvt":
+        check_vt(report, design, args.slvt_limit)
+    else:
+        check_pins(report, design)
+    if args.only is None:
         sizes = read_lef_sizes(args.lef_dir)
         if not args.floorplan or not args.chains:
             sys.exit("--floorplan and --chains are needed for the whole check")
@@ -259,6 +281,7 @@ def main():
         check_macros(report, design, sizes, settings)
         check_chains(report, args.chains, settings)
         check_layers(report, design, settings)
+        check_vt(report, design, args.slvt_limit)
 
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--pitch", type=float, default=40.0)
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--csv-dir", help="also write the points as ir_sources_NET.csv for the router's drop analysis")
+    parser.add_argument("--volts", type=float, default=0.63, help="VDD for the CSV files")
     args = parser.parse_args()
 
     straps = read_straps(args.def_file, args.layer)
@@ -84,12 +86,17 @@ def main():
                 for index in range(POINTS_PER_PAD):
                     y = centre - margin + index * step
                     if bottom <= y <= top:
-                        points.append(f'    ["{args.layer}", {x:.3f}, {y:.3f}],')
+                        points.append((x, y))
         if not points:
             sys.exit(f"no bump of {net} lies over a strap")
         lines.append(f"sources.{net} = [")
-        lines.extend(points)
+        lines.extend(f'    ["{args.layer}", {x:.3f}, {y:.3f}],' for x, y in points)
         lines.append("]")
+        if args.csv_dir:
+            volts = args.volts if net == "VDD" else 0.0
+            with open(f"{args.csv_dir}/ir_sources_{net}.csv", "w") as handle:
+                for x, y in points:
+                    handle.write(f"{x:.3f}, {y:.3f}, {step:.3f}, {volts:g}\n")
     print("\n".join(lines))
 
 

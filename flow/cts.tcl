@@ -1,0 +1,208 @@
+# ==============================================================
+# cts.tcl   clock trees, macro clock taps and timing repair
+# ==============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_kit_corners
+read_db $flow_dir/place.odb
+read_constraints $::env(FLOW_SDC)
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_parasitics
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc distance {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+proc pin_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ==============================================================
+# Forwarded clock
+# ==============================================================
+
+# mac_clk leaves on the west edge, and its wire on the mux output
+# slowed the root by 60 ps. A buffer beside the mux drives the port,
+# so the root sees one pin.
+# The root net takes a name of its own, since a net named like the
+# port would join the two in the netlist.
+set port [$block findBTerm mac_clk]
+set root_net [$port getNet]
+$root_net rename clk_core_root
+set root_cell [[driver_of $root_net] getInst]
+set driver [odb::dbInst_create $block [$db findMaster $forward_buffer] mac_clk_driver]
+$port disconnect
+set forward_net [odb::dbNet_create $block mac_clk]
+$port connect $forward_net
+[$driver findITerm A] connect $root_net
+[$driver findITerm Y] connect $forward_net
+$driver setLocation {*}[$root_cell getLocation]
+$driver setPlacementStatus PLACED
+
+# ==============================================================
+# Clock entry buffers
+# ==============================================================
+
+# clk_hi and clk_lo enter at the north edge, 100 um from the mux at
+# the core's centre. A large buffer beside each pin drives that wire,
+# so the slow edge of the port's own driver ends at the pin.
+set core_box [$block getCoreArea]
+foreach name {clk_hi clk_lo} {
+    set pin [$block findBTerm $name]
+    set outer [$pin getNet]
+    set inner [odb::dbNet_create $block ${name}_entry]
+    foreach iterm [$outer getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $entry_buffer] ${name}_entry_buffer]
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+    set height [[$buffer getMaster] getHeight]
+    $buffer setLocation [[$pin getBBox] xMin] [expr {[$core_box yMax] - 2 * $height}]
+    $buffer setPlacementStatus PLACED
+}
+
+# ==============================================================
+# Macro clock pins
+# ==============================================================
+
+# The tree builder puts the macros on a tree of their own, clocked
+# far ahead of the registers. Their clock pins are taken off the
+# nets here and joined to a node one level above the register
+# leaves once the tree stands, so that they are clocked a little
+# early, which their 50 ps hold time wants.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name ni {clk wclk rclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+global_connect
+detailed_placement
+
+# ==============================================================
+# Trees
+# ==============================================================
+
+# SLVT buffers only, and a skew bound that leaves part of the
+# 80 ps for routing.
+clock_tree_synthesis -root_buf $cts_root -buf_list $cts_buffers \
+    -max_skew [expr {$skew_limit * 0.75}] -apply_ndr none -clone_clock_gates
+
+# ==============================================================
+# Macro clock taps
+# ==============================================================
+
+# Clock buffers below a root net, each with its depth
+proc tree_buffers {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        if {![string match clkbuf* [$inst getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found [list $inst [$output getNet] $depth]
+                lappend found {*}[tree_buffers [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+# A buffer whose net feeds further buffers is one level above the
+# leaves. Where a tree has no such level the root net serves.
+proc branch_nets {root_net} {
+    set nets {}
+    foreach entry [tree_buffers $root_net 0] {
+        lassign $entry inst net depth
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+                lappend nets [list $net [pin_location [lindex [$inst getITerms] 0]]]
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+set report [open $flow_dir/cts_macro_taps.rpt w]
+foreach entry $macro_clocks {
+    lassign $entry iterm root_name
+    set root_net [$block findNet $root_name]
+    set here [pin_location $iterm]
+    set choice $root_net
+    set best ""
+    foreach candidate [branch_nets $root_net] {
+        lassign $candidate net location
+        set length [distance $here $location]
+        if {$best eq "" || $length < $best} {
+            set best $length
+            set choice $net
+        }
+    }
+    $iterm connect $choice
+    puts $report [format "%-48s %-5s %-24s %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        $root_name [$choice getName]]
+}
+close $report
+
+write_db $flow_dir/cts_tree.odb
+
+# ==============================================================
+# Repair
+# ==============================================================
+
+# With the tree built the constraints add the clk_lo and scan_clk
+# copies of the core clock and count ports from the mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_clock_nets
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+global_connect
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# ==============================================================
+# Results
+# ==============================================================
+
+estimate_parasitics -placement
+report_cts -out_file $flow_dir/cts_tree.rpt
+report_cell_usage > $flow_dir/cts_cells.rpt
+report_design_area > $flow_dir/cts_area.rpt
+report_checks -path_delay max -group_path_count 5 -corner slow > $flow_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $flow_dir/cts_hold.rpt
+report_worst_slack -max > $flow_dir/cts_wns.rpt
+report_worst_slack -min > $flow_dir/cts_hold_wns.rpt
+
+write_db $flow_dir/cts_repaired.odb

@@ -1,0 +1,59 @@
+# ==============================================================
+# grt.tcl   global routing and repair on routed estimates
+# ==============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_kit_corners
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_parasitics
+
+# ==============================================================
+# Global route
+# ==============================================================
+
+set_global_routing_layer_adjustment M2-M7 $route_adjustment
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $flow_dir/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $flow_dir/grt_before_repair_wns.rpt
+report_worst_slack -min >> $flow_dir/grt_before_repair_wns.rpt
+
+# ==============================================================
+# Repair
+# ==============================================================
+
+# Routed wires add delay that the placement estimate missed, and
+# the repairs below move cells, so the routes follow incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_final.rpt
+
+global_connect
+check_placement -verbose
+check_supplies
+
+# ==============================================================
+# Results
+# ==============================================================
+
+estimate_parasitics -global_routing
+report_design_area > $flow_dir/grt_area.rpt
+report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew cap fanout} \
+    > $flow_dir/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $flow_dir/grt_hold.rpt
+report_worst_slack -max > $flow_dir/grt_wns.rpt
+report_worst_slack -min > $flow_dir/grt_hold_wns.rpt
+report_tns > $flow_dir/grt_tns.rpt
+
+write_guides $flow_dir/grt.guide
+write_db  $flow_dir/grt.odb
+write_def $flow_dir/grt.def
