@@ -158,6 +158,8 @@ the emulator hands it (requests and read responses), with the ICRC appended.
 Beats of one frame are sent in consecutive cycles while mac_tx_tready is high;
 mac_tx_tvalid stays high and the beat is held while tready is low. tkeep
 follows the receive rule. Packets leave whole, never interleaved.
+mac_tx_tdata, mac_tx_tkeep and mac_tx_tlast are undefined while mac_tx_tvalid
+is low, as AXI4-Stream allows, and their registers have no reset.
 
 An ACK, NAK or CNP is built from the headers of the packet that it answers:
 the Ethernet addresses, IP addresses, VLAN tag and UDP source port are those of
@@ -382,7 +384,8 @@ holds a credit. Each flit spends one credit. Each cycle in which the receiver
 raises its credit output returns one credit. Each receiving FIFO holds 64
 flits. After rst_emu_n each receiver returns one credit for each free entry of
 its FIFO, 64 when it is empty, one a cycle, and each sender starts with none.
-Only rst_emu_n restarts the credits.
+Only rst_emu_n restarts the credits. emu_tx_data is undefined in a cycle in
+which emu_tx_valid is low.
 
 5.2 Flit format
 ---------------
