@@ -19,6 +19,10 @@ set block [ord::get_db_block]
 
 global_placement -timing_driven -incremental -density $place_density
 
+# Every port that switches meets a buffer first, so that the logic
+# behind it sees a known drive and load.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 
