@@ -405,3 +405,12 @@ Section 4.2).
 Of the findings on the later changes (Table 3), LR-05, LR-11 and LR-12 are
 limitations stated for the integrator and not removed. LR-01, LR-02, LR-05,
 LR-11 and LR-12 have no testbench case of their own.
+
+A testbench probe while the cases of Table 3 were written showed one more
+fault, which is not fixed and has no run in the sign-off list. A READ that is
+still outstanding when its QP is torn down, set up again or sent to ERROR keeps
+the oldest entry of the outstanding-read table. Its response is then
+discarded, and because every later READ response is matched against that
+entry (the interface specification Section 5.2), the READ responses of every
+QP are discarded until rst_core_n. The specification does not yet say whether
+a discarded response answers its READ.
