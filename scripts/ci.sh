@@ -24,8 +24,8 @@ step() {
   fi
 }
 
-# Sign-off: lock, design, testbench and mutants on the RTL
-step function signoff run signoff/tsa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+# Sign-off: lock, design, testbench, coverage and mutants on the RTL
+step function signoff run signoff/tsa.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # Flow through global placement, with its own checks
 step flow make -s flow
@@ -36,8 +36,19 @@ step equivalence make -s equivalence
 # Constraints and taps of the placed design in every mode
 step early make -s early
 
-# Floorplan and scan targets, and the check seen to fail once
+# Floorplan and scan targets, and the checks seen to fail once
 step floorplan make -s check-floorplan
+
+# Scan shift through every chain of the placed netlist, and the
+# broken chain that must fail
+step scan-shift make -s scan-shift scan-shift-case
+
+# No control output unknown after reset, and the case that must fail
+step reset-xcheck make -s reset-xcheck reset-xcheck-case
+
+# Clock mux switch in both directions under traffic, and the case
+# that must fail
+step mux-switch make -s mux-switch mux-switch-case
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
