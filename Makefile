@@ -145,21 +145,22 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/route.log
 	touch $@
 
-# Last violations mended on the routed database: hold at the fast
-# corner in each mode, then setup at the slow one, each pass on the
-# last one's database.
-ECO_PASSES := SHIFT:fast FUNC_LO:fast FUNC_HI:fast FUNC_LO:slow FUNC_HI:slow
+# Last violations mended on the routed database, each pass on the
+# last one's database: setup at the slow corner, hold at the fast one
+# in every mode, then hold at the slow one with setup guarded.
+ECO_PASSES := FUNC_HI:slow:setup FUNC_LO:slow:setup SHIFT:fast:hold FUNC_LO:fast:hold \
+              FUNC_HI:fast:hold SHIFT:slow:hold FUNC_LO:slow:hold FUNC_HI:slow:hold
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	cp $(FLOW)/route.odb $(FLOW)/eco_pass.odb
 	for pass in $(ECO_PASSES); do \
-	    mode=$${pass%:*}; corner=$${pass#*:}; \
-	    MODE=$$mode CORNER=$$corner MODE_SDC=constraints/tsa_$${mode,,}.sdc \
+	    IFS=: read -r mode corner kind <<< "$$pass"; \
+	    MODE=$$mode CORNER=$$corner KIND=$$kind MODE_SDC=constraints/tsa_$${mode,,}.sdc \
 	    ECO_IN=$(FLOW)/eco_pass.odb ECO_OUT=$(FLOW)/eco_next.odb \
-	    $(LAYOUT) flow/eco.tcl > $(FLOW)/eco_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    $(LAYOUT) flow/eco.tcl > $(FLOW)/eco_$${mode}_$${corner}_$$kind.log 2>&1 || exit 1; \
 	    mv $(FLOW)/eco_next.odb $(FLOW)/eco_pass.odb; \
 	    mv $(FLOW)/eco_next.def $(FLOW)/eco.def; \
-	    cat $(FLOW)/eco_$${mode}_$$corner.rpt; \
+	    echo "$$pass: $$(paste -sd' ' $(FLOW)/eco_$${mode}_$${corner}_$$kind.rpt)"; \
 	done
 	mv $(FLOW)/eco_pass.odb $(FLOW)/eco.odb
 	touch $@
@@ -311,9 +312,8 @@ ci:
 
 # Layout picture of the routed design, for the README
 .PHONY: picture
-picture: final
-	PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=doc/images/tsa_layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash scripts/layout_picture.tcl > $(FLOW)/picture.log 2>&1
+picture: gds
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW)/6_final.gds doc/images/tsa_layout.png
 
 # ==============================================================
 # Project checks

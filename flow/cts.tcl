@@ -113,6 +113,61 @@ clock_tree_synthesis -root_buf $cts_root -buf_list $cts_buffers \
     -max_skew [expr {$skew_limit * 0.75}] -apply_ndr none -clone_clock_gates
 
 # ==============================================================
+# Mux inputs
+# ==============================================================
+
+# The tree builder treats the mux input as a sink of clk_hi and
+# clk_lo and puts a buffer ahead of the entry buffer and another
+# behind it, which cost 35 ps of the 100 ps that the pin-to-root path
+# may take. The mux input is joined to the entry buffer again, the
+# entry buffer to the pin, and buffers left without a load go.
+set mux [$block findInst u_clocks.u_core_mux.u_cell]
+foreach name {clk_hi clk_lo} {
+    set entry_net [$block findNet ${name}_entry]
+    set buffer [$block findInst ${name}_entry_buffer]
+    set reached [list $entry_net]
+    set queue [list $entry_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend reached [$output getNet]
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] in $reached} {
+            $iterm disconnect
+            $iterm connect $entry_net
+        }
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$block findBTerm $name] getNet]
+}
+
+# Buffers of the tree with nothing left to drive
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        set removed 1
+    }
+}
+
+# ==============================================================
 # Macro clock taps
 # ==============================================================
 

@@ -4,15 +4,21 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# One mode and one corner a session, as sign-off times them. Hold
-# passes run at the fast corner and setup passes at the slow one.
+# One mode and one corner a session, as sign-off times them. A setup
+# pass leaves hold alone; the other passes mend both, and setup is
+# guarded only where the slow corner is loaded.
 set mode   $::env(MODE)
 set corner $::env(CORNER)
+set kind   $::env(KIND)
 set ::clock_tree_built 1
 
 read_kit $corner
 read_db $::env(ECO_IN)
 read_constraints $::env(MODE_SDC)
+
+# Repairs aim 10% under the libraries' slew limit, which sign-off's
+# own extraction reads a little higher than the router's.
+set_max_transition $eco_max_slew [current_design]
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_parasitics
@@ -27,12 +33,12 @@ remove_fillers
 
 define_process_corner -ext_model_index 0 X
 set repair_args [list -rounds 3 -setup_margin 0 -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]]
-if {$corner eq "fast"} {
-    repair_routed_timing {*}$repair_args
-} else {
+if {$kind eq "setup"} {
     repair_routed_timing {*}$repair_args -skip_hold
+} else {
+    repair_routed_timing {*}$repair_args
 }
 
 filler_placement $filler_cells
@@ -45,7 +51,7 @@ check_supplies
 # ==============================================================
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set report [open $flow_dir/eco_${mode}_$corner.rpt w]
+set report [open $flow_dir/eco_${mode}_${corner}_$kind.rpt w]
 puts $report [format "setup_wns_ps  %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "hold_wns_ps   %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $report

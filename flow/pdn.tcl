@@ -38,13 +38,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Sparse straps carry the rails up to the mesh.
+# Sparse straps carry the rails up to the mesh. M6 runs at half the
+# pitch of M7, because each macro's M5 straps reach the core grid only
+# where M6 crosses them: at 10.8 um the bridge's register files drew
+# their current through two straps a rail and dropped 4%.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 
 # Mesh under the bumps
-add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -offset 4.0
+# M8 carries no signal, so it runs at half the bump pitch and takes
+# the current sideways to the edge columns, where one rail's nearest
+# M9 strap is 45 um away.
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing [expr {$bump_pitch / 4.0 - $m9_width}] \
+    -pitch [expr {$bump_pitch / 2.0}] -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
     -offset [expr {$m9_offset - $m9_width / 2.0}]
 

@@ -20,8 +20,13 @@ set block [ord::get_db_block]
 global_placement -timing_driven -incremental -density $place_density
 
 # Every port that switches meets a buffer first, so that the logic
-# behind it sees a known drive and load.
+# behind it sees a known drive and load. mac_clk is left out: the
+# clock tree stage drives it from a buffer beside the mux, and a port
+# buffer at the west edge would load the core clock's root.
+set forwarded [get_nets -of_objects [get_ports mac_clk]]
+set_dont_touch $forwarded
 buffer_ports -inputs -outputs
+unset_dont_touch $forwarded
 
 estimate_parasitics -placement
 repair_design

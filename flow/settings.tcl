@@ -146,6 +146,7 @@ set skew_limit      80.0
 
 set route_adjustment 0.25
 set eco_hold_margin  3.0
+set eco_max_slew     288
 # Filler of each threshold voltage, since a gap takes the implant
 # of the cells beside it and the taps are RVT.
 set filler_cells {}
