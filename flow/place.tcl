@@ -28,6 +28,19 @@ set_dont_touch $forwarded
 buffer_ports -inputs -outputs
 unset_dont_touch $forwarded
 
+# Later repairs may take a port buffer out again (apb_pwdata[31] lost
+# its own in route_4), so the cell at each signal port is kept.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] eq "mac_clk"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 
