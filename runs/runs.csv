@@ -20,3 +20,7 @@ equivalence_1d,2026-12-20,9945e26 with uncommitted flow and RTL edits,equivalenc
 place_1h2,2026-12-20,9945e26 with uncommitted RTL edits (density 0.55; taken back),place,-72.3,-12406.9,-11.5,,,,,
 place_2,2026-12-20,41025c0,place,16.6,0.0,-9.7,,,89067,29776.0,56.7
 place_3,2026-12-20,c2dc18b,place,38.5,0.0,-9.4,,,90937,30010.1,56.8
+route_1,2026-12-20,1721cc0 with the new stage scripts,routed and GDS (sign-off stopped),2.2,0.0,-7.3,104 tracks,0,115737,,
+route_2,2026-12-20,b196c20 with uncommitted flow edits,routed and GDS (sign-off stopped),30.4,0.0,8.5,76 tracks,0,117741,32664,62
+route_3,2026-12-20,62fe3c7,routed and GDS,16.3,0.0,6.4,88 tracks,0,116442,32045,61
+route_4,2026-12-20,2dc8854,routed and GDS,3.1,0.0,9.1,134 tracks,0,118303,32223,61
