@@ -43,7 +43,22 @@ mode and at both corners. The delay cells took 3,147 cells out of the hold
 repair; most of the rest still end on scan inputs, where neighbouring flops
 on different branches of the tree differ by up to 45 ps.
 
-3 Open
+3 Sign-off
+==========
+
+The whole sign-off run on this database (signoff_3, recorded in
+runs/signoff.csv) took 2 h 22 min, most of it in the audit of exceptions and
+constraints. Its verdict::
+
+    SIGNOFF FAIL tsa (not signed off): 25 passed; failed: ir, electrical;
+    open: mutants
+
+Setup slack at SS was +29.2 ps (FUNC_HI), +82.4 ps (FUNC_LO) and +642.6 ps
+(SHIFT); hold was at least +26.9 ps at SS, +16.9 ps at TT and +10.7 ps at FF.
+Clock skew read 55.0 ps, port skew 40.8 ps and clock slew 27.5 ps. The drop
+and slew failures are in route_4.rst.
+
+4 Open
 ======
 
 The scan chains are stitched by location before the tree exists, so a chain
