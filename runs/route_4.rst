@@ -71,3 +71,22 @@ are now kept (commit 2dc8854), and the table gives that database.
 
 The sign-off figures of route_4 are in the README (run route4b, a partial
 run of the layout, timing and drop checks).
+
+4 Hold in SHIFT at the input ports
+==================================
+
+The partial sign-off run route4b found hold missed in SHIFT on the input
+paths from the emulator link::
+
+    fail hold/SHIFT/FF: -0.007939 ns, emu_rx_data[39] to
+         u_emu_bridge.rx_port_data[39]$_DFFE_PP_/D; 27 of 52092 endpoints miss
+    fail hold/SHIFT/TT: -0.001451 ns, 1 of 52092 endpoints miss
+
+The project's own reading of the same database put SHIFT hold at FF at
++9.5 ps, so no ECO pass saw these paths. A trial ECO with a 20 ps hold margin
+on the SHIFT pass at the fast corner (run route4c, not kept) left them as
+they were: 26 endpoints at -7.9 ps. Each of these paths runs from the port
+through its port buffer, which is kept dont-touch since commit 2dc8854; that
+may keep the repair from buffering there, which was not checked. The next
+step is a hold pass on these nets against sign-off's own parasitics.
+
