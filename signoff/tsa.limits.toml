@@ -172,3 +172,14 @@ max    = 3.0
 [[goal]]
 figure = "bench_ack_latency_cycles"
 max    = 13
+
+# ==============================================================
+# Outline, fixed at RTL freeze
+# ==============================================================
+
+# Die 272.970 x 206.280 um: 52% utilization at the floorplan, core
+# about 4:3 with the north and south edges long
+[[goal]]
+figure = "die_area_um2"
+min    = 56300
+max    = 56310
