@@ -296,7 +296,7 @@ check-floorplan-case:
 	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; \
 	fi
 	grep -q 'dma_in_valid' $(FLOW)/floorplan_pin_moved.log
-	for case in utilization slvt; do \
+	for case in outline slvt; do \
 	    $(PYTHON) tests/cases/floorplan_bad_gen.py $$case > $(FLOW)/floorplan_$$case.def; \
 	    cmp tests/cases/floorplan_$$case.def $(FLOW)/floorplan_$$case.def || exit 1; \
 	    if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_$$case.def \

@@ -698,8 +698,12 @@ aspect ratio of 1.29. A 4:3 rectangle of the same area would be 175.3 um tall,
 too short for the staging column. The physical additions of Table 10 bring the
 placed utilization to about 55%.
 
-The outline is fixed at RTL freeze from the first synthesis. The measured core
-size, cell area and utilization of the first placement are recorded in runs/.
+The outline was fixed at RTL freeze (09aae74), where the netlist filled 52.00%
+of the core at the floorplan: die 272.970 x 206.280 um (56,308 um2), core
+268.650 x 201.960 um (54,257 um2) inside a 2.16 um margin. The flow settings
+hold the die size, and the floorplan takes it as given, so a later netlist
+change moves the utilization and not the die. The floorplan stage reports the
+utilization, and the floorplan check holds the die to the frozen size.
 
 12.2 Regions
 ------------

@@ -54,16 +54,6 @@ foreach inst [$block getInsts] {
 # Outline
 # ==============================================================
 
-# The core is about 4:3 at the target utilization, taps included,
-# but never lower than the staging column needs: two 84 um macros,
-# each 3 um from its core edge, with the feedthrough bands.
-proc core_size {area} {
-    set height [expr {max($::core_min_height, sqrt($area * $::core_aspect))}]
-    set height [expr {ceil($height / (2 * $::row_height)) * 2 * $::row_height}]
-    set width  [snap [expr {$area / $height}] $::site_width]
-    list $width $height
-}
-
 proc tap_count {} {
     set count 0
     foreach inst [$::block getInsts] {
@@ -130,42 +120,24 @@ proc utilization {} {
     expr {$used / ([um [$core dx]] * [um [$core dy]])}
 }
 
-# Taps add area after the outline is drawn, so the outline is
-# drawn again until the utilization lands on target.
-set area [expr {($cell_area + $macro_area) / $target_utilization}]
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-    lassign [core_size $area] core_width core_height
-    set die_width  [expr {$core_width + 2 * $core_margin}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
-    initialize_floorplan -site $site \
-        -die_area  [list 0 0 $die_width $die_height] \
-        -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-    foreach grid [$block getTrackGrids] { odb::dbTrackGrid_destroy $grid }
-    source $platform_dir/openRoad/make_tracks.tcl
-    place_macros $core_width $core_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+foreach grid [$block getTrackGrids] { odb::dbTrackGrid_destroy $grid }
+source $platform_dir/openRoad/make_tracks.tcl
+place_macros $core_width $core_height
 
-    # Rows around macros are cut, and pieces too short for a tap
-    # are dropped, so no cell sits beside a macro without one.
-    tapcell -tapcell_master $tap_master -endcap_master $tap_master \
-        -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo \
-        -row_min_width $row_min_width
+# Rows around macros are cut, and pieces too short for a tap are
+# dropped, so no cell sits beside a macro without one.
+tapcell -tapcell_master $tap_master -endcap_master $tap_master \
+    -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo \
+    -row_min_width $row_min_width
 
-    set reached [utilization]
-    puts [format "outline %.2f x %.2f um, utilization %.2f%%" $core_width $core_height [expr {100 * $reached}]]
-    if {abs($reached - $target_utilization) < 0.002} break
-    set area [expr {$area * $reached / $target_utilization}]
+set reached [utilization]
+puts [format "outline %.3f x %.3f um, utilization %.2f%%" $die_width $die_height [expr {100 * $reached}]]
 
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $tap_master} { odb::dbInst_destroy $inst }
-    }
-    foreach row [$block getRows] { odb::dbRow_destroy $row }
-    foreach inst [concat $qp_rams $staging_rams $read_table $bridge_rams] {
-        $inst setPlacementStatus PLACED
-    }
-}
-if {abs($reached - $target_utilization) >= 0.01} {
-    error "utilization [format %.3f $reached] is off the target $target_utilization"
-}
 foreach inst [concat $qp_rams $staging_rams $read_table $bridge_rams] {
     $inst setPlacementStatus FIRM
 }
@@ -291,8 +263,6 @@ proc spread {names layer first last fixed horizontal} {
     return $positions
 }
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 set scan_room  12.0
 set first_x    [expr {$core_margin + $scan_room}]
 set last_x     [expr {$die_width - $core_margin - $scan_room}]
@@ -316,6 +286,8 @@ spread $east $pin_layer_horizontal [expr {$die_height - $core_margin - 1.0}] [ex
 check_macros
 
 set report [open $flow_dir/floorplan.rpt w]
+puts $report [format "die_width_um     %.3f" $die_width]
+puts $report [format "die_height_um    %.3f" $die_height]
 puts $report [format "core_width_um    %.3f" $core_width]
 puts $report [format "core_height_um   %.3f" $core_height]
 puts $report [format "cell_area_um2    %.1f" $cell_area]

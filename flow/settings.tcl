@@ -71,9 +71,11 @@ set hold_cells {
 # Floorplan
 # ==============================================================
 
-set target_utilization 0.52
-set core_aspect        0.75
-set core_min_height    178.0
+# Outline frozen at RTL freeze, in um. It gave 52% utilization at
+# the floorplan, and later netlist changes move the utilization, not
+# the die.
+set die_width          272.970
+set die_height         206.280
 set core_margin        2.16
 
 # Macro keep-outs, in um

@@ -100,7 +100,16 @@ class Report:
             self.failures += 1
 
 
-def check_utilization(report, design, sizes, settings):
+def check_outline(report, design, settings):
+    units = design["units"]
+    x0, y0, x1, y1 = (v / units for v in design["die"])
+    width, height = x1 - x0, y1 - y0
+    frozen = float(settings["die_width"]), float(settings["die_height"])
+    report.result("outline", abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005,
+                  f"die {width:.3f} x {height:.3f} um, frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+
+
+def utilization(design, sizes, settings):
     units = design["units"]
     margin = float(settings["core_margin"])
     x0, y0, x1, y1 = (v / units for v in design["die"])
@@ -114,12 +123,8 @@ def check_utilization(report, design, sizes, settings):
         width, height = sizes[component["master"]]
         used += width * height
     if missing:
-        report.result("utilization", False, f"no LEF size for {sorted(missing)[:5]}")
-        return
-    target = 100 * float(settings["target_utilization"])
-    reached = 100 * used / core
-    report.result("utilization", abs(reached - target) <= 1.0,
-                  f"{reached:.2f}% of {core:.0f} um2, target {target:.0f}% within 1 point")
+        sys.exit(f"no LEF size for {sorted(missing)[:5]}")
+    return 100 * used / core, core
 
 
 def check_vt(report, design, limit_pct):
@@ -259,7 +264,7 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the utilization")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF)
-    parser.add_argument("--only", choices=["pins", "utilization", "slvt"])
+    parser.add_argument("--only", choices=["pins", "outline", "slvt"])
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="largest SLVT share, in percent")
     args = parser.parse_args()
 
@@ -267,8 +272,8 @@ def main():
     design = read_def(args.def_file)
     report = Report()
 
-    if args.only == "utilization":
-        check_utilization(report, design, read_lef_sizes(args.lef_dir), settings)
+    if args.only == "outline":
+        check_outline(report, design, settings)
     elif args.only == "slvt":
         check_vt(report, design, args.slvt_limit)
     else:
@@ -277,7 +282,9 @@ def main():
         sizes = read_lef_sizes(args.lef_dir)
         if not args.floorplan or not args.chains:
             sys.exit("--floorplan and --chains are needed for the whole check")
-        check_utilization(report, read_def(args.floorplan), sizes, settings)
+        check_outline(report, design, settings)
+        reached, core = utilization(read_def(args.floorplan), sizes, settings)
+        print(f"utilization at the floorplan {reached:.2f}% of {core:.0f} um2 (52% at RTL freeze)")
         check_macros(report, design, sizes, settings)
         check_chains(report, args.chains, settings)
         check_layers(report, design, settings)
