@@ -102,7 +102,8 @@
       "+test=rst_emu",
       "+test=rst_ft",
       "+test=rst_apb",
-      "+test=clock_switch"
+      "+test=clock_switch",
+      "+test=tx_windows"
     ],
     "timescale": "1ns/1ps"
   },

@@ -455,12 +455,35 @@ specification Section 5.2). +test=reads covers a tear-down, a set-up again and
 retry exhaustion, each followed by READs of other QPs that must be answered,
 and a stale response that must be discarded and counted. It passes.
 
-Three points were found by reasoning while RV-01 was fixed and have no probe
-or run. A timer event already in the QP unit's pipeline can, in the few
-cycles before the sent event of the chain's oldest packet is taken, see a
-passed deadline and a head that no longer waits, and replay with a charge.
+Three points were found by reasoning while RV-01 was fixed. Each now has a
+case (tsa verification, Section 14).
+
+A timer event already in the QP unit's pipeline can, in the few cycles before
+the sent event of the chain's oldest packet is taken, see a passed deadline
+and a head that no longer waits, and replay with a charge. +test=timer_window
+places the last beat of a waiting replay at 27 offsets against the sweep's
+read of its deadline. It fails at two adjacent offsets with a second replay
+and RETRIES one too high, and stays outside the sign-off list as a known
+miss. The MAC takes the last beat in the cycle in which the sweep reads the
+QP, which clears the packet's waiting flag at once. The timer event and the
+sent event are then both ready in the next cycle, and the timer source comes
+first in the QP unit's priority order, so it is applied with the old
+deadline one cycle before the sent event sets a new one.
+
 A packet that started before its chain was freed can report its sent event
 long after, with mac_tx_tready low, and so push back the deadline of a new
-chain of the same QP set up in the meantime by up to one retry delay. The
-last response of a READ still lowers READ when the scheduler takes its last
-line, not when the MAC takes its last beat.
+chain of the same QP set up in the meantime by up to one retry delay.
++test=tx_windows holds a 1,000-byte request at its last beat, sets the QP up
+again, hands a new request and raises tready at 16 times from 0 to 150
+cycles after the set-up. The new request is always sent again within the
+specified time, and it passes. The window was not reached: mac_tx sends one
+frame at a time, so the new chain's first request cannot leave before the
+old packet's sent event.
+
+The last response of a READ still lowers READ when the scheduler takes its
+last line, not when the MAC takes its last beat. The interface specification
+(Section 4.2) now states this moment and that the released response still
+leaves after the READ response. +test=tx_windows holds tready low for 40
+cycles at each of the last six beats of a READ's last response, with a held
+ACK and with a held NAK, and checks that neither leaves before that beat. It
+passes.

@@ -256,7 +256,15 @@ NAK (PSN) and RNR NAK of that QP is held, a newer one replacing a held one,
 and the held response is sent after the last or only read response that
 brings READ to zero. READ is lowered, and a held response released, when the
 last beat of a READ's last or only response has been read for sending, not
-when the emulator hands the response over. A set-up or tear-down of the QP
+when the emulator hands the response over and not when mac_tx takes that
+beat. With mac_tx_tready low the released response can therefore be queued
+while the READ response is still on mac_tx. It cannot leave first, because
+packets leave whole and in the order in which they were read for sending, so
+the peer sees the READ response's last beat before the released response and
+responses on one QP still leave in PSN order. This moment differs from the
+one at which a request counts as sent (Section 4.4), which sets a deadline. A
+READ response has no deadline, so the earlier moment changes nothing that a
+peer can see. A set-up or tear-down of the QP
 (Sections 5.2 and 7.4) and its change to ERROR at retry exhaustion
 (Section 4.3) discard its held response, which is then never sent, because no
 READ response can release it any more.
@@ -346,6 +354,15 @@ into the newest waiting event of its QP when that one is an ACK too. Any other
 ACK, NAK or RNR NAK that finds the four places taken is dropped and counted in
 RX_DROPPED, and a READ response that needs a place then is not taken, as if
 the fabric had lost it.
+
+A place is freed when the QP table applies its event, and the table applies
+the next event only once the chain walk of the one before has ended. A burst
+of responses right behind an ACK that frees a long chain can therefore find
+the places taken. A dropped ACK has no effect on its QP. The requests that it
+covered stay in the chain until a later ACK covers them, or until the
+deadline passes and the chain is sent again from its head with RTRY
+advanced, as after a loss in the fabric. A dropped NAK or RNR NAK is
+recovered in the same way.
 
 A received CNP produces a CNP_RECEIVED notice, and a CNP_RECEIVED notice of a
 QP that has not yet been sent may stand for later ones of the same QP. The

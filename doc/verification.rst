@@ -76,10 +76,10 @@ Table 1 lists the runs. Each ends with ``BENCH PASS`` when every check passed,
 and with ``BENCH FAIL`` and ``$error`` otherwise. A watchdog ends a run after
 3 ms of simulated time. A quiet point that is not reached within 60 us is
 reported and passed over, and the third such miss ends the run, because the
-design is then taken to be stuck. The first twelve runs are the bench's list
-for sign-off. The last one fails on the present design and is not in that
-list. The project's own simulation target runs it as a listed miss, with its
-reason in tests/known_misses.txt (Section 3).
+design is then taken to be stuck. The first thirteen runs are the bench's
+list for sign-off. The last two fail on the present design and are not in
+that list. The project's own simulation target runs them as listed misses,
+with their reasons in tests/known_misses.txt (Sections 3 and 14).
 
 .. table:: Table 1. Runs
 
@@ -154,8 +154,14 @@ reason in tests/known_misses.txt (Section 3).
    +test=rst_apb           presetn alone in mid-traffic in FUNC_LO.                            DR-04
    +test=clock_switch      Six CONTROL switches, both ways, under traffic, each at another
                            phase of pclk against the sources, with tready random.
+   +test=tx_windows        A long request held at its last beat while its QP is set up again   Section 14
+                           and a new request is handed, READ responses held at their end,
+                           a fifth ACK or NAK that finds the requester places taken, and
+                           ACKs with their CNPs behind tready.
    +test=deadlock          The block's side of two adapters that fill both transmit halves     SR-04, LR-05
                            while each holds its ACKs behind a READ.
+   +test=timer_window      A replay whose last beat is placed at 27 offsets against the        Section 14
+                           sweep's read of its deadline.
    ======================  ==================================================================  ==============
 
 The 64-page burst holds mac_tx_tready low and hands eleven 5-page packets, one
@@ -1111,12 +1117,11 @@ response, and QPs are set up by QP_SETUP flits and set up again over the APB.
                                         passes leave no entry offset without a cancelled READ.
    ===================  ==============  ===================================================================
 
-The model counts the READ field of QPs 50 and 53, which the tear-down and the
-retry exhaustion of Section 11 leave undefined, toward the 128 entries, where
-the table holds none of their READs. Both QPs are set up again before the
-full table case, so that the model expects no refusal. The model also drops a
-cancelled READ only when the next response is matched, so the generator drops
-those that the table has passed before it counts room for new READs.
+The reference model counts the entries of its own outstanding-read table
+toward the 128, cancelled READs included until they leave, and a cancelled
+READ leaves as soon as it is the oldest entry. The READ field of a QP that is
+torn down or in ERROR is not compared, since the specification leaves it
+undefined. QPs 50 and 53 therefore need no set-up before the full table case.
 
 The cases were run against copies of the RTL, made in the build folder and
 not kept, in which the QPN and mark write of the table was changed as the
@@ -1168,3 +1173,94 @@ before. The twelve listed runs pass, and +test=deadlock fails as before. They
 took 12.5 s together by the simulator's wall times (project simulation target,
 Verilator 5.046 at -O1, four build threads, one run after another) on a
 machine that ran other jobs, and +test=reads alone took 2.2 s.
+
+14 Cases of the transmit-path windows
+=====================================
+
+Three windows of the transmit path were found by reasoning (design review,
+Section 5), and two more points concern the requester places and the
+response queue. Table 18 gives the cases. The first stands alone in
++test=timer_window, because it fails, and the others are in
++test=tx_windows. Cycles are core cycles at clk_hi, and a tick is 100 cycles
+unless stated.
+
+The sweep reads each QP's deadline once a period, which the ports do not
+show. With a silent peer and a retry delay of 2 ticks, every read finds the
+deadline passed, so each replay follows a read by a fixed latency and the
+replays mark the period (512 cycles in this run). The testbench fails the
+case when the three replays are not equally spaced or when the last beat is
+not taken at the cycle asked.
+
+.. table:: Table 18. Cases of the transmit-path windows
+
+   =================  =====  ==================================================================
+   Case               QP     Stimulus and check
+   =================  =====  ==================================================================
+   Timer before the   10     The peer is silent and the deadline sends a SEND only of 16 bytes
+   sent event                (3 beats) again three times. tready then falls, the fourth replay
+                             waits while its deadline passes, the peer is made to answer, and
+                             tready rises so that the fourth replay's last beat is taken at an
+                             offset from -24 to +2 cycles against the cycle at which the sixth
+                             replay would have been taken. There must be exactly four
+                             replays, RETRIES must read 4, and RTRY must read 0 after the ACK.
+   Sent event after   11     A SEND only of 1,000 bytes is held by tready at its last beat.
+   a set-up                  The QP is set up again with UPSN one past it, a SEND of 16 bytes
+                             is handed, and tready rises 0 to 150 cycles after the set-up,
+                             in steps of 10. The peer is silent, and the new SEND must be sent
+                             again 300 to 1,368 cycles after its last beat (retry delay 4).
+   READ response      12,    A READ of 2,048 bytes and a WRITE whose ACK is held. tready falls
+   held at its end    13     for 40 cycles when the last response has 0 to 5 beats to go after
+                             the offered one. The ACK must leave after the response's last
+                             beat, and the testbench fails the case when no response was held.
+                             QP 13 does the same with a sequence error, whose NAK replaces
+                             the held ACK, at 0 and 2 beats.
+   Fifth response     20 to  A retry delay of 31 ticks of 200 cycles. QP 20 has a chain of 32
+   dropped            25,    packets, and QPs 21 to 25 have four each. An ACK of QP 20's chain
+                      30 to  is followed by five responses, one each on QPs 21 to 25, three
+                      35     cycles apart. The fifth must be dropped and RX_DROPPED must read 1.
+                             A later ACK must then free QP 25's chain with no replay. On QPs
+                             30 to 35 the second and fourth responses are NAKs (PSN), and no
+                             later ACK comes, so QP 35's chain must be sent again at its
+                             deadline and answered.
+   ACK and CNP        40 to  tready is held low while a CE-marked SEND arrives on QP 40, then
+   behind tready      43     with a SEND of QP 41 ahead of it, then with CE-marked SENDs on
+                             QPs 40, 42 and 43. Every ACK and CNP must leave once tready rises,
+                             and the counters must match what the testbench saw.
+   =================  =====  ==================================================================
+
+Table 19 gives the results on the present RTL, with the programs written by
+the present generator. The runs were made by the project's simulation target
+with Verilator 5.046 at -O1. By the simulator's wall times, one run after
+another, +test=tx_windows took 1.8 s and +test=timer_window 2.3 s, and the
+thirteen listed runs took 17.3 s together.
+
+.. table:: Table 19. Results of the transmit-path cases
+
+   ====================  ==================  ===============================================================
+   Case                  Run                 Result
+   ====================  ==================  ===============================================================
+   Timer before the      +test=timer_window  Fails at offsets -16 and -15, passes at the 25 others. At -16
+   sent event                                the fourth replay's last beat is taken at cycle 42,267 and a
+                                             fifth replay starts 14 cycles later. The first report is "QP
+                                             10 sent its chain again 5 times, at most 4 expected" at 42,555
+                                             ns, then "APB read 0x044: 0x00000005, expected 0x00000004".
+                                             Listed miss.
+   Sent event after a    +test=tx_windows    Passes. The replays follow the new SEND's last beat by 575 to
+   set-up                                    713 cycles. The old request's sent event cannot come after the
+                                             new chain's first send, because mac_tx sends one frame at a
+                                             time, so the window was not reached.
+   READ response held    +test=tx_windows    Passes at every offset. No ACK or NAK left before the last
+   at its end                                beat of the READ's last response.
+   Fifth response        +test=tx_windows    Passes in both forms.
+   dropped
+   ACK and CNP behind    +test=tx_windows    Passes in the three forms. Each ACK left ahead of its CNP, by
+   tready                                    the testbench's trace.
+   ====================  ==================  ===============================================================
+
+The new checks were run on wrong programs written in the build folder and not
+kept. A hold point of 40 beats, which a 1,024-byte response never reaches,
+failed with "0 of 1 READ responses held at their end within 20000 cycles". A
+stale ACK in place of QP 20's, so that no walk holds the places, failed with
+"APB read 0x024: 0x00000000, expected 0x00000001". While the release was
+first placed, the check of the last beat's cycle reported each offset missed
+by one cycle ("last beat -5 cycles after the sweep visit, -6 asked").

@@ -533,6 +533,7 @@ class QpRecord:
         self.pend = 0
         self.rtry = 0
         self.read = 0
+        self.read_defined = True
         self.state = FREE
         self.rqpn = 0
         self.chain = []
@@ -546,6 +547,7 @@ class QpRecord:
 
 # Fields of the record that the specification fixes at a quiescent point
 RECORD_MASK_SPEC = ((1 << 85) - 1) | (((1 << 24) - 1) << 103) | (1 << 127)
+RECORD_MASK_READ = 7 << 80
 
 
 class Response:
@@ -592,9 +594,11 @@ class Model:
             qp.pend = 0
             qp.rtry = 0
             qp.read = 0
+            qp.read_defined = True
             qp.state = READY
         else:
             qp.state = FREE
+            self.forget_reads(qp)
         qp.chain = []
 
     def core_reset(self):
@@ -666,9 +670,26 @@ class Model:
         for entry in self.read_table:
             if entry.qpn == qpn:
                 entry.cancelled = True
+        self.retire_cancelled()
+
+    def retire_cancelled(self):
+        """Cancelled READs leave the table once they are the oldest entry."""
+        while self.read_table and self.read_table[0].cancelled:
+            self.read_table.pop(0)
 
     def outstanding_reads(self):
-        return sum(qp.read for qp in self.qps)
+        return len(self.read_table)
+
+    def forget_reads(self, qp):
+        """READ is undefined after a tear-down or the change to ERROR."""
+        qp.read = 0
+        qp.read_defined = False
+
+    def record_mask(self, qpn):
+        """Record bits that a QP_COMMAND read must match."""
+        if self.qps[qpn].read_defined:
+            return RECORD_MASK_SPEC
+        return RECORD_MASK_SPEC & ~RECORD_MASK_READ
 
     def receive(self, frame, tuser=False, room=True):
         """Receive one frame from the MAC. room: the receive half had 37 lines at its first beat."""
@@ -848,14 +869,13 @@ class Model:
         """A READ response from the emulator, for a QP in READY or NAK_SENT.
         Returns whether it is sent. It is matched against the oldest READ
         that is not cancelled, and one that falls outside it is discarded."""
-        while self.read_table and self.read_table[0].cancelled:
-            self.read_table.pop(0)
         entry = self.read_table[0] if self.read_table else None
         if entry is None or entry.qpn != qpn or (psn - entry.psn) % PSN_MODULUS >= entry.count:
             self.counters["RX_DROPPED"] += 1
             return False
         if opcode in (READ_RESP_LAST, READ_RESP_ONLY):
             self.read_table.pop(0)
+            self.retire_cancelled()
         self.read_response_sent(qpn, opcode)
         return True
 
@@ -877,6 +897,7 @@ class Model:
         qp.chain = []
         qp.rtry = 0
         qp.state = ERROR
+        self.forget_reads(qp)
         self.counters["RETRY_FAILURES"] += 1
         return error_flit(qpn, 1)
 

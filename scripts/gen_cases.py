@@ -234,6 +234,7 @@ class Program:
     def read_qp(self, qpn, mask=m.RECORD_MASK_SPEC, record=None):
         if record is None:
             record = self.model.qps[qpn].word()
+        mask &= self.model.record_mask(qpn)
         self.apb_write(m.REG_QP_INDEX, qpn)
         self.apb_write(m.REG_QP_COMMAND, 2)
         for i in range(4):
@@ -1798,9 +1799,6 @@ def full_table_roll(p, live, torn, shift):
         while table and not table[0][1]:
             table.pop(0)
             freed += 1
-        # The model drops cancelled READs only when it matches the next response
-        while p.model.read_table and p.model.read_table[0].cancelled:
-            p.model.read_table.pop(0)
         for _ in range(freed):
             qpn = pick(pool)
             table.append((qpn, True, read_of(qpn)))
@@ -1873,11 +1871,6 @@ def run_reads():
     cancelled_reads(p, 50, 51, 52, 53, 4)
     cancel_sweep(p, [54, 55, 56], [57, 58, 59, 60])
 
-    # The READ field of a QP torn down or in ERROR is undefined, and the model
-    # keeps counting it toward the 128, so both are set up before the table
-    # is filled
-    p.setup(50, epsn=0x6000, upsn=0xE050, via_apb=True)
-    p.setup(53, epsn=0x6000, upsn=0xE053, via_apb=True)
     full_table_roll(p, list(range(180, 186)), list(range(186, 200)), 0)
     full_table_roll(p, list(range(180, 186)), list(range(186, 200)), 2)
     p.clear_counters()
@@ -2613,6 +2606,272 @@ def run_clock_switch():
     return p
 
 
+# ==============================================================
+# Transmit-path windows
+# ==============================================================
+
+SET_LAST_HOLD = 21
+PHASE_REPLAY_RELEASE = 31
+PHASE_TX_DONE = 32
+
+
+def request_beats(length):
+    """Beats on mac_tx of an IPv4 SEND only of length bytes."""
+    return m.beats(14 + 20 + 8 + 12 + length + 4)
+
+
+def set_timeout(p, delay):
+    p.apb_write(m.REG_TIMEOUT, (2 << 8) | delay)
+    p.model.timeout = (2 << 8) | delay
+
+
+def timer_before_sent(p, qpn, offset, tick, delay):
+    """The silent peer lets the deadline send the chain again three times,
+    which shows the period at which the sweep reads the QP's deadline. The
+    fourth replay then waits behind tready while its deadline passes, and
+    tready rises so that its last beat is taken offset cycles from the
+    cycle at which a sixth replay would have been taken. Near the window a
+    timer event already on its way meets the replay's sent event. Exactly
+    four replays and four retries are allowed."""
+    p.mark()
+    p.setup(qpn, epsn=0x100, upsn=0x1000 + 0x10 * (offset + 32))
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.wait(50)
+    p.clear_counters()
+    p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
+    psn = p.block_psn[qpn]
+    p.hand(qpn, m.SEND_ONLY, 16)
+    p.phase(PHASE_HOLD_REPLAYS, qpn, 3)
+    p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
+    p.phase(PHASE_REPLAY_RELEASE, qpn, offset & FULL, request_beats(16))
+    p.model.transmit(True)
+    p.quiet()
+    p.phase(PHASE_NO_REPLAY, qpn, 4, 4)
+    p.apb_read(m.COUNTER_OFFSET["RETRIES"], 4)
+    p.model.qps[qpn].upsn = m.psn_add(psn, 1)
+    p.model.qps[qpn].chain = []
+    p.read_qp(qpn, RETRY_FIELDS)
+
+
+def sent_after_setup(p, qpn, release, tick, delay):
+    """A long request of the old chain is held by tready at its last beat
+    while the QP is set up again and a request of the new chain is handed.
+    tready rises release cycles after the set-up flit is sent. The new
+    request's first replay must follow its own last beat by one retry
+    delay, not by more."""
+    p.mark()
+    p.setup(qpn, epsn=0x200, upsn=0x2000 + 0x10 * release)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.wait(50)
+    p.clear_counters()
+    p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
+    old = p.block_psn[qpn]
+    p.hand(qpn, m.SEND_ONLY, 1000)
+
+    # Mode 3 holds the frame at its last beat
+    p.set(SET_TREADY, 3)
+    p.phase(PHASE_TX_HELD, 20, 20000)
+
+    # The old packet is in the request list of the testbench, and the new
+    # chain continues its PSNs so that the order checks still apply
+    p.setup(qpn, epsn=0x200, upsn=m.psn_add(old, 1))
+    p.hand(qpn, m.SEND_ONLY, 16)
+    p.wait(release)
+    p.set(SET_TREADY, 1)
+    p.phase(PHASE_SENT, qpn, m.psn_add(old, 1), 20000)
+    p.wait(late_deadline(tick, delay) + 200)
+    p.phase(PHASE_RETRY_TIME, qpn, (delay - 1) * tick, delay * tick + 768 + 200)
+    p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
+    p.quiet()
+    p.model.qps[qpn].upsn = m.psn_add(old, 2)
+    p.model.qps[qpn].chain = []
+    p.read_qp(qpn, RETRY_FIELDS)
+
+
+def read_end_hold(p, qpn, beats_left, hold):
+    """READ of two responses, then a WRITE whose ACK is held. tready falls
+    for hold cycles when the last response has beats_left beats to go after
+    the offered one, so READ is lowered while that response is still on
+    mac_tx. The ACK must leave after the response's last beat."""
+    p.mark()
+    p.setup(qpn, epsn=0x300 + 0x10 * beats_left, upsn=0x3000)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.wait(50)
+    read = p.packet(qpn, m.READ_REQUEST, dma_length=2048)
+    p.send(read.frame())
+    p.request(qpn, m.WRITE_ONLY, 256, gap=3)
+    p.wait_delivery(qpn, m.psn_add(p.fabric_psn[qpn], -1))
+    p.op(OP_SET, SET_LAST_HOLD, beats_left | (hold << 8))
+    p.set(SET_TREADY, 5)
+    p.read_responses(qpn, read.frame(), 2048, wait=False)
+    p.phase(PHASE_TX_DONE, 1, 20000)
+    p.quiet()
+    p.read_qp(qpn)
+
+
+def read_end_hold_nak(p, qpn, beats_left, hold):
+    """As read_end_hold, with a sequence error whose NAK replaces the held
+    ACK."""
+    p.mark()
+    p.setup(qpn, epsn=0x400 + 0x10 * beats_left, upsn=0x4000)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.wait(50)
+    read = p.packet(qpn, m.READ_REQUEST, dma_length=2048)
+    p.send(read.frame())
+    p.request(qpn, m.WRITE_ONLY, 256, gap=3)
+    p.request(qpn, m.SEND_ONLY, 16, psn=m.psn_add(p.fabric_psn[qpn], 2), gap=3)
+    p.fabric_psn[qpn] = m.psn_add(p.fabric_psn[qpn], -3)
+    p.wait_delivery(qpn, m.psn_add(p.fabric_psn[qpn], -1))
+    p.op(OP_SET, SET_LAST_HOLD, beats_left | (hold << 8))
+    p.set(SET_TREADY, 5)
+    p.read_responses(qpn, read.frame(), 2048, wait=False)
+    p.phase(PHASE_TX_DONE, 1, 20000)
+    p.quiet()
+    p.read_qp(qpn)
+
+
+def send_dropped(p, frame, gap=0):
+    """A response from the fabric that finds the requester places taken."""
+    p.model.counters["RX_PACKETS"] += 1
+    p.model.counters["RX_DROPPED"] += 1
+    p.now += gap + m.beats(len(frame))
+    p.lines += m.rx_lines(len(frame))
+    p.op(OP_FRAME, len(frame), gap)
+    p.words.extend(words_of(frame))
+
+
+def fifth_ack(p, long_qpn, qpns, later_ack, tick, delay, kinds):
+    """An ACK on long_qpn starts a walk of 32 packets, and five responses on
+    qpns follow in consecutive slots. The first four wait, the fifth finds
+    the four places taken and is dropped. Its requests are freed by a later
+    ACK, or else sent again at the deadline."""
+    p.mark()
+    set_timeout(p, delay)
+    for qpn in [long_qpn] + qpns:
+        p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
+    p.clear_counters()
+    first = {}
+    for qpn in [long_qpn] + qpns:
+        first[qpn] = p.block_psn[qpn]
+    for i in range(32):
+        p.hand(long_qpn, m.SEND_ONLY, 16)
+    for qpn in qpns:
+        for i in range(4):
+            p.hand(qpn, m.SEND_ONLY, 16)
+    for qpn in [long_qpn] + qpns:
+        p.phase(PHASE_SENT, qpn, m.psn_add(p.block_psn[qpn], -1), 20000)
+    p.phase(PHASE_RX_IDLE, 50)
+
+    # ACK of the long chain, then one response a slot on the others
+    p.send(peer_ack_frame(p, long_qpn, m.psn_add(p.block_psn[long_qpn], -1)))
+    for index, qpn in enumerate(qpns):
+        if kinds[index] == "ack":
+            frame = peer_ack_frame(p, qpn, m.psn_add(p.block_psn[qpn], -1))
+        else:
+            frame = peer_ack_frame(p, qpn, m.psn_add(first[qpn], 2), 0x60)
+        if index < 4:
+            if kinds[index] == "nak":
+                # The peer takes the replay from the NAK's PSN on
+                p.set(SET_RESP_EPSN, qpn | (m.psn_add(first[qpn], 2) << 8))
+                p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
+            p.send(frame, gap=1)
+        else:
+            send_dropped(p, frame, gap=1)
+    dropped = qpns[4]
+    p.phase(PHASE_RX_IDLE, 200)
+    p.apb_read(m.COUNTER_OFFSET["RX_DROPPED"], 1)
+
+    if later_ack:
+        p.send(peer_ack_frame(p, dropped, m.psn_add(p.block_psn[dropped], -1)))
+        p.quiet()
+        p.phase(PHASE_NO_REPLAY, dropped, 0)
+    else:
+        p.set(SET_RESP_MODE, dropped | (MODE_NORMAL << 8))
+        p.wait(late_deadline(tick, delay) + 400)
+        p.quiet()
+        p.phase(PHASE_NO_REPLAY, dropped, 1, 1)
+        p.model.qps[dropped].upsn = p.block_psn[dropped]
+        p.model.qps[dropped].chain = []
+    p.phase(PHASE_NO_REPLAY, long_qpn, 0)
+    for index, qpn in enumerate(qpns[:4]):
+        # The peer's book of a NAK's QP restarts at the NAK, so its replay
+        # counts as a first send there
+        p.phase(PHASE_NO_REPLAY, qpn, 0)
+        if kinds[index] == "nak":
+            p.model.qps[qpn].upsn = p.block_psn[qpn]
+            p.model.qps[qpn].rtry = 0
+            p.model.qps[qpn].chain = []
+
+    # QPs whose ACKs the program sent stay silent, so that the peer's book
+    # does not count their requests as unanswered
+    p.check_counters(["RX_DROPPED"])
+    for qpn in [long_qpn] + qpns:
+        p.read_qp(qpn, RETRY_FIELDS | (((1 << 24) - 1) << 24))
+
+
+def ack_and_cnp_held(p, ahead, marked, hold):
+    """tready is low while requests arrive. With ahead, a request on another
+    QP takes the transmit path first. Each CE-marked request then leaves its
+    ACK and its CNP waiting together, and both must leave once tready
+    rises."""
+    p.mark()
+    p.clear_counters()
+    p.set(SET_TREADY, 0)
+    for qpn in ahead:
+        p.request(qpn, m.SEND_ONLY, 16, gap=4)
+    for qpn in marked:
+        p.request(qpn, m.SEND_ONLY, 16, ecn=3, gap=4)
+    p.phase(PHASE_RX_IDLE, hold)
+    p.set(SET_TREADY, 1)
+    p.quiet()
+    p.phase(PHASE_COUNTERS)
+
+
+def run_timer_window():
+    p = Program("timer_window", "a replay's sent event against a timer event of its QP")
+    tick = 100
+    p.start(timebase=(62 << 16) | tick, timeout=(2 << 8) | 2)
+    setup_many(p, [10])
+    p.clear_counters()
+    for offset in range(-24, 3):
+        timer_before_sent(p, 10, offset, tick, 2)
+    return p
+
+
+def run_tx_windows():
+    p = Program("tx_windows", "transmit-path windows: sent events, held ACKs, lost ACKs and CNPs behind tready")
+    tick = 100
+    p.start(timebase=(62 << 16) | tick, timeout=(2 << 8) | 31)
+    setup_many(p, [11, 12, 13] + list(range(20, 26)) + list(range(30, 36)) + [40, 41, 42, 43])
+    p.clear_counters()
+
+    # Sent event of a freed chain against the new chain's deadline
+    set_timeout(p, 4)
+    for release in range(0, 160, 10):
+        sent_after_setup(p, 11, release, tick, 4)
+
+    # End of a READ's last response held on mac_tx
+    for beats_left in range(0, 6):
+        read_end_hold(p, 12, beats_left, 40)
+    for beats_left in (0, 2):
+        read_end_hold_nak(p, 13, beats_left, 40)
+
+    # A fifth response finds the requester places taken
+    p.apb_write(m.REG_TIMEBASE, (62 << 16) | 200)
+    p.model.timebase = (62 << 16) | 200
+    fifth_ack(p, 20, [21, 22, 23, 24, 25], True, 200, 31, ["ack"] * 5)
+    fifth_ack(p, 30, [31, 32, 33, 34, 35], False, 200, 31, ["ack", "nak", "ack", "nak", "ack"])
+    p.apb_write(m.REG_TIMEBASE, (62 << 16) | tick)
+    p.model.timebase = (62 << 16) | tick
+
+    # ACK and CNP together behind tready
+    ack_and_cnp_held(p, [], [40], 200)
+    ack_and_cnp_held(p, [41], [40], 200)
+    ack_and_cnp_held(p, [41], [40, 42, 43], 200)
+    p.check_counters(["RX_DROPPED"])
+    return p
+
+
 def run_deadlock():
     p = Program("deadlock", "two adapters with full transmit halves, each holding ACKs behind a READ")
     p.start(timebase=(62 << 16) | 100, timeout=(2 << 8) | 16)
@@ -2660,6 +2919,8 @@ RUNS = {
     "rst_apb": run_apb_reset,
     "clock_switch": run_clock_switch,
     "deadlock": run_deadlock,
+    "tx_windows": run_tx_windows,
+    "timer_window": run_timer_window,
 }
 
 

@@ -654,6 +654,55 @@ module tsa_tb;
   bit           held = 0;
   longint       held_since = 0;
 
+  // ============================================================
+  // Hold at the end of a READ's last response
+  // ============================================================
+
+  // Mode 5 lowers tready for last_hold_cycles once the frame on mac_tx is a
+  // READ response last or only and has last_hold_beats beats left after the
+  // offered one. The frame's length and opcode are known once two beats
+  // are taken, so the frame must be longer than last_hold_beats + 2 beats.
+  int       last_hold_beats = 0;
+  int       last_hold_cycles = 0;
+  int       last_hold_left = 0;
+  int       last_hold_count = 0;
+
+  function automatic int partial_frame_beats(bytes_t frame, output bit last_response);
+    int ip;
+    int length;
+    int bth;
+    last_response = 0;
+    ip = 14;
+    if (frame[12] == 8'h81 && frame[13] == 8'h00) ip = 18;
+    if (frame[ip - 2] == 8'h08 && frame[ip - 1] == 8'h00) begin
+      length = ip + ((int'(frame[ip + 2]) << 8) | int'(frame[ip + 3]));
+      bth = ip + 28;
+    end else begin
+      length = ip + 40 + ((int'(frame[ip + 4]) << 8) | int'(frame[ip + 5]));
+      bth = ip + 48;
+    end
+    if (bth < frame.size())
+      last_response = frame[bth] == 8'h0F || frame[bth] == 8'h10;
+    return (length + 31) / 32;
+  endfunction
+
+  function automatic bit last_hold_ready();
+    int beats;
+    bit last_response;
+    if (last_hold_left > 0) begin
+      last_hold_left--;
+      if (last_hold_left == 0) tready_mode = 1;
+      return 0;
+    end
+    if (mac_tx_tvalid !== 1'b1 || !tx_in_frame || tx_frame.size() < 64) return 1;
+    beats = partial_frame_beats(tx_frame, last_response);
+    if (!last_response || beats - tx_frame.size() / 32 - 1 != last_hold_beats) return 1;
+    last_hold_left = last_hold_cycles - 1;
+    last_hold_count++;
+    if (last_hold_left == 0) tready_mode = 1;
+    return 0;
+  endfunction
+
   function automatic bit keep_ok(logic [31:0] keep, bit last);
     if (!last) return keep == 32'hFFFFFFFF;
     for (int i = 1; i < 32; i++)
@@ -684,6 +733,7 @@ module tsa_tb;
           tready_mode = 0;
         end
       end
+      5: mac_tx_tready = last_hold_ready();
       default: mac_tx_tready = ($urandom % 2) == 0;
     endcase
     #0.001;
@@ -721,12 +771,22 @@ module tsa_tb;
           if (mac_tx_tkeep[i]) tx_frame.push_back(mac_tx_tdata[8 * i +: 8]);
         if (mac_tx_tlast) begin
           tx_in_frame = 0;
+          note_last_beat(tx_frame, upcoming);
           check_tx_frame(tx_frame, tx_first_cycle, upcoming);
           tx_previous_end = upcoming;
         end
       end
     end
   end
+
+  function automatic void note_last_beat(bytes_t frame, longint cycle);
+    header_t h;
+    int q;
+    h = parse(frame);
+    if (!h.roce) return;
+    q = local_qpn(h.qpn);
+    if (q >= 0) tx_last_cycle[q] = cycle;
+  endfunction
 
   task automatic check_tx_frame(bytes_t frame, longint first_cycle, longint last_cycle);
     header_t h;
@@ -1641,6 +1701,11 @@ module tsa_tb;
         credits_frozen = value == 0;
         credit_limit = -1;
       end
+      SET_LAST_HOLD: begin
+        last_hold_beats = int'(value[7:0]);
+        last_hold_cycles = int'(value[31:8]);
+        last_hold_left = 0;
+      end
       SET_CREDIT_LIMIT: begin
         credits_frozen = 0;
         credit_limit = int'(value);
@@ -1836,6 +1901,8 @@ module tsa_tb;
       PHASE_APB_COMMAND:  phase_apb_command(value1, value2, value3);
       PHASE_LINK_AT_END:  phase_link_at_end(value1, value2, value3);
       PHASE_TX_HELD:      phase_tx_held(int'(value1), int'(value2));
+      PHASE_REPLAY_RELEASE: phase_replay_release(int'(value1), int'(value2), int'(value3));
+      PHASE_TX_DONE:      phase_tx_done(int'(value1), int'(value2));
       default:            fail($sformatf("unknown phase %0d", phase));
     endcase
   endtask
@@ -2446,6 +2513,69 @@ module tsa_tb;
         break;
       end
     end
+  endtask
+
+  // ============================================================
+  // Release of tready against the deadline sweep
+  // ============================================================
+
+  longint   tx_last_cycle[256];
+
+  // QP q's chain has been sent again three times by its deadline alone, so
+  // the replays mark the cycles at which the sweep reads its deadline, and
+  // tready is now low with the fourth replay waiting. Raise tready so that
+  // the fourth replay's last beat is taken offset cycles after the sixth
+  // replay would have taken its own. frame_beats is the frame's length in
+  // beats.
+  task automatic phase_replay_release(int q, int offset, int frame_beats);
+    longint period;
+    longint target;
+    longint release_cycle;
+    if (replay_cycles[q].size() != 3) begin
+      fail($sformatf("QP %0d sent again %0d times before the release, 3 expected", q,
+                     replay_cycles[q].size()));
+      return;
+    end
+    period = replay_cycles[q][2] - replay_cycles[q][1];
+    if (replay_cycles[q][1] - replay_cycles[q][0] != period) begin
+      fail($sformatf("QP %0d replays %0d and %0d cycles apart, the sweep period is not steady", q,
+                     replay_cycles[q][1] - replay_cycles[q][0], period));
+      return;
+    end
+    target = replay_cycles[q][2] + 3 * period;
+    release_cycle = target + offset - frame_beats + 1;
+    if (release_cycle <= core_cycle + 3) begin
+      fail($sformatf("QP %0d release at cycle %0d is already past", q, release_cycle));
+      return;
+    end
+
+    // tready for the edge release_cycle is set at the negedge before it
+    while (core_cycle + 2 < release_cycle) begin
+      @(negedge mac_clk);
+      #0.0005;
+    end
+    tready_mode = 1;
+    while (tx_last_cycle[q] < release_cycle) @(posedge mac_clk);
+    $display("QP %0d last beat %0d cycles after the sixth sweep read (period %0d)", q,
+             tx_last_cycle[q] - target, period);
+    if (tx_last_cycle[q] - target != longint'(offset))
+      fail($sformatf("QP %0d last beat %0d cycles after the sixth sweep read, %0d asked", q,
+                     tx_last_cycle[q] - target, offset));
+  endtask
+
+  // Wait until mode 5 has held count READ responses and tready is up again
+  task automatic phase_tx_done(int count, int limit);
+    int waited;
+    waited = 0;
+    while (last_hold_count < count || tready_mode != 1) begin
+      @(posedge mac_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%0d of %0d READ responses held at their end within %0d cycles",
+                       last_hold_count, count, limit));
+        break;
+      end
+    end
+    last_hold_count = 0;
   endtask
 
   task automatic phase_notices(int limit);

@@ -37,6 +37,7 @@ package tsa_tb_pkg;
   localparam int SET_RESP_RNR     = 9;
   localparam int SET_DISCARD_HELD = 10;
   localparam int SET_CREDIT_LIMIT = 11;
+  localparam int SET_LAST_HOLD    = 21;
 
   // Phases
   localparam int PHASE_TX_MEASURE   = 1;
@@ -62,6 +63,8 @@ package tsa_tb_pkg;
   localparam int PHASE_APB_COMMAND  = 21;
   localparam int PHASE_LINK_AT_END  = 22;
   localparam int PHASE_TX_HELD      = 23;
+  localparam int PHASE_REPLAY_RELEASE = 31;
+  localparam int PHASE_TX_DONE       = 32;
 
   // Responder modes of the fabric peer
   localparam int MODE_NORMAL      = 0;
