@@ -42,14 +42,9 @@ unset_dont_use $hold_cells
 # go back once the changed nets are routed again.
 remove_fillers
 
-set repair_args [list -rounds 3 -setup_margin 0 -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]]
-if {$kind eq "setup"} {
-    repair_routed_timing {*}$repair_args -skip_hold
-} else {
-    repair_routed_timing {*}$repair_args
-}
+# The router's own routed repair, with its extraction and rerouting
+# of the changed nets, is kept with the other tool files.
+source [file join [file dirname [info script]] .. tools eco_repair.tcl]
 
 filler_placement $filler_cells
 global_connect
