@@ -307,12 +307,11 @@ Held responses take entries of the same queue. With held responses on seven
 QPs one entry is left, so every request on every QP is dropped until one of
 those QPs has its last READ answered. A held entry is freed only as fast as the
 emulator hands over READ responses, which can take longer than the requesters'
-retries. Two blocks that send requests to each other can wait for each other
-in this way: the transmit pages that keep one block's READ responses in the
-emulator's FIFO (Section 6) hold requests that the other block drops, and the
-same holds the other way. Only retry exhaustion, which moves a QP to ERROR,
-ends the wait. The integration notes (Section 4) give what the emulator must
-do to avoid this.
+retries. READ responses have transmit pages of their own (Section 5.1), so a
+READ response never waits in the emulator's FIFO behind requests that hold the
+pages. Two blocks that send requests to each other therefore cannot wait for
+each other through the transmit pages, as long as both emulators keep to their
+page credits.
 
 4.3 Responses received (requester)
 ----------------------------------
@@ -411,7 +410,66 @@ raises its credit output returns one credit. Each receiving FIFO holds 64
 flits. After rst_emu_n each receiver returns one credit for each free entry of
 its FIFO, 64 when it is empty, one a cycle, and each sender starts with none.
 Only rst_emu_n restarts the credits. emu_tx_data is undefined in a cycle in
-which emu_tx_valid is low.
+which emu_tx_valid is low. The emulator must return credits on emu_tx_credit
+without waiting for its own flits to be sent, because a GRANT flit can stand
+behind deliveries.
+
+Packets from the emulator also need transmit pages (Section 6), which the
+block grants in two classes. A packet is of the response class when the opcode
+of its PACKET flit is a READ response opcode (0x0D to 0x10), and of the
+request class otherwise, invalid opcodes included. A packet of LENGTH ``L``
+counts ``min(5, max(1, ceil(L / 256)))`` pages in every count below, also when
+it is later discarded. The request class has a pool of 54 pages and the
+response class a pool of 10, which is two of the longest READ responses, so
+that requests can never take the pages that a READ response needs.
+
+For each class the block keeps two counts. The held count is the number of
+pages taken by packets of the class and not yet returned to the free list. It
+rises by a packet's pages when its PACKET flit is taken and falls by one as
+each page is returned. The granted count is the number of pages granted and
+not yet used, and a PACKET flit of ``p`` pages lowers it by ``p``, or to zero
+when it is smaller. The grantable count is the pool less the held and granted
+counts, or zero when that is negative.
+
+The block is either running or waiting. While running, it sends a GRANT flit
+whenever either grantable count is not zero, carrying both grantable counts,
+and adds them to the granted counts. One GRANT flit carries every page that
+has become grantable since the last one. While waiting, it sends no GRANT.
+
+The emulator keeps two page credit counts, request and response, which are
+zero after its link reset, and adds the counts of each GRANT flit to them. It
+may send the PACKET flit of a packet of ``p`` pages only when the count of the
+packet's class is at least ``p``, and it subtracts ``p`` then. A granted
+packet therefore finds its pages free when it reaches the head of the FIFO.
+With nothing held and nothing in flight, the emulator's counts are exactly 54
+and 10.
+
+The emulator sets both counts to zero and owes one RESUME flit after each link
+reset and after each ERROR flit of code 3 that it receives. It sends every
+RESUME that it owes before any further PACKET flit, one for each of these
+events, even when an earlier one has not yet been sent. A link reset does not
+cancel the RESUME flits still owed. The block counts them in the same way: one
+for each rst_emu_n, one for each ERROR flit of code 3 that counts as sent
+(Table 9), and one less for each RESUME read, also while rst_core_n holds the
+core side. A RESUME restarts the grants only when it is the last one owed, or
+none is owed, and no ERROR flit of code 3 is still to be sent. It then clears both granted
+counts and the block starts running. Every other RESUME is read and dropped.
+This rule keeps a RESUME that waited in the FIFO across a reset from starting
+grants that the emulator has since cleared.
+
+rst_core_n clears the held and granted counts and leaves the block waiting.
+rst_emu_n leaves the block waiting and keeps both counts, so that whole
+messages kept in the FIFO still use their grants when they are read. A GRANT
+flit that has not been sent at rst_emu_n is lost (Table 9), and the RESUME that
+follows makes both ends agree again. The same holds for a packet that the
+reset dropped, whose pages were subtracted at the emulator only. After
+power-up the first GRANT after the RESUME grants 54 and 10. Without a RESUME
+the block never grants. COMPLETION and QP_SETUP flits need no pages.
+
+A PACKET flit sent without a grant is still taken once the free list holds its
+pages (Section 6). It then raises the held count beyond what was granted and
+lowers later grants. Packets handed before the emulator learned of a core
+reset are taken in this way and then discarded, because every QP is FREE.
 
 5.2 Flit format
 ---------------
@@ -436,7 +494,14 @@ flits. Unnamed bits are zero.
    0x5     ACKED             to emulator      23:0 QPN, 47:24 acknowledged PSN
    0x6     ERROR             to emulator      23:0 QPN, 31:24 code (1 retries, 2 no QP, 3 core reset)
    0x7     CNP_RECEIVED      to emulator      23:0 QPN
+   0x8     GRANT             to emulator      6:0 request pages granted, 14:8 response pages granted
+                                              (either may be 0, not both)
+   0x9     RESUME            to block         none
    ======  ================  ===============  ======================================================================
+
+A GRANT flit is sent between two messages, never inside a delivery. While
+deliveries or notices wait, GRANT flits and the other messages take turns, so
+a GRANT waits for at most one message and does not hold the others back.
 
 A packet exchanged on the link is whole from the Ethernet header to the end of
 its payload and has no ICRC. The block delivers to the emulator, in order of
@@ -497,10 +562,12 @@ that fails a check is skipped and its lines are freed in order, so packets
 after it are not disturbed.
 
 The transmit half holds 64 pages of 256 bytes. A packet from the emulator takes
-``ceil(LENGTH / 256)`` pages from a free list. The emulator's FIFO is read only
-while the free list has five or more pages, so a packet never waits for pages
-inside the FIFO. A request stays until it is acknowledged; a read response is
-freed once sent. A packet selected for sending keeps its pages until its last
+the pages that Section 5.1 counts from a free list, the first at its PACKET
+flit and each further one as its data arrive. A PACKET flit is taken from the
+FIFO when the free list holds all of the packet's pages and the send queue has
+room. A packet that the emulator sends with a grant never waits for pages
+inside the FIFO. A request stays until it is acknowledged, and a read response
+is freed once sent. A packet selected for sending keeps its pages until its last
 beat has been read, even when it is acknowledged meanwhile.
 
 7 Registers
@@ -627,7 +694,8 @@ Table 9 gives what each reset does alone.
                 emulator knows that every QP must be set up again. Deliveries
                 already whole in the bridge FIFO are still sent. Requests
                 already acknowledged but not yet delivered are lost with the
-                receive half.
+                receive half. The held and granted page counts are cleared and
+                no GRANT is sent until a RESUME (Section 5.1).
    rst_emu_n    The credits and the emulator side restart. From the emulator,
                 whole messages in the FIFO are kept and a partly written one is
                 dropped; if the core side had begun to read that partly written
@@ -641,9 +709,15 @@ Table 9 gives what each reset does alone.
                 the last rst_core_n whose END flit was not counted is then sent
                 again whole from the receive half, in order. Deliveries written
                 before the last rst_core_n are not sent again, since their lines
-                were emptied with the receive half. The ACKED, ERROR and
-                CNP_RECEIVED notices in the FIFO are lost and not sent again,
-                except an ERROR flit of code 3, which is sent again. The emulator
+                were emptied with the receive half. The ACKED, ERROR,
+                CNP_RECEIVED and GRANT flits in the FIFO are lost and not sent
+                again, except an ERROR flit of code 3, which is sent again. The
+                core side writes nothing into the FIFO from the assertion of
+                rst_emu_n, which reaches it without a clock, until the emulator
+                side has settled after the release, and that side then starts
+                reading at the last write, so a flit written before the reset is
+                never sent after it. The held and granted page counts are kept,
+                and no GRANT is written until a RESUME (Section 5.1). The emulator
                 must count a flit as sent by the same rule, and both ends agree
                 only when rst_emu_n falls at both in the same clk_emu cycle
                 (integration notes, Section 4). Otherwise a delivery, or a

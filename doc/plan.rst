@@ -582,15 +582,27 @@ bank.
 Banks 2 and 3 form the transmit half, 64 pages of 256 bytes (8 lines each),
 again 16,384 bytes. A packet from the emulator takes ceil(LENGTH / 256) pages
 from a free list. The longest, 1,122 bytes without ICRC, takes 5 pages
-(1,280 bytes, 88% used), which is why the emulator's FIFO is read only while
-five or more pages are free. Each packet is freed on its own, a request when it
+(1,280 bytes, 88% used). Each packet is freed on its own, a request when it
 is acknowledged and a read response once it has been sent. A QP's
 unacknowledged requests form a chain in PSN order whose head is the QP's replay
 pointer, and a go-back-N replay follows the chain.
 
-The half holds 12 longest packets (60 pages), which take 12 x 73 x 5 ns =
-4.38 us to cross the link. The link therefore runs at full rate with longest
-packets as long as the fabric's acknowledgments come back within about 4.4 us.
+The pages are granted to the emulator in two pools (interface specification,
+Section 5.1). Requests stay until the fabric acknowledges them, and a
+responder may hold its acknowledgments behind a READ whose response is still
+in the emulator's FIFO. With one shared pool, requests from the emulator can
+take every page while such a READ response waits behind them, and two
+adapters that each hold a READ from the other then wait for each other for
+ever. The response pool therefore holds two longest READ responses, 10 pages,
+so that at least one longest response always finds pages, and requests get
+the other 54. A packet is taken from the FIFO as soon as the free list holds
+its pages, and an emulator that keeps to its grants never leaves a packet
+waiting there.
+
+The request pool holds 10 longest requests (50 pages), which take
+10 x 73 x 5 ns = 3.65 us to cross the link. The link therefore runs at full
+rate with longest requests as long as the fabric's acknowledgments come back
+within about 3.6 us.
 The block sets AckReq on the requests that it sends by the rule of
 doc/interface.rst Section 4.3, so a responder that acknowledges only on AckReq
 cannot leave the half full.
@@ -625,7 +637,15 @@ when it receives.
 The emulator's wires and logic may take the other 58 cycles (290 ns) without
 slowing the link. The core side reads a flit every core cycle, 5 times the
 link rate in FUNC_HI and 3.1 times in FUNC_LO, so the FIFO fills only while the
-core holds it back for pages or QP table cycles (Section 9.3).
+core holds it back for QP table cycles (Section 9.3) or for pages of a packet
+sent without a grant.
+
+The held, granted and grantable page counts are registers of the staging
+buffer. A returned page lowers the held count in the next cycle, the
+grantable count follows a cycle later, and the reissue engine takes the GRANT
+at its next choice between messages, so that no path runs from the free list
+to the link in one cycle. No grant is offered in the cycle after a take, a
+grant or a RESUME, while the grantable count still trails them.
 
 The emulator side counts the END flits of deliveries that leave on
 emu_tx_valid, modulo 64, and passes the count to the core in Gray code. An END

@@ -2,12 +2,14 @@
 tsa protocol models
 ==============================================================
 
-The ordering and replay rules of the block are checked in two Murphi models
+The ordering and replay rules of the block are checked in three Murphi models
 before the protocol engine's RTL is frozen. The message model follows the
 packets between the fabric peer, the block and the emulator. The pipeline
 model follows the QP unit cycle by cycle: its cache, the two state macros and
-the timer sweep. Both are checked by rumur, an explicit-state model checker,
-and run by ``proto/run_models.sh`` (``make model``), outside CI.
+the timer sweep. The grant model (Section 7) follows the transmit pages of two
+adapters that send requests to each other. All three are checked by rumur, an
+explicit-state model checker, and run by ``proto/run_models.sh``
+(``make model``), outside CI.
 
 Each model carries the behaviour that doc/interface.rst (Sections 4 to 6) and
 doc/plan.rst (Sections 4 and 5) state, plus the rules that the models needed.
@@ -405,3 +407,140 @@ they take two responses. Cycles are core cycles.
    F11    As F7 for 10,000 cycles in FUNC_HI and FUNC_LO.                       The verdict queue never overflows, or
                                                                                 overflow is handled as E5 settles.
    =====  ====================================================================  ==============================================
+
+7 Page grant model
+==================
+
+7.1 Agents
+----------
+
+``proto/tsa_grants.m`` has two adapters, each a block with its emulator, joined
+by a lossless fabric that keeps order. Each emulator hands its block a READ of
+the other adapter (1 page) and then three WRITEs (2 pages each), and answers
+the READ that it receives with one READ response (2 pages). Each block's
+responder holds its ACK while a READ is outstanding and releases it when the
+READ response has been sent, as the interface specification states in
+Section 4.2. The link from each emulator to its block is a FIFO of two whole
+messages. GRANT flits on their way to the emulator are kept as one sum per
+class. Table 10 gives the sizes, which keep the shape of the block's rule.
+
+.. table:: Table 10. Sizes of the grant model
+
+   ===============  =======  ====================================================
+   Constant         Value    In the block
+   ===============  =======  ====================================================
+   PAGE_COUNT       6        64 pages
+   POOL_REQUEST     4        54 pages
+   POOL_RESPONSE    2        10 pages, two longest READ responses
+   LONGEST          2        5 pages
+   REQUEST_COUNT    4        any
+   LINK_DEPTH       2        64 flits
+   FABRIC_DEPTH     2        any (lossless)
+   LINK_RESETS      1        any, adapter 0 only
+   ===============  =======  ====================================================
+
+The link reset of adapter 0 may come in any state. It clears the emulator's
+credits and the GRANTs on their way, leaves the block waiting with its held
+and granted counts, keeps the messages in the FIFO and makes the emulator owe
+one more RESUME. The block counts the RESUMEs that it is owed and restarts the
+grants only on the last one, as Section 5.1 of the interface specification
+states.
+
+``WRITTEN_FIVE_PAGES`` puts back the rule before grants, scaled: the FIFO is
+read only while the longest packet's pages are free, and the emulator hands
+packets with no page credits. ``WRITTEN_ANY_RESUME`` lets every RESUME
+restart the grants. ``MUTANT_IGNORE_HELD`` seeds a fault in which the
+grantable count leaves out the held pages.
+
+7.2 Properties
+--------------
+
+Table 11 gives the checks.
+
+.. table:: Table 11. Checks of the grant model
+
+   ==================  ===================================================
+   Property            Check
+   ==================  ===================================================
+   No deadlock         Every state that rumur reaches has an enabled
+                       rule. The finished state, with every request
+                       acknowledged and every READ answered, keeps one
+                       idle rule enabled, so only a stuck state fails.
+   Held pages          The held counts equal the pages of the requests
+                       taken and not yet acknowledged, and of the READ
+                       responses taken and not yet sent
+   Promised pages      For each class, held pages plus the pages of
+                       packets in the FIFO, of GRANTs on their way and of
+                       the emulator's credits are within the pool
+   Held and granted    For each class, the block's held and granted
+                       counts are within the pool
+   No wait for pages   The packet at the head of each FIFO finds its
+                       pages free
+   ==================  ===================================================
+
+7.3 Results
+-----------
+
+The figures below come from one run of ``proto/run_models.sh`` on 2 threads
+with rumur v2025.02.02 (``--deadlock-detection stuck``, C compiled with
+``-O2 -mcx16``), in which every run of Tables 5, 6 and 12 ended as expected.
+Table 12 gives the runs of the grant model. As in Section 3, the state count
+at an error varies from run to run.
+
+.. table:: Table 12. Runs of the grant model
+
+   ===========  ====================  ========  ======  ================================
+   Run          Setting               States    Time    Result
+   ===========  ====================  ========  ======  ================================
+   grants       Table 10               323,085     5 s  no error
+   five_pages   WRITTEN_FIVE_PAGES      15,455     0 s  deadlock
+   any_resume   WRITTEN_ANY_RESUME         109     0 s  promised pages within the pools
+   ignore_held  MUTANT_IGNORE_HELD          89     0 s  promised pages within the pools
+   ===========  ====================  ========  ======  ================================
+
+The five_pages trace is the fault that the grants remove. Both emulators hand
+their READ and two WRITEs, which leave one page free in each block, and a
+third WRITE waits at the head of each FIFO. Each block delivers the other's
+READ, and the READ response that its emulator builds waits in the FIFO behind
+that WRITE. Each responder holds the ACK of the two WRITEs behind its
+outstanding READ, so neither block frees a page.
+
+The any_resume trace shows why a RESUME must answer the newest reset. The
+emulator's power-up RESUME waits in the FIFO across the link reset, restarts
+the grants when it is read, and the RESUME that follows the reset restarts them
+again, so the emulator holds two pools of credits.
+
+7.4 Decisions and omissions
+---------------------------
+
+The model needed the decisions below, which Section 5.1 of the interface
+specification now states.
+
+- G1 The emulator owes one RESUME for each link reset and each ERROR flit of
+  code 3, sends each of them, and a link reset does not cancel one still owed.
+  An emulator that merges them would leave the block waiting for ever, which
+  a first version of the model showed: a link reset before the power-up RESUME
+  was sent left the block owed two RESUMEs and sent one.
+- G2 A RESUME restarts the grants only when it is the last one owed (the
+  any_resume run).
+- G3 A packet takes all its pages at its PACKET flit in the model, and the held
+  count counts them from there in the block, so a packet's later pages are
+  never granted twice.
+
+The model leaves out the following:
+
+- the core reset, which tears every QP down and would need QP set-up in the
+  model. Its RESUME rule is the same count as the link reset's, with the
+  ERROR flit of code 3 as the event, and the block's wait while that flit is
+  unsent is reasoned, not modelled
+- the link reset of adapter 1, which is the same rule on the other side. A
+  run with two link resets of adapter 0 (``LINK_RESETS=2``) found no error in
+  730,736 states and 15 s, and is not part of the script
+- flits within a message, so a packet cut by a link reset and its aborted END
+  do not occur, and the pages that such a packet never takes are given back
+  by the RTL (the staging buffer's assertion of held pages against the free
+  list checks them in simulation)
+- retries, drops, replays and the receive half, which the message model covers
+  for one adapter
+- the order of messages to the emulator, since the emulator takes every
+  delivery and GRANT at once

@@ -6,7 +6,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/proto"
+build=${PROTO_BUILD:-"$root/build/proto"}
 threads=2
 limit=300
 mkdir -p "$build"
@@ -31,6 +31,7 @@ responder_core tsa_messages pass  EMULATOR_REQUESTS=0 CORE_RESETS=1
 requester_core tsa_messages pass  PEER_REQUESTS=0 CORE_RESETS=1
 both           tsa_messages pass  PEER_REQUESTS=1 EMULATOR_REQUESTS=1 DROPS=0 REFUSALS=0 EARLY_TIMEOUTS=0
 pipeline       tsa_pipeline pass
+grants         tsa_grants   pass
 read_release   tsa_messages "ACK or NAK overtakes a READ response"            EMULATOR_REQUESTS=0 WRITTEN_READ_RELEASE=true
 hold_ack_only  tsa_messages "ACK or NAK overtakes a READ response"            EMULATOR_REQUESTS=0 WRITTEN_HOLD_ACK_ONLY=true
 duplicate_read tsa_messages "last READ response without an outstanding READ" EMULATOR_REQUESTS=0 WRITTEN_DUPLICATE_READ=true
@@ -47,6 +48,9 @@ sweep_cached   tsa_pipeline "QP cached at most once"                         WRI
 sweep_last     tsa_pipeline "sweep examines a QP every three cycles"         WRITTEN_SWEEP_LAST=true NOTICE_BUDGET=false
 fill_first     tsa_pipeline "write-back is pending"                          MUTANT_FILL_FIRST=true
 refill         tsa_pipeline "QP cached at most once"                         MUTANT_REFILL=true
+five_pages     tsa_grants   "deadlock"                                       WRITTEN_FIVE_PAGES=true
+any_resume     tsa_grants   "promised pages within the pools"                WRITTEN_ANY_RESUME=true
+ignore_held    tsa_grants   "promised pages within the pools"                MUTANT_IGNORE_HELD=true
 EOF
 )
 

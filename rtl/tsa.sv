@@ -219,6 +219,8 @@ module tsa
   logic [255:0]       from_link_data;
   logic               from_link_two;
   logic [1:0]         from_link_kind;
+  logic [2:0]         from_link_pages;
+  logic               link_resume;
   logic [6:0]         sent_end_report;
 
   logic [15:0]        cfg_timebase_hi;
@@ -285,6 +287,8 @@ module tsa
     .from_link_data     (from_link_data),
     .from_link_two      (from_link_two),
     .from_link_kind     (from_link_kind),
+    .from_link_pages    (from_link_pages),
+    .link_resume        (link_resume),
     .cfg_timebase_hi    (cfg_timebase_hi),
     .cfg_timebase_lo    (cfg_timebase_lo),
     .cfg_retry_delay    (cfg_retry_delay),
@@ -384,6 +388,8 @@ module tsa
     .from_link_data  (from_link_data),
     .from_link_two   (from_link_two),
     .from_link_kind  (from_link_kind),
+    .from_link_pages (from_link_pages),
+    .link_resume     (link_resume),
     .sent_end_report (sent_end_report),
     .emu_rx_data     (emu_rx_data),
     .emu_rx_valid    (emu_rx_valid),

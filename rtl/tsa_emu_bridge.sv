@@ -25,6 +25,8 @@ module tsa_emu_bridge
   output logic [255:0] from_link_data,
   output logic         from_link_two,
   output logic [1:0]   from_link_kind,
+  output logic [2:0]   from_link_pages,
+  output logic         link_resume,
   output logic [6:0]   sent_end_report,
 
   // Emulator side
@@ -80,6 +82,17 @@ module tsa_emu_bridge
       binary[index] = binary[index + 1] ^ gray[index];
     end
     return binary;
+  endfunction
+
+  // Transmit pages of a PACKET flit, as the staging writer takes them
+  function automatic logic [2:0] packet_pages(input logic [15:0] length);
+    if (length > 16'd1280) begin
+      return 3'(PACKET_PAGES);
+    end else if (length == 16'd0) begin
+      return 3'd1;
+    end else begin
+      return 3'((length[10:0] - 11'd1) >> 8) + 3'd1;
+    end
   endfunction
 
   // Data flits that follow a PACKET flit, ceil(LENGTH / 16)
@@ -592,6 +605,12 @@ module tsa_emu_bridge
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (rx_pop && rx_deliver && rx_position == AT_CONTROL) begin
+      from_link_pages <= packet_pages(rx_flit[39:24]);
+    end
+  end
+
   // ============================================================
   // Transmit FIFO, core side (clk_core)
   // ============================================================
@@ -756,6 +775,51 @@ module tsa_emu_bridge
       tx_announce_written <= tx_announce_sent_core;
     end else if (tx_announce_write) begin
       tx_announce_written <= tx_announce_written + 2'd1;
+    end
+  end
+
+  // ============================================================
+  // RESUME flits from the emulator
+  // ============================================================
+
+  // The emulator sends one RESUME for each link reset and one for each
+  // ERROR of code 3 sent, and RESUMEs written before a reset stay in the
+  // FIFO. Only the one that answers the newest of these events restarts the
+  // page grants; an older one would let grants sent before the emulator
+  // cleared its counts add to those sent after. The count is kept through
+  // a core reset, which reads and drops flits, and set when both resets meet.
+  logic         resume_read;
+  logic         resume_link_new;
+  logic         resume_announce_new;
+  logic         resume_announce_pending;
+  logic [7:0]   resume_owed_q;
+  logic [7:0]   resume_owed_added;
+  logic [1:0]   resume_announce_seen_q;
+  logic         resume_link_seen_q;
+
+  assign resume_read             = rx_pop && rx_position == AT_CONTROL && rx_flit_type == FLIT_RESUME;
+  assign resume_link_new         = link_reset_core && !resume_link_seen_q;
+  assign resume_announce_new     = tx_announce_sent_core != resume_announce_seen_q;
+  assign resume_announce_pending = tx_announce || tx_announce_written != resume_announce_seen_q;
+  assign resume_owed_added       = resume_owed_q + 8'(resume_link_new) + 8'(resume_announce_new);
+
+  always_ff @(posedge clk_core) begin
+    resume_link_seen_q     <= link_reset_core;
+    resume_announce_seen_q <= tx_announce_sent_core;
+    if (tx_flush_now) begin
+      resume_owed_q <= 8'd1;
+    end else if (resume_read && resume_owed_added != 8'd0) begin
+      resume_owed_q <= resume_owed_added - 8'd1;
+    end else begin
+      resume_owed_q <= resume_owed_added;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      link_resume <= 1'b0;
+    end else begin
+      link_resume <= resume_read && !resume_announce_pending && resume_owed_q <= 8'd1;
     end
   end
 

@@ -62,6 +62,8 @@ module tsa_engine
   input  logic [255:0]            from_link_data,
   input  logic                    from_link_two,
   input  logic [1:0]              from_link_kind,
+  input  logic [2:0]              from_link_pages,
+  input  logic                    link_resume,
 
   // Registers
   input  logic [15:0]             cfg_timebase_hi,
@@ -263,9 +265,15 @@ module tsa_engine
   // Staging buffer
   // ============================================================
 
+  logic                    grant_valid;
+  logic [6:0]              grant_request;
+  logic [6:0]              grant_response;
+  logic                    grant_taken;
+
   tsa_staging u_staging (
     .clk                       (clk),
     .reset                     (reset),
+    .link_reset                (link_reset),
     .enable                    (rx_ready),
     .beat_valid                (beat_valid),
     .beat_data                 (beat_data),
@@ -300,6 +308,8 @@ module tsa_engine
     .from_link_data            (from_link_data),
     .from_link_two             (from_link_two),
     .from_link_kind            (from_link_kind),
+    .from_link_pages           (from_link_pages),
+    .link_resume               (link_resume),
     .link_event_valid          (link_event_valid),
     .link_event_flit           (link_event_flit),
     .link_event_taken          (link_event_taken),
@@ -352,6 +362,10 @@ module tsa_engine
     .txq_started               (txq_started),
     .txq_dropped               (txq_dropped),
     .txq_sent                  (txq_sent),
+    .grant_valid               (grant_valid),
+    .grant_request             (grant_request),
+    .grant_response            (grant_response),
+    .grant_taken               (grant_taken),
     .events                    (staging_events)
   );
 
@@ -399,6 +413,10 @@ module tsa_engine
     .notice_qpn           (notice_qpn),
     .notice_psn           (notice_psn),
     .notice_room          (notice_room),
+    .grant_valid          (grant_valid),
+    .grant_request        (grant_request),
+    .grant_response       (grant_response),
+    .grant_taken          (grant_taken),
     .events               (reissue_events)
   );
 

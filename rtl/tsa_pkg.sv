@@ -11,6 +11,11 @@ package tsa_pkg;
   localparam int TX_PAGES      = 64;
   localparam int MTU_BYTES     = 1024;
 
+  // Transmit page pools by class, granted to the emulator
+  localparam int POOL_REQUEST  = 54;
+  localparam int POOL_RESPONSE = 10;
+  localparam int PACKET_PAGES  = 5;
+
   // Opcodes (RC)
   localparam logic [7:0] OP_SEND_FIRST        = 8'h00;
   localparam logic [7:0] OP_SEND_ONLY_IMM     = 8'h05;
@@ -32,6 +37,8 @@ package tsa_pkg;
   localparam logic [3:0] FLIT_ACKED           = 4'h5;
   localparam logic [3:0] FLIT_ERROR           = 4'h6;
   localparam logic [3:0] FLIT_CNP_RECEIVED    = 4'h7;
+  localparam logic [3:0] FLIT_GRANT           = 4'h8;
+  localparam logic [3:0] FLIT_RESUME          = 4'h9;
 
   // Words from the link, as the bridge packs them
   localparam logic [1:0] LINK_CONTROL         = 2'd0;

@@ -53,6 +53,12 @@ module tsa_reissue
   input  logic [23:0]             notice_psn,
   output logic                    notice_room,
 
+  // Page grants from the staging buffer
+  input  logic                    grant_valid,
+  input  logic [6:0]              grant_request,
+  input  logic [6:0]              grant_response,
+  output logic                    grant_taken,
+
   output logic [COUNT_EVENTS-1:0] events
 );
 
@@ -130,6 +136,11 @@ module tsa_reissue
   logic [31:0]  byte_keep;
   logic [255:0] data_masked;
   logic [127:0] packet_flit;
+  logic         others_waiting;
+  logic         grant_turn_q;
+  logic         notice_grant_q;
+  logic [6:0]   grant_request_q;
+  logic [6:0]   grant_response_q;
 
   // Record line of the packet at the head of the ring
   logic [10:0]  record_length_q;
@@ -192,7 +203,36 @@ module tsa_reissue
   assign link_taken    = to_link_valid && to_link_ready;
   assign rx_read_valid = state_q == SEND_RECORD || state_q == SEND_READ;
   assign rx_read_line  = line_q;
-  assign notice_pop    = state_q == SEND_NOTICE && link_taken && !notice_cnp_q;
+  assign notice_pop    = state_q == SEND_NOTICE && link_taken && !notice_cnp_q && !notice_grant_q;
+
+  // A GRANT goes between messages. When other messages wait it takes every
+  // other turn, so that neither deliveries nor notices hold it back for
+  // more than one message, and a stream of small grants cannot starve them.
+  assign others_waiting = notice_count_q != 3'd0 || cnp_found ||
+                          (rx_record_valid && held_room && !rewind_pending_q && !cnp_any);
+  assign grant_taken    = state_q == SEND_IDLE && !reset && !link_reset && grant_valid &&
+                          (grant_turn_q || !others_waiting);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_turn_q   <= 1'b1;
+      notice_grant_q <= 1'b0;
+    end else begin
+      if (grant_taken)
+        grant_turn_q <= 1'b0;
+      else if (state_q == SEND_IDLE && others_waiting && !link_reset)
+        grant_turn_q <= 1'b1;
+      if (state_q == SEND_IDLE)
+        notice_grant_q <= grant_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_taken) begin
+      grant_request_q  <= grant_request;
+      grant_response_q <= grant_response;
+    end
+  end
 
   // The head moves on once the END flit is taken. Its lines are held until
   // the bridge reports that END sent on the link.
@@ -210,7 +250,9 @@ module tsa_reissue
         // A CNP notice that waits for the start to wrap still goes ahead
         // of the next delivery
         SEND_IDLE: begin
-          if (notice_count_q != 3'd0 || cnp_found)
+          if (grant_taken)
+            state_q <= SEND_NOTICE;
+          else if (notice_count_q != 3'd0 || cnp_found)
             state_q <= SEND_NOTICE;
           else if (rx_record_valid && held_room && !rewind_pending_q && !cnp_any)
             state_q <= SEND_RECORD;
@@ -340,10 +382,10 @@ module tsa_reissue
         cnp_start_q <= notice_cnp_qpn_q + 8'd1;
       else if (!cnp_found)
         cnp_start_q <= '0;
-      if (state_q == SEND_NOTICE && link_taken)
+      if (state_q == SEND_NOTICE && link_taken && !notice_grant_q)
         cnp_turn_q <= !notice_cnp_q;
       if (state_q == SEND_IDLE)
-        notice_cnp_q <= cnp_choose;
+        notice_cnp_q <= cnp_choose && !grant_taken;
     end
   end
 
@@ -374,7 +416,11 @@ module tsa_reissue
 
   always_comb begin
     notice_flit = '0;
-    if (notice_cnp_q) begin
+    if (notice_grant_q) begin
+      notice_flit[127:124] = FLIT_GRANT;
+      notice_flit[14:8]    = grant_response_q;
+      notice_flit[6:0]     = grant_request_q;
+    end else if (notice_cnp_q) begin
       notice_flit[127:124] = FLIT_CNP_RECEIVED;
       notice_flit[23:0]    = {16'd0, notice_cnp_qpn_q};
     end else begin

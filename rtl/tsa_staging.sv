@@ -10,6 +10,7 @@ module tsa_staging
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    link_reset,
   input  logic                    enable,
 
   // Receive beats
@@ -52,6 +53,8 @@ module tsa_staging
   input  logic [255:0]            from_link_data,
   input  logic                    from_link_two,
   input  logic [1:0]              from_link_kind,
+  input  logic [2:0]              from_link_pages,
+  input  logic                    link_resume,
   output logic                    link_event_valid,
   output logic [127:0]            link_event_flit,
   input  logic                    link_event_taken,
@@ -112,6 +115,12 @@ module tsa_staging
   input  logic                    txq_started,
   input  logic                    txq_dropped,
   input  logic                    txq_sent,
+
+  // Page grants to the emulator
+  output logic                    grant_valid,
+  output logic [6:0]              grant_request,
+  output logic [6:0]              grant_response,
+  input  logic                    grant_taken,
 
   output logic [COUNT_EVENTS-1:0] events
 );
@@ -452,6 +461,8 @@ module tsa_staging
   logic [7:0]              writer_qpn_q;
   logic [23:0]             writer_psn_q;
   logic [10:0]             writer_length_q;
+  logic [2:0]              writer_pages_q;
+  logic [2:0]              writer_taken_q;
 
   logic                    link_control;
   logic                    link_data;
@@ -487,8 +498,9 @@ module tsa_staging
   assign data_page     = data_new_page ? next_free_q : writer_page_q;
   assign end_keep      = !from_link_data[0] && !writer_bad_q;
 
-  // A packet is taken with room for its pages and for its send queue entry,
-  // which replays share (see the chain walker)
+  // A packet is taken with room for all its pages and for its send queue
+  // entry, which replays share (see the chain walker). The pages are counted
+  // as the registered pick of the next page sees them.
   always_comb begin
     from_link_ready = 1'b0;
     packet_accept   = 1'b0;
@@ -499,7 +511,7 @@ module tsa_staging
       case (writer_state_q)
         WRITER_IDLE: begin
           if (link_control && link_flit_type == FLIT_PACKET) begin
-            packet_accept   = free_count_q >= 7'd5 && send_count <= 7'd62;
+            packet_accept   = free_seen_q >= {4'd0, from_link_pages} && send_count <= 7'd62;
             from_link_ready = packet_accept;
           end else if (link_control && link_local_qpn &&
                        (link_flit_type == FLIT_COMPLETION || link_flit_type == FLIT_QP_SETUP)) begin
@@ -582,6 +594,8 @@ module tsa_staging
       writer_qpn_q      <= from_link_data[7:0];
       writer_psn_q      <= from_link_data[63:40];
       writer_length_q   <= from_link_data[34:24];
+      writer_pages_q    <= from_link_pages;
+      writer_taken_q    <= 3'd1;
       writer_response_q <= writer_opcode >= OP_READ_RESP_FIRST && writer_opcode <= OP_READ_RESP_ONLY;
       writer_read_q     <= writer_opcode == OP_READ_REQUEST;
       // Only requests and read responses are sent, and only on a local QP
@@ -594,6 +608,8 @@ module tsa_staging
     end
     if (data_accept && writer_line_q == 6'd40)
       writer_bad_q <= 1'b1;
+    if (data_store && data_new_page)
+      writer_taken_q <= writer_taken_q + 3'd1;
   end
 
   assign link_event_valid = link_event_full_q;
@@ -618,8 +634,10 @@ module tsa_staging
   // ============================================================
 
   logic                    freeing_q;
+  logic                    freeing_response_q;
   logic [5:0]              freeing_page_q;
   logic [2:0]              freeing_left_q;
+  logic [6:0]              free_seen_q;
   logic [63:0]             free_candidates;
   logic [63:0]             free_pick;
   logic [5:0]              free_index;
@@ -644,12 +662,14 @@ module tsa_staging
     if (reset) begin
       page_free_q  <= '1;
       free_count_q <= 7'(TX_PAGES);
+      free_seen_q  <= 7'(TX_PAGES);
       next_free_q  <= '0;
       freeing_q    <= 1'b0;
     end else begin
       page_free_q  <= (page_free_q & ~page_taken) | page_given;
       free_count_q <= free_count_q + {6'd0, freeing_q} -
                       {6'd0, packet_accept} - {6'd0, data_store && data_new_page};
+      free_seen_q  <= free_count_q - {6'd0, packet_accept} - {6'd0, data_store && data_new_page};
       // Pages are taken at least two cycles apart, so a registered pick is current
       next_free_q  <= bit_index(lowest_bit(page_free_q & ~page_taken));
 
@@ -659,8 +679,9 @@ module tsa_staging
         if (freeing_left_q == 3'd1)
           freeing_q <= 1'b0;
       end else if (|free_candidates) begin
-        freeing_q      <= 1'b1;
-        freeing_page_q <= free_index;
+        freeing_q          <= 1'b1;
+        freeing_response_q <= packet_response_q[free_index];
+        freeing_page_q     <= free_index;
         freeing_left_q <= pages_of(packet_length_q[free_index]);
       end
     end
@@ -670,6 +691,108 @@ module tsa_staging
     if (data_store && data_new_page)
       page_next_q[writer_page_q] <= next_free_q;
   end
+
+  // ============================================================
+  // Page grants by class
+  // ============================================================
+
+  logic [6:0]              held_request_q;
+  logic [6:0]              held_response_q;
+  logic [6:0]              granted_request_q;
+  logic [6:0]              granted_response_q;
+  logic [6:0]              grantable_request_q;
+  logic [6:0]              grantable_response_q;
+  logic [7:0]              spare_request;
+  logic [7:0]              spare_response;
+  logic                    grant_run_q;
+  logic                    grant_settle_q;
+  logic                    take_response;
+  logic                    take_request;
+  logic [2:0]              take_pages;
+  logic [6:0]              used_request;
+  logic [6:0]              used_response;
+  logic                    writer_cut;
+  logic [2:0]              writer_untaken;
+
+  assign take_response  = from_link_data[71:64] >= OP_READ_RESP_FIRST &&
+                          from_link_data[71:64] <= OP_READ_RESP_ONLY;
+  assign take_request   = packet_accept && !take_response;
+  assign take_pages     = from_link_pages;
+  assign used_request   = (granted_request_q < {4'd0, take_pages}) ? granted_request_q : {4'd0, take_pages};
+  assign used_response  = (granted_response_q < {4'd0, take_pages}) ? granted_response_q : {4'd0, take_pages};
+
+  // Pages counted at the PACKET flit but never taken, because the packet
+  // was cut short, are given back when the writer lets it go
+  assign writer_cut     = writer_release;
+  assign writer_untaken = writer_pages_q - writer_taken_q;
+
+  assign spare_request  = 8'(POOL_REQUEST) - {1'b0, held_request_q} - {1'b0, granted_request_q};
+  assign spare_response = 8'(POOL_RESPONSE) - {1'b0, held_response_q} - {1'b0, granted_response_q};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_request_q  <= '0;
+      held_response_q <= '0;
+    end else begin
+      held_request_q  <= held_request_q +
+                         (take_request ? {4'd0, take_pages} : 7'd0) -
+                         {6'd0, freeing_q && !freeing_response_q} -
+                         ((writer_cut && !writer_response_q) ? {4'd0, writer_untaken} : 7'd0);
+      held_response_q <= held_response_q +
+                         ((packet_accept && take_response) ? {4'd0, take_pages} : 7'd0) -
+                         {6'd0, freeing_q && freeing_response_q} -
+                         ((writer_cut && writer_response_q) ? {4'd0, writer_untaken} : 7'd0);
+    end
+  end
+
+  // A RESUME clears the grants, and a grant taken in its cycle is counted
+  // after it, because its flit leaves after the emulator cleared its counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_request_q  <= '0;
+      granted_response_q <= '0;
+    end else if (link_resume) begin
+      granted_request_q  <= grant_taken ? grantable_request_q : 7'd0;
+      granted_response_q <= grant_taken ? grantable_response_q : 7'd0;
+    end else begin
+      granted_request_q  <= granted_request_q -
+                            (take_request ? used_request : 7'd0) +
+                            (grant_taken ? grantable_request_q : 7'd0);
+      granted_response_q <= granted_response_q -
+                            ((packet_accept && take_response) ? used_response : 7'd0) +
+                            (grant_taken ? grantable_response_q : 7'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grantable_request_q  <= '0;
+      grantable_response_q <= '0;
+    end else begin
+      grantable_request_q  <= spare_request[7] ? 7'd0 : spare_request[6:0];
+      grantable_response_q <= spare_response[7] ? 7'd0 : spare_response[6:0];
+    end
+  end
+
+  // The grantable counts trail the held and granted counts by a cycle, so
+  // no grant is offered in the cycle after a take, a grant or a RESUME
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_run_q    <= 1'b0;
+      grant_settle_q <= 1'b1;
+    end else begin
+      grant_settle_q <= packet_accept || grant_taken || link_resume;
+      if (link_reset)
+        grant_run_q <= 1'b0;
+      else if (link_resume)
+        grant_run_q <= 1'b1;
+    end
+  end
+
+  assign grant_valid    = grant_run_q && !grant_settle_q && !link_reset &&
+                          (grantable_request_q != 7'd0 || grantable_response_q != 7'd0);
+  assign grant_request  = grantable_request_q;
+  assign grant_response = grantable_response_q;
 
   // ============================================================
   // Chain walker
@@ -1251,6 +1374,9 @@ module tsa_staging
         else $error("receive record queue overflow");
       assert (!(send_push && send_count == 7'd64 && !send_pop))
         else $error("send queue overflow");
+      assert ({1'b0, held_request_q} + {1'b0, held_response_q} + {1'b0, free_count_q} ==
+              8'(TX_PAGES) + 8'(writer_state_q == WRITER_DATA ? writer_untaken : 3'd0))
+        else $error("held pages differ from the free list");
       assert (!(path_push && path_count_q == 3'd4 && !path_pop))
         else $error("transmit path list overflow");
       assert (!(path_pop && path_count_q == 3'd0))
