@@ -103,7 +103,8 @@
       "+test=rst_ft",
       "+test=rst_apb",
       "+test=clock_switch",
-      "+test=tx_windows"
+      "+test=tx_windows",
+      "+test=timer_window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -462,13 +462,20 @@ A timer event already in the QP unit's pipeline can, in the few cycles before
 the sent event of the chain's oldest packet is taken, see a passed deadline
 and a head that no longer waits, and replay with a charge. +test=timer_window
 places the last beat of a waiting replay at 27 offsets against the sweep's
-read of its deadline. It fails at two adjacent offsets with a second replay
-and RETRIES one too high, and stays outside the sign-off list as a known
-miss. The MAC takes the last beat in the cycle in which the sweep reads the
-QP, which clears the packet's waiting flag at once. The timer event and the
-sent event are then both ready in the next cycle, and the timer source comes
-first in the QP unit's priority order, so it is applied with the old
-deadline one cycle before the sent event sets a new one.
+read of its deadline. Before the fix it failed at two adjacent offsets with
+a second replay and RETRIES one too high. The MAC takes the last beat in the
+cycle in which the sweep reads the QP, and in the next cycle the packet's
+waiting flag is cleared while its sent event enters the done queue. The
+timer event and the sent event are then both ready, and the timer source
+comes first in the QP unit's priority order, so it is applied with the old
+deadline one cycle before the sent event sets a new one. The timer source
+is now held back, both at its pick and when it is applied, while the done
+queue holds any entry, so a pending sent event always sets the deadline
+first. The case passes on the fixed RTL and is in the sign-off list. The
+hold is coarser than needed, because the QP unit sees only the head of the
+done queue, so an entry of any QP delays a timer event until the queue
+drains. A testbench probe over the sign-off runs found waits of at most 3
+cycles, but no bound is proved.
 
 A packet that started before its chain was freed can report its sent event
 long after, with mac_tx_tready low, and so push back the deadline of a new

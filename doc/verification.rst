@@ -1180,9 +1180,8 @@ machine that ran other jobs, and +test=reads alone took 2.2 s.
 Three windows of the transmit path were found by reasoning (design review,
 Section 5), and two more points concern the requester places and the
 response queue. Table 18 gives the cases. The first stands alone in
-+test=timer_window, because it fails, and the others are in
-+test=tx_windows. Cycles are core cycles at clk_hi, and a tick is 100 cycles
-unless stated.
++test=timer_window, and the others are in +test=tx_windows. Cycles are core
+cycles at clk_hi, and a tick is 100 cycles unless stated.
 
 The sweep reads each QP's deadline once a period, which the ports do not
 show. With a silent peer and a retry delay of 2 ticks, every read finds the
@@ -1228,23 +1227,26 @@ not taken at the cycle asked.
                              and the counters must match what the testbench saw.
    =================  =====  ==================================================================
 
-Table 19 gives the results on the present RTL, with the programs written by
-the present generator. The runs were made by the project's simulation target
-with Verilator 5.046 at -O1. By the simulator's wall times, one run after
-another, +test=tx_windows took 1.8 s and +test=timer_window 2.3 s, and the
-thirteen listed runs took 17.3 s together.
+Table 19 gives the results with the programs written by the present
+generator. The runs were made by the project's simulation target with
+Verilator 5.046 at -O1, one run after another. Before the timer fix,
++test=tx_windows took 1.8 s and the failing +test=timer_window 2.3 s by the
+simulator's wall times, and the thirteen listed runs 17.3 s together. On the
+fixed RTL (two build threads) the fourteen listed runs, +test=timer_window
+among them, pass and took 16.2 s together.
 
 .. table:: Table 19. Results of the transmit-path cases
 
    ====================  ==================  ===============================================================
    Case                  Run                 Result
    ====================  ==================  ===============================================================
-   Timer before the      +test=timer_window  Fails at offsets -16 and -15, passes at the 25 others. At -16
-   sent event                                the fourth replay's last beat is taken at cycle 42,267 and a
-                                             fifth replay starts 14 cycles later. The first report is "QP
-                                             10 sent its chain again 5 times, at most 4 expected" at 42,555
-                                             ns, then "APB read 0x044: 0x00000005, expected 0x00000004".
-                                             Listed miss.
+   Timer before the      +test=timer_window  Passes at all 27 offsets on the fixed RTL, with four replays
+   sent event                                and RETRIES 4 at each (2.1 s). Before the fix it failed at
+                                             offsets -16 and -15. At -16 the fourth replay's last beat was
+                                             taken at cycle 42,267 and a fifth replay started 14 cycles
+                                             later, reported as "QP 10 sent its chain again 5 times, at
+                                             most 4 expected" at 42,555 ns and "APB read 0x044:
+                                             0x00000005, expected 0x00000004".
    Sent event after a    +test=tx_windows    Passes. The replays follow the new SEND's last beat by 575 to
    set-up                                    713 cycles. The old request's sent event cannot come after the
                                              new chain's first send, because mac_tx sends one frame at a

@@ -179,6 +179,12 @@ module tsa_qp_unit
   // otherwise hold the select stage while their fills wait behind receive
   // misses. The timer is picked only once its QP is cached, and its fill is
   // asked for directly, so that it never holds the select stage.
+  // The timer also waits while the done queue holds an entry, because a
+  // packet stops waiting in the cycle its sent event enters that queue and
+  // the record keeps the old deadline until the event is applied. Only the
+  // queue's head is visible here, so any entry holds the timer back. The
+  // update loop checks source_valid again, which stops a timer event picked
+  // in the cycle before the entry arrived.
   localparam int SOURCES     = 7;
   localparam int SRC_TIMER   = 0;
   localparam int SRC_WALK    = 1;
@@ -484,7 +490,7 @@ module tsa_qp_unit
   assign source_valid[SRC_COMMAND] = qp_command_valid && qp_command_op != 2'd0;
   assign source_valid[SRC_REQUEST] = request_count_q != 3'd0;
   assign source_valid[SRC_APPEND]  = append_valid && !(append_read && lead_full);
-  assign source_valid[SRC_TIMER]   = timer_valid_q && timer_present;
+  assign source_valid[SRC_TIMER]   = timer_valid_q && timer_present && !done_valid;
 
   // Events that may start a chain walk wait while one is in flight
   assign source_chain[SRC_WALK]    = 1'b0;
