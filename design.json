@@ -98,13 +98,10 @@
       "+test=ack_request",
       "+test=ordering",
       "+test=registers",
-      "+test=rst_core",
-      "+test=rst_emu",
-      "+test=rst_ft",
-      "+test=rst_apb",
+      "+test=resets",
       "+test=clock_switch",
       "+test=tx_windows",
-      "+test=timer_window"
+      "+test=deadlock"
     ],
     "timescale": "1ns/1ps"
   },

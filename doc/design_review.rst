@@ -68,9 +68,9 @@ that covers each. A covering test that does not exist yet is marked open.
        emulator side. After rst_core_n the core side discards flits by its
        own read pointer, so credits return as usual, and a delivery cut short
        ends with an aborted END flit.
-     - +test=rst_core, +test=rst_emu, +test=rst_ft and +test=rst_apb, each
-       reset alone in mid-traffic, credits counted, and an access in the
-       first cycle after each release. All four pass.
+     - +test=resets, with each reset alone in mid-traffic in a section of
+       its own, credits counted, and an access in the first cycle after each
+       release. It passes.
    * - DR-05
      - A QP waiting for an ACK is idle, leaves the 16-entry cache within about
        48 ns, and its timer was never read again. A lost packet or ACK was
@@ -195,7 +195,7 @@ open.
      - After rst_core_n all QP records are written FREE before any packet or
        set-up is taken, and the staging halves are emptied (doc/interface.rst
        Table 9).
-     - +test=rst_core, with a core reset while a QP that is not set up again
+     - +test=resets, with a core reset while a QP that is not set up again
        holds a chain and a running deadline. Passes.
    * - SR-03
      - An ACK that arrived during a replay freed pages that the replay had
@@ -374,7 +374,7 @@ specification alone.
      - No RTL fault: END flits from before the core reset are written off.
        Deliveries from before a core reset are not sent again
        (the interface specification Table 9).
-     - +test=rst_core: the core reset with two whole deliveries and one
+     - +test=resets: the core reset with two whole deliveries and one
        partial in the FIFO, a later request and a link reset; the later
        request arrives once. Passes.
    * - LR-14
@@ -384,7 +384,7 @@ specification alone.
      - Specification only. The emulator returns its first credit at its own
        edge 4 and counts from its own edge 2 (the integration notes Section 4,
        the interface specification Table 8).
-     - +test=rst_emu: 64 credits from edge 2 give 64 flits, and from edge 1
+     - +test=resets: 64 credits from edge 2 give 64 flits, and from edge 1
        the first is lost and 63 flits are sent. Passes.
 
 4 Review of the RTL fixes
@@ -460,10 +460,11 @@ case (tsa verification, Section 14).
 
 A timer event already in the QP unit's pipeline can, in the few cycles before
 the sent event of the chain's oldest packet is taken, see a passed deadline
-and a head that no longer waits, and replay with a charge. +test=timer_window
-places the last beat of a waiting replay at 27 offsets against the sweep's
-read of its deadline. Before the fix it failed at two adjacent offsets with
-a second replay and RETRIES one too high. The MAC takes the last beat in the
+and a head that no longer waits, and replay with a charge. The cases that
+close +test=tx_windows, run alone as +test=timer_window before the runs were
+merged, place the last beat of a waiting replay at 27 offsets against the
+sweep's read of its deadline. Before the fix they failed at two adjacent
+offsets with a second replay and RETRIES one too high. The MAC takes the last beat in the
 cycle in which the sweep reads the QP, and in the next cycle the packet's
 waiting flag is cleared while its sent event enters the done queue. The
 timer event and the sent event are then both ready, and the timer source

@@ -56,6 +56,23 @@ and then stop. A flit from the block counts as taken only when the clk_emu
 edge that takes it finds rst_emu_n high. After a link reset the emulator
 returns its first credit at edge 2, or at edge 1 where a case asks for it.
 
+The emulator also keeps the two page-credit counts of the transmit page
+grants (interface specification, Section 5), one for the request class and
+one for the response class (READ responses). Both are zero after a link
+reset, and each GRANT flit adds its two counts. A packet is started only when
+the count of its class holds its pages, min(5, max(1, ceil(LENGTH / 256))),
+and the pages are taken from the count at its PACKET flit. A request that
+waits for pages holds back the requests and control messages behind it, but
+READ responses and COMPLETION flits pass it. After each link reset and on
+each ERROR notice of code 3 the emulator sets both counts to zero and sends
+one RESUME ahead of any PACKET flit, so it sends two at power-up. A packet
+not yet begun when the ERROR notice arrives waits for the new credits. When a
+case asks for stale packets, the emulator keeps its queue through a core
+reset and hands it after the release on its old credits until the ERROR
+notice arrives. Otherwise it drops the packets still queued at a core reset,
+as before. A case can also have the emulator hold back the rest of a packet
+after a given number of its flits, so that a link reset cuts it.
+
 Run the testbench from the repository root with Verilator::
 
    verilator --binary --timing -j 2 -O1 --top-module tsa_tb -Wno-fatal \
@@ -76,10 +93,15 @@ Table 1 lists the runs. Each ends with ``BENCH PASS`` when every check passed,
 and with ``BENCH FAIL`` and ``$error`` otherwise. A watchdog ends a run after
 3 ms of simulated time. A quiet point that is not reached within 60 us is
 reported and passed over, and the third such miss ends the run, because the
-design is then taken to be stuck. The first thirteen runs are the bench's
-list for sign-off. The last two fail on the present design and are not in
-that list. The project's own simulation target runs them as listed misses,
-with their reasons in tests/known_misses.txt (Sections 3 and 14).
+design is then taken to be stuck. Every run of the table is in the bench's
+list for sign-off, and no run is listed in tests/known_misses.txt. Every run
+ends by waiting up to 100 us for the emulator's page credits to read exactly
+54 and 10 with nothing left to hand. Programs of a kind share one run,
+because the sign-off design check accepts at most 12 runs. The four reset
+runs are sections of +test=resets, the timer-window cases close
++test=tx_windows, and the grant cases follow the deadlock case in
++test=deadlock (Section 16). Results in earlier sections name the runs as
+they stood when those results were taken.
 
 .. table:: Table 1. Runs
 
@@ -88,8 +110,9 @@ with their reasons in tests/known_misses.txt (Sections 3 and 14).
    ======================  ==================================================================  ==============
    +test=workload          Sustained traffic in FUNC_HI, switch to FUNC_LO by CONTROL, same    DR-08, DR-11,
                            traffic again. Back-to-back long packets, 96 two-beat packets one   F7, F10, F11,
-                           every 3 cycles on 24 QPs, latency probes, 12 preloaded long         LR-01
-                           emulator packets, requests both ways, a READ answered by the
+                           every 3 cycles on 24 QPs, latency probes, 8 long requests and the   LR-01
+                           two responses of a READ preloaded in turn from the emulator,
+                           requests both ways, a READ answered by the
                            emulator, a CNP, counter and register reads. In each mode then
                            10,000 cycles of misses with COMPLETION flits and a lost ACK.
                            Prints the figures.
@@ -139,37 +162,45 @@ with their reasons in tests/known_misses.txt (Sections 3 and 14).
    +test=registers         Every register, byte strobes, read-only and unmapped addresses,
                            QP set-up, read-back and tear-down through QP_COMMAND, counters
                            and their clearing.
-   +test=rst_core          rst_core_n alone in mid-traffic, while a QP that is not set up      DR-04, SR-02,
-                           again holds a chain with a running deadline. Packets of that QP     LR-13
-                           from both sides afterwards. Then rst_core_n with two deliveries
-                           whole and one in part in the block's FIFO, followed by rst_emu_n.
-   +test=rst_emu           A READ and a WRITE whole in the block's FIFO at rst_emu_n, then     DR-04, F6,
-                           rst_emu_n alone in mid-traffic and the credit count, then once      LR-10, LR-14
-                           more while the emulator is part way through a long packet and a
-                           delivery is on the link. The emulator's first credit at edge 1.
-                           rst_emu_n placed from 2.45 ns before to 2.45 ns after the edge
-                           that takes an END flit, in steps of 100 ps, in both modes. A
-                           QP_SETUP flit offered during each reset must have no effect.
-   +test=rst_ft            rst_ft_n alone in mid-traffic, twice, with tready random.           DR-04
-   +test=rst_apb           presetn alone in mid-traffic in FUNC_LO.                            DR-04
+   +test=resets            Each reset alone in mid-traffic, with an access in the first        DR-04, SR-02,
+                           cycle after each release. First rst_core_n while a QP that is not   F6, LR-10,
+                           set up again holds a chain with a running deadline, packets of      LR-13, LR-14
+                           that QP from both sides afterwards, then rst_core_n with two
+                           deliveries whole and one in part in the block's FIFO, followed by
+                           rst_emu_n. Then rst_ft_n twice with tready random, and presetn
+                           in FUNC_LO. Last a READ and a WRITE whole in the block's FIFO at
+                           rst_emu_n, rst_emu_n alone in mid-traffic and the credit count,
+                           once more while the emulator is part way through a long packet
+                           and a delivery is on the link, the emulator's first credit at
+                           edge 1, and rst_emu_n placed from 2.45 ns before to 2.45 ns after
+                           the edge that takes an END flit, in steps of 100 ps, in both
+                           modes. A QP_SETUP flit offered during each link reset must have
+                           no effect.
    +test=clock_switch      Six CONTROL switches, both ways, under traffic, each at another
                            phase of pclk against the sources, with tready random.
    +test=tx_windows        A long request held at its last beat while its QP is set up again   Section 14
                            and a new request is handed, READ responses held at their end,
-                           a fifth ACK or NAK that finds the requester places taken, and
-                           ACKs with their CNPs behind tready.
-   +test=deadlock          The block's side of two adapters that fill both transmit halves     SR-04, LR-05
-                           while each holds its ACKs behind a READ.
-   +test=timer_window      A replay whose last beat is placed at 27 offsets against the        Section 14
-                           sweep's read of its deadline.
+                           a fifth ACK or NAK that finds the requester places taken, ACKs
+                           with their CNPs behind tready, and last a replay whose last beat
+                           is placed at 27 offsets against the sweep's read of its deadline.
+   +test=deadlock          The block's side of two adapters whose request credits are used     SR-04, LR-05,
+                           up while each holds its ACKs behind a READ. Then the page grants:   Section 15
+                           request credits used up by 5-page WRITEs to a silent peer while
+                           twelve 5-page READ responses pass, rst_emu_n while credits flow
+                           both ways, rst_emu_n that cuts a packet from the emulator after
+                           the block has counted its pages, and rst_core_n alone with stale
+                           packets handed before the ERROR notice. Credits back to 54 and
+                           10 after each case.
    ======================  ==================================================================  ==============
 
-The 64-page burst holds mac_tx_tready low and hands eleven 5-page packets, one
-4-page packet and one 5-page packet. The FIFO is read only while five pages
-are free, so the last packet is taken only if all 64 pages are free, and the
-testbench waits for every credit to come back. The findings DR-06, DR-09,
-DR-10 and DR-12 concern the clock tree, cell count, power grid and floorplan,
-which no simulation covers.
+The 64-page burst holds mac_tx_tready low and hands ten 5-page WRITEs and one
+4-page WRITE, which take the 54 request pages, and the two 5-page responses of
+a READ from the fabric, which take the 10 response pages. The testbench waits
+until the block has taken all of them, so all 64 pages must have been free.
+A further 5-page WRITE must then wait in the emulator for credits, and the
+credits must come back to 54 and 10 once tready rises. The findings DR-06,
+DR-09, DR-10 and DR-12 concern the clock tree, cell count, power grid and
+floorplan, which no simulation covers.
 
 3 Cases of the second review
 ============================
@@ -184,7 +215,7 @@ never be sent again and no RNR NAK may answer either packet. The read response
 must not be delivered, the READ must be sent again exactly once, at its
 deadline, and the second answer must be delivered.
 
-SR-02 (+test=rst_core). A QP whose peer is silent has two requests sent and a
+SR-02 (+test=resets). A QP whose peer is silent has two requests sent and a
 running deadline when rst_core_n is asserted, and it is not set up again. The
 time base is shortened to 100 cycles a tick, so that a revived deadline would
 expire within 64 ticks and one sweep. Another QP is set up and sends, and the
@@ -196,22 +227,24 @@ discarded with an ERROR notice of code 2.
 SR-03 (+test=replay). A request is sent to a silent peer, and mac_tx_tready is
 then held low with a long packet of another QP at the MAC. After 2,500 cycles
 the record must show RTRY 1, so the replay is due and waits. The ACK for the
-request then arrives, and eleven 5-page packets and one 4-page packet take
-every free page, so that a replay read from freed pages would carry their
-data. Once tready rises, every frame must equal a packet that the emulator
+request then arrives, and nine 5-page WRITEs and one 4-page WRITE take the 49
+request pages that the held WRITE of another QP leaves, while the two
+responses of a READ take the 10 response pages. Every page is then in use, so
+that a replay read from freed pages would carry their data. Once tready rises, every frame must equal a packet that the emulator
 handed, with at most AckReq changed and a valid ICRC.
 
 SR-04 (+test=deadlock). One block cannot be paired with a second one in this
 testbench, so the peer stands in for the second adapter. It sends a READ and a
-WRITE, and then holds every response on the QP, as an adapter does whose own
-half is full and whose READ is unanswered. The block's emulator hands a READ
-and twelve long WRITEs, which leave fewer than five pages free, and then the
-read response to the peer's READ. The run requires that read response to
-leave within 2,000 cycles, which the rule of Section 6 of the interface
-specification, that the emulator's FIFO is read only while five pages are
-free, does not allow. The peer is then released so that the run ends. The run
-stays a listed miss until the fix of SR-04 is adopted. A pair of blocks, each
-with its own emulator, is not simulated.
+WRITE, and then holds every response on the QP, as an adapter does whose
+request pages are all in use and whose READ is unanswered. The block's
+emulator hands a READ (one page) and ten 1,024-byte WRITEs (five pages each),
+which leave 3 of its 54 request credits, and an eleventh WRITE, which must
+wait in the emulator. It then hands the read response to the peer's READ on
+the response credits. The run requires that response to leave within 2,000
+cycles while the WRITE still waits, then releases the peer, and requires a
+quiet end with the credits back to 54 and 10. On the RTL with page grants it
+passes (Section 15). A pair of blocks, each with its own emulator, is not
+simulated.
 
 SR-05 (+test=errors). Ten long packets wait in the receive half with credits
 withheld, and a 282-beat frame arrives, followed by four short requests. The
@@ -256,7 +289,7 @@ responses, and cycles are core cycles.
                            RNR NAK. The chain must be sent again from the READ exactly once.
                            Of the second answer only 0x201 may be delivered, because UPSN is
                            already past 0x200, and ACKED 0x202 must follow the peer's ACK.
-   F6     +test=rst_emu    The emulator withholds its credits once nine deliveries of exactly
+   F6     +test=resets     The emulator withholds its credits once nine deliveries of exactly
                            64 flits have taken every credit that the block held, so that the
                            READ and the WRITE wait whole in the block's FIFO. rst_emu_n is
                            then low for about four clk_emu cycles. READ 0x100 and WRITE
@@ -333,6 +366,14 @@ the order or timing free.
                                 probe's last beat, on a transmit side that is otherwise idle.
    Response order               ACKs, NAKs and read responses of one QP leave in PSN order. The
                                 answer to a repeated READ starts again at the READ's first PSN.
+   Page grants                  A GRANT flit has zeros outside bits 6:0 and 14:8 and grants at
+                                least one page. After each GRANT the emulator's counts are at most
+                                54 and 10, and the first GRANT after power-up carries exactly 54
+                                and 10. No GRANT arrives between a reset and the emulator's
+                                RESUME. A count plus the pages that the testbench takes the block
+                                to hold may exceed its pool only until 100 more flits have
+                                arrived, and never at a quiet point. The block must never send a
+                                RESUME.
    Held responses               No ACK, NAK or RNR NAK of a QP with a PSN at or past an accepted
                                 READ may leave before that READ's last response has left, a
                                 repeated READ counting as a READ of its own. A held response
@@ -424,7 +465,7 @@ The edges of Table 8 are counted from the first rising edge of the port's
 clock after the reset input rises (edge 0). A beat, flit or transfer offered
 at the stated edge must be taken there, and one offered earlier must not be.
 The emulator returns its first credit after rst_emu_n at edge 2, except in
-the case of +test=rst_emu that returns it at edge 1. Because the
+the case of +test=resets that returns it at edge 1. Because the
 design resets its registers synchronously from the synchronizer, outputs are
 judged from the second edge after a reset falls.
 
@@ -441,9 +482,10 @@ counted on mac_clk.
    ===========================  ======  ==============================================================
    hi_rx_beats_per_cycle        >= 1.0  Beats of accepted packets over the cycles from the first to the
    lo_rx_beats_per_cycle                last beat of 13 back-to-back long packets, tvalid held high.
-   hi_tx_beats_per_cycle        >= 1.0  Twelve long packets are preloaded with tready low. Beats taken
-   lo_tx_beats_per_cycle                over the cycles from the first beat taken to the last beat of
-                                        the twelfth packet, tready held high.
+   hi_tx_beats_per_cycle        >= 1.0  Eight long requests and two 1,024-byte READ responses are
+   lo_tx_beats_per_cycle                preloaded in turn with tready low. Beats taken over the cycles
+                                        from the first beat taken to the last beat of the eighth
+                                        request, tready held high.
    hi_rx_cycles_per_packet      <= 3.0  96 two-beat packets offered one every 3 cycles. Cycles from the
    lo_rx_cycles_per_packet              first beat of the first to the first beat of the last, over the
                                         number of them accepted and delivered, less one.
@@ -833,7 +875,7 @@ up by QP_SETUP flits or over the APB, and cycles are core cycles.
    LR-09    +test=ordering    In the LR-07 case, RX_DROPPED must rise by one for the dropped
                               request, read before and after tready rises. The full queue case
                               (SEND on QP 36, Section 4) checks the same.
-   LR-10    +test=rst_emu     Requests on QPs 70 to 73 keep deliveries on the link. rst_emu_n is
+   LR-10    +test=resets      Requests on QPs 70 to 73 keep deliveries on the link. rst_emu_n is
                               asserted at 50 offsets from 2.45 ns before to 2.45 ns after the
                               clk_emu edge that takes the END flit of a delivery, in steps of
                               100 ps, in FUNC_HI and again in FUNC_LO, with a quiet point after
@@ -844,14 +886,14 @@ up by QP_SETUP flits or over the APB, and cycles are core cycles.
    LR-12    none              Not run. The interface specification states that the notices are
                               lost, and which ones were in the FIFO cannot be seen at the ports
                               (Section 8).
-   LR-13    +test=rst_core    The block spends its credits as in LR-04. Deliveries A and B of 31
+   LR-13    +test=resets      The block spends its credits as in LR-04. Deliveries A and B of 31
                               flits on QPs 60 and 61 and the first two flits of C on QP 62 fill
                               the block's FIFO of 64 flits, and rst_core_n is pulsed. Request D
                               on QP 5 is accepted at edge 260. The emulator returns 62 credits,
                               so that A and B are sent, and rst_emu_n follows. The ERROR notice
                               of code 3 must come before any other flit, D exactly once, and C
                               never.
-   LR-14    +test=rst_emu     After a link reset the emulator returns its 64 credits from edge
+   LR-14    +test=resets      After a link reset the emulator returns its 64 credits from edge
                               2, and with returns then stopped the block must send exactly 64
                               flits. After a later link reset it returns them from edge 1. That
                               credit is lost, and the block must send exactly 63. The next link
@@ -1179,9 +1221,9 @@ machine that ran other jobs, and +test=reads alone took 2.2 s.
 
 Three windows of the transmit path were found by reasoning (design review,
 Section 5), and two more points concern the requester places and the
-response queue. Table 18 gives the cases. The first stands alone in
-+test=timer_window, and the others are in +test=tx_windows. Cycles are core
-cycles at clk_hi, and a tick is 100 cycles unless stated.
+response queue. Table 18 gives the cases. All are in +test=tx_windows, the
+first at its end. Cycles are core cycles at clk_hi, and a tick is 100 cycles
+unless stated.
 
 The sweep reads each QP's deadline once a period, which the ports do not
 show. With a silent peer and a retry delay of 2 ticks, every read finds the
@@ -1266,3 +1308,351 @@ stale ACK in place of QP 20's, so that no walk holds the places, failed with
 "APB read 0x024: 0x00000000, expected 0x00000001". While the release was
 first placed, the check of the last beat's cycle reported each offset missed
 by one cycle ("last beat -5 cycles after the sweep visit, -6 asked").
+
+15 Cases of the transmit page grants
+====================================
+
+The emulator model takes transmit pages by the grants of the interface
+specification (Section 5.1), as Section 1 describes, so every run also
+exercises the grants. For the check of Table 3 the testbench keeps its own
+count of the pages that the block holds. It is a lower bound. A packet counts
+from its PACKET flit until the first sign that the block has freed it, which
+is one of the following:
+
+* for a request, READs included, the first beat of a response frame from
+  the fabric (ACK, NAK, RNR NAK or READ response) for its QP with a PSN at or
+  past its own
+* for a READ response, the end of its frame on mac_tx
+* an ERROR notice of code 1 or 2 for its QP, a QP_SETUP flit for its QP, or
+  a set-up or tear-down of its QP through QP_COMMAND
+* the assertion of rst_core_n, for every packet
+
+Packets that the program expects to be discarded, aborted packets and packets
+handed between rst_core_n and its ERROR notice are not counted at all. A
+packet cut by rst_emu_n leaves the count, since the block drops it, and is
+charged again when it is sent again. Because the block may free a retry
+exhausted chain before its ERROR notice arrives, a request-class excess fails
+only when it outlasts the next 100 flits from the block. A response-class
+excess fails when it outlasts 64 clk_emu cycles. At a quiet point any excess
+fails at once.
+
+15.1 Cases
+----------
+
+Table 20 lists the cases that were added or changed for the grants. The
+retry delay is the reset value unless the case names another.
+
+.. table:: Table 20. Cases of the transmit page grants
+
+   ===================  ==============  ===================================================================
+   Case                 QPs             Stimulus and check
+   ===================  ==============  ===================================================================
+   Full tables          120 writer,     The peer is silent on QP 120, and the emulator hands 1,024-byte
+   (+test=deadlock)     121 reader      WRITEs until ten hold 50 of the 54 request credits. An eleventh
+                                        must wait in the emulator. Six READs of 2,048 bytes then arrive on
+                                        QP 121, and their twelve 5-page responses must all leave within
+                                        20,000 cycles through the 10 response credits while the WRITE
+                                        still waits. The peer is then released, and the credits must read
+                                        54 and 10 within 20 us of the quiet point.
+   Link reset with      122, 123        24 WRITEs of 1,024 bytes on two QPs and the four responses of a
+   credits flowing      writers, 121    4,096-byte READ, handed in turn, with rst_emu_n 600 clk_emu
+   (+test=deadlock)     reader, 150     cycles later. GRANT flits in the block's FIFO are lost. The RESUME
+                        set-up probe    must be the first flit after the reset, taken at edge 4, every
+                                        packet must be sent and acknowledged, and the credits must come
+                                        back to exactly 54 and 10.
+   Packet cut by        127 writer,     Section 16.2. The END of a packet from the emulator never comes,
+   rst_emu_n            121 reader,     and rst_emu_n follows once the block has counted its pages. The
+   (+test=deadlock)     150 set-up      credits must come back to exactly 54 and 10.
+                        probe
+   Core reset with      124, 125        32 SENDs of 64 bytes are queued, and rst_core_n comes 300 cycles
+   stale packets        writers, 126    later. The emulator holds its queue during the reset and hands it
+   (+test=deadlock)                     after the release on its old credits until the ERROR notice
+                                        arrives. Those packets and the ones granted after the RESUME are
+                                        taken and discarded with ERROR notices of code 2, and nothing of
+                                        them may leave. The credits must come back to 54 and 10. After
+                                        a set-up, QPs 124 and 125 must send twelve WRITEs and QP 126
+                                        must take twelve SENDs from the fabric.
+   Deadlock             110             Section 3 (SR-04).
+   (+test=deadlock)
+   Transmit window      28 and 29,      Eight 1,024-byte WRITEs and the two responses of a 2,048-byte
+   (+test=workload)     26 reader       READ, handed in turn, take 40 request and all 10 response pages
+                                        while tready is low. They must leave at one beat a cycle.
+   64-page burst        47              Section 2. A further WRITE must wait for credits and leave once
+   (reads, replay,                      tready rises.
+   ack_request)
+   Replay from freed    48, 49, 71      Section 3 (SR-03).
+   pages
+   (+test=replay)
+   ===================  ==============  ===================================================================
+
+The mixed traffic asked of the workload run is placed in its transmit
+window. Emulator requests during the receive windows would put the peer's
+ACKs between the window's frames and lower the receive figures, which count
+the window's own beats only.
+
+15.2 Results on the RTL with page grants
+----------------------------------------
+
+Table 21 gives the result of every run on the RTL with page grants (commit
+609b840), built by Verilator 5.046 at -O1 with the testbench of this section.
+The runs were made two at a time, one thread each, and the wall times are the
+simulator's own. The fourteen runs took 14.1 s of wall time together and
+701 us of simulated time.
+
+.. table:: Table 21. Results on the RTL with page grants
+
+   ======================  ======  =========  ==========  ======================================================
+   Run                     Result  Wall time  Simulated   Notes
+   ======================  ======  =========  ==========  ======================================================
+   +test=workload          pass    2.73 s     114 us      73 GRANT flits. Figures in Table 22.
+   +test=errors            pass    0.86 s     31 us
+   +test=reads             pass    3.29 s     146 us      614 GRANT flits.
+   +test=replay            pass    1.55 s     91 us
+   +test=ack_request       pass    0.87 s     38 us       224 GRANT flits for the 64 KB WRITE.
+   +test=ordering          pass    0.70 s     42 us
+   +test=registers         pass    0.18 s     8 us
+   +test=rst_core          pass    0.36 s     20 us       Five RESUME flits: two at power-up, one for each
+                                                          of two core resets and one for the link reset.
+   +test=rst_emu           pass    1.75 s     105 us      107 RESUME flits, two at power-up and one for each
+                                                          of the 105 link resets.
+   +test=rst_ft            pass    0.09 s     4 us
+   +test=rst_apb           pass    0.41 s     23 us
+   +test=clock_switch      pass    0.43 s     28 us
+   +test=deadlock          pass    0.14 s     9 us        The read response left within 2,000 cycles while a
+                                                          WRITE waited with 3 request credits left.
+   +test=grants            pass    0.72 s     42 us       One stale packet was handed after the core reset and
+                                                          before its ERROR notice, and 26 ERROR notices of
+                                                          code 2 came back.
+   ======================  ======  =========  ==========  ======================================================
+
+Table 22 gives the figures of +test=workload on the same build. They are
+those of Table 6.
+
+.. table:: Table 22. Figures from +test=workload on the RTL with page grants
+
+   ===========================  =======
+   Figure                       Value
+   ===========================  =======
+   hi_rx_beats_per_cycle        1.000
+   lo_rx_beats_per_cycle        1.000
+   hi_tx_beats_per_cycle        1.000
+   lo_tx_beats_per_cycle        1.000
+   hi_rx_cycles_per_packet      3.000
+   lo_rx_cycles_per_packet      3.000
+   ack_latency_cycles           13
+   ===========================  =======
+
+The transmit window took 349 beats in 349 cycles in both modes.
+
+15.3 Runs against wrong inputs
+------------------------------
+
+The same testbench was built against the RTL of commit ddda059, which has no
+page grants. Every run failed and none reached the watchdog. The block never
+grants, so the emulator's first packet waits, and most runs report the quiet
+point that is not reached, for example in +test=workload::
+
+   ERROR 71262.637 ns: not quiet after 60 us: emulator-queue(page credits 0 and 0)
+   response(QP 26 kind 0 PSN 0x01a002) uncovered-responses(1) read-responses(QP 26)
+
++test=deadlock reported "QP 110 read response 1 not sent within 2000 cycles"
+and +test=rst_core "QP 66 request PSN 0x804201 not sent within 20000 cycles".
++test=errors and +test=registers, in which no handed packet must leave,
+failed only at the check of the credits at the end of the run ("page credits
+0 and 0 after 100000 ns, expected 54 and 10"), and +test=grants at the same
+check after its set-up.
+
+The checks were also run against copies of the RTL with page grants, made in
+the build folder and not kept, each with one change. Table 23 gives the first
+failure that +test=grants, +test=rst_emu, +test=deadlock and +test=workload
+reported.
+
+.. table:: Table 23. Grant checks run against changed copies of the RTL
+
+   ==========================================  ====================================================
+   Copy                                        First failure reported
+   ==========================================  ====================================================
+   Request pool of 55 pages                    first GRANT after power-up carries 55 and 10
+                                               pages, expected 54 and 10 (all four runs)
+   Granted counts kept at a RESUME             grants: page credits 5 and 10 after 20000 ns,
+                                               expected 54 and 10. rst_emu: not quiet after
+                                               60 us. deadlock and workload pass, having no link
+                                               reset.
+   Grants not stopped by rst_emu_n             grants: request page credits reach 55 after a GRANT,
+                                               over the pool of 54. rst_emu: the same with 56.
+                                               deadlock and workload pass.
+   Held response pages left out of the         response page credits 10 plus 5 pages held in the
+   response grants                             block exceed the pool of 10 (5 plus 10 in grants),
+                                               in all four runs
+   Held request pages left out of the          grants: no request packet waits for pages after
+   request grants                              20000 ns. workload: request page credits 54 plus
+                                               2 pages held in the block exceed the pool of 54.
+                                               deadlock: an unexpected ERROR notice of code 1 for
+                                               QP 110, since every WRITE was taken and the silent
+                                               peer let the retries run out. rst_emu passes.
+   ==========================================  ====================================================
+
+Before the response-class excess was given its own limit of 64 clk_emu
+cycles, it shared the limit of 100 flits, and the copy that leaves held
+response pages out passed all four runs, because each over-grant lasted only
+until the responses left.
+
+15.4 Limits of these cases
+--------------------------
+
+The count of held pages is a lower bound, so an over-grant that is shorter
+than the limits above, or one that an ACK dropped by the block hides, is not
+seen. GRANT flits lost at rst_emu_n are not observed one by one, and only
+the credits' return to exactly 54 and 10 shows that the RESUME took them
+back. Only one stale packet reached the block between the core reset and its
+ERROR notice, because the notice arrived about 90 ns after the release. A
+RESUME that waits in the FIFO across a second reset, which the interface
+specification's count of owed RESUMEs covers, is reached only where the
+existing reset runs happen to place one. Two blocks with two emulators are
+not simulated.
+
+16 Merged runs
+==============
+
+The sign-off design check accepts at most 12 bench runs, and the runs of the
+page-grant testbench and of the transmit-path cases came to 16 together.
+Programs of a kind were therefore joined into one run each, and every case
+and check was kept. The generator writes each former program as a section of
+the joined one, in the order of Table 24. The sections use disjoint QPs.
+Between sections the time base and timeout are written back to their reset
+values and the counters are cleared, so that each section finds the register
+values that its former run had after power-up.
+
+.. table:: Table 24. Joined runs
+
+   ==================  ==========================================================  ==========================
+   Run                 Sections, in order                                          Former runs
+   ==================  ==========================================================  ==========================
+   +test=resets        rst_core_n, rst_ft_n, presetn in FUNC_LO, rst_emu_n         rst_core, rst_ft,
+                                                                                   rst_apb, rst_emu
+   +test=tx_windows    Transmit-path windows, then the timer window at 27 offsets  tx_windows, timer_window
+   +test=deadlock      Deadlock case, then the grant cases, with the cut packet    deadlock, grants
+                       (Section 16.2) between the link reset and the core reset
+   ==================  ==========================================================  ==========================
+
+rst_core_n comes first in +test=resets because it clears every QP record. The
+presetn section switches to FUNC_LO, and presetn returns the clock select to
+clk_hi, so the rst_emu_n section starts in FUNC_HI as before and ends in
+FUNC_LO after its second sweep. The grant cases run with the reset values of
+the time base and timeout, as in their former run, and not with the short
+retry delay of the deadlock case.
+
+16.1 Results of the joined runs
+-------------------------------
+
+Table 25 gives the result of every run on the RTL of commit 887d43e, which
+holds the page grants and the QP unit fix, with the testbench and programs
+of this section. The runs were made one after another by the project's
+simulation target, with the testbench built by Verilator 5.046 at -O1 on two
+build threads. Wall times are the simulator's own. The eleven runs took
+14.97 s of wall time together, and the longest run took 3.36 s.
+
+.. table:: Table 25. Results of the joined runs
+
+   ======================  ======  =========  ==========  ======================================================
+   Run                     Result  Wall time  Simulated   Notes
+   ======================  ======  =========  ==========  ======================================================
+   +test=workload          pass    2.19 s     114 us      73 GRANT flits. Figures as in Table 6.
+   +test=errors            pass    0.53 s     31 us
+   +test=reads             pass    2.41 s     145 us      614 GRANT flits.
+   +test=replay            pass    1.43 s     91 us
+   +test=ack_request       pass    0.62 s     38 us
+   +test=ordering          pass    0.69 s     42 us
+   +test=registers         pass    0.14 s     8 us
+   +test=resets            pass    2.28 s     154 us      110 RESUME flits. The block spent 63 credits after a
+                                                          first credit at edge 1, and 64 in the four other
+                                                          counts. 100 link resets placed against END flits.
+   +test=clock_switch      pass    0.48 s     28 us
+   +test=tx_windows        pass    3.36 s     217 us      Four replays and RETRIES 4 at each of the 27 offsets
+                                                          of the timer window.
+   +test=deadlock          pass    0.84 s     53 us       Five packets cut by rst_emu_n, four of them by the new
+                                                          case. 206 GRANT and 8 RESUME flits, and 26 ERROR
+                                                          notices of code 2.
+   ======================  ======  =========  ==========  ======================================================
+
+The sign-off design check passed 14 of 14 items, among them "11 runs (at
+most 12)", and the sign-off bench check passed 18 of 18 items, with 14.9 s
+of simulation.
+
+16.2 Packet cut by a link reset
+-------------------------------
+
+rst_emu_n drops a message that the emulator had written in part, and when the
+core side had begun to read it, the bridge ends it with an aborted END. The
+block counted the packet's pages at its PACKET flit, so the pages that no
+data reached must be given back to the held count. Otherwise the grantable
+count stays low for good, because a RESUME clears only the granted counts.
+
+In this case the emulator hands a packet and holds back its remaining flits
+after a given number of them, so that its END never comes. The testbench
+waits until the emulator has all 64 link credits back, which shows that the
+block has read the PACKET flit and every flit sent, waits 8 more clk_emu
+cycles, and asserts rst_emu_n as in the other link resets. The emulator
+sends the packet again whole after its RESUME, the packet must leave once,
+and the credits must read exactly 54 and 10 at the quiet point that follows.
+Table 26 gives the cut points. A page is 256 bytes, or 16 data flits.
+
+.. table:: Table 26. Cut points
+
+   ================================  ===========  ============  =====================
+   Packet                            Flits sent   Pages taken   Pages to give back
+   ================================  ===========  ============  =====================
+   WRITE of 1,024 bytes, 71 flits    1            1             4
+   WRITE of 1,024 bytes, 71 flits    41           3             2
+   WRITE of 1,024 bytes, 71 flits    70           5             0
+   READ response of 1,024 bytes,     21           2             3
+   70 flits, on QP 121
+   ================================  ===========  ============  =====================
+
+The case was run against two copies of the RTL in the build folder, not
+kept, in which the give-back of rtl/tsa_staging.sv (writer_pages_q less
+writer_taken_q, taken off the held count when the writer releases a cut
+packet) was removed. A program that holds only this case, written in the
+build folder, passes on the RTL of commit 887d43e. Table 27 gives what each
+copy reported.
+
+.. table:: Table 27. Cut packet against changed copies of the RTL
+
+   ==================================  ===================  =====================================================
+   Copy                                Program              Failure reported
+   ==================================  ===================  =====================================================
+   Give-back removed                   This case alone      The design's own assertion "held pages differ from
+                                                            the free list" at 1,639 ns, after the first cut.
+   Give-back and that assertion        This case alone      "page credits 50 and 10 after 20000 ns, expected 54
+   removed                                                  and 10" after the first cut, then 48 and 10, 48 and
+                                                            10, and 48 and 7 after the others. BENCH FAIL.
+   Give-back and that assertion        +test=deadlock       51 and 10 after the link reset with credits flowing,
+   removed                                                  then 47 and 10, 45 and 10, 45 and 10, and 45 and 7
+                                                            after the four cuts. BENCH FAIL.
+   Give-back and that assertion        Former grants        51 and 10 after the link reset with credits flowing.
+   removed                             program              BENCH FAIL.
+   ==================================  ===================  =====================================================
+
+The former grants program also fails on that copy, because its link reset
+happened to fall after 32 of a WRITE's 71 flits. That placing came from the
+timing of the traffic and reached the request class only. The new case
+places its cuts and reaches the response class and a cut with nothing to
+give back. The former +test=rst_emu program passes on that copy, since its
+two cuts fell on 31-flit packets of 2 pages after 28 and 30 flits, with
+every page already taken.
+
+The hold of the emulator was also run with a cut point of 200 flits, past
+the end of a 71-flit packet, and failed with "no packet held back after 200
+of its flits within 20000 ns (emulator credits 64)".
+
+16.3 Limits of the joined runs and the cut case
+-----------------------------------------------
+
+A joined run starts from power-up once, so the power-up checks (the ERROR
+notice of code 3 and the first GRANT of 54 and 10) are made once for each
+joined run rather than once for each former one, and a section after the
+first starts from the state that the sections before it left. The cut case
+sees the give-back only through the credits at the quiet point. A give-back
+that is too large would show as a GRANT over the pool, which no changed copy
+was run to show. The cut after 70 flits has nothing to give back, so on the
+copies above it changed no count and could not fail alone.

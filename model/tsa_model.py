@@ -10,6 +10,8 @@ BEAT_BYTES = 32
 RX_LINES = 512
 RX_LINES_NEEDED = 37
 TX_PAGES = 64
+POOL_REQUEST = 54
+POOL_RESPONSE = 10
 PAGE_BYTES = 256
 READ_TABLE_ENTRIES = 128
 READ_LIMIT = 7
@@ -908,4 +910,5 @@ class Model:
 
 
 def pages(length):
-    return (length + PAGE_BYTES - 1) // PAGE_BYTES
+    """Transmit pages of a packet of the given LENGTH, as granted."""
+    return min(5, max(1, (length + PAGE_BYTES - 1) // PAGE_BYTES))

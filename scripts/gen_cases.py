@@ -41,6 +41,9 @@ SET_RESP_SKIP = 8
 SET_RESP_RNR = 9
 SET_DISCARD_HELD = 10
 SET_CREDIT_LIMIT = 11
+SET_STALE_PACKETS = 12
+SET_CUT_FLITS = 13
+SET_LAST_HOLD = 21
 
 PHASE_TX_MEASURE = 1
 PHASE_CLOCK_SWITCH = 2
@@ -65,6 +68,11 @@ PHASE_RETRY_GAPS = 20
 PHASE_APB_COMMAND = 21
 PHASE_LINK_AT_END = 22
 PHASE_TX_HELD = 23
+PHASE_POOLS = 24
+PHASE_GRANT_WAIT = 25
+PHASE_LINK_CUT = 26
+PHASE_REPLAY_RELEASE = 31
+PHASE_TX_DONE = 32
 
 MODE_NORMAL = 0
 MODE_ACKREQ_ONLY = 1
@@ -399,12 +407,16 @@ class Program:
         if wait:
             self.wait_delivery(qpn, m.parse(read_frame).psn, occurrence)
         for packet in self.read_response_packets(qpn, read_frame, count_bytes):
-            if not self.model.hand_read_response(qpn, packet.psn, packet.opcode):
-                raise RuntimeError("%s: QP %d read response PSN 0x%06x answers no outstanding READ"
-                                   % (self.name, qpn, packet.psn))
-            self.read_out[qpn] = self.read_out.get(qpn, 0) + 1
-            self.emu(m.packet_flits(qpn, packet.psn, packet.opcode, packet.without_icrc()),
-                     [(qpn, 1, packet.psn, packet.frame())])
+            self.hand_read_response(qpn, packet)
+
+    def hand_read_response(self, qpn, packet):
+        if not self.model.hand_read_response(qpn, packet.psn, packet.opcode):
+            raise RuntimeError("%s: QP %d read response PSN 0x%06x answers no outstanding READ"
+                               % (self.name, qpn, packet.psn))
+        self.read_out[qpn] = self.read_out.get(qpn, 0) + 1
+        self.emu(m.packet_flits(qpn, packet.psn, packet.opcode, packet.without_icrc()),
+                 [(qpn, 1, packet.psn, packet.frame())])
+        return m.pages(len(packet.without_icrc()))
 
     def stale_read_responses(self, qpn, read_frame, count_bytes):
         """The emulator answers a READ that was cancelled. No response may leave."""
@@ -553,16 +565,27 @@ def held_acks_probe(program, readers, qpn):
     program.quiet()
 
 
-def transmit_window(program, qpn, figure):
-    """Twelve long requests held while tready is low, then sent at one beat a cycle."""
+def transmit_window(program, qpn, reader, figure):
+    """Eight long requests and the two responses of a READ, handed in turn
+    and held while tready is low, then sent at one beat a cycle. They take
+    40 request pages and all 10 response pages."""
+    read = program.packet(reader, m.READ_REQUEST, dma_length=2048)
+    program.send(read.frame())
+    program.wait_delivery(reader, read.psn)
+    responses = program.read_response_packets(reader, read.frame(), 2048)
     program.set(SET_TREADY, 0)
-    for i in range(12):
+    pages = [0, 0]
+    for i in range(8):
         if i == 5:
-            program.hand(qpn, m.WRITE_ONLY_IMM, 1024, ipv6=True, vlan=0x0456)
+            pages[0] += program.hand(qpn, m.WRITE_ONLY_IMM, 1024, ipv6=True, vlan=0x0456)
         else:
-            program.hand(qpn, m.WRITE_ONLY, 1024)
+            pages[0] += program.hand(qpn, m.WRITE_ONLY, 1024)
+        if i in (2, 5):
+            pages[1] += program.hand_read_response(reader, responses.pop(0))
+    if pages[0] > m.POOL_REQUEST or pages[1] > m.POOL_RESPONSE:
+        raise RuntimeError("%s: the transmit window needs more pages than the pools" % program.name)
     program.phase(PHASE_WAIT_CREDITS, 40000)
-    program.phase(PHASE_TX_MEASURE, figure, 12)
+    program.phase(PHASE_TX_MEASURE, figure, 8)
 
 
 def mixed_traffic(program, responders, requesters, reader):
@@ -679,7 +702,7 @@ def run_workload():
         p.read_responses(26, read.frame(), 100)
         p.quiet()
         held_acks_probe(p, [26, 27, 28], 25)
-        transmit_window(p, 28 + mode, mode)
+        transmit_window(p, 28 + mode, 26, mode)
         p.quiet()
         mixed_traffic(p, responders[:6], [28, 29], 27)
         p.read_qp(27)
@@ -1326,19 +1349,30 @@ def run_registers():
 
 
 def page_check(p, qpn):
-    """Every page free again: a burst that needs all 64 pages is taken whole.
-    The retry delay is set long, so no timeout runs while tready is held low."""
+    """Every page free again: a burst that needs all 54 request pages and
+    two READ responses that need all 10 response pages are taken whole, and
+    a further 5-page request waits in the emulator until the first are
+    acknowledged. The retry delay is set long, so no timeout runs while
+    tready is held low."""
     p.mark()
     p.apb_write(m.REG_TIMEBASE, m.TIMEBASE_RESET)
     p.apb_write(m.REG_TIMEOUT, m.TIMEOUT_RESET)
+    read = p.packet(qpn, m.READ_REQUEST, dma_length=2048)
+    p.send(read.frame())
     p.set(SET_TREADY, 0)
-    for i in range(11):
-        p.hand(qpn, m.WRITE_ONLY, 1024)
-    p.hand(qpn, m.WRITE_ONLY, 948)
-    p.hand(qpn, m.WRITE_ONLY, 1024)
+    pages = 0
+    for i in range(10):
+        pages += p.hand(qpn, m.WRITE_ONLY, 1024)
+    pages += p.hand(qpn, m.WRITE_ONLY, 948)
+    if pages != m.POOL_REQUEST:
+        raise RuntimeError("%s: the page check takes %d request pages" % (p.name, pages))
+    p.read_responses(qpn, read.frame(), 2048)
     p.phase(PHASE_WAIT_CREDITS, 60000)
+    p.hand(qpn, m.WRITE_ONLY, 1024)
+    p.phase(PHASE_GRANT_WAIT, 0, 2000)
     p.set(SET_TREADY, 1)
     p.quiet()
+    p.phase(PHASE_POOLS, 20000)
 
 
 def empty_read(p, qpn):
@@ -2235,9 +2269,15 @@ def run_replay():
     p.model.qps[48].rtry = 1
     p.read_qp(48, RETRY_FIELDS)
     p.send(peer_ack_frame(p, 48, replayed))
-    for i in range(11):
+
+    # Every page is then taken: 49 request pages beside those of QP 49, and
+    # two READ responses on the 10 response pages
+    read = p.packet(49, m.READ_REQUEST, dma_length=2048)
+    p.send(read.frame())
+    for i in range(9):
         p.hand(71, m.WRITE_ONLY, 1024)
     p.hand(71, m.WRITE_ONLY, 948)
+    p.read_responses(49, read.frame(), 2048)
     p.wait(6000)
     p.set(SET_TREADY, 1)
     p.quiet()
@@ -2324,8 +2364,14 @@ def reset_traffic(p, responders, requester, count=24):
             p.hand(requester, m.SEND_ONLY, 400)
 
 
-def run_core_reset():
-    p = Program("rst_core", "rst_core_n alone in mid-traffic: first transfer and effect")
+def default_timers(p):
+    p.apb_write(m.REG_TIMEBASE, m.TIMEBASE_RESET)
+    p.apb_write(m.REG_TIMEOUT, m.TIMEOUT_RESET)
+    p.model.timebase = m.TIMEBASE_RESET
+    p.model.timeout = m.TIMEOUT_RESET
+
+
+def core_reset_cases(p):
     timebase = (62 << 16) | 100
     timeout = (2 << 8) | 8
     p.start(timebase=timebase, timeout=timeout)
@@ -2390,7 +2436,6 @@ def run_core_reset():
     p.phase(PHASE_COUNTERS)
 
     core_then_link_reset(p, [60, 61, 62], 64, 5, 67)
-    return p
 
 
 def core_then_link_reset(p, qpns, filler, late, probe_qpn):
@@ -2465,8 +2510,7 @@ def early_credit(p, qpn, probe_qpn):
     p.read_qp(probe_qpn)
 
 
-def run_link_reset():
-    p = Program("rst_emu", "rst_emu_n alone in mid-traffic: first transfer and effect")
+def link_reset_cases(p):
     p.start()
     responders = [70, 71, 72, 73]
     setup_many(p, responders + [74, 75, 76])
@@ -2505,7 +2549,6 @@ def run_link_reset():
     p.phase(PHASE_CLOCK_SWITCH, 1)
     link_reset_sweep(p, responders, 79)
     p.check_counters(["RX_PACKETS", "RX_DROPPED", "RX_ERRORS", "ICRC_ERRORS"])
-    return p
 
 
 def link_flush(p, qpn, filler):
@@ -2535,8 +2578,7 @@ def link_flush(p, qpn, filler):
     p.read_qp(78)
 
 
-def run_ft_reset():
-    p = Program("rst_ft", "rst_ft_n alone in mid-traffic: first transfer and effect")
+def ft_reset_cases(p):
     p.start()
     p.set(SET_TREADY, 2)
     responders = [80, 81]
@@ -2547,11 +2589,9 @@ def run_ft_reset():
     p.phase(PHASE_FT_RESET, 7, 3)
     p.quiet()
     p.read_qp(80)
-    return p
 
 
-def run_apb_reset():
-    p = Program("rst_apb", "presetn alone in mid-traffic in FUNC_LO: first transfer and effect")
+def apb_reset_cases(p):
     p.start(timeout=(6 << 8) | 12)
     responders = [90, 91]
     setup_many(p, responders + [92])
@@ -2583,6 +2623,32 @@ def run_apb_reset():
     reset_traffic(p, responders, 92, 8)
     p.quiet()
     p.read_qp(91)
+
+
+def run_resets():
+    p = Program("resets", "each reset alone in mid-traffic: first transfer and effect")
+
+    # rst_core_n first, because it clears every QP record
+    p.mark()
+    core_reset_cases(p)
+
+    # rst_ft_n
+    p.mark()
+    default_timers(p)
+    p.clear_counters()
+    ft_reset_cases(p)
+
+    # presetn in FUNC_LO, which also returns the clock select to clk_hi
+    p.mark()
+    default_timers(p)
+    p.clear_counters()
+    apb_reset_cases(p)
+
+    # rst_emu_n, last because it ends in FUNC_LO
+    p.mark()
+    default_timers(p)
+    p.clear_counters()
+    link_reset_cases(p)
     return p
 
 
@@ -2609,11 +2675,6 @@ def run_clock_switch():
 # ==============================================================
 # Transmit-path windows
 # ==============================================================
-
-SET_LAST_HOLD = 21
-PHASE_REPLAY_RELEASE = 31
-PHASE_TX_DONE = 32
-
 
 def request_beats(length):
     """Beats on mac_tx of an IPv4 SEND only of length bytes."""
@@ -2827,19 +2888,8 @@ def ack_and_cnp_held(p, ahead, marked, hold):
     p.phase(PHASE_COUNTERS)
 
 
-def run_timer_window():
-    p = Program("timer_window", "a replay's sent event against a timer event of its QP")
-    tick = 100
-    p.start(timebase=(62 << 16) | tick, timeout=(2 << 8) | 2)
-    setup_many(p, [10])
-    p.clear_counters()
-    for offset in range(-24, 3):
-        timer_before_sent(p, 10, offset, tick, 2)
-    return p
-
-
 def run_tx_windows():
-    p = Program("tx_windows", "transmit-path windows: sent events, held ACKs, lost ACKs and CNPs behind tready")
+    p = Program("tx_windows", "transmit-path windows: sent and timer events, held ACKs, lost ACKs, CNPs")
     tick = 100
     p.start(timebase=(62 << 16) | tick, timeout=(2 << 8) | 31)
     setup_many(p, [11, 12, 13] + list(range(20, 26)) + list(range(30, 36)) + [40, 41, 42, 43])
@@ -2869,40 +2919,176 @@ def run_tx_windows():
     ack_and_cnp_held(p, [41], [40], 200)
     ack_and_cnp_held(p, [41], [40, 42, 43], 200)
     p.check_counters(["RX_DROPPED"])
+
+    # Timer event of a QP against its replay's sent event
+    set_timeout(p, 2)
+    for offset in range(-24, 3):
+        timer_before_sent(p, 10, offset, tick, 2)
     return p
 
 
 def run_deadlock():
-    p = Program("deadlock", "two adapters with full transmit halves, each holding ACKs behind a READ")
+    p = Program("deadlock", "adapters holding ACKs behind a READ, then page grants across resets")
     p.start(timebase=(62 << 16) | 100, timeout=(2 << 8) | 16)
     qpn = 110
     setup_many(p, [qpn])
     p.clear_counters()
 
-    # The peer stands for a second adapter whose own half is full: it cannot
-    # answer the block's READ, so it holds every response on the QP.
+    # The peer stands for a second adapter whose request pages are all in
+    # use: it cannot answer the block's READ, so it holds every response on
+    # the QP.
     p.mark()
     p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
     read = p.packet(qpn, m.READ_REQUEST, dma_length=1024)
     p.send(read.frame())
     p.request(qpn, m.WRITE_ONLY, 256)
 
-    # The block's READ, then requests that leave fewer than five pages free
-    p.hand(qpn, m.READ_REQUEST, 0, dma_length=1024)
-    for i in range(12):
-        p.hand(qpn, m.WRITE_ONLY, 1024)
-    p.phase(PHASE_WAIT_CREDITS, 20000)
+    # The block's READ, then long WRITEs until the request credits run out
+    pages = p.hand(qpn, m.READ_REQUEST, 0, dma_length=1024)
+    while pages + 5 <= m.POOL_REQUEST:
+        pages += p.hand(qpn, m.WRITE_ONLY, 1024)
+    p.hand(qpn, m.WRITE_ONLY, 1024)
+    p.phase(PHASE_GRANT_WAIT, 0, 20000)
 
-    # The read response needs five pages. Unless the block takes it, neither
-    # adapter can go on, and only retry exhaustion ends the wait.
+    # The read response goes on the response pages, past the waiting WRITE
     p.read_responses(qpn, read.frame(), 1024)
     p.phase(PHASE_READ_OUT, qpn, 1, 2000)
+    p.phase(PHASE_GRANT_WAIT, 0, 100)
 
-    # Release the peer, so that the run ends cleanly either way
+    # Release the peer, so that the run ends cleanly
     p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
     p.quiet()
+    p.phase(PHASE_POOLS, 20000)
     p.phase(PHASE_COUNTERS)
+
+    # Page grants at full pools, across link and core resets
+    default_timers(p)
+    grant_cases(p)
     return p
+
+
+def full_tables(p, writer, reader, reads=6):
+    """The request credits are used up by 5-page WRITEs to a peer that
+    holds its ACKs, while twelve 5-page READ responses pass through the
+    10 response pages."""
+    p.mark()
+    p.set(SET_RESP_MODE, writer | (MODE_SILENT << 8))
+    pages = 0
+    while pages + 5 <= m.POOL_REQUEST:
+        pages += p.hand(writer, m.WRITE_ONLY, 1024)
+    p.hand(writer, m.WRITE_ONLY, 1024)
+    p.phase(PHASE_GRANT_WAIT, 0, 20000)
+
+    frames = []
+    for i in range(reads):
+        read = p.packet(reader, m.READ_REQUEST, dma_length=2048)
+        p.send(read.frame(), gap=4)
+        frames.append(read.frame())
+    for frame in frames:
+        p.read_responses(reader, frame, 2048)
+    p.wait_read_out(reader, 20000)
+    p.phase(PHASE_GRANT_WAIT, 0, 100)
+
+    p.set(SET_RESP_MODE, writer | (MODE_NORMAL << 8))
+    p.quiet()
+    p.phase(PHASE_POOLS, 20000)
+
+
+def link_reset_grants(p, writers, reader, probe_qpn):
+    """rst_emu_n while page credits flow both ways. GRANTs in the block's
+    FIFO are lost, and after the RESUME the credits must come back to
+    exactly the pools."""
+    p.mark()
+    read = p.packet(reader, m.READ_REQUEST, dma_length=4096)
+    p.send(read.frame())
+    p.wait_delivery(reader, read.psn)
+    responses = p.read_response_packets(reader, read.frame(), 4096)
+    for i in range(24):
+        p.hand(writers[i % len(writers)], m.WRITE_ONLY, 1024)
+        if i % 6 == 5:
+            p.hand_read_response(reader, responses.pop(0))
+    p.phase(PHASE_LINK_RESET, 600, 40, probe_qpn)
+    p.quiet()
+    p.phase(PHASE_POOLS, 20000)
+    p.read_qp(probe_qpn)
+
+
+def core_reset_grants(p, writers, fresh):
+    """rst_core_n alone while the emulator has short packets queued. It
+    keeps handing them on its old credits until it reads the ERROR notice,
+    and the block takes and discards them. After the RESUME the credits come
+    back to exactly the pools."""
+    p.mark()
+    p.set(SET_STALE_PACKETS, 1)
+    for i in range(32):
+        p.hand(writers[i % len(writers)], m.SEND_ONLY, 64)
+    p.phase(PHASE_CORE_RESET, 300, 30)
+    p.model.core_reset()
+    p.lines = 0
+    p.set(SET_STALE_PACKETS, 0)
+
+    # Edge 260 is probed with a request to a QP not set up again
+    p.request(writers[0], m.SEND_ONLY, 64, reset_probe=True)
+    p.quiet()
+    p.phase(PHASE_POOLS, 20000)
+    p.clear_counters()
+
+    # The block grants afresh and the QPs work again once set up
+    p.mark()
+    setup_many(p, writers + [fresh], base_psn=0x40000)
+    for i in range(12):
+        p.hand(writers[i % len(writers)], m.WRITE_ONLY, 1024)
+        p.request(fresh, m.SEND_ONLY, 64, gap=20)
+    p.quiet()
+    p.phase(PHASE_POOLS, 20000)
+
+
+def write_flits(p, qpn, length):
+    """Flits of a WRITE only of length bytes from the emulator, END included."""
+    packet = m.Packet(p.block_flow(qpn), m.WRITE_ONLY, remote_qpn(qpn), 0, bytes(length),
+                      reth=(0, 0, length))
+    return len(m.packet_flits(qpn, 0, m.WRITE_ONLY, packet.without_icrc()))
+
+
+def cut_packet_grants(p, writer, reader, probe_qpn):
+    """rst_emu_n cuts a packet from the emulator after the block has read
+    its PACKET flit and every data flit sent, and its END never comes. The
+    pages counted at the PACKET flit but never taken must be given back, so
+    the credits return to exactly the pools. The emulator sends the packet
+    again whole after the RESUME."""
+    total = write_flits(p, writer, 1024)
+
+    # Request class: PACKET flit alone, three pages of data, all but the END
+    for sent in (1, 41, total - 1):
+        p.mark()
+        p.set(SET_CUT_FLITS, sent)
+        p.hand(writer, m.WRITE_ONLY, 1024)
+        p.phase(PHASE_LINK_CUT, 20000, 40, probe_qpn)
+        p.quiet()
+        p.phase(PHASE_POOLS, 20000)
+
+    # Response class: a 5-page READ response cut after two pages of data
+    p.mark()
+    read = p.packet(reader, m.READ_REQUEST, dma_length=1024)
+    p.send(read.frame())
+    p.wait_delivery(reader, read.psn)
+    p.set(SET_CUT_FLITS, 21)
+    p.hand_read_response(reader, p.read_response_packets(reader, read.frame(), 1024)[0])
+    p.phase(PHASE_LINK_CUT, 20000, 40, probe_qpn)
+    p.wait_read_out(reader, 20000)
+    p.quiet()
+    p.phase(PHASE_POOLS, 20000)
+    p.read_qp(probe_qpn)
+
+
+def grant_cases(p):
+    setup_many(p, [120, 121, 122, 123, 124, 125, 126, 127])
+    p.clear_counters()
+    p.phase(PHASE_POOLS, 20000)
+    full_tables(p, 120, 121)
+    link_reset_grants(p, [122, 123], 121, 150)
+    cut_packet_grants(p, 127, 121, 150)
+    core_reset_grants(p, [124, 125], 126)
 
 
 RUNS = {
@@ -2913,14 +3099,10 @@ RUNS = {
     "reads": run_reads,
     "replay": run_replay,
     "ack_request": run_ack_request,
-    "rst_core": run_core_reset,
-    "rst_emu": run_link_reset,
-    "rst_ft": run_ft_reset,
-    "rst_apb": run_apb_reset,
+    "resets": run_resets,
     "clock_switch": run_clock_switch,
     "deadlock": run_deadlock,
     "tx_windows": run_tx_windows,
-    "timer_window": run_timer_window,
 }
 
 

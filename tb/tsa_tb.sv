@@ -53,6 +53,7 @@ module tsa_tb;
 
   class EmuMessage;
     logic [127:0] flits[$];
+    bit           expected;
   endclass
 
   // A READ accepted from the fabric whose last response has not left yet
@@ -318,10 +319,17 @@ module tsa_tb;
   endtask
 
   // One transfer; the caller holds the lock. done_time is the completing edge.
+  int apb_qp_index = 0;
+
   task automatic apb_transfer(bit write, logic [15:0] address, logic [31:0] wdata,
                               logic [3:0] strobe, output logic [31:0] rdata,
                               output bit slverr, output realtime done_time);
     int waits;
+
+    // A set-up or tear-down frees the QP's pages
+    if (write && address == 16'h080) apb_qp_index = int'(wdata[7:0]);
+    if (write && address == 16'h094 && wdata[1:0] inside {2'd1, 2'd3}) free_qp(apb_qp_index);
+
     @(negedge pclk);
     apb_paddr = address;
     apb_pwrite = write;
@@ -527,6 +535,12 @@ module tsa_tb;
       rx_current = rx_queue.pop_front();
       rx_beat = 0;
       rx_gap_left = rx_current.gap;
+    end
+    if (rx_current != null && rx_beat == 0) begin
+      header_t h;
+      h = parse(rx_current.data);
+      if (h.roce && h.opcode inside {8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h11} && h.qpn < 256)
+        free_acknowledged(int'(h.qpn), h.psn);
     end
     if (rx_current != null && rx_gap_left == 0) begin
       mac_rx_tdata = beat_data(rx_current, rx_beat, keep);
@@ -930,6 +944,7 @@ module tsa_tb;
       return;
     end
     expected = read_response_list[q].pop_front();
+    free_read_response(q, h.psn);
     if (!same_bytes(frame, expected.data, -1, -1))
       fail($sformatf("QP %0d read response PSN 0x%06x differs from the packet handed (expected PSN 0x%06x)",
                      q, h.psn, expected.psn));
@@ -1225,27 +1240,243 @@ module tsa_tb;
   longint    link_first_flit_edge = -1;
   longint    link_first_credit_edge = -1;
 
+  // ============================================================
+  // Transmit page grants
+  // ============================================================
+
+  // A packet handed to the block, held until the first sign that it is freed
+  class HeldPacket;
+    int           page_class;
+    int           pages;
+    int           qpn;
+    logic [23:0]  psn;
+    EmuMessage    message;
+  endclass
+
+  int        grant_count[2] = '{0, 0};
+  int        pool_size[2] = '{POOL_REQUEST, POOL_RESPONSE};
+  HeldPacket held_packets[$];
+  int        resume_owed = 1;
+  bit        resume_since_core_reset = 0;
+  bit        stale_packets = 0;
+  int        cut_flits = 0;
+  bit        cut_reached = 0;
+  bit        first_grant_seen = 0;
+  longint    grants_received = 0;
+  longint    resumes_sent = 0;
+  int        stale_handed = 0;
+  int        discard_notices = 0;
+  longint    excess_flits[2] = '{-1, -1};
+  longint    excess_edge[2] = '{0, 0};
+
+  function automatic int held_pages(int page_class);
+    int sum;
+    sum = 0;
+    foreach (held_packets[i])
+      if (held_packets[i].page_class == page_class) sum += held_packets[i].pages;
+    return sum;
+  endfunction
+
+  function automatic string class_name(int page_class);
+    return page_class == CLASS_REQUEST ? "request" : "response";
+  endfunction
+
+  // Requests freed by a response frame of the fabric: anything up to its PSN
+  function automatic void free_acknowledged(int q, logic [23:0] psn);
+    for (int i = held_packets.size() - 1; i >= 0; i--)
+      if (held_packets[i].qpn == q && held_packets[i].page_class == CLASS_REQUEST
+          && psn_ahead_or_equal(psn, held_packets[i].psn))
+        held_packets.delete(i);
+  endfunction
+
+  function automatic void free_qp(int q);
+    for (int i = held_packets.size() - 1; i >= 0; i--)
+      if (held_packets[i].qpn == q) held_packets.delete(i);
+  endfunction
+
+  function automatic void free_read_response(int q, logic [23:0] psn);
+    foreach (held_packets[i])
+      if (held_packets[i].qpn == q && held_packets[i].page_class == CLASS_RESPONSE
+          && held_packets[i].psn == psn) begin
+        held_packets.delete(i);
+        break;
+      end
+  endfunction
+
+  function automatic void unhold_message(EmuMessage m);
+    foreach (held_packets[i])
+      if (held_packets[i].message == m) begin
+        held_packets.delete(i);
+        break;
+      end
+  endfunction
+
+  task automatic clear_grants(string why);
+    if (trace)
+      $display("%0t page credits %0d/%0d set to zero (%s)", $realtime, grant_count[0], grant_count[1], why);
+    grant_count[0] = 0;
+    grant_count[1] = 0;
+    resume_owed++;
+  endtask
+
+  function automatic bit resume_waiting();
+    return resume_owed > 0 || (emu_current != null && emu_index == 0 && emu_current.flits[0][127:124] == FLIT_RESUME);
+  endfunction
+
+  // Freeing is seen no later than the block frees, except at retry
+  // exhaustion, whose ERROR notice can follow the GRANT. A request-class
+  // excess therefore fails only if it outlasts the next 100 flits from the
+  // block, and a response-class excess if it outlasts 64 clk_emu cycles.
+  task automatic check_pools(string when);
+    bit excess;
+    for (int c = 0; c < 2; c++) begin
+      excess = grant_count[c] + held_pages(c) > pool_size[c];
+      if (!excess) begin
+        excess_flits[c] = -1;
+      end else if (excess_flits[c] < 0 && when == "") begin
+        excess_flits[c] = flits_from_block;
+        excess_edge[c] = emu_edge;
+      end else if (when != "" || (c == CLASS_REQUEST && flits_from_block - excess_flits[c] >= 100)
+                   || (c == CLASS_RESPONSE && emu_edge - excess_edge[c] >= 64)) begin
+        fail($sformatf("%s page credits %0d plus %0d pages held in the block exceed the pool of %0d%s",
+                       class_name(c), grant_count[c], held_pages(c), pool_size[c], when));
+        excess_flits[c] = -1;
+      end
+    end
+  endtask
+
+  task automatic receive_grant(logic [127:0] flit);
+    int granted[2];
+    granted[0] = int'(flit[6:0]);
+    granted[1] = int'(flit[14:8]);
+    grants_received++;
+    if (trace) $display("%0t GRANT request %0d response %0d", $realtime, granted[0], granted[1]);
+    if (flit[123:15] != '0 || flit[7] != 1'b0)
+      fail($sformatf("GRANT flit with bits outside its fields set: 0x%032x", flit));
+    if (granted[0] == 0 && granted[1] == 0)
+      fail("GRANT flit of zero pages");
+    if (resume_waiting()) begin
+      // Only the answer to an earlier RESUME after the same reset can be here,
+      // and the next RESUME takes it back.
+      if (!resume_since_core_reset)
+        fail($sformatf("GRANT of %0d and %0d pages between a reset and the RESUME", granted[0], granted[1]));
+      return;
+    end
+    if (!first_grant_seen) begin
+      first_grant_seen = 1;
+      if (granted[0] != POOL_REQUEST || granted[1] != POOL_RESPONSE)
+        fail($sformatf("first GRANT after power-up carries %0d and %0d pages, expected %0d and %0d",
+                       granted[0], granted[1], POOL_REQUEST, POOL_RESPONSE));
+    end
+    for (int c = 0; c < 2; c++) begin
+      grant_count[c] += granted[c];
+      if (grant_count[c] > pool_size[c])
+        fail($sformatf("%s page credits reach %0d after a GRANT, over the pool of %0d",
+                       class_name(c), grant_count[c], pool_size[c]));
+    end
+    check_pools("");
+  endtask
+
+  // The next message to start. A request that waits for pages holds back
+  // later requests and control messages, but READ responses and COMPLETION
+  // flits pass it.
+  task automatic next_message(output EmuMessage chosen);
+    EmuMessage m;
+    HeldPacket held;
+    int page_class;
+    int pages;
+    if (resume_owed > 0) begin
+      m = new();
+      m.flits.push_back(resume_flit());
+      resume_owed--;
+      resume_since_core_reset = 1;
+      resumes_sent++;
+      if (trace) $display("%0t RESUME", $realtime);
+      chosen = m;
+      return;
+    end
+    for (int i = 0; i < emu_queue.size(); i++) begin
+      m = emu_queue[i];
+      if (m.flits[0][127:124] != FLIT_PACKET) begin
+        if (i == 0 || m.flits[0][127:124] == FLIT_COMPLETION) begin
+          emu_queue.delete(i);
+          if (m.flits[0][127:124] == FLIT_QP_SETUP) free_qp(int'(m.flits[0][7:0]));
+          chosen = m;
+          return;
+        end
+        chosen = null;
+        return;
+      end
+      page_class = packet_class(m.flits[0]);
+      pages = packet_pages(m.flits[0]);
+      if (grant_count[page_class] >= pages && (i == 0 || page_class == CLASS_RESPONSE)) begin
+        emu_queue.delete(i);
+        grant_count[page_class] -= pages;
+        if (core_error_due && rst_core_n) stale_handed++;
+
+        // Packets that the block discards leave nothing held: aborted ones,
+        // those expected to be refused, and those handed across a core reset
+        if (m.expected && !m.flits[m.flits.size() - 1][0] && !core_error_due) begin
+          held = new();
+          held.page_class = page_class;
+          held.pages = pages;
+          held.qpn = int'(m.flits[0][7:0]);
+          held.psn = m.flits[0][63:40];
+          held.message = m;
+          held_packets.push_back(held);
+        end
+        chosen = m;
+        return;
+      end
+      if (page_class == CLASS_RESPONSE) begin
+        chosen = null;
+        return;
+      end
+    end
+    chosen = null;
+  endtask
+
+  // Nested tests: Verilator mis-evaluated the null test of emu_current
+  // when it was joined with && to the pause flag.
+  task automatic emulator_drive();
+    EmuMessage chosen;
+    bit sending;
+    if (emu_current == null) begin
+      if (!emu_pause) begin
+        next_message(chosen);
+        emu_current = chosen;
+        emu_index = 0;
+      end
+    end
+    sending = 0;
+    if (emu_current != null)
+      sending = emu_credits > 0 && !emu_pause;
+
+    // The rest of a packet is held back for PHASE_LINK_CUT
+    if (sending && cut_flits > 0)
+      if (emu_current.flits[0][127:124] == FLIT_PACKET && emu_index == cut_flits) begin
+        sending = 0;
+        cut_reached = 1;
+      end
+    if (sending) begin
+      emu_rx_data = emu_current.flits[emu_index];
+      emu_rx_valid = 1;
+      emu_credits--;
+      emu_index++;
+      if (emu_index == emu_current.flits.size()) emu_current = null;
+      if (link_first_flit_edge < 0) link_first_flit_edge = emu_edge + 1;
+    end else begin
+      emu_rx_valid = 0;
+    end
+  endtask
+
   always @(negedge clk_emu) begin
     longint upcoming;
     if (!emu_drive_override) begin
-      if (link_in_reset) begin
+      if (link_in_reset)
         emu_rx_valid = 0;
-      end else begin
-        if (emu_current == null && emu_queue.size() > 0) begin
-          emu_current = emu_queue.pop_front();
-          emu_index = 0;
-        end
-        if (emu_current != null && emu_credits > 0 && !emu_pause) begin
-          emu_rx_data = emu_current.flits[emu_index];
-          emu_rx_valid = 1;
-          emu_credits--;
-          emu_index++;
-          if (emu_index == emu_current.flits.size()) emu_current = null;
-          if (link_first_flit_edge < 0) link_first_flit_edge = emu_edge + 1;
-        end else begin
-          emu_rx_valid = 0;
-        end
-      end
+      else
+        emulator_drive();
     end
     #0.001;
     upcoming = emu_edge + 1;
@@ -1309,6 +1540,7 @@ module tsa_tb;
     end else begin
       emu_tx_credit = 0;
     end
+    if (!link_in_reset && !core_in_reset) check_pools("");
     #0.001;
     valid = emu_tx_valid;
     data = emu_tx_data;
@@ -1337,6 +1569,16 @@ module tsa_tb;
       else if (trace)
         $display("%0t ERROR notice of the core reset", $realtime);
       core_error_due = 0;
+      if (stale_handed > 0)
+        $display("packets handed after the core reset and before its ERROR notice: %0d", stale_handed);
+      stale_handed = 0;
+      clear_grants("ERROR notice of a core reset");
+      // A packet not yet begun goes after the RESUME
+      if (emu_current != null && emu_index == 0 && emu_current.flits[0][127:124] == FLIT_PACKET) begin
+        unhold_message(emu_current);
+        emu_queue.push_front(emu_current);
+        emu_current = null;
+      end
       return;
     end
 
@@ -1363,6 +1605,7 @@ module tsa_tb;
           message_expected = 2 + (int'(flit[39:24]) + 15) / 16;
         end
         FLIT_ACKED, FLIT_ERROR, FLIT_CNP_RECEIVED: receive_notice(flit);
+        FLIT_GRANT: receive_grant(flit);
         default: fail($sformatf("flit of type %0d outside a packet: 0x%032x", flit[127:124], flit));
       endcase
     end else begin
@@ -1406,6 +1649,9 @@ module tsa_tb;
           notice_queue.delete(i);
     if (flit[127:124] == FLIT_ERROR && flit[31:24] != ERROR_CORE_RESET && error_cycle[flit[7:0]] < 0)
       error_cycle[flit[7:0]] = core_cycle;
+    if (flit[127:124] == FLIT_ERROR && flit[31:24] != ERROR_CORE_RESET)
+      free_qp(int'(flit[7:0]));
+    if (flit[127:124] == FLIT_ERROR && flit[31:24] == ERROR_NO_QP) discard_notices++;
   endtask
 
   task automatic receive_delivery();
@@ -1684,6 +1930,7 @@ module tsa_tb;
       expected.role = int'(flags[8]);
       expected.psn = 24'(next_word());
       expected.data = read_bytes(int'(word[23:0]));
+      m.expected = 1;
       if (expected.role == 0)
         request_list[expected.qpn].push_back(expected);
       else
@@ -1705,6 +1952,11 @@ module tsa_tb;
         last_hold_beats = int'(value[7:0]);
         last_hold_cycles = int'(value[31:8]);
         last_hold_left = 0;
+      end
+      SET_STALE_PACKETS: stale_packets = value[0];
+      SET_CUT_FLITS: begin
+        cut_flits = int'(value);
+        cut_reached = 0;
       end
       SET_CREDIT_LIMIT: begin
         credits_frozen = 0;
@@ -1779,7 +2031,8 @@ module tsa_tb;
     int required;
     s = "";
     if (rx_queue.size() > 0 || peer_queue.size() > 0 || rx_current != null) s = {s, " mac-receive-queue"};
-    if (emu_queue.size() > 0 || emu_current != null) s = {s, " emulator-queue"};
+    if (emu_queue.size() > 0 || emu_current != null)
+      s = {s, $sformatf(" emulator-queue(page credits %0d and %0d)", grant_count[0], grant_count[1])};
     required = 0;
     foreach (delivery_queue[i])
       if (!delivery_queue[i].optional) begin
@@ -1844,6 +2097,7 @@ module tsa_tb;
       if (left != "")
         fail($sformatf("activity after the quiet point:%s", left));
     end
+    check_pools(" at a quiet point");
     delivery_queue.delete();
     notice_queue.delete();
     notice_optional.delete();
@@ -1903,6 +2157,9 @@ module tsa_tb;
       PHASE_TX_HELD:      phase_tx_held(int'(value1), int'(value2));
       PHASE_REPLAY_RELEASE: phase_replay_release(int'(value1), int'(value2), int'(value3));
       PHASE_TX_DONE:      phase_tx_done(int'(value1), int'(value2));
+      PHASE_POOLS:        phase_pools(value1);
+      PHASE_GRANT_WAIT:   phase_grant_wait(int'(value1), value2);
+      PHASE_LINK_CUT:     phase_link_cut(value1, value2, value3);
       default:            fail($sformatf("unknown phase %0d", phase));
     endcase
   endtask
@@ -1941,11 +2198,51 @@ module tsa_tb;
     while (emu_queue.size() > 0 || emu_current != null || emu_credits != 64) begin
       @(posedge clk_emu);
       if ($realtime - start > real'(limit_ns)) begin
-        fail($sformatf("the block did not take the emulator's packets within %0d ns (credits %0d)",
-                       limit_ns, emu_credits));
+        fail($sformatf("the block did not take the emulator's packets within %0d ns (credits %0d, page credits %0d and %0d)",
+                       limit_ns, emu_credits, grant_count[0], grant_count[1]));
         break;
       end
     end
+  endtask
+
+  // Once idle, the emulator holds exactly the pools again
+  task automatic phase_pools(logic [31:0] limit_ns);
+    realtime start;
+    start = $realtime;
+    while (grant_count[0] != POOL_REQUEST || grant_count[1] != POOL_RESPONSE || resume_waiting()
+           || emu_queue.size() > 0 || emu_current != null) begin
+      @(posedge clk_emu);
+      if ($realtime - start > real'(limit_ns)) begin
+        fail($sformatf("page credits %0d and %0d after %0d ns, expected %0d and %0d (pages held %0d and %0d, %0d messages waiting)",
+                       grant_count[0], grant_count[1], limit_ns, POOL_REQUEST, POOL_RESPONSE,
+                       held_pages(0), held_pages(1), emu_queue.size()));
+        return;
+      end
+    end
+    $display("page credits back to %0d and %0d", POOL_REQUEST, POOL_RESPONSE);
+  endtask
+
+  // A packet of the class waits in the emulator for pages
+  task automatic phase_grant_wait(int page_class, logic [31:0] limit_ns);
+    realtime start;
+    bit waiting;
+    start = $realtime;
+    forever begin
+      waiting = 0;
+      foreach (emu_queue[i])
+        if (emu_queue[i].flits[0][127:124] == FLIT_PACKET && packet_class(emu_queue[i].flits[0]) == page_class
+            && packet_pages(emu_queue[i].flits[0]) > grant_count[page_class])
+          waiting = 1;
+      if (waiting) break;
+      @(posedge clk_emu);
+      if ($realtime - start > real'(limit_ns)) begin
+        fail($sformatf("no %s packet waits for pages after %0d ns (page credits %0d)", class_name(page_class),
+                       limit_ns, grant_count[page_class]));
+        return;
+      end
+    end
+    $display("%s packet waits in the emulator with %0d page credits left", class_name(page_class),
+             grant_count[page_class]);
   endtask
 
   // Switch time: from the edge that completes the CONTROL write to the first
@@ -2045,9 +2342,18 @@ module tsa_tb;
       delivery_queue[i].pre_reset = 1;
     end
 
-    // The emulator stops handing packets to a block in reset
-    for (int i = emu_queue.size() - 1; i >= 0; i--)
-      if (emu_queue[i].flits[0][127:124] == FLIT_PACKET) emu_queue.delete(i);
+    held_packets.delete();
+    resume_since_core_reset = 0;
+    excess_flits = '{-1, -1};
+
+    // The emulator stops handing packets to a block in reset, unless the
+    // run asks for stale packets. These then wait for the release, so that
+    // they reach the core before the emulator has seen the ERROR notice.
+    if (stale_packets)
+      emu_pause = 1;
+    else
+      for (int i = emu_queue.size() - 1; i >= 0; i--)
+        if (emu_queue[i].flits[0][127:124] == FLIT_PACKET) emu_queue.delete(i);
     notice_queue.delete();
     probe_qpn.delete();
     probe_psn.delete();
@@ -2060,6 +2366,7 @@ module tsa_tb;
     @(negedge clk_hi);
     #0.2;
     rst_core_n = 1;
+    emu_pause = 0;
     @(posedge mac_clk);
     #0.001;
     release_edge = core_cycle;
@@ -2117,6 +2424,29 @@ module tsa_tb;
     link_reset_assert(hold_ns, setting);
   endtask
 
+  // rst_emu_n while the emulator holds back the rest of a packet. The reset
+  // waits until the emulator has all 64 credits back, so the block has read
+  // the PACKET flit, counted its pages and taken every data flit sent.
+  task automatic phase_link_cut(logic [31:0] limit_ns, logic [31:0] hold_ns, logic [31:0] setting);
+    realtime start;
+    start = $realtime;
+    while (!cut_reached || emu_credits != 64) begin
+      @(posedge clk_emu);
+      if ($realtime - start > real'(limit_ns)) begin
+        fail($sformatf("no packet held back after %0d of its flits within %0d ns (emulator credits %0d)",
+                       cut_flits, limit_ns, emu_credits));
+        cut_flits = 0;
+        return;
+      end
+    end
+    repeat (8) @(posedge clk_emu);
+    #0.7;
+    emu_pause = 1;
+    cut_flits = 0;
+    cut_reached = 0;
+    link_reset_assert(hold_ns, setting);
+  endtask
+
   // rst_emu_n at offset_ps (signed) from the edge that takes an END flit of
   // a delivery, so that the END flit is sent or not by that edge alone
   task automatic phase_link_at_end(logic [31:0] offset_ps, logic [31:0] hold_ns, logic [31:0] setting);
@@ -2167,10 +2497,18 @@ module tsa_tb;
     emu_credits = 0;
     block_credits = 0;
     owed_credits = 0;
+    clear_grants("link reset");
+    resume_since_core_reset = 0;
+    excess_flits = '{-1, -1};
     if (emu_current != null) begin
       $display("link reset cut the emulator's message 0x%032x after %0d of %0d flits", emu_current.flits[0],
                emu_index, emu_current.flits.size());
-      emu_queue.push_front(emu_current);
+      // The block drops a part message, so a packet needs its pages again
+      unhold_message(emu_current);
+      if (emu_current.flits[0][127:124] == FLIT_RESUME)
+        resume_owed++;
+      else
+        emu_queue.push_front(emu_current);
       emu_current = null;
     end
     if (message.size() > 0 && message[0][127:124] == FLIT_PACKET)
@@ -2216,7 +2554,8 @@ module tsa_tb;
     link_release_edge = release_edge;
     credit_start_edge = release_edge + (setting[15:8] == 0 ? 2 : longint'(setting[15:8]));
     owed_credits = 64;
-    waiting = emu_queue.size() > 0;
+    // The RESUME always waits for the first credit
+    waiting = 1;
     fork
       link_release_checks(release_edge, waiting);
     join_none
@@ -2733,6 +3072,9 @@ module tsa_tb;
     core_in_reset = 0;
     checks_armed = 1;
     run_program();
+    phase_pools(100000);
+    $display("GRANT flits %0d, RESUME flits %0d, ERROR notices of code 2 %0d", grants_received, resumes_sent,
+             discard_notices);
     $display("mac_clk narrowest high pulse %0.3f ns, low pulse %0.3f ns; feedthrough cycles checked %0d",
              narrowest_high, narrowest_low, ft_checked);
     finish_run();

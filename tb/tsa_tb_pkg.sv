@@ -37,6 +37,8 @@ package tsa_tb_pkg;
   localparam int SET_RESP_RNR     = 9;
   localparam int SET_DISCARD_HELD = 10;
   localparam int SET_CREDIT_LIMIT = 11;
+  localparam int SET_STALE_PACKETS = 12;
+  localparam int SET_CUT_FLITS    = 13;
   localparam int SET_LAST_HOLD    = 21;
 
   // Phases
@@ -63,6 +65,9 @@ package tsa_tb_pkg;
   localparam int PHASE_APB_COMMAND  = 21;
   localparam int PHASE_LINK_AT_END  = 22;
   localparam int PHASE_TX_HELD      = 23;
+  localparam int PHASE_POOLS        = 24;
+  localparam int PHASE_GRANT_WAIT   = 25;
+  localparam int PHASE_LINK_CUT     = 26;
   localparam int PHASE_REPLAY_RELEASE = 31;
   localparam int PHASE_TX_DONE       = 32;
 
@@ -88,6 +93,14 @@ package tsa_tb_pkg;
   localparam logic [3:0] FLIT_ACKED        = 4'h5;
   localparam logic [3:0] FLIT_ERROR        = 4'h6;
   localparam logic [3:0] FLIT_CNP_RECEIVED = 4'h7;
+  localparam logic [3:0] FLIT_GRANT        = 4'h8;
+  localparam logic [3:0] FLIT_RESUME       = 4'h9;
+
+  // Transmit page pools, request class and response class
+  localparam int POOL_REQUEST  = 54;
+  localparam int POOL_RESPONSE = 10;
+  localparam int CLASS_REQUEST  = 0;
+  localparam int CLASS_RESPONSE = 1;
 
   // ERROR notice codes
   localparam logic [7:0] ERROR_RETRIES    = 8'd1;
@@ -439,6 +452,26 @@ package tsa_tb_pkg;
     if (kind == FLIT_ERROR)
       flit[31:24] = value[7:0];
     return flit;
+  endfunction
+
+  function automatic logic [127:0] resume_flit();
+    logic [127:0] flit;
+    flit = '0;
+    flit[127:124] = FLIT_RESUME;
+    return flit;
+  endfunction
+
+  // Class and pages of a packet by its PACKET flit
+  function automatic int packet_class(logic [127:0] flit);
+    return flit[71:64] inside {8'h0D, 8'h0E, 8'h0F, 8'h10} ? CLASS_RESPONSE : CLASS_REQUEST;
+  endfunction
+
+  function automatic int packet_pages(logic [127:0] flit);
+    int pages;
+    pages = (int'(flit[39:24]) + 255) / 256;
+    if (pages < 1) pages = 1;
+    if (pages > 5) pages = 5;
+    return pages;
   endfunction
 
   function automatic logic [127:0] completion_flit(int qpn, int count);
