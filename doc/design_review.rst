@@ -427,7 +427,152 @@ Table 4 lists what the review found.
      - Comment corrected with RV-01.
      - None needed.
 
-5 Open items
+5 Review of the transmit page grants
+====================================
+
+The transmit page grants of commit 5ae4ae5 (GRANT and RESUME flits, the
+request and response pools, the take rule by the packet's pages) and the QP
+unit fix of commit 887d43e were reviewed in the same way, by a review that had
+no part in them. It read the requirements, the plan, the interface
+specification (Sections 5 and 6, Tables 6, 8 and 9) and the change, and ran
+probe programs on a copy of the testbench kept outside the repository. The
+copy adds a phase that asserts rst_core_n and rst_emu_n together, a phase that
+pulses rst_emu_n while presetn is low, a setting that delays the emulator's
+use of a GRANT flit, and settings that delay the emulator's RESUME flits
+after the first one. The throughput probes ran the same programs on the
+testbench and RTL of commit 548cbab, before the grants. Table 5 lists the
+findings. None is fixed, and no case in the repository covers them yet.
+
+.. list-table:: Table 5. Findings on the transmit page grants
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-01
+     - The emulator is in the middle of a 1,024-byte WRITE (10 of 71 flits
+       sent) when the ERROR flit of a core reset arrives, so the RESUME that
+       answers it is still owed. rst_core_n and rst_emu_n then fall together,
+       and the core is released after 30 ns and the link after 600 ns. The
+       emulator sends its first RESUME at its first credit and the other two
+       no earlier than 8 clk_emu cycles after the release. The bridge set its
+       owed count to one while both resets met, so it drops the first RESUME
+       while the ERROR flit is pending, restarts the grants on the second and
+       restarts them again on the third, read with none owed. Two GRANT flits
+       of 54 and 10 pages reach the emulator, and the testbench reports "request
+       page credits reach 108 after a GRANT, over the pool of 54" at
+       4,113.6 ns. With these credits the emulator can hand requests that
+       wait in the FIFO for pages with a READ response behind them, which is
+       the hold of SR-04.
+     - high
+     - Open. Suggested: the emulator numbers its RESUME flits, the block
+       copies the number of the RESUME that started its grants into every
+       GRANT, and the emulator adds only the GRANTs that carry the number of
+       its newest RESUME. The owed count and its rule for the joint reset are
+       then not needed. The grant model should gain the core reset, its ERROR
+       flit and the joint reset, which it leaves out now.
+     - None yet. The probe fails with the testbench's own emulator at every
+       delay from 8 to 24 cycles that was tried. An emulator that adds every
+       GRANT, as the specification states, also fails when its RESUMEs are
+       spaced 8 to 16 cycles apart.
+   * - GR-02
+     - The specification cannot be built from at a joint reset. Its block
+       rule counts one owed RESUME for each rst_emu_n and does not state that
+       the count is set to one while both resets meet. Worked by hand: a
+       RESUME that answers an earlier core reset waits in the FIFO when both
+       resets fall and is flushed. By the stated rule the block is then owed
+       three RESUMEs and reads two, so its grants never restart, while the
+       RTL restarts them. The emulator's obligations also leave out a rule
+       that the testbench's emulator keeps, which drops every GRANT that
+       arrives while a RESUME is still owed. At a RESUME spacing of 8 cycles
+       the GR-01 probe passes with that rule and fails without it.
+     - medium
+     - Open. Suggested: state the joint reset in the interface
+       specification (Section 5.1 and Table 9), or remove the owed count with
+       the fix of GR-01. Every rule that the testbench's emulator keeps should
+       be an obligation of the emulator in the specification, or be taken
+       out of the model.
+     - None yet. The count rule was found by reading. The emulator rule is
+       shown by the GR-01 probe with and without it.
+   * - GR-03
+     - Sixteen READ responses of 1,024 bytes take 41% longer to cross the
+       link while the block delivers 1,024-byte WRITEs, and 46% longer when
+       the emulator uses a GRANT 290 ns after it arrives, which the plan
+       (Section 10.3) allows without slowing the link (Table 6). The response
+       pool of 10 pages covers about 730 ns of link time, but a GRANT waits
+       behind up to 64 flits in the FIFO (320 ns) and the rest of the
+       delivery in progress (up to 365 ns) before the emulator sees it.
+     - medium
+     - Open. Suggested: send GRANT flits from a register on the emulator
+       side of the bridge, placed between messages at the link output, so
+       that they do not wait in the FIFO. Otherwise the response pool must
+       be sized from the GRANT round trip under load (four longest responses,
+       20 pages), and the request pool and the acknowledgment budget of the
+       plan (Section 10.2) restated.
+     - None yet.
+   * - GR-04
+     - One GRANT flit is sent for each page freed on its own. While the
+       emulator hands 120 one-page SENDs that are acknowledged one at a
+       time, 94 GRANT flits of one request page each take turns with 120
+       deliveries of 16-byte SENDs, and the deliveries take 5,179 ns
+       against 4,659 ns before the grants. Both take 4,236 ns when no
+       packets are handed.
+     - low
+     - Open. Suggested: offer a GRANT only when a class has five grantable
+       pages, when no other message waits, or after it has waited for four
+       messages.
+     - None yet.
+
+Table 6 gives the times of the READ responses of GR-03, from the step at
+which they are handed to the emulator to the step after the last one has left
+on the MAC. The probe programs are the same on both commits.
+
+.. table:: Table 6. Sixteen 1,024-byte READ responses from the emulator, in ns
+
+   ===========================  ==============  ==============  ===============
+   Deliveries to the emulator   Before grants   Grants, GRANT   Grants, GRANT
+                                (548cbab)       used at once    used after
+                                                                290 ns
+   ===========================  ==============  ==============  ===============
+   None                         5,657           5,657           5,867
+   60 WRITEs of 256 bytes       5,657           6,497           8,057
+   60 WRITEs of 1,024 bytes     5,657           7,997           8,282
+   ===========================  ==============  ==============  ===============
+
+The following cases were run and did not break the grants. The whole
+testbench, 11 runs, passes on commit a8a42d5. The joint reset with every
+RESUME sent at the first credits gave one restart and credits back to 54 and
+10 with the core released after 30, 300, 560, 590, 610, 650 and 900 ns against
+a link hold of 600 ns, and so did a joint reset with no RESUME owed and the
+later RESUMEs held for up to 24 cycles. rst_emu_n for 60 ns inside a 300 ns
+presetn, while 12 WRITEs of 1,024 bytes were handed, was answered by a RESUME
+sent while presetn was still low, and the credits came back to 54 and 10.
+Fifty-four one-page SENDs and ten one-page READ responses handed with
+mac_tx_tready low for 3,000 cycles and a silent peer, then six more READ
+responses, were all sent and the credits came back. The fill of the send
+queue and the number of replays in that case were not recorded. The grant
+model was run again at the sizes of Table 10 of the tsa protocol models
+(323,085 states, no error).
+
+The following points were checked by reading only. The bridge and the staging
+writer count the same pages for a LENGTH of 0, 1 to 1,280 and over 1,280, and
+the writer stops at 40 lines when its 11-bit LENGTH wraps. The page count is
+registered only when the output word is free, so it stays with its PACKET
+flit. A RESUME is read only after the END flit of the message ahead of it. A
+GRANT that the reissue engine holds at rst_emu_n is dropped with the engine's
+state, and the RESUME clears its pages from the granted count. The engine
+passes its idle state between every two messages, so a GRANT waits in the
+engine for at most one message, and its wait in the FIFO is GR-03.
+
+A RESUME inside a message, a request handed without credits other than the
+stale packets of a core reset, and a full outstanding-read table with grants
+were not probed. The QP unit fix of commit 887d43e was read, and the whole
+testbench is its only run here.
+
+6 Open items
 ============
 
 The second review's case SR-04 (two adapters that fill both transmit halves
@@ -495,3 +640,7 @@ leaves after the READ response. +test=tx_windows holds tready low for 40
 cycles at each of the last six beats of a READ's last response, with a held
 ACK and with a held NAK, and checks that neither leaves before that beat. It
 passes.
+
+The findings of Table 5 are open. The GR-01 probes passed whenever the
+emulator sent every owed RESUME at its first credits, but that is not proved
+to hold at every timing.
