@@ -43,6 +43,9 @@ SYNTH_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
 include tools/tools.mk
 include tools/sim.mk
 
+# Extraction runs in OpenROAD, as sign-off's does
+EXTRACT := openroad -exit -no_init -threads $(THREADS)
+
 export THREADS PLATFORM_DIR
 export FLOW_DIR := $(abspath $(FLOW))
 export FLOW_SDC
@@ -66,8 +69,8 @@ INPUTS_cts       := flow/cts.tcl flow/shift_balance.tcl $(SETTINGS) $(FLOW_SDC) 
                     constraints/tsa_shift.sdc $(FLOW)/place.def
 INPUTS_grt       := flow/grt.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW)/cts.def
 INPUTS_route     := flow/route.tcl $(SETTINGS) $(FLOW)/grt.def
-INPUTS_eco       := flow/eco.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/route.def
-INPUTS_final     := flow/final.tcl $(SETTINGS) $(FLOW)/eco.def
+INPUTS_eco       := flow/eco.tcl tools/eco_repair.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/route.def
+INPUTS_final     := flow/final.tcl flow/extract.tcl $(SETTINGS) $(FLOW)/eco.def
 INPUTS_gds       := scripts/def_to_gds.py $(FLOW)/6_final.def
 INPUTS_handoff   := flow/handoff.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/6_final.odb \
                     $(FLOW)/6_final.spef $(FLOW)/6_final.v $(FLOW)/6_final.gds
@@ -171,6 +174,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # Final database, DEF, netlists and parasitics
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(FLOW)/final.log
+	EXTRACT_DEF=$(FLOW)/6_final.def EXTRACT_SPEF=$(FLOW)/6_final.spef \
+	    $(EXTRACT) flow/extract.tcl 2>&1 | tee $(FLOW)/extract.log
 	touch $@
 
 # The cells' layouts merged under the routed DEF. The kit's SRAM

@@ -206,6 +206,12 @@ proc branch_nets {root_net} {
     return $nets
 }
 
+# Each macro clock pin (25 fF) hangs on a tap buffer beside the
+# branch net's driver. Joined to the branch net itself, three pins
+# on one emulator branch slowed its leaves by 50 ps and stretched
+# that tree's spread to 84 ps after routing.
+set tap_master [$db findMaster $macro_tap_buffer]
+set tap_index 0
 set report [open $flow_dir/cts_macro_taps.rpt w]
 foreach entry $macro_clocks {
     lassign $entry iterm root_name
@@ -221,7 +227,15 @@ foreach entry $macro_clocks {
             set choice $net
         }
     }
-    $iterm connect $choice
+    set tap [odb::dbInst_create $block $tap_master macro_clock_tap_$tap_index]
+    set tap_net [odb::dbNet_create $block macro_clock_tap_net_$tap_index]
+    incr tap_index
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $choice
+    [$tap findITerm Y] connect $tap_net
+    $iterm connect $tap_net
+    $tap setLocation {*}[[[driver_of $choice] getInst] getLocation]
+    $tap setPlacementStatus PLACED
     puts $report [format "%-48s %-5s %-24s %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         $root_name [$choice getName]]
 }

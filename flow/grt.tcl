@@ -16,7 +16,12 @@ set_parasitics
 # Global route
 # ==============================================================
 
-set_global_routing_layer_adjustment M2-M7 $route_adjustment
+# The reserve for pin access is kept on M2 to M4, which reach the
+# cells' and macros' pins. M5 to M7 carry no pins, and over the
+# macro field M6 is the only layer across, so a full reserve there
+# left 97 of 131 overflowing edges on M6 alone (route_6).
+set_global_routing_layer_adjustment M2-M4 $route_adjustment
+set_global_routing_layer_adjustment M5-M7 $route_adjustment_upper
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $flow_dir/grt_congestion.rpt
 

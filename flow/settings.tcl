@@ -30,8 +30,30 @@ foreach vt {LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+
+# The macros' Liberty views do not mark them as macros, so the SDC's
+# mean clock arrival would count their clock pins among the register
+# sinks, which sign-off leaves out. The flow reads copies that mark
+# them.
+set macro_lib_dir $flow_dir/liberty
+file mkdir $macro_lib_dir
 foreach master $macro_masters {
-    lappend slow_libs $lib_dir/$master.lib
+    set handle [open $lib_dir/$master.lib]
+    set text [read $handle]
+    close $handle
+    if {![regsub "cell\\s*\\(\\s*$master\\s*\\)\\s*\\\u007b" $text "&\n    is_macro_cell : true ;" text]} {
+        error "no cell $master in $lib_dir/$master.lib"
+    }
+    set copy $macro_lib_dir/$master.lib
+    set temporary $copy.[pid]
+    set handle [open $temporary w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $temporary $copy
+}
+
+foreach master $macro_masters {
+    lappend slow_libs $macro_lib_dir/$master.lib
 }
 
 # Fast corner, FF 0.77 V 0 C, for hold from the clock tree on.
@@ -46,7 +68,7 @@ foreach vt {LVT SLVT} {
         $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
 foreach master $macro_masters {
-    lappend fast_libs $lib_dir/$master.lib
+    lappend fast_libs $macro_lib_dir/$master.lib
 }
 
 set site       asap7sc7p5t
@@ -117,6 +139,9 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set power_layers  {M8 M9}
 
+# Via resistances in ohms, from the kit's RC settings
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 proc set_parasitics {} {
     global platform_dir signal_layers clock_layers
     source $platform_dir/setRC.tcl
@@ -132,23 +157,30 @@ proc set_parasitics {} {
 # Placement and clock tree
 # ==============================================================
 
-set place_density   0.62
-set cts_buffers     {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
-set cts_root        BUFx16f_ASAP7_75t_SL
-set forward_buffer  BUFx4f_ASAP7_75t_SL
-set entry_buffer    BUFx16f_ASAP7_75t_SL
-set shift_pad_cell  HB1xp67_ASAP7_75t_L
-set shift_pad_least 15.0
-set insertion_limit 350.0
-set skew_limit      80.0
+set place_density    0.62
+set cts_buffers      {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set cts_root         BUFx16f_ASAP7_75t_SL
+set forward_buffer   BUFx4f_ASAP7_75t_SL
+set macro_tap_buffer BUFx8_ASAP7_75t_SL
+set entry_buffer     BUFx16f_ASAP7_75t_SL
+set shift_pad_cell   HB1xp67_ASAP7_75t_L
+set shift_pad_least  15.0
+set insertion_limit  350.0
+set skew_limit       80.0
+
+# Margin kept on the routed design against the spread and insertion
+# limits and on every slack, so that a rebuild with other tool builds
+# or thread counts does not miss
+set timing_margin    5.0
 
 # ==============================================================
 # Routing
 # ==============================================================
 
-set route_adjustment 0.25
-set eco_hold_margin  3.0
-set eco_max_slew     288
+set route_adjustment       0.25
+set route_adjustment_upper 0.10
+set eco_hold_margin        3.0
+set eco_max_slew           288
 # Filler of each threshold voltage, since a gap takes the implant
 # of the cells beside it and the taps are RVT.
 set filler_cells {}

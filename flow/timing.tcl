@@ -113,17 +113,29 @@ if {$stage in $tree_stages} {
         set least [tcl::mathfunc::min {*}$times]
         set most  [tcl::mathfunc::max {*}$times]
         puts $report [format "%-22s %7d %8.1f %8.1f %8.1f" $name [llength $times] $least $most [expr {$most - $least}]]
-        if {$mode ne "SHIFT" && $most > $insertion_limit} {
-            lappend failed [format "%s insertion %.1f ps over %.0f" $name $most $insertion_limit]
+        if {$mode ne "SHIFT" && $most > $insertion_limit - $timing_margin} {
+            lappend failed [format "%s insertion %.1f ps over %.0f less the %.0f ps margin" \
+                $name $most $insertion_limit $timing_margin]
         }
-        if {$most - $least > $skew_limit} {
-            lappend failed [format "%s spread %.1f ps over %.0f" $name [expr {$most - $least}] $skew_limit]
+        if {$most - $least > $skew_limit - $timing_margin} {
+            lappend failed [format "%s spread %.1f ps over %.0f less the %.0f ps margin" \
+                $name [expr {$most - $least}] $skew_limit $timing_margin]
         }
     }
     if {$mode eq "SHIFT"} {
-        puts $report "budget: spread $skew_limit ps, corner $corner"
+        puts $report "budget: spread $skew_limit ps less $timing_margin ps, corner $corner"
     } else {
-        puts $report "budget: insertion $insertion_limit ps from the clock pin, spread $skew_limit ps, corner $corner"
+        puts $report "budget: insertion $insertion_limit ps from the clock pin, spread $skew_limit ps, less $timing_margin ps each, corner $corner"
+    }
+
+    # The routed design keeps the margin on every slack
+    if {$stage eq "6_final"} {
+        foreach {name side} {setup max hold min} {
+            set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+            if {$slack < $timing_margin} {
+                lappend failed [format "%s slack %.1f ps under the %.0f ps margin" $name $slack $timing_margin]
+            }
+        }
     }
     puts $report [expr {[llength $failed] ? "MISSED: [join $failed {; }]" : "MET"}]
 }
