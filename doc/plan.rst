@@ -318,30 +318,42 @@ Table 9 lists the crossings. Each is bounded by set_max_delay equal to the
 shorter of the two periods, with no hold check. No multicycle or false path is
 used inside one clock without a proof or a testbench assertion.
 
+Every synchronizer has two stages, clocked by the receiving clock. The data,
+pointer and handshake synchronizers (tsa_sync) and the reset synchronizers
+(tsa_reset_sync) take the rising edge. The enable synchronizers of the
+glitch-free mux (tsa_clock_sync) take the falling edge of their source, so that
+an enable changes while that source is low. A synchronizer's output therefore
+follows its input by exactly two active edges of the receiving clock, and a
+reset is released at the second rising edge after its port rises. The column
+Stages of Table 9 gives the depth and the edge. A stage clocked on the other
+edge would halve the resolution time of the crossing, so testbench assertions
+bound to the three wrappers and to the second stage of every data and enable
+pair check the depth in every run.
+
 .. table:: Table 9. Crossings
 
-   ===================================  ============  ============  ============================================
-   Signals                              From          To            Scheme
-   ===================================  ============  ============  ============================================
-   TIMEBASE, TIMEOUT, QP command and    pclk          clk_core      quasi-static registers, request and
-   QP_DATA                                                          acknowledge through two-flop synchronizers
-   Counters and QP read-back            clk_core      pclk          same handshake, data held until acknowledged
-   Bridge write pointers                clk_emu,      clk_core,     Gray code, two-flop synchronizers, data in
-                                        clk_core      clk_emu       the two-clock macros
-   Bridge read pointers                 clk_core,     clk_emu,      Gray code, two-flop synchronizers
+   ===================================  ============  ============  =====================  ============================================
+   Signals                              From          To            Stages                 Scheme
+   ===================================  ============  ============  =====================  ============================================
+   TIMEBASE, TIMEOUT, QP command and    pclk          clk_core      2, rising              quasi-static registers, request and
+   QP_DATA                                                                                 acknowledge through two-flop synchronizers
+   Counters and QP read-back            clk_core      pclk          2, rising              same handshake, data held until acknowledged
+   Bridge write pointers                clk_emu,      clk_core,     2, rising              Gray code, two-flop synchronizers, data in
+                                        clk_core      clk_emu                              the two-clock macros
+   Bridge read pointers                 clk_core,     clk_emu,      2, rising              Gray code, two-flop synchronizers
                                         clk_emu       clk_core
-   Counts of sent END flits (6 bits)    clk_emu       clk_core      Gray code, two-flop synchronizers, read
-   and core reset announcements                                     after a link reset only once the
-   (2 bits)                                                         transmit reader has settled
-   CONTROL.CLOCK_SELECT                 pclk          clk_hi,       enable flop pairs on each source's falling
-                                                      clk_lo        edge
-   CLOCK_ACTIVE, SWITCHING              mux enables   pclk          two-flop synchronizers
-   Clock-active flag for TIMEBASE       mux enables   clk_core      changes only while clk_core is stopped,
-                                                                    checked by a testbench assertion
-   rst_core_n, rst_emu_n, rst_ft_n,     port          own domain    asynchronous assertion, two-flop release
+   Counts of sent END flits (6 bits)    clk_emu       clk_core      2, rising              Gray code, two-flop synchronizers, read
+   and core reset announcements                                                            after a link reset only once the
+   (2 bits)                                                                                transmit reader has settled
+   CONTROL.CLOCK_SELECT                 pclk          clk_hi,       2, falling             enable flop pairs on each source's falling
+                                                      clk_lo                               edge
+   CLOCK_ACTIVE, SWITCHING              mux enables   pclk          2, rising              two-flop synchronizers
+   Clock-active flag for TIMEBASE       mux enables   clk_core      2, rising              changes only while clk_core is stopped,
+                                                                                           checked by a testbench assertion
+   rst_core_n, rst_emu_n, rst_ft_n,     port          own domain    2, rising (release)    asynchronous assertion, two-flop release
    presetn
-   Reset copies of Table 8              own domain    other domain  two-flop synchronizers
-   ===================================  ============  ============  ============================================
+   Reset copies of Table 8              own domain    other domain  2, rising              two-flop synchronizers
+   ===================================  ============  ============  =====================  ============================================
 
 The DMA feedthrough has no crossing, because it is sampled and driven on clk_hi
 and has no path to the core.
@@ -504,6 +516,20 @@ The pipeline model fixed four rules that the loop and the macro port keep:
 - The macro port serves, in this order: the write-back of the evicted record in
   the cycle after its fill read, a fill for a packet header, the sweep once it
   has waited two cycles, other fills, the sweep.
+
+Only two events write the record macros. After core reset the unit clears
+all 256 addresses of both macros to zero, one address a cycle, before it takes
+any event. When a fill evicts a valid entry, both words of that entry are
+written back at its QP, whether the loop changed the entry or not, since the
+cache keeps no dirty flag. The RTL makes this write in the cycle before the
+fill read, not after it as the last rule above states. Fills read both
+macros, the sweep reads word 1 only, and set-ups, tear-downs and QP_COMMAND
+reads work on the cache entry. Entries held at a core reset are dropped
+without a write-back, as the clear follows. Every non-zero word is therefore
+written at an address whose record was read since that address was last
+written. A testbench assertion bound to the macro model checks this at both
+macros. Zero words are left out of the check, because the clear and the
+write-back of an all-zero word look alike at the pins.
 
 9.4 Timer ranges
 ----------------

@@ -8,8 +8,11 @@ tsa verification
 The block is verified at its ports by one self-checking testbench, ``tsa_tb``
 in tb/tsa_tb.sv, with its packet, CRC and flit library in tb/tsa_tb_pkg.sv. The
 design stands once as ``dut`` with its default parameters (QP_CACHE_ENTRIES 8).
-The testbench neither reaches inside it nor writes files, so the same runs
-apply to the synthesized and routed netlists.
+The testbench drives and judges the ports only and writes no files, so the
+same runs apply to the synthesized and routed netlists. Besides it, bound
+checks (Section 17) watch the synchronizers and the QP record macros from
+inside. Those bound to a wrapper module run on the RTL only, while those bound
+to a cell or a macro model also run wherever the netlist keeps that module.
 
 Expected results come from a Python reference model of the interface
 specification (model/tsa_model.py). The case generator (scripts/gen_cases.py) drives the
@@ -23,8 +26,12 @@ The files in tests/cases/ are generated and are not edited by hand.
 
 Every clock runs at its specified period in every run. The testbench takes
 ``+period_ns`` for clk_hi and uses 1.600 ns, 5.000 ns, 10.00 ns and 10.00 ns
-for clk_lo, clk_emu, pclk and scan_clk. scan_mode, scan_en and scan_in are 0.
-scan_clk runs in antiphase with pclk, so that a scan mux that passed it while
+for clk_lo, clk_emu, pclk and scan_clk. clk_lo, clk_emu and pclk (with
+scan_clk) start after a delay drawn between 0 and one period from
+``+phase_seed``, which by default is a hash of the run's name, so that each
+run meets the crossings at another phase and repeats exactly. The run prints
+its seed and the three delays in its first line. scan_mode, scan_en and
+scan_in are 0. scan_clk runs in antiphase with pclk, so that a scan mux that passed it while
 scan_mode is 0 would leave its domain without clock edges.
 Each interface is driven at the falling edge of its clock and sampled 1 ps
 later, so that a transfer is known before the rising edge that takes it and no
@@ -78,7 +85,7 @@ Run the testbench from the repository root with Verilator::
    verilator --binary --timing -j 2 -O1 --top-module tsa_tb -Wno-fatal \
      --Mdir build/tb/obj rtl/tsa_pkg.sv rtl/cells/*.sv rtl/macros/*.sv models/*.v \
      tb/cells/asap7_cells.sv $(ls rtl/tsa_*.sv | grep -v pkg) rtl/tsa.sv \
-     tb/tsa_tb_pkg.sv tb/tsa_tb.sv
+     tb/tsa_tb_pkg.sv tb/tsa_tb.sv tb/tsa_sync_checks.sv tb/tsa_record_checks.sv
    build/tb/obj/Vtsa_tb +test=workload +period_ns=1
 
 ``+cases=DIR`` reads the programs from another folder than tests/cases.
@@ -1656,3 +1663,157 @@ sees the give-back only through the credits at the quiet point. A give-back
 that is too large would show as a GRANT over the pool, which no changed copy
 was run to show. The cut after 70 flits has nothing to give back, so on the
 copies above it changed no count and could not fail alone.
+
+17 Synchronizer and record-macro checks and mutant proofs
+=========================================================
+
+17.1 Bound checks
+-----------------
+
+Two bind files are built with the testbench and run in every run. The
+synchronizer checks hold every synchronizer to the depth and edge that the
+plan gives for its crossings (Section 7). The record check holds the two
+QP record macros to the access rule that the plan gives with the miss
+budget (Section 9.3). Table 28 lists the checks.
+
+.. table:: Table 28. Bound checks
+
+   =====================  ==========================  =================================================
+   Check                  Bound to                    Fails when
+   =====================  ==========================  =================================================
+   tsa_sync_depth_check   tsa_sync, tsa_clock_sync    the output differs from the input of two active
+                                                      edges before (rising for tsa_sync, falling for
+                                                      tsa_clock_sync), from the third edge on
+   tsa_reset_depth_check  tsa_reset_sync              reset is not released at the second rising edge
+                                                      after reset_n rises, or is still low 1 ps after
+                                                      reset_n falls (scan_mode 0)
+   tsa_stage_check        DFFHQNx1_ASAP7_75t_SL,      D of a cell named u_stage2 changes between two
+                          DFFLQNx1_ASAP7_75t_SL       active edges of its own CLK
+   tsa_record_check       fakeram_256x64              a non-zero word is written at an address that was
+                                                      not read since its last write
+   =====================  ==========================  =================================================
+
+The mutants check of the sign-off command flattens the design into one
+module and keeps only the cells and macros as instances, so the wrapper checks
+do not run there. The stage check and the record check are bound to the cell
+and macro modules for that reason, and they find a wrapper's cells by instance
+name. Every tsa_sync and tsa_clock_sync names its second stage u_stage2, and
+fakeram_256x64 serves only the two record macros.
+
+Each check was seen to fail on a copy of the RTL with one fault made by hand in
+the build folder, outside the repository. Table 29 gives the copies and the
+first error. The small benches drive one wrapper with data that changes every
+1.66 ns against a destination clock of 1 ns period.
+
+.. table:: Table 29. Checks on faulty copies
+
+   ===============================================  ==================  =====================================================
+   Fault                                            Bench               First error
+   ===============================================  ==================  =====================================================
+   stage 2 of tsa_sync on the falling edge          small bench         tsa_sync_depth_check: output 1 is not the input of
+                                                                        2 rising edges before (0)
+   stage 2 of tsa_clock_sync on the rising edge,    small bench         tsa_sync_depth_check: output 0 is not the input of
+   cell checks left out                                                 2 falling edges before (1)
+   stage 2 of tsa_clock_sync on the rising edge     small bench         tsa_stage_check of u_c.u_stage2: D changed between
+                                                                        active clock edges
+   stage 2 of tsa_reset_sync on the falling edge    small bench         tsa_reset_depth_check: reset is 0 after 1 rising
+                                                                        edges since release
+   stage 2 of tsa_reset_sync without its            small bench         tsa_reset_depth_check: reset_n is low but reset is 0
+   asynchronous set
+   bit 0 of u_emu_bridge.u_rx_writer_sync, stage 2  tsa_tb, workload    tsa_stage_check of that cell at 66.137 ns (also
+   on the falling edge (mutant 9)                   and rst_emu         rst_emu at 67.137 ns)
+   we_in of u_record_low stuck at 1 (mutant 22)     tsa_tb, all runs    tsa_record_check of u_record_low: word
+                                                                        0000800000000000 written at address 0 (workload);
+                                                                        7 of the 12 runs fail, and ack_request,
+                                                                        registers, rst_ft, rst_apb and clock_switch pass
+   ===============================================  ==================  =====================================================
+
+With the record macro's write enable stuck at 1, every fill read also writes
+the low word of another cache entry at the filled QP. The design writes back
+every valid entry when it is evicted, so the wrong word is always overwritten
+before it is read and no port shows it. This was reasoned from the RTL, not
+proved. No case was added for it, and the record check catches it instead.
+
+17.2 Mutant proofs
+------------------
+
+scripts/mutant_equivalence.py applies one mutation to a copy of its file,
+flattens the original and the copy at the mutation's scope with Yosys, and
+joins them in a miter (``miter -equiv``) whose outputs must agree in every
+step. SymbiYosys then proves the miter with ABC's PDR engine in multiclock
+mode, where every clock is a free input, so all orders of edges are covered.
+Every register starts at zero. The resets are held active at the start for
+three rounds, in each of which every clock of the scope toggles at least four
+times, and scan_mode is held at 0. After that the resets are free inputs. A
+verdict other than a proof, including a time-out, is a failure of the script.
+Where macros are cut, their read data become inputs shared by both copies and
+their pins become compared outputs, so a proof still holds for any contents.
+The control mutant is a stuck term of the switch status that shows only after
+a completed switch to clk_lo, and the script must fail on it.
+
+Run it from the repository root, with the mutants to prove::
+
+   python3 scripts/mutant_equivalence.py 12 12-long 5-cut control --out build/mutant_equivalence
+
+Table 30 gives the results on the present RTL, each with the time limit of its
+run.
+
+.. table:: Table 30. Mutant proofs
+
+   =======  ================  ==================================  ==============================================
+   Mutant   Scope             Assumptions                         Result
+   =======  ================  ==================================  ==============================================
+   12       tsa_clocks        reset at start, then any presetn    different: counterexample in 1 s
+   12-long  tsa_clocks        every presetn assertion held for    equivalent: proved in 1 s
+                              three rounds
+   5        tsa_resets with   reset at start, then any            undecided: no answer within 1,800 s
+            tsa_emu_bridge    rst_core_n and rst_emu_n
+   5-cut    as 5, the four    as 5                                undecided: no answer within 1,200 s
+            FIFO macros cut
+   control  tsa_clocks        as 12-long                          different: counterexample in 1 s
+   3        (top level)       none                                not run
+   =======  ================  ==================================  ==============================================
+
+Mutant 12 is not equivalent. Its counterexample asserts presetn for less than
+one clk_hi cycle while a switch to clk_lo is granted and the grant is already
+inside the clk_lo enable synchronizer. lo_enable then rises after the reset,
+and lo_seen rises at the clk_hi edge at which hi_enable comes back on. In that
+state the mutant reports the switch as settled and the design does not. The
+same trace has both mux enables high together for about a clk_hi cycle, which is
+a weakness of the mux under a short APB reset, not only of the test. The
+interface specification gives no least width for presetn. With every
+assertion of presetn held for three rounds the mutant is proved equivalent.
+No case was added for it, because the difference lasts one clk_hi cycle of
+SWITCHING, which the APB side sees only through a two-stage synchronizer.
+
+Mutant 5 is neither proved nor refuted. PDR reached frame 43 with the macros
+cut and gave no verdict in either run, so the mutant stays a survivor, and its
+reasoning in Table 7 is still unproved.
+
+Mutant 3 drives an output of tsa_resp_gen that only tsa_qp_unit reads, so its
+smallest scope is the top level with all eleven macros. That proof was not
+tried.
+
+17.3 Mutants check
+------------------
+
+The sign-off command's mutants check was run alone on the working tree before
+the bound checks and random phases were added (run so1) and after them (run
+so2), each with two cores, taking 1,146 s and 1,144 s. Its runs start every
+register and memory at random values. Table 31 gives the figures.
+
+.. table:: Table 31. Mutants check before and after the bound checks
+
+   ========================  ==================  ==================  ====
+   Draw                      so1                 so2                 Bar
+   ========================  ==================  ==================  ====
+   All modules               25 of 30 (83.3%)    27 of 30 (90.0%)    85%
+   Control logic             16 of 20 (80.0%)    16 of 20 (80.0%)    70%
+   ========================  ==================  ==================  ====
+
+In so2, mutant 9 fails +test=rst_ft in the stage check of
+u_emu_bridge.u_rx_writer_sync.g_bit[0].u_stage2, and mutant 22 fails it in
+the record check of u_record_low, which found a word of random start data
+written at address 80. The draw was the same in both runs, and mutant 24 was
+replaced as proved equivalent in both. Mutants 3, 5 and 12 survive over all
+modules, and 93, 103, 106 and 107 in control logic, as in so1.

@@ -181,6 +181,35 @@ module tsa_tb;
   );
 
   // Sources start at unrelated phases
+  // Each source other than clk_hi is delayed by a fraction of its period drawn
+  // from +phase_seed (default: a hash of the run's name), so that every run
+  // meets its crossings at another phase and repeats it exactly.
+  int unsigned phase_seed = 0;
+  real         phase_lo_ns;
+  real         phase_emu_ns;
+  real         phase_apb_ns;
+
+  function automatic real phase_draw(int unsigned seed, int unsigned source, real period);
+    int unsigned mixed;
+    mixed = (seed ^ (source * 32'h9e3779b9)) * 32'h85ebca6b;
+    mixed = (mixed ^ (mixed >> 13)) * 32'hc2b2ae35;
+    mixed = mixed ^ (mixed >> 16);
+    return period * real'(mixed % 1000) / 1000.0;
+  endfunction
+
+  initial begin
+    string run_name;
+    run_name = "workload";
+    void'($value$plusargs("test=%s", run_name));
+    foreach (run_name[i]) phase_seed = phase_seed * 31 + int'(run_name[i]);
+    void'($value$plusargs("phase_seed=%d", phase_seed));
+    phase_lo_ns  = phase_draw(phase_seed, 1, period_lo_ns);
+    phase_emu_ns = phase_draw(phase_seed, 2, period_emu_ns);
+    phase_apb_ns = phase_draw(phase_seed, 3, period_apb_ns);
+    $display("clock phases: seed %0d, clk_lo +%0.3f ns, clk_emu +%0.3f ns, pclk +%0.3f ns",
+             phase_seed, phase_lo_ns, phase_emu_ns, phase_apb_ns);
+  end
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_hi_ns));
     #0.137;
@@ -189,16 +218,19 @@ module tsa_tb;
 
   initial begin
     #0.411;
+    #(phase_lo_ns);
     forever #(period_lo_ns / 2.0) clk_lo = ~clk_lo;
   end
 
   initial begin
     #1.093;
+    #(phase_emu_ns);
     forever #(period_emu_ns / 2.0) clk_emu = ~clk_emu;
   end
 
   initial begin
     #2.71;
+    #(phase_apb_ns);
     forever #(period_apb_ns / 2.0) pclk = ~pclk;
   end
 
@@ -206,6 +238,7 @@ module tsa_tb;
   // through while scan_mode is 0 leaves its domain without a clock edge
   initial begin
     #(2.71 + period_apb_ns / 2.0);
+    #(phase_apb_ns);
     forever #(period_scan_ns / 2.0) scan_clk = ~scan_clk;
   end
 
