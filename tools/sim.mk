@@ -27,3 +27,20 @@ SIMULATE_RTL = poppy sim $(SIM_OPTIONS) -f {sources} --top {top} {args}
 SIMULATE_NETLIST = poppy sim $(SIM_OPTIONS) -nospecify +define+NETLIST -f {sources} --top {top} {args}
 
 export SIMULATE_RTL SIMULATE_NETLIST
+
+# ==============================================================
+# Netlists with routed delays
+# ==============================================================
+
+# The script fills in {sdf}, {delays} (min or max) and {scope}.
+# The kit's cell models declare 10 ps precision, which would round
+# every cell delay, so the whole design runs at 1 ps. Timing checks
+# are off because the synchronizers sample their inputs at any
+# phase by design, and a violation would make them unknown. Setup,
+# hold and gating are left to the timer. Without -sdf_port_wires
+# the wires into the block's output ports, mac_clk's among them,
+# would keep no delay.
+SIMULATE_TIMED = poppy sim $(SIM_OPTIONS) --timescale-override 1ns/1ps +notimingchecks -sdf_port_wires \
+                 +define+NETLIST +define+TIMED -sdf {delays}:{scope}={sdf} -f {sources} --top {top} {args}
+
+export SIMULATE_TIMED
