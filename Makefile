@@ -355,7 +355,8 @@ SCAN_CHAINS   ?= $(FLOW)/scan_chains.txt
 CELL_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
-.PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case mux-switch mux-switch-case
+.PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case mux-switch mux-switch-case \
+        clock-switch-report clock-switch-report-case
 
 # Every chain shifted end to end on the netlist
 scan-shift:
@@ -407,6 +408,48 @@ mux-switch-case:
 	grep -q 'clk_hi -> clk_lo: switch of' $(CHECKS)/mux_switch_case/clock_switch.rpt
 	grep -q '^Case .*clk_lo -> clk_hi .*PASS$$' $(CHECKS)/mux_switch_case/clock_switch.rpt
 
+# Pulse widths at the clk_core root and mac_clk and the gating
+# checks at the mux enables, in both functional modes at both
+# corners of the routed design, and the switch simulated with the
+# routed delays
+clock-switch-report:
+	TIMER="$(LAYOUT)" $(PYTHON) scripts/clock_switch_timing.py --flow $(FLOW) --simulate \
+	    --cell-models $(CELL_MODELS) --out $(CHECKS)/clock_switch
+
+# The report's slow delays with a 130 ps fall at the mux must fail
+# the timed simulation, so clock-switch-report must have run first.
+# Timer results with a section cut off, dropped or unreadable must
+# fail where the clean one passes, and the design held to 600 ps
+# must fail on the clk_hi pulses and pass every gating check.
+clock-switch-report-case:
+	@mkdir -p $(CHECKS)/clock_switch_slow_fall
+	$(PYTHON) tests/cases/clock_switch_slow_fall.py $(CHECKS)/clock_switch/timed_slow/tsa_slow.sdf \
+	    -o $(CHECKS)/clock_switch_slow_fall/tsa_slow_fall.sdf
+	if $(PYTHON) scripts/clock_switch_timing.py --flow $(FLOW) --sdf $(CHECKS)/clock_switch_slow_fall/tsa_slow_fall.sdf \
+	    --delays max --cell-models $(CELL_MODELS) --out $(CHECKS)/clock_switch_slow_fall \
+	    > $(CHECKS)/clock_switch_slow_fall.log 2>&1; then \
+	    echo "clock_switch_timing passed a 130 ps fall at the mux"; exit 1; \
+	fi
+	grep -q '^Simulation given max root: FAIL' $(CHECKS)/clock_switch_slow_fall/clock_switch_timing.rpt
+	grep -q '^Simulation given max mac_clk: FAIL' $(CHECKS)/clock_switch_slow_fall/clock_switch_timing.rpt
+	grep -q '^  between switches: low pulse of 3[0-9][0-9] ps' $(CHECKS)/clock_switch_slow_fall/clock_switch_timing.rpt
+	if $(PYTHON) scripts/clock_switch_timing.py --flow $(FLOW) --results tests/cases/clock_switch_missing \
+	    --out $(CHECKS)/clock_switch_missing > $(CHECKS)/clock_switch_missing.log 2>&1; then \
+	    echo "clock_switch_timing passed timer results with missing sections"; exit 1; \
+	fi
+	grep -q '^FUNC_HI slow: PASS' $(CHECKS)/clock_switch_missing/clock_switch_timing.rpt
+	grep -q '^  no gating A2 setup in the results' $(CHECKS)/clock_switch_missing/clock_switch_timing.rpt
+	grep -q '^  unparsed line: pulse mac_clk low' $(CHECKS)/clock_switch_missing/clock_switch_timing.rpt
+	grep -q '^  no gating B2 hold in the results' $(CHECKS)/clock_switch_missing/clock_switch_timing.rpt
+	if TIMER="$(LAYOUT)" $(PYTHON) scripts/clock_switch_timing.py --flow $(FLOW) --limit-ps 600 \
+	    --out $(CHECKS)/clock_switch_case > $(CHECKS)/clock_switch_case.log 2>&1; then \
+	    echo "clock_switch_timing passed a 600 ps limit"; exit 1; \
+	fi
+	grep -q '^FUNC_HI slow: FAIL' $(CHECKS)/clock_switch_case/clock_switch_timing.rpt
+	grep -q '^  root high pulse of' $(CHECKS)/clock_switch_case/clock_switch_timing.rpt
+	grep -q '^  mac_clk low pulse of' $(CHECKS)/clock_switch_case/clock_switch_timing.rpt
+	! grep -q 'gating .* fails' $(CHECKS)/clock_switch_case/clock_switch_timing.rpt
+
 
 # ==============================================================
 # Sign-off
@@ -419,7 +462,8 @@ mux-switch-case:
 SIGNOFF_OUT    ?= $(BUILD)/signoff/tsa
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-shift-case \
-                  reset-xcheck reset-xcheck-case mux-switch mux-switch-case
+                  reset-xcheck reset-xcheck-case mux-switch mux-switch-case \
+                  clock-switch-report clock-switch-report-case
 
 .PHONY: signoff
 signoff: gds handoff

@@ -14,10 +14,10 @@ import simulation
 PULSE_LIMIT_PS = 450
 SWITCH_LIMIT_PERIODS = 8
 
-SWITCH = re.compile(r"^MUX SWITCH (\d+) (hi_to_lo|lo_to_hi) select (\S+) ns first_edge (?:(\S+) ns|none) "
-                    r"high_ps (-?\d+) low_ps (-?\d+)$")
-STEADY = re.compile(r"^MUX STEADY pulses (\d+) high_ps (-?\d+) low_ps (-?\d+)$")
-EDGES = re.compile(r"^MUX EDGES unattributed (\d+) unknown (\d+) overflow (\d+)$")
+# Monitor lines, by the monitor's name
+SWITCH = r"^{} SWITCH (\d+) (hi_to_lo|lo_to_hi) select (\S+) ns first_edge (?:(\S+) ns|none) high_ps (-?\d+) low_ps (-?\d+)$"
+STEADY = r"^{} STEADY pulses (\d+) high_ps (-?\d+) low_ps (-?\d+)$"
+EDGES = r"^{} EDGES unattributed (\d+) unknown (\d+) overflow (\d+)$"
 TRAFFIC = re.compile(r"^MUX TRAFFIC (.+)$")
 ERRORS = re.compile(r"^MUX ERRORS (\d+)$")
 
@@ -39,18 +39,25 @@ def run(kind, arguments, period_ns):
         sources += [simulation.tb_path("mux_monitor.sv"), simulation.tb_path("mux_switch_tb.sv")]
         status, text, seconds = simulation.simulate(kind, sources, "mux_switch_tb", [],
                                                     folder, f"mux_switch_{kind}")
+    return judge(status, text, seconds, period_ns)
 
+
+def judge(status, text, seconds, period_ns, monitor="MUX", limit_ps=PULSE_LIMIT_PS):
+    """Reads one monitor's lines from a simulation log and applies the limits."""
+    switch_line = re.compile(SWITCH.format(monitor))
+    steady_line = re.compile(STEADY.format(monitor))
+    edges_line = re.compile(EDGES.format(monitor))
     switches = []
     steady = edges = traffic = errors = None
     for line in text.splitlines():
         line = line.strip()
-        if match := SWITCH.match(line):
+        if match := switch_line.match(line):
             select = float(match[3])
             first = float(match[4]) if match[4] else None
             switches.append((match[2], select, first, int(match[5]), int(match[6])))
-        elif match := STEADY.match(line):
+        elif match := steady_line.match(line):
             steady = (int(match[1]), int(match[2]), int(match[3]))
-        elif match := EDGES.match(line):
+        elif match := edges_line.match(line):
             edges = tuple(int(value) for value in match.groups())
         elif match := TRAFFIC.match(line):
             traffic = match[1]
@@ -93,9 +100,9 @@ def run(kind, arguments, period_ns):
         low = min(lows)
         if min(highs) < 0 or min(lows) < 0:
             misses.append("a switch without a pulse")
-        if 0 <= high < PULSE_LIMIT_PS:
+        if 0 <= high < limit_ps:
             misses.append(f"high pulse of {high} ps")
-        if 0 <= low < PULSE_LIMIT_PS:
+        if 0 <= low < limit_ps:
             misses.append(f"low pulse of {low} ps")
         worst = max(times) if times else None
         if worst is not None and worst / period_ns > SWITCH_LIMIT_PERIODS:
@@ -106,9 +113,9 @@ def run(kind, arguments, period_ns):
     if steady:
         _, high, low = steady
         misses = []
-        if 0 <= high < PULSE_LIMIT_PS:
+        if 0 <= high < limit_ps:
             misses.append(f"high pulse of {high} ps")
-        if 0 <= low < PULSE_LIMIT_PS:
+        if 0 <= low < limit_ps:
             misses.append(f"low pulse of {low} ps")
         rows.append(("between switches", steady[0], high, low, None, misses))
         problems += [f"between switches: {miss}" for miss in misses]

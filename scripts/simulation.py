@@ -13,8 +13,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 
 # The command templates come from the Makefile. Each holds {sources}
-# (a file list), {top} and {args} (plusargs).
-COMMANDS = {"rtl": "SIMULATE_RTL", "netlist": "SIMULATE_NETLIST"}
+# (a file list), {top} and {args} (plusargs), and the timed one
+# also {sdf}, {delays} (min or max) and {scope}.
+COMMANDS = {"rtl": "SIMULATE_RTL", "netlist": "SIMULATE_NETLIST", "timed": "SIMULATE_TIMED"}
 
 
 def design():
@@ -58,7 +59,7 @@ def netlist_sources(netlist, cell_models, folder):
     return [os.path.abspath(model) for model in cell_models] + macro_models() + [copy]
 
 
-def simulate(kind, sources, top, args, folder, name, timeout_s=1800):
+def simulate(kind, sources, top, args, folder, name, timeout_s=1800, fields=None):
     """Runs one simulation. Returns (exit status or None on time-out, log text, seconds)."""
     variable = COMMANDS[kind]
     template = os.environ.get(variable, "").strip()
@@ -69,7 +70,7 @@ def simulate(kind, sources, top, args, folder, name, timeout_s=1800):
     with open(source_list, "w") as handle:
         for source in sources:
             handle.write(os.path.abspath(source) + "\n")
-    command = template.format(sources=source_list, top=top, args=" ".join(args))
+    command = template.format(sources=source_list, top=top, args=" ".join(args), **(fields or {}))
     log_path = os.path.join(folder, f"{name}.log")
     start = time.monotonic()
     with open(log_path, "w") as log:

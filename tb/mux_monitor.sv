@@ -5,8 +5,10 @@
 `timescale 1ns/1ps
 
 module mux_monitor #(
-  parameter int  SWITCHES = 32,
-  parameter real WINDOW_AFTER_NS = 10.0
+  parameter int    SWITCHES = 32,
+  parameter real   WINDOW_AFTER_NS = 10.0,
+  parameter real   EDGE_WINDOW_NS = 0.0,
+  parameter string NAME = "MUX"
 ) (
   input logic clock_out,
   input logic select,
@@ -46,6 +48,13 @@ module mux_monitor #(
   logic    last_out = 1'bx;
   logic    last_select = 1'bx;
 
+  // With cell delays an output edge trails the source edge that
+  // made it, by at most EDGE_WINDOW_NS. At zero delay the two fall
+  // in the same time step.
+  function automatic bit recent(realtime rise);
+    return rise >= 0 && $realtime - rise <= EDGE_WINDOW_NS;
+  endfunction
+
   function automatic void pulse(bit high, realtime width);
     int current;
     current = count - 1;
@@ -75,7 +84,7 @@ module mux_monitor #(
       if ($isunknown(clock_out) || $isunknown(select)) begin
         unknown++;
         if (unknown <= 10)
-          $display("MUX unknown output %b or select %b at %0.3f ns", clock_out, select, $realtime);
+          $display("%s unknown output %b or select %b at %0.3f ns", NAME, clock_out, select, $realtime);
       end
 
       // Select change at the mux
@@ -94,13 +103,12 @@ module mux_monitor #(
 
       // Rising edge, and the source that made it
       if (last_out === 1'b0 && clock_out === 1'b1) begin
-        if (hi_rise != $realtime && lo_rise != $realtime) begin
+        if (!recent(hi_rise) && !recent(lo_rise)) begin
           unattributed++;
           if (unattributed <= 10)
-            $display("MUX rising edge at %0.3f ns without a source edge", $realtime);
+            $display("%s rising edge at %0.3f ns without a source edge", NAME, $realtime);
         end
-        if (count > 0 && first_edge[count - 1] < 0
-            && (to_lo[count - 1] ? lo_rise : hi_rise) == $realtime)
+        if (count > 0 && first_edge[count - 1] < 0 && recent(to_lo[count - 1] ? lo_rise : hi_rise))
           first_edge[count - 1] = $realtime;
         if (out_fall >= 0) pulse(0, $realtime - out_fall);
         out_rise = $realtime;
@@ -130,17 +138,17 @@ module mux_monitor #(
   function automatic void report();
     for (int index = 0; index < count; index++) begin
       if (first_edge[index] < 0)
-        $display("MUX SWITCH %0d %s select %0.3f ns first_edge none high_ps %0d low_ps %0d",
-                 index, to_lo[index] ? "hi_to_lo" : "lo_to_hi", started[index],
+        $display("%s SWITCH %0d %s select %0.3f ns first_edge none high_ps %0d low_ps %0d",
+                 NAME, index, to_lo[index] ? "hi_to_lo" : "lo_to_hi", started[index],
                  picoseconds(narrowest_high[index]), picoseconds(narrowest_low[index]));
       else
-        $display("MUX SWITCH %0d %s select %0.3f ns first_edge %0.3f ns high_ps %0d low_ps %0d",
-                 index, to_lo[index] ? "hi_to_lo" : "lo_to_hi", started[index], first_edge[index],
+        $display("%s SWITCH %0d %s select %0.3f ns first_edge %0.3f ns high_ps %0d low_ps %0d",
+                 NAME, index, to_lo[index] ? "hi_to_lo" : "lo_to_hi", started[index], first_edge[index],
                  picoseconds(narrowest_high[index]), picoseconds(narrowest_low[index]));
     end
-    $display("MUX STEADY pulses %0d high_ps %0d low_ps %0d", steady_pulses,
+    $display("%s STEADY pulses %0d high_ps %0d low_ps %0d", NAME, steady_pulses,
              picoseconds(steady_high), picoseconds(steady_low));
-    $display("MUX EDGES unattributed %0d unknown %0d overflow %0d", unattributed, unknown, overflow);
+    $display("%s EDGES unattributed %0d unknown %0d overflow %0d", NAME, unattributed, unknown, overflow);
   endfunction
 
 endmodule

@@ -132,6 +132,35 @@ module mux_switch_tb;
   assign mux_select = dut.u_clocks.u_gfm_select.u_stage2.QN;
 `endif
 
+`ifdef TIMED
+  // With the routed delays an output edge trails the source edge
+  // that made it. Each source is taken at the cell's inputs through
+  // its own enable, so that an edge of the old clock is never
+  // credited to the new one when the two rise close together. The
+  // root trails these by one cell delay, and mac_clk by the whole
+  // tree below the root, hence its window of half a clk_hi period.
+  logic mux_hi;
+  logic mux_lo;
+
+  assign mux_hi = dut.\u_clocks.u_core_mux.u_cell .A1 & dut.\u_clocks.u_core_mux.u_cell .A2;
+  assign mux_lo = dut.\u_clocks.u_core_mux.u_cell .B1 & dut.\u_clocks.u_core_mux.u_cell .B2;
+
+  mux_monitor #(.EDGE_WINDOW_NS(0.1)) u_monitor (
+    .clock_out (mux_out),
+    .select    (mux_select),
+    .clock_hi  (mux_hi),
+    .clock_lo  (mux_lo),
+    .armed     (armed)
+  );
+
+  mux_monitor #(.EDGE_WINDOW_NS(0.5), .NAME("MAC")) u_forward_monitor (
+    .clock_out (mac_clk),
+    .select    (mux_select),
+    .clock_hi  (mux_hi),
+    .clock_lo  (mux_lo),
+    .armed     (armed)
+  );
+`else
   mux_monitor u_monitor (
     .clock_out (mux_out),
     .select    (mux_select),
@@ -139,6 +168,7 @@ module mux_switch_tb;
     .clock_lo  (clk_lo),
     .armed     (armed)
   );
+`endif
 
   // ============================================================
   // Traffic
@@ -281,6 +311,9 @@ module mux_switch_tb;
     end
 
     u_monitor.report();
+`ifdef TIMED
+    u_forward_monitor.report();
+`endif
     $display("MUX TRAFFIC %0d receive beats accepted, %0d feedthrough beats", rx_beats, dma_beats);
     $display("MUX ERRORS %0d", errors);
     $finish;

@@ -1,0 +1,267 @@
+==============================================================
+tsa clock switch
+==============================================================
+
+The core clock clk_core is made by a glitch-free mux of clk_hi (1.0 GHz) and
+clk_lo (625 MHz) in ``tsa_clocks``. Each source has enable flops clocked on its
+falling edge, and the two enables interlock, so the old clock stops low before
+the new one starts. The gating and the scan mux are one AO222 cell,
+u_clocks.u_core_mux.u_cell, whose output Y is the clk_core root. The block
+forwards clk_core on mac_clk from a leaf of the core tree. This document gives
+the pulse widths and switch times at the root and at mac_clk of the route_6
+layout, built from the RTL of commit 09aae74, with the cell and wire delays of
+the routed clock path.
+
+1 Requirements
+==============
+
+Table 1 lists the requirements that this document judges.
+
+.. table:: Table 1. Clock switch requirements
+
+   ======================  ==============================================  ====================================
+   Item                    Requirement                                     Source
+   ======================  ==============================================  ====================================
+   Narrowest pulse         no high or low pulse at the clk_core root       Plan, Section 4.2
+                           narrower than 450 ps, in both directions
+                           under traffic
+   Switch time             within 8 clk_lo periods (12.8 ns) of the        Interface specification,
+                           select's change at the mux                      Section 7.2
+   Beats                   no beat lost on the MAC interface during a      Interface specification,
+                           switch                                          Section 7.2
+   ======================  ==============================================  ====================================
+
+The same 450 ps limit is applied at mac_clk, because the MAC client is clocked
+by it.
+
+2 Normal operation
+==================
+
+2.1 Switch sequence
+-------------------
+
+``make mux-switch`` simulates the switch on the RTL and on the routed netlist
+with the kit's cell models at zero delay. Traffic runs on the MAC receive port
+and the feedthrough, and the select changes 16 times, 8 in each direction,
+after waits of random length. The select is taken at the mux (the output of
+u_clocks.u_gfm_select), and the switch ends at the first rising edge of the
+new source at the root. Every rising edge at the root must be made by an edge
+of one of the sources.
+
+Table 2 gives the results on route_6.
+
+.. table:: Table 2. Zero-delay switch simulation, route_6
+
+   ========  ================  =====  =======  ======  =========  ==============
+   Design    Direction         Count  High ps  Low ps  Switch ns  clk_lo periods
+   ========  ================  =====  =======  ======  =========  ==============
+   RTL       clk_hi to clk_lo  8      500      500     4.874      3.05
+   RTL       clk_lo to clk_hi  8      500      500     7.500      4.69
+   Netlist   clk_hi to clk_lo  8      500      500     4.874      3.05
+   Netlist   clk_lo to clk_hi  8      500      500     7.500      4.69
+   ========  ================  =====  =======  ======  =========  ==============
+
+No rising edge at the root lacked a source edge, and no value at the root or
+the select was unknown. The narrowest pulse in both directions is a whole half
+period of clk_hi, so the mux adds no pulse of its own. At zero delay every
+pulse at mac_clk equals the pulse at the root, and mac_clk is not measured
+apart in this run.
+
+2.2 Routed delays
+-----------------
+
+``make clock-switch-report`` reads 6_final.v and 6_final.spef of the routed
+build and runs one fresh timer session for each functional mode (FUNC_HI,
+FUNC_LO) at each corner (slow SS 0.63 V 100 C, fast FF 0.77 V 0 C), with the
+mode's sign-off constraints. The sources are ideal clocks of 50% duty cycle,
+and the constraints' derates (0.95 early, 1.05 late) apply.
+
+The timer checks minimum pulse width at loads and ports, not at a driver pin.
+The width at the root is therefore bounded from its arrivals: the early
+arrival of the closing edge against the late arrival of the opening edge, with
+no credit for the path that the two edges share. At mac_clk the timer's own
+minimum pulse width check is used, which removes the common path's pessimism.
+A duty-cycle width is also given for both points, with both edges from the
+same analysis, late or early.
+
+Table 3 gives the narrowest pulses in ps.
+
+.. table:: Table 3. Narrowest pulses with routed delays (timer), route_6
+
+   =======  ======  =========  ========  =========  ============  ===========  ============
+   Mode     Corner  Root high  Root low  Root duty  mac_clk high  mac_clk low  mac_clk duty
+   =======  ======  =========  ========  =========  ============  ===========  ============
+   FUNC_HI  slow    490.6      473.4     485.6      482.1         464.4        484.8
+   FUNC_HI  fast    494.2      484.1     491.6      496.3         474.2        484.4
+   FUNC_LO  slow    790.7      772.5     785.1      782.8         763.9        784.2
+   FUNC_LO  fast    794.4      783.3     791.0      796.9         773.6        783.8
+   =======  ======  =========  ========  =========  ============  ===========  ============
+
+The falling edge is slower than the rising edge through the AO222 and the
+tree, so the low pulse is the narrower. The narrowest figure is the low pulse
+of clk_hi at the slow corner: 473.4 ps at the root and 464.4 ps at mac_clk,
+26.6 ps and 35.6 ps below the ideal 500 ps.
+
+Table 4 gives the arrivals behind Table 3 in FUNC_HI, in ps. Rises count from
+the source's rising edge and falls from its falling edge.
+
+.. table:: Table 4. Arrivals at the root and mac_clk, FUNC_HI
+
+   ======  =======  ========  ========  ========  ========
+   Corner  Point    Rise min  Rise max  Fall min  Fall max
+   ======  =======  ========  ========  ========  ========
+   slow    root     80.0      92.2      82.8      106.6
+   slow    mac_clk  332.6     386.5     335.1     401.8
+   fast    root     49.7      57.1      51.3      65.5
+   fast    mac_clk  210.4     242.2     216.9     257.8
+   ======  =======  ========  ========  ========  ========
+
+2.3 Gating at the mux enables
+-----------------------------
+
+The widths of Table 3 hold during a switch only if each enable changes while
+its own source is low at the cell. Otherwise the AND term would cut a source
+pulse short. The mode constraints hold the enables (A2, B2) constant, so the
+report lifts that case analysis and has the timer infer a clock gating check
+of zero margin at each enable: A2 against clk_hi at A1 and B2 against clk_lo
+at B1. Setup requires the enable before the source rises at the cell, and hold
+requires it after the source falls.
+
+Table 5 gives the slack in ps. Both modes give the same figures, because the
+enable paths and the uncertainties of clk_hi and clk_lo are the same in both.
+
+.. table:: Table 5. Gating checks at the AO222 enables, route_6
+
+   ======  ===  ===========  ==========  ===================================
+   Corner  Pin  Setup slack  Hold slack  Launched by
+   ======  ===  ===========  ==========  ===================================
+   slow    A2   131.0        276.6       u_clocks.u_gfm_hi_enable.u_cell
+   slow    B2   346.1        343.4       u_clocks.u_gfm_lo_enable.u_stage2
+   fast    A2   277.3        154.2       u_clocks.u_gfm_hi_enable.u_cell
+   fast    B2   516.0        193.3       u_clocks.u_gfm_lo_enable.u_stage2
+   ======  ===  ===========  ==========  ===================================
+
+Every check is met. A pulse at the root is therefore a whole source pulse
+carried through the routed path, and its width is the source's half period
+less the distortion of Table 3.
+
+2.4 Timed simulation
+--------------------
+
+The same report writes the delays of the routed netlist with its parasitics
+at each corner (SDF) and simulates the switch testbench on the whole netlist
+with them: the slow corner's maximum delays and the fast corner's minimum
+delays. Every cell of the netlist and all but 2 of its 352,464 wire delays are
+annotated, those into the output ports included. The kit's cell models declare
+10 ps precision, so the simulation runs at 1 ps throughout. Timing checks are
+off in this run, because the synchronizers sample their inputs at any phase by
+design. Setup, hold and gating are left to the timer. The fast set holds 105
+negative minimum delays, on the sum outputs of adder cells outside the clock
+path, and the simulator takes them as zero.
+
+With delays, an edge at the root trails the source edge that made it. A root
+edge is credited to a source when that source's AND term at the cell's inputs
+rose within the last 0.1 ns, and a mac_clk edge when it rose within the last
+0.5 ns.
+
+Table 6 gives the results.
+
+.. table:: Table 6. Switch simulation with routed delays, route_6
+
+   ========  =======  ================  =====  =======  ======  =========  ==============
+   Delays    Point    Direction         Count  High ps  Low ps  Switch ns  clk_lo periods
+   ========  =======  ================  =====  =======  ======  =========  ==============
+   slow max  root     clk_hi to clk_lo  8      504      491     4.578      2.86
+   slow max  root     clk_lo to clk_hi  8      504      491     7.212      4.51
+   slow max  mac_clk  clk_hi to clk_lo  8      506      489     4.858      3.04
+   slow max  mac_clk  clk_lo to clk_hi  8      506      489     7.492      4.68
+   fast min  root     clk_hi to clk_lo  8      501      496     4.712      2.94
+   fast min  root     clk_lo to clk_hi  8      501      496     7.341      4.59
+   fast min  mac_clk  clk_hi to clk_lo  8      509      488     4.880      3.05
+   fast min  mac_clk  clk_lo to clk_hi  8      509      488     7.509      4.69
+   ========  =======  ================  =====  =======  ======  =========  ==============
+
+Every rising edge was credited to a source, no value was unknown, and the
+pulses between switches were no narrower than those in the table. The
+simulated pulses are wider than the timer's narrowest, because the written
+delays carry no derate and the simulation meets each edge with one delay
+where the timer takes the worse of the early and late analyses.
+
+3 Results
+=========
+
+Table 7 sums up the narrowest pulses. The zero-delay figures give the
+sequence of the switch, and the routed figures add the delays of the clock
+path to it.
+
+.. table:: Table 7. Narrowest pulses at the root and at mac_clk, route_6
+
+   =======  =====================================  =======  ======  ======
+   Point    Run                                    High ps  Low ps  Limit
+   =======  =====================================  =======  ======  ======
+   root     zero-delay simulation                  500      500     450
+   root     timed simulation, both corners         501      491     450
+   root     timer bound, FUNC_HI slow              490.6    473.4   450
+   mac_clk  timed simulation, both corners         506      488     450
+   mac_clk  timer pulse check, FUNC_HI slow        482.1    464.4   450
+   =======  =====================================  =======  ======  ======
+
+Every pulse is at least 450 ps, in both directions. The longest switch is 7.500
+ns at zero delay (4.69 clk_lo periods) and 7.509 ns at mac_clk with the fast
+corner's delays (4.69 periods), within the 8 periods allowed. With delays the
+select at the mux comes from a flop at a leaf of the clk_hi tree and trails the
+source edge by about 0.3 ns, while the root trails it by less than 0.1 ns. The
+switches measured at the root are therefore about 0.3 ns shorter than at zero
+delay, and those at mac_clk, which trails the root by the core tree, are close
+to the zero-delay figures.
+
+Each simulation accepted 3,781 receive beats and 3,939 feedthrough beats, the
+same counts at zero delay and with both sets of delays, and no APB access or
+status read failed. The testbench counts beats but does not compare their data
+or order across a switch. A lost or repeated beat is therefore not detected
+by this simulation, and the beat requirement of Table 1 rests on the monitor's
+finding that no edge appears at the root or at mac_clk during a switch other
+than a source edge.
+
+4 Limits
+========
+
+The sources are timed as ideal clocks. The plan leaves 50 ps of the clk_hi
+half period for the source's duty-cycle error, and the integration notes
+allow the chip a clk_hi phase of 450 ps. The routed path itself takes up to
+26.6 ps of a low pulse at the root and 35.6 ps at mac_clk (Table 3). With
+these figures a clk_hi low phase must be at least 476.6 ps for the root, and
+485.6 ps for mac_clk, to stay at 450 ps. A source at the integration notes'
+450 ps would not meet the root's limit on route_6.
+
+The root width is a bound from arrivals, because the timer checks no pulse
+width at a driver pin. It gives no credit for the shared path, so it is lower
+than the root's true width.
+
+The timed simulation checks no setup or hold. The edge windows of Section 2.4
+would credit a spurious edge to a source if it fell within the window after
+that source's AND term rose. Such an edge would still show as a narrow pulse.
+
+5 Commands
+==========
+
+Table 8 lists the targets.
+
+.. table:: Table 8. Targets
+
+   =========================  ============================================================
+   Target                     Runs
+   =========================  ============================================================
+   mux-switch                 zero-delay switch simulation on the RTL and the netlist
+   mux-switch-case            the monitor on a 200 ps pulse and a late switch, must fail
+   clock-switch-report        timer in FUNC_HI and FUNC_LO at both corners, delays written
+                              at both corners and the switch simulated with them
+   clock-switch-report-case   the same design held to 600 ps, timer results with
+                              sections cut off, dropped or unreadable, and the slow
+                              delays with a 130 ps fall through the mux, must fail
+   =========================  ============================================================
+
+Both report targets are part of ``make signoff``. The figures of this document
+come from ``make mux-switch`` and ``make clock-switch-report`` with FLOW set to
+the route_6 build. In the last run the four timer sessions took 47 s together
+and each timed simulation 40 s to 44 s.
