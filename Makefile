@@ -72,8 +72,10 @@ INPUTS_route     := flow/route.tcl $(SETTINGS) $(FLOW)/grt.def
 INPUTS_eco       := flow/eco.tcl tools/eco_repair.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/route.def
 INPUTS_final     := flow/final.tcl flow/extract.tcl $(SETTINGS) $(FLOW)/eco.def
 INPUTS_gds       := scripts/def_to_gds.py $(FLOW)/6_final.def
-INPUTS_handoff   := flow/handoff.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/6_final.odb \
-                    $(FLOW)/6_final.spef $(FLOW)/6_final.v $(FLOW)/6_final.gds
+INPUTS_handoff   := flow/handoff.tcl flow/handoff_sdc.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/6_final.odb \
+                    $(FLOW)/6_final.spef $(FLOW)/6_final.v $(FLOW)/6_final.gds \
+                    scripts/handoff_timing.tcl scripts/check_handoff_sdc.py \
+                    scripts/check_handoff_lib.py scripts/check_handoff_lef.py
 INPUTS_cts_trial := flow/cts_trial.tcl flow/timing.tcl $(SETTINGS) $(FLOW_SDC) $(MODE_SDCS) $(FLOW)/place.def
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
@@ -193,12 +195,27 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
 	    -o $(FLOW)/6_final.gds 2>&1 | tee $(FLOW)/gds.log
 	touch $@
 
-# Hand-off views of the routed block: the abstract, then a timing
-# model for each mode at each corner, each in a session of its own
-HANDOFF := $(FLOW)/handoff
+# Hand-off views of the routed block: the abstract, then for each
+# mode a stand-alone copy of its constraints, written in OpenSTA,
+# and a timing model at each corner, each in a session of its own.
+# Each view is then read back: the abstract against the routed DEF,
+# the constraints in a fresh timer against the mode's own, and the
+# models against the routed timing.
+HANDOFF        := $(FLOW)/handoff
+HANDOFF_CHECKS := $(FLOW)/handoff_checks
+TIMER          := sta -no_init -exit
 $(STAMPS)/handoff.done: $(STAMPS)/handoff.inputs
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(HANDOFF_CHECKS)
 	VIEW=lef $(LAYOUT) flow/handoff.tcl > $(FLOW)/handoff_lef.log 2>&1
+	for corner in slow fast; do \
+	    status=0; \
+	    for mode in FUNC_HI FUNC_LO SHIFT; do \
+	        MODE=$$mode CORNER=$$corner MODE_SDC=constraints/tsa_$${mode,,}.sdc THREADS=1 \
+	        $(TIMER) flow/handoff_sdc.tcl > $(FLOW)/handoff_$${mode}_$${corner}_sdc.log 2>&1 & \
+	    done; \
+	    for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    [ $$status = 0 ] || exit 1; \
+	done
 	for mode in FUNC_HI FUNC_LO SHIFT; do \
 	    for corner in slow fast; do \
 	        VIEW=lib MODE=$$mode CORNER=$$corner MODE_SDC=constraints/tsa_$${mode,,}.sdc \
@@ -208,8 +225,26 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.inputs
 	cp $(FLOW)/6_final.gds $(HANDOFF)/tsa.gds
 	cp $(FLOW)/6_final.v $(HANDOFF)/tsa.v
 	cp $(FLOW)/6_final.spef $(HANDOFF)/tsa.spef
-	cp $(MODE_SDCS) $(HANDOFF)/
+	$(PYTHON) scripts/check_handoff_lef.py --lef $(HANDOFF)/tsa.lef --def $(FLOW)/6_final.def \
+	    --report $(HANDOFF_CHECKS)/check_handoff_lef.rpt
+	$(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --constraints constraints \
+	    --corners slow fast --out $(HANDOFF_CHECKS)/sdc --jobs 3
+	$(PYTHON) scripts/check_handoff_lib.py --handoff $(HANDOFF) --lef $(HANDOFF)/tsa.lef \
+	    --out $(HANDOFF_CHECKS)/lib --jobs 3
 	touch $@
+
+# The constraints check must fail on a hand-off copy of FUNC_HI
+# without the DMA output delays
+.PHONY: handoff-sdc-case
+handoff-sdc-case: handoff
+	$(PYTHON) tests/cases/handoff_sdc_dropped_gen.py $(HANDOFF)/tsa_func_hi_slow.sdc \
+	    > $(HANDOFF_CHECKS)/handoff_sdc_dropped.sdc
+	if $(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --constraints constraints \
+	    --modes FUNC_HI --sdc FUNC_HI_slow=$(HANDOFF_CHECKS)/handoff_sdc_dropped.sdc \
+	    --out $(HANDOFF_CHECKS)/sdc_case > $(HANDOFF_CHECKS)/sdc_case.log 2>&1; then \
+	    echo "check_handoff_sdc passed a copy without the DMA output delays"; exit 1; \
+	fi
+	grep -q '^FAIL FUNC_HI slow: unconstrained endpoint dma_out_data' $(HANDOFF_CHECKS)/sdc_case.log
 
 # Every mode at both corners from the tree on, six sessions side
 # by side with two threads each. The slow corner's summary in
@@ -337,10 +372,13 @@ model:
 ci:
 	scripts/ci.sh
 
-# Layout picture of the routed design, for the README
+# Layout picture of the routed design, for the README. The macros'
+# sizes come from the kit's LEF views.
 .PHONY: picture
-picture: gds
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW)/6_final.gds doc/images/tsa_layout.png
+picture: final
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW)/6_final.def doc/images/tsa_layout.png \
+	    $(foreach macro,fakeram_256x64 fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64, \
+	        --lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
 # ==============================================================
 # Project checks

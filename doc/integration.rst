@@ -14,7 +14,10 @@ its power mesh. The planned core is about 230 x 178 um (doc/plan.rst Section
 runs/ and given by the LEF abstract.
 
 The chip must not route signals over the block. It connects the block only
-at its 2,005 edge pins and at the bumps over its M9 straps.
+at its 2,005 edge pins and at the bumps over its M9 straps. The LEF abstract
+obstructs M1 to M7 over the whole block, but M8 and M9 only where the block's
+power straps lie, so the chip's router must be kept off the block on M8 and
+M9 by the chip's own settings.
 
 2 Clocks
 ========
@@ -212,8 +215,10 @@ an adjacent neighbour.
 ================
 
 ``make handoff`` builds the views of Table 3 into build/flow/handoff/ from the
-routed database, after the flow has run, and ``make signoff`` runs it too. None
-of these files is committed, and each is rebuilt from a clean checkout.
+routed database, after the flow has run, and then reads the abstract, the
+constraints and the timing models back as Sections 7.1 to 7.3 describe. Each
+read-back check fails the target. ``make signoff`` runs it too. None of these
+files is committed, and each is rebuilt from a clean checkout.
 
 .. table:: Table 3. Hand-off views
 
@@ -222,36 +227,219 @@ of these files is committed, and each is rebuilt from a clean checkout.
    ===============  =========================  ==================================================
    GDS              tsa.gds                    the routed block merged with the kit's cells, with
                                                empty cells for the four kinds of kit macro
-   LEF abstract     tsa.lef                    outline, pins, obstructions on M1 to M9 over the
-                                               whole block, power pins on the M9 straps
+   LEF abstract     tsa.lef                    outline, pins, obstructions on M1 to M7 over the
+                                               whole block and on the M8 power straps, and the M9
+                                               straps as the VDD and VSS pins
    Liberty          tsa_MODE_CORNER.lib        one for each of FUNC_HI, FUNC_LO and SHIFT at the
-                                               slow (SS) and fast (FF) corners, six in all
+                                               slow (SS) and fast (FF) corners, six in all, each
+                                               naming its mode and case values in its header
    Netlist          tsa.v                      final Verilog netlist with scan chains, macros as
                                                instances
    Parasitics       tsa.spef                   extracted from the routed block, one file, since
                                                the kit has one set of RC rules
-   Constraints      tsa_func_hi.sdc,           one for each mode, as sign-off reads them; they
-                    tsa_func_lo.sdc,           source the sign-off command's port-budget
-                    tsa_shift.sdc              procedures and do not stand alone
+   Constraints      tsa_MODE_CORNER.sdc        one for each mode at each corner, with the port
+                                               budgets resolved to clock pins of the netlist's
+                                               registers, standing alone with tsa.v and tsa.spef
    Clock switch     build/checks/mux_switch/   the clock switch simulation in both directions
                     clock_switch.rpt           under traffic, written by ``make mux-switch``
    ===============  =========================  ==================================================
 
-Each Liberty view is written in a session that loads only its own corner,
-because a session with several corners gives each view the slow corner's
-clock-to-output. The views are written from constraints without the port
-driving cells, which the chip's own constraints supply, and they include the
-block's clock insertion delay. They carry no derate: the block's 5% OCV and
-the 10% on the SRAM macros are not in the arcs, so the chip's own derates must
-cover them. On the route_4 database the FUNC_HI slow view gave 390.9 ps from
-clk_hi to mac_tx_tdata[0], where the block's timing with its derates gives
-413.2 ps. Exceptions that name -to or -through points (the scan outputs' bound,
-the clock-pair crossings) are left out of the views, which makes those arcs
-stricter than sign-off. The kit's SRAM macros have typical timing only, so the
-timing figures of the views are estimates.
+The read-back checks write their reports into build/flow/handoff_checks/. The
+figures in Tables 4 to 6 come from a ``make handoff`` run on the routed
+database of route_6. Those of the views written with the derates on and of the
+copies made in the router's session come from single runs of the same scripts
+on the same database.
 
 The kit's macros are stand-ins without layout. A chip that uses real memories
 must replace the four kinds of macro in the GDS and check the block again.
+
+7.1 Constraints
+---------------
+
+The mode SDCs in constraints/ compute their port budgets while they are read,
+from the mean clock arrival at the block's registers, with a procedure that
+the sign-off command supplies. The hand-off copies hold the result instead.
+Each budget counts from the clock pin of one register of tsa.v, the one that
+the procedure picks in an OpenSTA session on tsa.v and tsa.spef at the copy's
+corner, and the clocks are set propagated without condition. The procedure
+picks another register at each corner, so each mode has one copy for each
+corner. With the slow corner's copy read at the fast corner, the worst hold
+slack of SHIFT moved by 3.0 ps. The copies source no file and hold no path of
+this machine. Each names its origin in its header.
+
+Each copy is read in a fresh OpenSTA session with tsa.v, the kit's Liberty of
+its corner and tsa.spef, and the mode's own SDC in a second session of the
+same set-up. The check fails when reading the copy gives a warning or an
+error, when the copy leaves an endpoint unconstrained that the mode SDC
+constrains, or when the worst setup or hold slack of the copy differs from
+that of the mode SDC by more than 1 ps. The mac_clk port carries the forwarded clock and is reported
+as an unconstrained endpoint with either SDC, so a port that is the source of
+a clock is passed over. Table 4 gives the results at both corners.
+
+.. table:: Table 4. Worst slack and unconstrained endpoints, mode SDC against hand-off copy
+
+   =======  ======  =============  =============  ============  ============  =========  =========
+   Mode     Corner  Setup mode ps  Setup copy ps  Hold mode ps  Hold copy ps  Open mode  Open copy
+   =======  ======  =============  =============  ============  ============  =========  =========
+   FUNC_HI  slow    2.333          2.333          16.740        16.740        0          0
+   FUNC_HI  fast    242.024        242.024        10.105        10.105        0          0
+   FUNC_LO  slow    90.977         90.977         16.740        16.740        0          0
+   FUNC_LO  fast    242.024        242.024        10.105        10.105        0          0
+   SHIFT    slow    643.819        643.819        16.926        16.926        18,552     18,552
+   SHIFT    fast    789.823        789.823        8.823         8.823         18,552     18,552
+   =======  ======  =============  =============  ============  ============  =========  =========
+
+In SHIFT, OpenSTA leaves 18,552 endpoints unconstrained under the mode SDC
+itself (15,331 SI pins, 3,083 D pins, 128 emu_tx_data and 10 scan_out ports), where the router's timer reports only mac_clk and the unloaded
+apb_pprot inputs. The check lists them as open rather than failing on them,
+and the cause is not yet known. The specification's rule of no unconstrained
+endpoint is therefore met in FUNC_HI and FUNC_LO, and unmet in SHIFT in
+OpenSTA.
+
+The budget procedure leaves the SRAM macros out of the mean in the router's
+session, but cannot tell them from registers in OpenSTA, so the two pick
+different reference registers. In SHIFT the router's pick for clk_core is a
+register that OpenSTA does not reach with clk_core. A copy made from the
+router's picks left the 291 MAC input registers unconstrained in SHIFT and
+moved the worst hold slack by up to 1.09 ps, so the copies are made in
+OpenSTA. In FUNC_HI at the slow corner the two picks differ in worst hold
+slack by 0.45 ps.
+
+The check was seen to fail on a bad input. The slow corner's copy of FUNC_HI
+without the two output delays of the DMA outputs (tests/cases, ``make
+handoff-sdc-case``) failed with 513 unconstrained endpoints, starting
+with ``dma_out_data[0]``.
+
+7.2 Timing models
+-----------------
+
+Each Liberty view is written in a session that loads only its own mode and
+corner, because a session with several corners gives each view the slow
+corner's clock-to-output. The views are written from the mode's constraints
+without the port driving cells, which the chip's own constraints supply, and
+they include the block's clock insertion delay as the clock pins' minimum and
+maximum clock tree paths.
+
+The views carry no OCV derate. The block's 5% derate on cells and nets and the
+10% on the SRAM macros are not in the arcs, so the chip's own derates must
+cover them. The derates are taken off in the session before the view is
+written, because the timer adds them to the setup and hold arcs of the inputs
+but not to the delay arcs. With the derates left on, the FUNC_HI slow view of
+route_6 was 16 to 22 ps stricter than the underated routed timing at the
+inputs and within 4 ps of it at the outputs. The kit's SRAM macros have
+typical timing only, so the views rest on typical SRAM views at both corners
+and their figures through the macros are estimates.
+
+Exceptions that name -to or -through points (the scan outputs' bound, the
+clock-pair crossings) are left out of the views, which makes those arcs
+stricter than sign-off.
+
+The check parses each view and requires the following:
+
+* every signal pin of the LEF abstract,
+* a clock pin for every clock that the mode creates at a port, and minimum
+  and maximum clock tree paths on each clock pin that any arc refers to,
+* a setup arc on every data input, and a hold arc on every one that has no
+  hold false path in the mode,
+* a delay arc on every output,
+* the mode and each of its case values in the header.
+
+Inputs held by case analysis and apb_pprot, which drives nothing, have no arc
+and are passed over.
+
+Each view is then read into a fresh OpenSTA session with a wrapper netlist that
+instantiates tsa as one cell, with the mode's port clocks, drivers and loads,
+clocks propagated and a zero port delay on each probed port. Its figures are
+compared with those of the routed block in a session with tsa.v, tsa.spef and
+the hand-off SDC, without derates. The setup figure is the time by which data
+must reach the pin before the clock edge at the block's clock pin, negative
+where it may come later. The hold figure is the time for which it must stay
+after that edge, and the output figures are the latest and earliest arrival
+at the pin after the edge. A figure more than 5 ps from the routed one fails.
+Table 5 gives the results. One figure misses: the SHIFT slow view's setup
+figure at mac_rx_tdata[0] is 5.9 ps stricter than the routed one, so ``make
+handoff`` fails on it. Its cause is not known. Every other figure is within
+3.7 ps of the routed one. The setup figures at dma_in_data[0] and the earliest
+outputs are up to 3.4 ps in the views' favour, and the chip's margins must
+cover that. The check was seen to fail on a FUNC_HI slow view written with the
+derates on and without the header note, on its setup and hold figures and on
+each missing case value.
+
+.. table:: Table 5. Timing models against the routed block, ps
+
+   ============  ===============================  ======  ======  ==========
+   Model         Figure                           Model   Routed  Difference
+   ============  ===============================  ======  ======  ==========
+   FUNC_HI slow  setup at dma_in_data[0]          -127.6  -124.2  -3.4
+   FUNC_HI slow  hold at dma_in_data[0]           177.7   174.5   3.3
+   FUNC_HI slow  latest output dma_out_data[0]    564.7   561.1   3.7
+   FUNC_HI slow  earliest output dma_out_data[0]  539.3   536.2   3.1
+   FUNC_HI slow  setup at mac_rx_tdata[0]         -84.5   -84.5   -0.1
+   FUNC_HI slow  latest output mac_tx_tdata[0]    421.8   418.2   3.6
+   FUNC_HI fast  setup at dma_in_data[0]          -102.5  -99.1   -3.4
+   FUNC_HI fast  hold at dma_in_data[0]           126.4   122.9   3.4
+   FUNC_HI fast  latest output dma_out_data[0]    330.7   326.9   3.7
+   FUNC_HI fast  earliest output dma_out_data[0]  317.9   314.7   3.2
+   FUNC_HI fast  setup at mac_rx_tdata[0]         -86.7   -85.3   -1.4
+   FUNC_HI fast  latest output mac_tx_tdata[0]    255.0   251.3   3.7
+   FUNC_LO slow  setup at dma_in_data[0]          -127.6  -124.2  -3.4
+   FUNC_LO slow  hold at dma_in_data[0]           177.7   174.5   3.3
+   FUNC_LO slow  latest output dma_out_data[0]    564.7   561.1   3.7
+   FUNC_LO slow  earliest output dma_out_data[0]  539.3   536.2   3.1
+   FUNC_LO slow  setup at mac_rx_tdata[0]         -81.0   -82.2   1.2
+   FUNC_LO slow  latest output mac_tx_tdata[0]    419.1   415.9   3.2
+   FUNC_LO fast  setup at dma_in_data[0]          -102.5  -99.1   -3.4
+   FUNC_LO fast  hold at dma_in_data[0]           126.4   122.9   3.4
+   FUNC_LO fast  latest output dma_out_data[0]    330.7   326.9   3.7
+   FUNC_LO fast  earliest output dma_out_data[0]  317.9   314.7   3.2
+   FUNC_LO fast  setup at mac_rx_tdata[0]         -84.1   -83.4   -0.7
+   FUNC_LO fast  latest output mac_tx_tdata[0]    252.9   249.4   3.5
+   SHIFT slow    setup at dma_in_data[0]          -200.0  -199.5  -0.4
+   SHIFT slow    hold at dma_in_data[0]           255.3   255.3   -0.0
+   SHIFT slow    latest output dma_out_data[0]    642.8   642.3   0.5
+   SHIFT slow    earliest output dma_out_data[0]  611.6   611.4   0.1
+   SHIFT slow    setup at mac_rx_tdata[0]         -149.3  -155.1  5.9
+   SHIFT slow    latest output mac_tx_tdata[0]    489.0   488.8   0.2
+   SHIFT fast    setup at dma_in_data[0]          -132.8  -132.3  -0.4
+   SHIFT fast    hold at dma_in_data[0]           158.3   158.0   0.3
+   SHIFT fast    latest output dma_out_data[0]    362.6   362.1   0.5
+   SHIFT fast    earliest output dma_out_data[0]  348.3   348.1   0.2
+   SHIFT fast    setup at mac_rx_tdata[0]         -127.1  -130.6  3.5
+   SHIFT fast    latest output mac_tx_tdata[0]    297.2   296.6   0.6
+   ============  ===============================  ======  ======  ==========
+
+7.3 LEF abstract
+----------------
+
+The abstract is parsed and compared with the routed DEF. The check requires
+the LEF size to equal the die, every signal pin of the DEF with its direction,
+layer and rectangle, each pin on exactly one edge in the layer of that edge
+(M5 on the north and south edges, M4 on the west and east), M1 to M7
+obstructed over the whole die, the M8 obstructions equal to the DEF's M8 power
+stripes, and the VDD and VSS pins equal to its M9 stripes, with no
+obstruction on M9. Table 6 gives the result.
+
+.. table:: Table 6. LEF abstract against the routed DEF
+
+   ============  =========================  ====================
+   Item          LEF                        DEF
+   ============  =========================  ====================
+   size          272.970 x 206.280 um       272.970 x 206.280 um
+   signal pins   2005                       2005
+   east edge     354 on M4                  354 on M4
+   north edge    519 on M5                  519 on M5
+   south edge    547 on M5                  547 on M5
+   west edge     585 on M4                  585 on M4
+   obstructions  M1 to M7 whole die         die area
+   M8 straps     20 obstructions            20 power stripes
+   M9 straps     13 VDD and VSS pin shapes  13 power stripes
+   ============  =========================  ====================
+
+The check was seen to fail on the abstract as the writer gives it, before its
+whole-die cover on M8 and M9 is replaced. The whole-die obstruction on M4 and
+M5 also covers the signal pins' shapes, which lie at the die edge, as the
+abstract writer gives them. The chip must still route no signals over the
+block on M8 and M9 (Section 1), which the abstract does not enforce there.
 
 8 Scan
 ======
@@ -262,9 +450,9 @@ a lockup latch where a chain crosses from one clock tree to another. The
 chain length is the scanned register count over 16 and is recorded in runs/
 at the first placement.
 
-Table 4 gives the test controls.
+Table 7 gives the test controls.
 
-.. table:: Table 4. Test controls
+.. table:: Table 7. Test controls
 
    ==========  ==========  ====================================================
    scan_mode   scan_en     Use
@@ -286,11 +474,11 @@ must be ignored.
 ==============================
 
 The block meets its timing only with the outside delays, drivers and loads of
-Table 5 at its ports. Budgets are maxima and count from the mean clock arrival
+Table 8 at its ports. Budgets are maxima and count from the mean clock arrival
 at the block's registers, which for the MAC interface is the edge at the
 mac_clk pin. All minimum delays are 0, so an input may change at that edge.
 
-.. table:: Table 5. Port budgets, drivers and loads
+.. table:: Table 8. Port budgets, drivers and loads
 
    ====================  ========  ===================  =================  ========
    Ports                 Clock     Budget in, out ns    Driver             Load fF
