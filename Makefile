@@ -73,9 +73,7 @@ INPUTS_eco       := flow/eco.tcl tools/eco_repair.tcl $(SETTINGS) $(MODE_SDCS) $
 INPUTS_final     := flow/final.tcl flow/extract.tcl $(SETTINGS) $(FLOW)/eco.def
 INPUTS_gds       := scripts/def_to_gds.py $(FLOW)/6_final.def
 INPUTS_handoff   := flow/handoff.tcl flow/handoff_sdc.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/6_final.odb \
-                    $(FLOW)/6_final.spef $(FLOW)/6_final.v $(FLOW)/6_final.gds \
-                    scripts/handoff_timing.tcl scripts/check_handoff_sdc.py \
-                    scripts/check_handoff_lib.py scripts/check_handoff_lef.py
+                    $(FLOW)/6_final.spef $(FLOW)/6_final.v $(FLOW)/6_final.gds
 INPUTS_cts_trial := flow/cts_trial.tcl flow/timing.tcl $(SETTINGS) $(FLOW_SDC) $(MODE_SDCS) $(FLOW)/place.def
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
@@ -197,10 +195,7 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
 
 # Hand-off views of the routed block: the abstract, then for each
 # mode a stand-alone copy of its constraints, written in OpenSTA,
-# and a timing model at each corner, each in a session of its own.
-# Each view is then read back: the abstract against the routed DEF,
-# the constraints in a fresh timer against the mode's own, and the
-# models against the routed timing.
+# and a timing model at each corner, each in a session of its own
 HANDOFF        := $(FLOW)/handoff
 HANDOFF_CHECKS := $(FLOW)/handoff_checks
 TIMER          := sta -no_init -exit
@@ -225,13 +220,22 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.inputs
 	cp $(FLOW)/6_final.gds $(HANDOFF)/tsa.gds
 	cp $(FLOW)/6_final.v $(HANDOFF)/tsa.v
 	cp $(FLOW)/6_final.spef $(HANDOFF)/tsa.spef
-	$(PYTHON) scripts/check_handoff_lef.py --lef $(HANDOFF)/tsa.lef --def $(FLOW)/6_final.def \
-	    --report $(HANDOFF_CHECKS)/check_handoff_lef.rpt
-	$(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --constraints constraints \
-	    --corners slow fast --out $(HANDOFF_CHECKS)/sdc --jobs 3
-	$(PYTHON) scripts/check_handoff_lib.py --handoff $(HANDOFF) --lef $(HANDOFF)/tsa.lef \
-	    --out $(HANDOFF_CHECKS)/lib --jobs 3
 	touch $@
+
+# Each view read back: the abstract against the routed DEF, the
+# constraints in a fresh timer against the mode's own, and the models
+# against the routed timing
+.PHONY: handoff-check
+handoff-check: handoff
+	@mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	$(PYTHON) scripts/check_handoff_lef.py --lef $(HANDOFF)/tsa.lef --def $(FLOW)/6_final.def \
+	    --report $(HANDOFF_CHECKS)/check_handoff_lef.rpt || status=1; \
+	$(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --constraints constraints \
+	    --corners slow fast --out $(HANDOFF_CHECKS)/sdc --jobs 3 || status=1; \
+	$(PYTHON) scripts/check_handoff_lib.py --handoff $(HANDOFF) --lef $(HANDOFF)/tsa.lef \
+	    --out $(HANDOFF_CHECKS)/lib --jobs 3 || status=1; \
+	exit $$status
 
 # The constraints check must fail on a hand-off copy of FUNC_HI
 # without the DMA output delays
@@ -501,7 +505,7 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff/tsa
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-shift-case \
                   reset-xcheck reset-xcheck-case mux-switch mux-switch-case \
-                  clock-switch-report clock-switch-report-case
+                  clock-switch-report clock-switch-report-case handoff-check handoff-sdc-case
 
 .PHONY: signoff
 signoff: gds handoff
