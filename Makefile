@@ -65,8 +65,8 @@ INPUTS_pdn       := flow/pdn.tcl $(SETTINGS) $(FLOW)/floorplan.def
 INPUTS_scan      := flow/scan.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW)/pdn.def
 INPUTS_place     := flow/place.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW)/scan.def
 INPUTS_timing    := flow/timing.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/place.def
-INPUTS_cts       := flow/cts.tcl flow/shift_balance.tcl $(SETTINGS) $(FLOW_SDC) \
-                    constraints/tsa_shift.sdc $(FLOW)/place.def
+INPUTS_cts       := flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/shift_balance.tcl \
+                    $(SETTINGS) $(FLOW_SDC) constraints/tsa_shift.sdc $(FLOW)/place.def
 INPUTS_grt       := flow/grt.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW)/cts.def
 INPUTS_route     := flow/route.tcl $(SETTINGS) $(FLOW)/grt.def
 INPUTS_eco       := flow/eco.tcl tools/eco_repair.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/route.def
@@ -136,9 +136,12 @@ $(STAMPS)/timing.done: $(STAMPS)/timing.inputs
 	done
 	touch $@
 
-# Clock trees and the repairs that follow them
+# Clock trees, the chains restitched by leaf, and the repairs that
+# follow them
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW)/cts.log
+	$(LAYOUT) flow/scan_order.tcl 2>&1 | tee $(FLOW)/scan_order.log
+	$(LAYOUT) flow/cts_repair.tcl 2>&1 | tee $(FLOW)/cts_repair.log
 	$(LAYOUT) flow/shift_balance.tcl 2>&1 | tee $(FLOW)/shift_balance.log
 	touch $@
 

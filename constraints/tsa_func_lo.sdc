@@ -23,6 +23,13 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Beside the SI checks conditioned on SE, the kit's scan flops carry
+# a pair with no condition. The constant on SE turns off only the
+# conditioned pair, so the timer went on checking every scan input.
+# With SE low the flop's next state is !D whatever SI holds, so that
+# pair is disabled here. SHIFT keeps every SI check.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDF*]
+
 # The glitch-free mux is held on clk_lo at the AO222 enables, as
 # after a switch with CONTROL.CLOCK_SELECT at 1.
 set core_mux u_clocks.u_core_mux.u_cell

@@ -858,8 +858,15 @@ them in order: synthesis, floorplan and pins, power grid, scan insertion,
 placement, clock tree, routing, ECO, and the GDS and hand-off views.
 Synthesis uses LVT cells, with SLVT allowed on critical paths up to 32% of the
 cells. Registers with an enable are clock gated. Scan replaces all registers
-except the synchronizers and the clock mux, in 16 chains of equal length, with
-a lockup latch where a chain crosses from one clock tree to another.
+except the synchronizers and the clock mux. The scan stage stitches 16 chains
+by location, so that placement starts with complete chains. Once the clock
+trees are built, and before any timing repair, the chains are stitched again
+by clock leaf: the registers of one leaf follow each other, the leaves of each
+clock tree are taken in a snake over the die, and the order is cut into 16
+chains of equal length. A lockup latch on the launching clock is placed where
+a chain crosses from one clock tree to another, and where it passes to a leaf
+clocked so much later that the shift would miss hold in SHIFT. Smaller
+shortfalls are left to the hold repair.
 
 Sign-off covers the three modes of Table 7. The project's own scripts measure
 what it does not: utilization, skew and insertion delay per domain and mode,

@@ -1,5 +1,5 @@
 # ==============================================================
-# cts.tcl   clock trees, macro clock taps and timing repair
+# cts.tcl   clock trees and macro clock taps
 # ==============================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -241,37 +241,5 @@ foreach entry $macro_clocks {
 }
 close $report
 
-write_db $flow_dir/cts_tree.odb
-
-# ==============================================================
-# Repair
-# ==============================================================
-
-# With the tree built the constraints add the clk_lo and scan_clk
-# copies of the core clock and count ports from the mean arrival.
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-estimate_parasitics -placement
-
-repair_clock_nets
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
-global_connect
-detailed_placement
-check_placement -verbose
-check_supplies
-
-# ==============================================================
-# Results
-# ==============================================================
-
-estimate_parasitics -placement
 report_cts -out_file $flow_dir/cts_tree.rpt
-report_cell_usage > $flow_dir/cts_cells.rpt
-report_design_area > $flow_dir/cts_area.rpt
-report_checks -path_delay max -group_path_count 5 -corner slow > $flow_dir/cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -corner fast > $flow_dir/cts_hold.rpt
-report_worst_slack -max > $flow_dir/cts_wns.rpt
-report_worst_slack -min > $flow_dir/cts_hold_wns.rpt
-
-write_db $flow_dir/cts_repaired.odb
+write_db $flow_dir/cts_tree.odb

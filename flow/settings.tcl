@@ -126,8 +126,14 @@ set bump_pitch 40.0
 # Scan
 # ==============================================================
 
-set scan_chains 16
-set lockup_cell DLLx1_ASAP7_75t_L
+set scan_chains  16
+set lockup_cell  DLLx1_ASAP7_75t_L
+
+# A link between clock leaves that would miss shift hold without
+# help gets a lockup latch. A shorter shortfall is left to the hold
+# repair, which mends it with one delay cell of about a quarter of the
+# latch's area.
+set lockup_slack 0.0
 
 # ==============================================================
 # Routing and parasitics
