@@ -198,6 +198,7 @@ if {$tree_built} {
         clk_core_lo pclk
         pclk        clk_core_lo
         clk_hi      clk_core_lo
+        clk_core_lo clk_hi
     } {
         set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]

@@ -26,7 +26,7 @@ report_cell_usage > $flow_dir/cts_ordered_cells.rpt
 
 repair_clock_nets
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin $tree_hold_margin -allow_setup_violations
 global_connect
 detailed_placement
 check_placement -verbose

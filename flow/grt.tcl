@@ -38,7 +38,7 @@ report_worst_slack -min >> $flow_dir/grt_before_repair_wns.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin $tree_hold_margin -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_final.rpt
 

@@ -179,13 +179,20 @@ set skew_limit       80.0
 # or thread counts does not miss
 set timing_margin    5.0
 
+# Hold margin of the repairs at the tree and at global route. A scan
+# link within one leaf has 10 to 15 ps of hold at the fast corner,
+# the flop's own clock-to-output less hold and uncertainty, and
+# routing barely moves it, so 8 ps spares those links a delay cell
+# each. The ECO passes hold the routed design to the timing margin.
+set tree_hold_margin 8.0
+
 # ==============================================================
 # Routing
 # ==============================================================
 
 set route_adjustment       0.25
 set route_adjustment_upper 0.10
-set eco_hold_margin        3.0
+set eco_hold_margin        6.0
 set eco_max_slew           288
 # Filler of each threshold voltage, since a gap takes the implant
 # of the cells beside it and the taps are RVT.
