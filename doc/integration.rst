@@ -5,71 +5,292 @@ tsa integration notes
 1 Block
 =======
 
-The tsa block is one flat hard macro for each 200GbE port of the chip. It sits
-between the port's MAC client on its west edge and the emulator link and APB
-on its east edge, and the switch-to-host DMA bus crosses it from north to
-south. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry
-its power mesh. The planned core is about 230 x 178 um (doc/plan.rst Section
-12.1). The outline is fixed at RTL freeze, and the measured size is recorded in
-runs/ and given by the LEF abstract.
+The tsa block is one flat hard macro, top module ``tsa``, that serves one
+200GbE port. The chip holds four identical instances, one for each port. Each
+sits between its port's MAC client on the west edge and the emulator link and
+APB on the east edge, and the port's 512-bit switch-to-host DMA bus crosses it
+from north to south on clk_hi. The block is built in the ASAP7 PDK for a
+1.0 GHz core clock (625 MHz in FUNC_LO), holds 11 SRAM macros and is timed in
+the modes FUNC_HI, FUNC_LO and SHIFT on one routed database.
 
-The chip must not route signals over the block. It connects the block only
-at its 2,005 edge pins and at the bumps over its M9 straps. The LEF abstract
-obstructs M1 to M7 over the whole block, but M8 and M9 only where the block's
-power straps lie, so the chip's router must be kept off the block on M8 and
-M9 by the chip's own settings.
+Table 1 gives the main figures of the routed block.
 
-2 Clocks
+.. table:: Table 1. Block figures
+
+   ===============  ==================================================  ==========================
+   Item             Value                                               Run
+   ===============  ==================================================  ==========================
+   Die              272.970 x 206.280 um (56,308 um2), fixed at RTL     route_6
+                    freeze
+   Core             268.650 x 201.960 um inside a 2.16 um margin        route_6
+   Signal pins      2,005 on the four edges                             route_6, ``make handoff``
+   Cells            123,680 standard cells, 7,275 taps, 11 macros       route_6
+   Routing          signals on M2 to M7 (M1 to M7 allowed), power mesh  signoff_6, routing
+                    on M8 and M9, no violation
+   Worst slack      setup +16.4 ps, hold +8.4 ps over every mode and    signoff_6, slack
+                    corner
+   Power            95.6 mW on the workload, an estimate (Section 8)    signoff_6, power
+   Static drop      1.77% (12.4 mV) on the worse rail, an estimate      signoff_6, ir
+   Sign-off         open, only the mutation bar missed (25 of 30        signoff_6
+                    caught, bar 26)
+   ===============  ==================================================  ==========================
+
+route_6 is the routed database of the RTL of commit 09aae74, and signoff_6 is
+the whole sign-off run on it. The block is not signed off. Since route_6 the
+RTL has gained the transmit page grants of Section 7, and the flow now hangs
+each macro clock pin on a tap buffer (Section 9) and restitches the scan
+chains by clock leaf (Section 3.5). No routed run of these changes exists yet,
+so every layout figure in these notes is to be refreshed at the next routed
+run.
+
+The chip must not route signals over the block. It connects to the block only
+at the 2,005 edge pins and at the bumps over the block's M9 straps. The LEF
+abstract obstructs M1 to M7 over the whole block, but M8 and M9 only where the
+block's power straps lie, so the chip's own router settings must keep chip
+signals off the block on M8 and M9.
+
+2 Pins
+======
+
+Pins on the north and south edges are on M5, and pins on the west and east
+edges are on M4, at a pitch of 0.048 um. Bits of a bus are placed in
+ascending order, and the LEF abstract gives the position of each pin. Table 2
+gives the pins of each edge in their order along it.
+
+.. table:: Table 2. Pins by edge
+
+   =====  =====  =====  ======================================================================
+   Edge   Layer  Pins   Order
+   =====  =====  =====  ======================================================================
+   North  M5     519    West to east: dma_in_data[255:0], then clk_hi, clk_lo, clk_emu, pclk,
+                        scan_clk and rst_ft_n at the centre, then dma_in_data[511:256] and
+                        dma_in_valid
+   South  M5     547    West to east: scan_mode, scan_en, scan_in[7:0] and scan_out[7:0] at
+                        the west end, dma_out_data and dma_out_valid each directly below its
+                        dma_in bit, scan_in[15:8] and scan_out[15:8] at the east end
+   West   M4     585    North to south: ``mac_rx_*`` (tdata, tkeep, tlast, tuser, tvalid,
+                        tready), then mac_clk and rst_core_n at the centre, then ``mac_tx_*``
+                        (tdata, tkeep, tlast, tvalid, tready)
+   East   M4     354    North to south: presetn and ``apb_*``, then rst_emu_n, ``emu_rx_*``
+                        and ``emu_tx_*``
+   Total         2,005
+   =====  =====  =====  ======================================================================
+
+The pin counts are those of the route_6 abstract (Section 10.3). The DMA bus
+passes straight through, so the chip's DMA source must lie north of the block
+and its sink south of it, with bit i of both in the same column. The MAC
+client must be placed next to the west edge, because its budget in Section 5
+assumes an adjacent neighbour.
+
+3 Clocks
 ========
 
-The chip supplies five clocks. Table 1 gives what each must meet at the
-block's pin.
+3.1 Sources
+-----------
 
-.. table:: Table 1. Clocks supplied by the chip
+The chip supplies five clocks. Table 3 gives each with its source and the
+setup and hold uncertainty that the block was timed with.
 
-   ========  =========  =============  ============================================
-   Port      Frequency  Source         Requirement
-   ========  =========  =============  ============================================
-   clk_hi    1.0 GHz    port PLL A     high and low phases at least 450 ps, jitter
-                                       within the 30 ps setup uncertainty
-   clk_lo    625 MHz    port PLL B     asynchronous to clk_hi, jitter within the
-                                       50 ps setup uncertainty
-   clk_emu   200 MHz    emulator link  the clock of the emulator's link registers,
-                                       jitter within the 150 ps setup uncertainty
-   pclk      100 MHz    APB            the APB requester's clock, jitter within the
-                                       300 ps setup uncertainty
-   scan_clk  100 MHz    test           used only with scan_mode at 1
-   ========  =========  =============  ============================================
+.. table:: Table 3. Clocks supplied by the chip
 
-The block selects clk_hi or clk_lo as its core clock with CONTROL.CLOCK_SELECT
-and switches without a glitch (doc/interface.rst Section 7.2). The
-feedthrough always runs on clk_hi, so clk_hi must run in both functional modes.
-All four functional clocks must run whenever the block is in use, and each
-must run when its reset is released.
+   ========  =========  =============  ==============  ==============================================
+   Port      Frequency  Source         Uncertainty ps  Registers
+   ========  =========  =============  ==============  ==============================================
+   clk_hi    1.0 GHz    port PLL A     30, 10          feedthrough in both functional modes, core in
+                                                       FUNC_HI
+   clk_lo    625 MHz    port PLL B     50, 10          core in FUNC_LO
+   clk_emu   200 MHz    emulator link  150, 10         emulator side of the bridge
+   pclk      100 MHz    APB            300, 10         APB register file
+   scan_clk  100 MHz    test           300, 10         every scanned register in SHIFT
+   ========  =========  =============  ==============  ==============================================
+
+clk_hi and clk_lo come from different PLLs and are asynchronous to each other
+and to clk_emu and pclk. The jitter of each source must lie within its setup
+uncertainty. All four functional clocks must run whenever the block is in
+use, and each must run when its reset is released. The feedthrough always
+runs on clk_hi, so clk_hi must also run in FUNC_LO.
+
+The plan leaves 50 ps of the 500 ps clk_hi half period for the duty-cycle
+error of the source, which allows clk_hi phases of 450 ps. On route_6 the
+routed clock path narrows a low pulse by up to 26.6 ps at the clk_core root
+and 35.6 ps at mac_clk (tsa clock switch, Section 4). The 450 ps pulse limit
+at those points therefore holds only with a clk_hi low phase of at least
+476.6 ps at the root and 485.6 ps at mac_clk, and the chip should supply that
+until the block's clock path is improved (Section 11).
+
+3.2 Insertion delay and skew
+----------------------------
+
+Table 4 gives the clock tree figures of the routed block, the SHIFT skew at
+the slow corner. The insertion delay counts from the clock pin to the latest register, muxes
+included, with the late derate.
+
+.. table:: Table 4. Insertion delay and skew
+
+   ==================================  =========  =============================  ==============================
+   Figure                              Limit ps   Value ps                       Run
+   ==================================  =========  =============================  ==============================
+   Insertion, core from clk_hi         350        282.6 to 336.7                 route_6, ``make timing-final``
+   Insertion, core from clk_lo         350        280.1 to 334.2                 route_6, ``make timing-final``
+   Insertion, clk_emu                  350        at most 263.5                  route_6, ``make timing-final``
+   Insertion, pclk                     350        122.0                          route_6, ``make timing-final``
+   Skew, core and feedthrough          80         54.1                           route_6, ``make timing-final``
+   Skew, clk_emu                       80         61.6                           route_6, ``make timing-final``
+   Skew, pclk                          80         3.0                            route_6, ``make timing-final``
+   Skew, SHIFT                         80         78.6                           route_6, ``make timing-final``
+   Clock skew, sign-off                           59.9                           signoff_6, clocks
+   Port skew, sign-off                            49.1                           signoff_6, clocks
+   ==================================  =========  =============================  ==============================
+
+The hand-off timing views carry the insertion delay as the clock pins'
+minimum and maximum clock tree paths (Section 10.2). Sign-off's port skew is
+the largest distance of a port register's clock arrival from the mean
+arrival that the budgets of Section 5 count from.
+
+3.3 Forwarded MAC clock
+-----------------------
 
 The MAC client runs on mac_clk, which is clk_core forwarded from a leaf of the
 block's core tree. That leaf is balanced to the mean arrival at the block's
 registers, so the edge at the mac_clk pin is the edge that the MAC budgets of
-Section 9 count from. mac_clk follows a clock switch. It stops for up to
-12.8 ns and then runs at the new period, so the MAC client must take a stopped
-clock and a change of period. At 200 Gbit/s a gap of 12.8 ns is 320 bytes, or
-10 beats, which the MAC client must hold on its line side. It must keep the
-frame spacing of Section 9 while it catches up afterwards.
+Section 5 count from.
 
-3 Resets
+mac_clk follows a clock switch. It stops for up to 12.8 ns and then runs at
+the new period, so the MAC client must accept a stopped clock and a change of
+period. At 200 Gbit/s a gap of 12.8 ns is 320 bytes, or 10 beats, which the
+MAC client must hold on its line side. The MAC client must start frames on
+mac_rx at least 3 core cycles apart, counted from first beat to first beat
+(interface specification, Section 3.1), and it must keep that spacing while
+it catches up after a switch.
+
+3.4 Clock switch
+----------------
+
+The block selects clk_hi or clk_lo as its core clock, clk_core, with a
+glitch-free mux. Each source clocks its own pair of enable flops on its
+falling edge, and the two enables interlock, so the old clock stops low
+before the new one starts. Both sources must therefore run throughout a
+switch. During the switch clk_core and mac_clk have no edge, and no beat is
+lost on the MAC interface. After presetn the mux is on clk_hi, and while
+presetn is low clk_core and mac_clk do not run.
+
+Table 5 gives the register fields that a switch uses (interface specification,
+Section 7).
+
+.. table:: Table 5. Clock switch registers
+
+   =======  =======  ====  ================  ==============================================
+   Offset   Name     Bit   Field             Meaning
+   =======  =======  ====  ================  ==============================================
+   0x004    CONTROL  0     CLOCK_SELECT      0 selects clk_hi, 1 selects clk_lo
+   0x008    STATUS   0     CLOCK_ACTIVE      0 while clk_hi drives clk_core, 1 for clk_lo
+   0x008    STATUS   1     SWITCHING         1 from the select's change until CLOCK_ACTIVE
+                                             follows
+   =======  =======  ====  ================  ==============================================
+
+Software switches the core clock in three steps:
+
+1. Read STATUS and wait until SWITCHING is 0.
+2. Write CONTROL with CLOCK_SELECT set to the new source.
+3. Read STATUS until SWITCHING is 0 and CLOCK_ACTIVE equals the new select.
+
+A switch ends within 8 clk_lo cycles (12.8 ns) of the select's change at the
+mux, and CLOCK_ACTIVE follows within four pclk cycles after that. No other
+register needs to be written. TIMEBASE holds one tick length for each source
+(bits 15:0 on clk_hi, 31:16 on clk_lo), so deadlines keep their length
+across a switch, and traffic may continue through it.
+
+Table 6 gives the switch times measured on route_6 (tsa clock switch, Tables
+2, 3 and 6).
+
+.. table:: Table 6. Clock switch results, route_6
+
+   ================  =============  ===================  =============  ===========
+   Direction         Zero delay ns  Routed, mac_clk ns   clk_lo cycles  Limit
+   ================  =============  ===================  =============  ===========
+   clk_hi to clk_lo  4.874          4.880                3.05           8 cycles
+   clk_lo to clk_hi  7.500          7.509                4.69           8 cycles
+   ================  =============  ===================  =============  ===========
+
+The routed column is the longer of the slow and fast corners' delays, and the
+cycle count is that of the longer figure. The narrowest pulse with routed
+delays is 473.4 ps at the root (timer bound) and 464.4 ps at mac_clk (timer
+pulse check), both the clk_hi low phase in FUNC_HI at the slow corner, against
+a limit of 450 ps.
+
+3.5 Scan
+--------
+
+Scan replaces all registers except the synchronizers and the clock mux. The
+registers form 16 chains, from scan_in[i] to scan_out[i], of 1,583 registers
+each, the last of 1,577 (route_6, ``make scan-shift``). A lockup latch is
+placed where a chain crosses from one clock tree to another. The flow now
+restitches the chains by clock leaf once the clock trees are built, which
+keeps the chain lengths (run scan_order_1) but changes the order and the
+number of lockup latches, so the chain order must be taken from the
+netlist of the hand-off.
+
+Table 7 gives the test controls.
+
+.. table:: Table 7. Test controls
+
+   ==========  ==========  ====================================================
+   scan_mode   scan_en     Use
+   ==========  ==========  ====================================================
+   0           0           functional, FUNC_HI or FUNC_LO
+   1           1           shift on scan_clk, all trees on scan_clk and all
+                           clock gates held open
+   1           0           capture on scan_clk
+   ==========  ==========  ====================================================
+
+scan_mode must be held at 0 in functional use, and scan_en at 0 with it.
+scan_mode is static and has no timing, so it must be set before scan_clk
+starts. Shift is timed at 100 MHz with the budgets of Section 5. Capture is
+not a timed mode, and its clock must be no faster than the shift clock. In
+functional use scan_out toggles with the last register of each chain and
+must be ignored.
+
+4 Resets
 ========
 
-The block has four active-low resets, one for each clock domain. Each may be
-asserted at any time without regard to its clock, except that rst_emu_n must
-fall as Section 4 says, and each is released through a synchronizer inside the
-block. What each reset does alone and the first cycle in which each port then
-accepts a transfer are given in doc/interface.rst Tables 8 and 9.
+4.1 Reset ports
+---------------
 
-A reset must stay low over at least two rising edges of its own running
-clock, because the datapath registers reset synchronously. For rst_core_n the
-clock is clk_core, which has no edge during a clock switch.
+The block has four active-low resets, one for each clock domain. Each is
+asserted asynchronously, without regard to its clock, and released through a
+two-stage synchronizer of its own clock. Table 8 gives what each reaches, how
+long it must stay low and the first transfer that its port accepts after the
+release, counted in its clock from edge 0, the first rising edge at which the
+synchronizer samples the reset high (interface specification, Table 8).
 
-At power-up the resets are released in this order:
+.. table:: Table 8. Resets
+
+   ==========  ========  ==============================  ====================  ==================================
+   Reset       Clock     Reaches                         Low for at least      First transfer after release
+   ==========  ========  ==============================  ====================  ==================================
+   rst_core_n  clk_core  all core units and the core     two rising edges of   mac_rx_tready high at edge 260,
+                         side of the bridge, not its     clk_core              after the 256-cycle QP table
+                         pointers                                              clear, core registers on the APB
+                                                                               from edge 3
+   rst_emu_n   clk_emu   emulator side, both bridge      two rising edges of   first credit on emu_rx_credit at
+                         FIFOs, the credits, not the     clk_emu               edge 3, emu_tx_credit counted from
+                         sent END count                                        edge 2
+   rst_ft_n    clk_hi    the two feedthrough valid       two rising edges of   dma_in_valid passed on from
+                         stages                          clk_hi                edge 2
+   presetn     pclk      APB register file and the       20 ns and two rising  APB transfer with its setup phase
+                         clock select                    edges of pclk         at edge 2 or later
+   ==========  ========  ==============================  ====================  ==================================
+
+A reset must stay low over two rising edges of its own running clock,
+because the datapath registers reset synchronously. For rst_core_n that clock
+is clk_core, which has no edge during a clock switch or while presetn is low.
+
+4.2 Power-up order
+------------------
+
+rst_core_n and rst_emu_n asserted together empty both bridge FIFOs and clear
+the count of sent END flits, so both must be asserted together at power-up
+while the clocks run. The resets are then released in this order:
 
 1. All four resets are low and all four functional clocks are running and
    stable.
@@ -78,72 +299,270 @@ At power-up the resets are released in this order:
 3. rst_ft_n is released.
 4. rst_core_n and rst_emu_n are released, in either order. The core clears
    its QP table before mac_rx_tready rises, and the link returns its credits,
-   in the cycles that doc/interface.rst Table 8 gives.
-5. Software writes TIMEBASE and TIMEOUT if the reset values do not suit, and
-   the QPs are set up through QP_COMMAND or QP_SETUP flits.
+   at the edges of Table 8.
+5. The block sends the ERROR flit of code 3 that follows every core reset.
+   The emulator answers it with a RESUME flit (Section 7.2), and the QPs are
+   set up through QP_COMMAND or QP_SETUP flits. Software writes TIMEBASE and
+   TIMEOUT first if the reset values do not suit.
 
 Only step 2 must come before step 4, because rst_core_n acts only while
-clk_core runs. Later, each reset may be used alone in mid-traffic. After
-rst_core_n alone all QPs are FREE, and the emulator must set its QPs up again.
-The block announces this on the link with an ERROR flit of code 3 before any
-other flit (interface specification, Table 9), and STATUS.CORE_RESET shows it
-on the APB.
+clk_core runs.
 
-4 Emulator link
-===============
+4.3 Each reset alone
+--------------------
+
+After power-up each reset may be used alone in mid-traffic. Table 9 gives
+what each does alone and what the other side must then do. The full effect
+is given in the interface specification, Table 9.
+
+.. table:: Table 9. Effect of each reset alone
+
+   ==========  ==========================================================  ==========================================
+   Reset       Effect                                                      The other side must
+   ==========  ==========================================================  ==========================================
+   rst_core_n  Every QP returns to FREE and both staging halves are        set every QP up again after the ERROR
+               emptied. The link keeps running. A delivery cut short       flit of code 3, answer that flit with a
+               ends with an aborted END flit, then an ERROR flit of code   RESUME, discard the aborted packet, and
+               3 is sent before any other flit. The page counts are        treat as unknown the QPs of deliveries
+               cleared and no GRANT is sent until a RESUME.                that were whole in the FIFO
+               STATUS.CORE_RESET shows the reset on the APB.
+   rst_emu_n   The credits restart and the FIFO toward the emulator is     apply the same reset to the emulator's own
+               emptied. Deliveries whose END flit was not sent are sent    link logic as Section 4.4 says, hand again
+               again whole. ACKED, ERROR of codes 1 and 2, CNP_RECEIVED    every packet whose END flit it had not
+               and GRANT flits in the FIFO are lost. The page counts are   sent, recover QP state as Section 7.3
+               kept and no GRANT is sent until a RESUME.                   says, and send a RESUME
+   rst_ft_n    Both valid stages clear and dma_out_valid is low. The       nothing
+               data registers have no reset.
+   presetn     pclk registers return to their reset values and the clock   write CONTROL again if clk_lo is wanted
+               mux returns to clk_hi. clk_core and mac_clk stop while
+               presetn is low, and core state is kept.
+   ==========  ==========================================================  ==========================================
+
+4.4 Link reset at both ends
+---------------------------
 
 Both ends of the link reset together on rst_emu_n, which the emulator must
-also apply to its own link logic. The credit exchange then serves as the
-handshake that shows each side the other is out of reset. Each direction has a
-64-flit receiving FIFO, and the emulator's receiving FIFO must also hold 64
-flits. After the release:
+apply to its own link logic. Both ends must decide by the same rule which
+flits were sent. A flit counts as sent when a rising edge of clk_emu takes it
+with valid high while rst_emu_n is high. The two ends agree only when
+rst_emu_n falls at both between the same two rising edges of clk_emu, far
+enough from both that each end applies the reset to its link registers before
+the next edge.
+
+The chip must therefore drive rst_emu_n from a register on the falling edge
+of clk_emu, and keep the skew of rst_emu_n and clk_emu between the two ends
+small against half a period (2.5 ns). If rst_emu_n falls at a rising edge, the
+two ends can disagree about the flit at that edge. A delivery can then reach
+the emulator twice, and a packet, COMPLETION or QP_SETUP from the emulator can
+be lost or taken twice. A lost COMPLETION leaves PEND too high until the QP is
+set up again. The link carries no sequence numbers, so neither end can detect
+this (Section 11, LR-11).
+
+5 Port budgets
+==============
+
+The block was closed to the port budgets of Table 10. A budget is the share
+of the period that lies outside the block. Budgets are maxima and count from
+the mean clock arrival at the block's registers, which for the MAC interface
+is the edge at the mac_clk pin. An input must be stable at its pin no later
+than its budget after that edge, and an output leaves its budget before the
+next edge for the neighbour's wire and setup. The MAC budgets are 40% of the
+mode's period. The time left inside is the period less the budget and the
+setup uncertainty (for example 1.000 - 0.400 - 0.030 = 0.570 ns for the MAC
+inputs in FUNC_HI).
+
+All minimum delays are 0. An input may therefore change at the reference
+edge, and a neighbour that captures an output must need no hold time after
+that edge. In signoff_6 the clock arrival of every port register lies within
+49.1 ps of the mean arrival.
+
+The block meets its timing only with the driving cells and loads of Table 10
+at its ports. The chip must drive each input with a cell no weaker than the
+one named and load each output with no more than the load given.
+
+.. table:: Table 10. Port budgets, drivers and loads
+
+   ============================  ========  =========  ============  ===========  =================  =======
+   Ports                         Clock     Period ns  Budget in,    Left inside  Driver             Load fF
+                                                      out ns        ns
+   ============================  ========  =========  ============  ===========  =================  =======
+   ``mac_rx_*``, ``mac_tx_*``,   clk_core  1.0        0.40, 0.40    0.57         BUFx2_ASAP7_75t_L  4
+   FUNC_HI
+   ``mac_rx_*``, ``mac_tx_*``,   clk_core  1.6        0.64, 0.64    0.91         BUFx2_ASAP7_75t_L  4
+   FUNC_LO
+   mac_clk                       clk_core             forwarded                                     4
+                                                      clock
+   dma_in_data, dma_in_valid     clk_hi    1.0        0.55 in       0.42         BUFx4_ASAP7_75t_L
+   dma_out_data, dma_out_valid   clk_hi    1.0        0.50 out      0.47                            8
+   ``emu_rx_*``, ``emu_tx_*``    clk_emu   5.0        2.25, 2.25    2.60         BUFx2_ASAP7_75t_L  4
+   ``apb_*``                     pclk      10.0       5.0, 5.0      4.70         BUFx2_ASAP7_75t_L  4
+   scan_in, scan_en, scan_out,   scan_clk  10.0       4.0, 4.0      5.70         BUFx2_ASAP7_75t_L  4
+   every other port in SHIFT
+   clk_hi, clk_lo, clk_emu,                                                      BUFx4_ASAP7_75t_L
+   pclk, scan_clk
+   rst_core_n, rst_ft_n,         none                                            BUFx2_ASAP7_75t_L
+   rst_emu_n, presetn,
+   scan_mode
+   ============================  ========  =========  ============  ===========  =================  =======
+
+The chip's timing of these interfaces should use the hand-off views of
+Section 10, which resolve the budgets to clock pins of the netlist and carry
+the block's own port timing of route_6.
+
+6 DMA feedthrough
+=================
+
+dma_out_data and dma_out_valid equal dma_in_data and dma_in_valid of two clk_hi
+cycles earlier, in both functional modes and whatever the core clock. The
+feedthrough has no path to the core and no clock-domain crossing. Table 11
+gives its two register stages.
+
+.. table:: Table 11. Feedthrough stages
+
+   ======  =========  ==========================  ======  ==========================
+   Stage   Registers  Placement                   Clock   Reset
+   ======  =========  ==========================  ======  ==========================
+   First   513        band under the north pins   clk_hi  rst_ft_n on the valid only
+   Second  513        band above the south pins   clk_hi  rst_ft_n on the valid only
+   ======  =========  ==========================  ======  ==========================
+
+Each stage holds the 512 data bits and the valid. Bit i of dma_out lies under
+bit i of dma_in, so each bit runs straight down the core on M7 and M5, about
+178 um, in one clk_hi cycle. The feedthrough branch of the clk_hi tree is
+padded to the core's arrival, so the 80 ps skew limit of clk_hi covers the
+feedthrough and the core together (54.1 ps on route_6). In SHIFT the
+feedthrough registers take scan_clk through a scan mux of their own and shift
+in the chains.
+
+On route_6, 466 of the 513 first-stage registers lie in the north half of the
+block, and 214 of the 513 second-stage registers also lie there, away from
+the south pins that they drive. Table 12 gives the routed timing at bit 0 in
+FUNC_HI, counted from the clock edge at the block's clk_hi pin (Section 10.2
+defines the figures). A negative setup figure means that the data may arrive
+after that edge.
+
+.. table:: Table 12. Feedthrough timing at the pins, route_6, ps
+
+   ====================================  ==========  ==========
+   Figure                                Slow        Fast
+   ====================================  ==========  ==========
+   Setup at dma_in_data[0]               -124.2      -99.1
+   Hold at dma_in_data[0]                174.5       122.9
+   Latest output at dma_out_data[0]      561.1       326.9
+   Earliest output at dma_out_data[0]    536.2       314.7
+   ====================================  ==========  ==========
+
+The worst hold path of FUNC_HI at the slow corner in signoff_6 is a
+feedthrough input, dma_in_data[274] to its first-stage register, at +19.1 ps.
+
+7 Emulator link
+===============
+
+7.1 Flits and flit credits
+--------------------------
+
+Both directions of the link carry 128-bit flits, one a clk_emu cycle while the
+sender holds a credit, and each direction has a receiving FIFO of 64 flits.
+The emulator's receiving FIFO must also hold 64 flits. Transfers are governed
+by the credit classes of Table 13.
+
+.. table:: Table 13. Credit classes
+
+   =========================  ======  ====================================  ===================
+   Class                      Pool    Returned or granted by                Restarted by
+   =========================  ======  ====================================  ===================
+   Flits, emulator to block   64      emu_rx_credit, one a cycle            rst_emu_n
+   Flits, block to emulator   64      emu_tx_credit, one a cycle            rst_emu_n
+   Request pages              54      GRANT flit, bits 6:0                  RESUME flit
+   Response pages             10      GRANT flit, bits 14:8                 RESUME flit
+   =========================  ======  ====================================  ===================
+
+After the release of rst_emu_n:
 
 1. Each sender starts with no credits.
 2. Each receiver returns its 64 credits one a cycle. The block returns its
-   first credit at its own edge 3 and counts credits from its own edge 2,
-   edge 0 being the first edge at which its synchronizer samples rst_emu_n
-   high (interface specification, Table 8).
+   first credit at its own edge 3 and counts credits from its own edge 2
+   (Table 8).
 3. A sender may send a flit in the cycle after it receives a credit, and only
    while it holds one.
 4. A packet that was partly sent in either direction when the reset came is
-   dropped. The emulator must hand over again each packet whose END flit it
-   had not sent, and the block sends again from its receive half each
-   delivery that it had not sent whole.
+   dropped.
 
 The emulator must return no credit that reaches the block before the block's
 edge 2, and it must count the block's credits from the block's edge 3 at the
 latest. A credit that either end misses is lost to its sender until the next
 link reset. When the release reaches both ends within one clk_emu period, an
 emulator that returns its first credit at its own edge 4 after the release,
-and counts credits from its own edge 2, meets both rules.
+and counts credits from its own edge 2, meets both rules. The emulator must
+return credits on emu_tx_credit without waiting for its own flits to be sent,
+because a GRANT flit can stand behind deliveries.
 
-Both ends must decide by the same rule which flits were sent: a flit is sent
-when a rising edge of clk_emu takes it with valid high while rst_emu_n is
-high. They agree only when rst_emu_n falls at both ends between the same two
-rising edges of clk_emu, far enough from both that each end applies the reset
-to its link registers before the next edge. The chip must therefore drive
-rst_emu_n from a register on the falling edge of clk_emu, with a skew of
-rst_emu_n and clk_emu between the two ends that is small against half a period
-(2.5 ns). If rst_emu_n falls at a rising edge, the two ends can disagree about
-the flit at that edge. A delivery can then reach the emulator twice, and a
-packet, COMPLETION or QP_SETUP from the emulator can be lost or taken twice (a
-lost COMPLETION leaves PEND too high until the QP is set up again). The link
-carries no sequence numbers, so neither end can detect this.
+The link keeps its full rate while a credit takes at most 64 clk_emu cycles
+(320 ns) to return. The block's share of that round trip is 6 cycles, so the
+emulator's wires and logic may take up to 58 cycles (290 ns) (plan,
+Section 10.3).
 
-The notices in the block's transmit FIFO (ACKED, ERROR of codes 1 and 2, and
-CNP_RECEIVED) are lost at a link reset and are not sent again. A later ACKED
-of the same QP covers a lost one, but a QP with nothing more outstanding gets
-none. After each link reset the emulator must therefore take the state of
-every QP with requests outstanding from its QP record, which software reads
-back with QP command 2. A PSN behind UPSN has been acknowledged, and STATE
-ERROR means that the chain was freed at retry exhaustion. An ERROR flit of
-code 3 that a link reset removed is sent again by the block.
+7.2 Transmit page grants
+------------------------
 
-Only rst_emu_n restarts the credits. rst_core_n leaves the link running, the
-block discards the emulator's flits while it is asserted and then up to the
-end of the message that it cut, and their credits return as usual. A delivery
-that rst_core_n cuts short ends with an END flit whose abort bit is set, and
-the emulator must discard that packet.
+A packet from the emulator also needs transmit pages, which the block grants
+in two classes. A packet is of the response class when the opcode of its
+PACKET flit is a READ response opcode (0x0D to 0x10), and of the request class
+otherwise. A packet of LENGTH L counts ``min(5, max(1, ceil(L / 256)))``
+pages. The request class has a pool of 54 pages and the response class a pool
+of 10, which is two of the longest READ responses, so requests can never take
+the pages that a READ response needs. COMPLETION and QP_SETUP flits need no
+pages.
+
+The RESUME and GRANT flits carry a numbered epoch, and Table 14 gives their
+fields. This rule replaces the count of owed RESUME flits that the interface
+specification, Section 5.1, states.
+
+.. table:: Table 14. Grant flits
+
+   ======  ======  ===========  =====================================================
+   Type    Name    Direction    Fields
+   ======  ======  ===========  =====================================================
+   0x8     GRANT   to emulator  6:0 request pages granted, 14:8 response pages
+                                granted, 23:16 epoch of the RESUME that started the
+                                grants
+   0x9     RESUME  to block     7:0 epoch
+   ======  ======  ===========  =====================================================
+
+The block is either running or waiting, and it waits after rst_core_n and
+after rst_emu_n. Each RESUME flit that it reads clears both granted counts,
+starts it running and sets the epoch that it copies into every GRANT until
+the next RESUME. While running, it sends a GRANT flit whenever either class
+has pages that are neither held nor granted, carrying every page that has
+become grantable since the last GRANT.
+
+The emulator keeps an 8-bit epoch and a page credit count for each class,
+both counts zero after its link reset. After each link reset and after each
+ERROR flit of code 3 that it receives, it sets both counts to zero, takes a
+new epoch and sends a RESUME flit that carries it, before any further PACKET
+flit. The new epoch must differ from that of every RESUME that may still wait
+in the block's FIFO, which numbering the epochs in turn modulo 256 meets. The
+emulator adds a GRANT flit to its counts only when the GRANT's epoch equals
+its present epoch, and it discards every other GRANT. It may send the PACKET
+flit of a packet of p pages only when the count of the packet's class is at
+least p, and it subtracts p then. A granted packet therefore finds its pages
+free when it reaches the head of the FIFO. With nothing held and nothing in
+flight the emulator's counts are exactly 54 and 10, and after power-up the
+first GRANT of the new epoch grants 54 and 10.
+
+A PACKET flit sent without a grant is still taken once the free list holds its
+pages. It then holds pages beyond what was granted and lowers later grants.
+Packets handed before the emulator learned of a core reset are taken in this
+way and then discarded, because every QP is FREE.
+
+7.3 Resets on the link
+----------------------
+
+Only rst_emu_n restarts the flit credits. rst_core_n leaves the link running.
+The block discards the emulator's flits while rst_core_n is asserted, and
+then up to the end of the message that the reset cut, and their credits
+return as usual. A delivery that rst_core_n cuts short ends with an END flit
+whose abort bit is set, and the emulator must discard that packet.
 
 Deliveries that were whole in the block's transmit FIFO when rst_core_n was
 asserted are still sent, but a link reset before they leave loses them,
@@ -151,76 +570,182 @@ because the core reset emptied the receive half. They had been acknowledged
 to the fabric, so the emulator must treat the state of those QPs as unknown
 and set them up again, as it does after the ERROR flit of code 3.
 
-The link keeps its full rate while a credit takes at most 64 clk_emu cycles
-to return. After the block's share, the emulator's wires and logic may take up
-to 58 of them (doc/plan.rst Section 10.3).
+At a link reset the emulator must hand over again each packet whose END flit
+it had not sent, and the block sends again from its receive half each
+delivery that it had not sent whole. The notices in the block's transmit FIFO
+(ACKED, ERROR of codes 1 and 2, and CNP_RECEIVED) are lost and are not sent
+again. A later ACKED of the same QP covers a lost one, but a QP with nothing
+more outstanding gets none. After each link reset the emulator must therefore
+take the state of every QP with requests outstanding from its QP record,
+which software reads back with QP command 2. A PSN behind UPSN has been
+acknowledged, and STATE ERROR means that the chain was freed at retry
+exhaustion. An ERROR flit of code 3 that a link reset removed is sent again
+by the block.
 
-While a QP has an RDMA READ outstanding, the block holds that QP's ACK, NAK
-and RNR NAK in its shared response queue until the READ's last response has
-been sent, and with held responses on seven QPs it drops every request that it
-receives (interface specification, Section 4.2). The emulator must therefore
-hand over READ responses well within the requesters' retry time (retry
-timeout times retry count), and it should hand them over ahead of its own new
-requests, because the block reads the emulator's FIFO in order and only while
-five transmit pages are free. Where that cannot be met, fewer than seven QPs
-may have READs outstanding at once.
+7.4 What the emulator must do
+-----------------------------
 
-5 Power
+The emulator must:
+
+* apply rst_emu_n to its own link logic together with the block, as Section
+  4.4 says, and keep the credit timing of Section 7.1,
+* keep a receiving FIFO of 64 flits and return credits without waiting for
+  its own flits to be sent,
+* send a RESUME of a new epoch after each link reset and each ERROR flit of
+  code 3, count only GRANTs of its present epoch, and send no packet beyond
+  its page credits (Section 7.2),
+* set every QP up again after the ERROR flit of code 3, discard packets that
+  end with an aborted END flit, and recover QP state after a link reset as
+  Section 7.3 says,
+* hand requests on one QP in PSN order, and READ responses in the order in
+  which their READs were delivered, over all QPs,
+* hand over READ responses well within the requesters' retry time (retry
+  timeout times retry count), and ahead of its own new requests.
+
+The last rule comes from the block's shared response queue. While a QP has an
+RDMA READ outstanding, the block holds that QP's ACK, NAK and RNR NAK until
+the READ's last response has been sent, and with held responses on seven QPs
+it drops every request that it receives (interface specification,
+Section 4.2). Where the rule cannot be met, fewer than seven QPs may have
+READs outstanding at once (Section 11, LR-05).
+
+7.5 Open review findings on the grants
+--------------------------------------
+
+The review of the transmit page grants left two findings open that change
+the link's throughput but not its correctness. Both rest on probe runs of the
+testbench on the RTL with the grants, against the same programs on the RTL of
+commit 548cbab before the grants (tsa design review, Section 5).
+
+GR-03. A GRANT flit waits in the block's transmit FIFO behind up to 64 flits
+(320 ns) and behind the rest of the delivery in progress (up to 365 ns) before
+the emulator sees it, while the response pool of 10 pages covers about 730 ns
+of link time. READ responses are therefore slowed while the block delivers
+requests. Table 15 gives the time of sixteen 1,024-byte READ responses, from
+their hand-over to the emulator until the last has left on the MAC.
+
+.. table:: Table 15. Sixteen 1,024-byte READ responses, ns
+
+   ===========================  ==============  ==============  ===============
+   Deliveries to the emulator   Before grants   GRANT used at   GRANT used
+                                                once            after 290 ns
+   ===========================  ==============  ==============  ===============
+   None                         5,657           5,657           5,867
+   60 WRITEs of 256 bytes       5,657           6,497           8,057
+   60 WRITEs of 1,024 bytes     5,657           7,997           8,282
+   ===========================  ==============  ==============  ===============
+
+With 1,024-byte WRITEs delivered, the READ responses take 41% longer, and 46%
+longer when the emulator uses a GRANT 290 ns after it arrives, which the
+credit round trip of Section 7.1 allows.
+
+GR-04. The block sends one GRANT flit for each page freed on its own. While
+the emulator hands 120 one-page SENDs that are acknowledged one at a time, 94
+GRANT flits of one request page each take turns with 120 deliveries of
+16-byte SENDs, and the deliveries take 5,179 ns against 4,659 ns before the
+grants. Both take 4,236 ns when no packets are handed.
+
+8 Power
 =======
 
 The block has one supply, VDD and VSS, with no power domains or switches. It
 assumes bumps on a 40 um array for each rail over the whole block, and it is
-fed at points on its M9 straps under each bump's pad. The chip's bump map must
-therefore line up with the block's M9 straps, whose positions the LEF
-abstract gives.
+fed at points on its M9 straps under each bump's pad. The chip's bump map
+must therefore line up with the block's M9 straps, whose positions the LEF
+abstract gives as the VDD and VSS pins (13 strap shapes on route_6).
 
-The static drop limit is 3% of the supply on each rail, counted from the bump
-to the cell rail. The block's grid takes 2.0% of it, from the feed points down,
-and the bump, package and chip supply above the pad must stay within the other
-1.0%. The block's figures assume 6 mW for each 256x256 macro and 2 mW for each
-other macro at 1.0 GHz, 38 mW for the 11 macros, and the logic's power from the
-testbench workload. The block's sign-off drop figure is recorded in runs/.
+Table 16 gives the power and static drop figures of signoff_6. All of them
+rest on the SRAMs' typical-only views and on the stated macro power, so they
+are estimates.
 
-6 Pins
-======
+.. table:: Table 16. Power and static drop
 
-Pins on the north and south edges are on M5, and pins on the west and east
-edges on M4. Table 2 gives the order along each edge. Bits of a bus are placed
-in ascending order, and the LEF abstract gives the position of each pin.
+   ============================  ====================================  ===================  =================
+   Figure                        Value                                 Limit or share       Run
+   ============================  ====================================  ===================  =================
+   Power on the workload         95.6 mW, estimate                                          signoff_6, power
+   Macro power within it         38 mW at 1.0 GHz, stated              6 mW a 256x256       stated in the
+                                                                       macro, 2 mW each     limits
+                                                                       other
+   Static drop, VDD              1.76% (12.3 mV) at                    2.0% (14 mV)         signoff_6, ir
+                                 u_emu_bridge.u_rx_low.u_macro
+   Static drop, VSS              1.77% (12.4 mV) at                    2.0% (14 mV)         signoff_6, ir
+                                 u_emu_bridge.u_rx_high.u_macro
+   Drop above the pad            set by the chip                       1.0% (7 mV)          chip
+   ============================  ====================================  ===================  =================
 
-.. table:: Table 2. Pin order
+The power figure is sign-off's power check on the final netlist of route_6,
+with the activity of the testbench run +test=workload over its whole length,
+the constraints' loads and drivers and the extracted parasitics. That run
+carries sustained MAC traffic in FUNC_HI, switches to FUNC_LO through
+CONTROL and carries the same traffic again, with directed traffic from the
+emulator and register reads in between. The figure is therefore an average
+over both modes. The power under sustained line-rate traffic in FUNC_HI alone was not
+measured, and it depends on the share of the run spent at full traffic.
+Each macro carries the stated power less the 0.129 mW of leakage that the
+kit's views already charge. Four instances draw 4 x 95.6 = 382.4 mW on this
+workload.
 
-   =====  ==========  ================================================================
-   Edge   Direction   Order
-   =====  ==========  ================================================================
-   North  west to     dma_in_data[255:0], then clk_hi, clk_lo, clk_emu, pclk, scan_clk
-          east        and rst_ft_n at the centre, then dma_in_data[511:256] and
-                      dma_in_valid
-   South  west to     scan_mode, scan_en, scan_in[7:0] and scan_out[7:0] at the west
-          east        end, dma_out_data and dma_out_valid each directly below its
-                      dma_in bit, scan_in[15:8] and scan_out[15:8] at the east end
-   West   north to    ``mac_rx_*`` (tdata, tkeep, tlast, tuser, tvalid, tready), then
-          south       mac_clk and rst_core_n at the centre, then ``mac_tx_*`` (tdata,
-                      tkeep, tlast, tvalid, tready)
-   East   north to    presetn and ``apb_*``, then rst_emu_n, ``emu_rx_*`` and
-          south       ``emu_tx_*``
-   =====  ==========  ================================================================
+The static drop limit is 3% of the 0.70 V supply on each rail (21 mV),
+counted from the bump to the cell rail. The block's grid takes 2.0% of it
+(14 mV) from the feed points down, and used 1.77% (12.4 mV) on the worse rail
+in signoff_6. The bump, package and chip supply above the pad must stay
+within the other 1.0% (7 mV). The 0.23% that the block left unused rests on
+the estimated power and should not be counted on by the chip. Only the static
+drop was analysed.
 
-The DMA bus passes straight through, so the chip's DMA source must lie north of
-the block and its sink south of it, with bit i of both in the same column. The
-MAC client must be placed next to the west edge, because its budget assumes
-an adjacent neighbour.
+9 Macros
+========
 
-7 Hand-off views
-================
+The block holds 11 SRAM macros of the kit, which Table 17 lists with their
+instances and clocks.
 
-``make handoff`` builds the views of Table 3 into build/flow/handoff/ from the
+.. table:: Table 17. Macros
+
+   ==================  =====  ============  ========================================  ===========================  ================================
+   Kit macro           Count  Size um       Instances                                 Clock pins                   Contents
+   ==================  =====  ============  ========================================  ===========================  ================================
+   fakeram7_256x256    4      33.25 x 84.0  u_engine.u_staging.u_bank0.u_macro to     clk on clk_core              staging, banks 0 and 1 receive,
+                                            u_bank3.u_macro                                                        banks 2 and 3 transmit
+   fakeram_256x64      2      16.72 x 42.0  u_engine.u_qp_unit.u_record_low.u_macro   clk on clk_core              QP records, word 0 and word 1
+                                            and u_record_high.u_macro
+   fakeram7_128x64     1      16.72 x 21.6  u_engine.u_reissue.u_reads.u_macro        clk on clk_core              outstanding reads in request
+                                                                                                                   order
+   fakeregfile_64x64   4      8.36 x 28.0   u_emu_bridge.u_rx_low.u_macro,            wclk on clk_emu and rclk on  bridge FIFOs, two a direction
+                                            u_rx_high, u_tx_low and u_tx_high         clk_core for rx, the
+                                                                                      reverse for tx
+   ==================  =====  ============  ========================================  ===========================  ================================
+
+The kit gives these macros typical timing only. They carry a 10% timing derate,
+and every figure through them (timing, power and drop) is an
+estimate. Their clock-to-output is about 220 ps before derate, so their
+outputs are registered before any logic. The worst setup path of FUNC_HI at the
+slow corner in signoff_6 (+16.4 ps) ends at a data input of
+u_engine.u_staging.u_bank0.u_macro, so the block's worst setup slack is an
+estimate too. The kit has no layout for any of the four kinds, and the block's
+GDS holds empty cells in their place (Section 10).
+
+The 15 macro clock pins are taken off the tree that the tree builder gives the
+macros and joined one level above the register leaves of their own clock
+tree, so that they are clocked ahead of the registers. This absorbs most of
+the macros' 50 ps hold time at the cost of setup on paths into them, and the
+plan sets the lead at about 50 ps. In route_6 each pin was joined to the
+branch net itself. The flow now hangs each pin (25 fF) on a tap buffer of its
+own beside the branch net's driver, because three pins joined to one emulator
+branch slowed that branch's leaves. The lead of the macro clock pins was not
+recorded for route_6. It depends on the branch chosen and on the tap buffer's
+delay, and the next routed run should record it.
+
+10 Hand-off views
+=================
+
+``make handoff`` builds the views of Table 18 into build/flow/handoff/ from the
 routed database, after the flow has run, and then reads the abstract, the
-constraints and the timing models back as Sections 7.1 to 7.3 describe. Each
+constraints and the timing models back as Sections 10.1 to 10.3 describe. Each
 read-back check fails the target. ``make signoff`` runs it too. None of these
 files is committed, and each is rebuilt from a clean checkout.
 
-.. table:: Table 3. Hand-off views
+.. table:: Table 18. Hand-off views
 
    ===============  =========================  ==================================================
    View             Files                      Contents
@@ -245,7 +770,7 @@ files is committed, and each is rebuilt from a clean checkout.
    ===============  =========================  ==================================================
 
 The read-back checks write their reports into build/flow/handoff_checks/. The
-figures in Tables 4 to 6 come from a ``make handoff`` run on the routed
+figures in Tables 19 to 21 come from a ``make handoff`` run on the routed
 database of route_6. Those of the views written with the derates on and of the
 copies made in the router's session come from single runs of the same scripts
 on the same database.
@@ -253,8 +778,8 @@ on the same database.
 The kit's macros are stand-ins without layout. A chip that uses real memories
 must replace the four kinds of macro in the GDS and check the block again.
 
-7.1 Constraints
----------------
+10.1 Constraints
+----------------
 
 The mode SDCs in constraints/ compute their port budgets while they are read,
 from the mean clock arrival at the block's registers, with a procedure that
@@ -274,9 +799,9 @@ error, when the copy leaves an endpoint unconstrained that the mode SDC
 constrains, or when the worst setup or hold slack of the copy differs from
 that of the mode SDC by more than 1 ps. The mac_clk port carries the forwarded clock and is reported
 as an unconstrained endpoint with either SDC, so a port that is the source of
-a clock is passed over. Table 4 gives the results at both corners.
+a clock is passed over. Table 19 gives the results at both corners.
 
-.. table:: Table 4. Worst slack and unconstrained endpoints, mode SDC against hand-off copy
+.. table:: Table 19. Worst slack and unconstrained endpoints, mode SDC against hand-off copy
 
    =======  ======  =============  =============  ============  ============  =========  =========
    Mode     Corner  Setup mode ps  Setup copy ps  Hold mode ps  Hold copy ps  Open mode  Open copy
@@ -310,8 +835,8 @@ without the two output delays of the DMA outputs (tests/cases, ``make
 handoff-sdc-case``) failed with 513 unconstrained endpoints, starting
 with ``dma_out_data[0]``.
 
-7.2 Timing models
------------------
+10.2 Timing models
+------------------
 
 Each Liberty view is written in a session that loads only its own mode and
 corner, because a session with several corners gives each view the slow
@@ -356,7 +881,7 @@ must reach the pin before the clock edge at the block's clock pin, negative
 where it may come later. The hold figure is the time for which it must stay
 after that edge, and the output figures are the latest and earliest arrival
 at the pin after the edge. A figure more than 5 ps from the routed one fails.
-Table 5 gives the results. One figure misses: the SHIFT slow view's setup
+Table 20 gives the results. One figure misses: the SHIFT slow view's setup
 figure at mac_rx_tdata[0] is 5.9 ps stricter than the routed one, so ``make
 handoff`` fails on it. Its cause is not known. Every other figure is within
 3.7 ps of the routed one. The setup figures at dma_in_data[0] and the earliest
@@ -365,7 +890,7 @@ cover that. The check was seen to fail on a FUNC_HI slow view written with the
 derates on and without the header note, on its setup and hold figures and on
 each missing case value.
 
-.. table:: Table 5. Timing models against the routed block, ps
+.. table:: Table 20. Timing models against the routed block, ps
 
    ============  ===============================  ======  ======  ==========
    Model         Figure                           Model   Routed  Difference
@@ -408,8 +933,8 @@ each missing case value.
    SHIFT fast    latest output mac_tx_tdata[0]    297.2   296.6   0.6
    ============  ===============================  ======  ======  ==========
 
-7.3 LEF abstract
-----------------
+10.3 LEF abstract
+-----------------
 
 The abstract is parsed and compared with the routed DEF. The check requires
 the LEF size to equal the die, every signal pin of the DEF with its direction,
@@ -417,9 +942,9 @@ layer and rectangle, each pin on exactly one edge in the layer of that edge
 (M5 on the north and south edges, M4 on the west and east), M1 to M7
 obstructed over the whole die, the M8 obstructions equal to the DEF's M8 power
 stripes, and the VDD and VSS pins equal to its M9 stripes, with no
-obstruction on M9. Table 6 gives the result.
+obstruction on M9. Table 21 gives the result.
 
-.. table:: Table 6. LEF abstract against the routed DEF
+.. table:: Table 21. LEF abstract against the routed DEF
 
    ============  =========================  ====================
    Item          LEF                        DEF
@@ -441,87 +966,65 @@ M5 also covers the signal pins' shapes, which lie at the die edge, as the
 abstract writer gives them. The chip must still route no signals over the
 block on M8 and M9 (Section 1), which the abstract does not enforce there.
 
-8 Scan
-======
 
-Scan replaces all registers except the synchronizers and the clock mux. The
-registers form 16 chains of equal length, from scan_in[i] to scan_out[i], with
-a lockup latch where a chain crosses from one clock tree to another. The
-chain length is the scanned register count over 16 and is recorded in runs/
-at the first placement.
+11 Limitations
+==============
 
-Table 7 gives the test controls.
+The limitations of Table 22 stay with the block as it stands. They are
+stated for the integrator rather than removed, and each is open.
 
-.. table:: Table 7. Test controls
+.. table:: Table 22. Limitations
 
-   ==========  ==========  ====================================================
-   scan_mode   scan_en     Use
-   ==========  ==========  ====================================================
-   0           0           functional, FUNC_HI or FUNC_LO
-   1           1           shift on scan_clk, all trees on scan_clk and all
-                           clock gates held open
-   1           0           capture on scan_clk
-   ==========  ==========  ====================================================
+   =================  ==================================================  ==================================================
+   Item               Limitation                                          What the chip or the emulator must do
+   =================  ==================================================  ==================================================
+   LR-05              Held responses keep entries of the shared           hand over READ responses well within the
+                      response queue for the whole READ. With READs       requesters' retry time, or keep READs
+                      outstanding and held ACKs on seven QPs, every       outstanding on fewer than seven QPs at once
+                      request on the port is dropped until a READ         (Section 7.4)
+                      completes.
+   LR-11              If rst_emu_n reaches the two ends of the link on    drive rst_emu_n from a register on the falling
+                      different clk_emu edges, a delivery can arrive      edge of clk_emu with small skew between the ends
+                      twice or a message be lost. The link has no         (Section 4.4)
+                      sequence numbers.
+   LR-12              ACKED, ERROR and CNP_RECEIVED notices in the        read the QP record of every QP with requests
+                      transmit FIFO are lost at a link reset.             outstanding after each link reset (Section 7.3)
+   GR-03              GRANT flits wait behind deliveries, so READ         allow for the slower READ responses, and use
+                      responses take up to 46% longer while the block     each GRANT as soon as it arrives (Section 7.5)
+                      delivers long requests.
+   GR-04              One GRANT flit is sent for each page freed on its   allow for the slower deliveries under one-page
+                      own, so deliveries of short packets take longer     traffic (Section 7.5)
+                      (5,179 ns against 4,659 ns in the review's probe).
+   Epoch rule         The RTL of route_6 predates the transmit page       build the emulator to the epoch rule, and expect
+                      grants, and the RTL has not yet taken the epoch     the layout figures to change at the next routed
+                      rule of Section 7.2, which settles review           run
+                      findings GR-01 and GR-02.
+   clk_hi duty cycle  On route_6 the routed clock path takes 26.6 ps of   supply a clk_hi low phase of at least 485.6 ps
+                      a low pulse at the clk_core root and 35.6 ps at     (Section 3.1)
+                      mac_clk, so a 450 ps source phase does not keep
+                      the 450 ps pulse limit.
+   SHIFT endpoints    In SHIFT, OpenSTA leaves 18,552 endpoints           not rely on an OpenSTA session alone for SHIFT
+                      unconstrained under the mode's own constraints,     until the cause is found (Section 10.1)
+                      where the router's timer reports none but mac_clk
+                      and apb_pprot. The cause is not known.
+   SHIFT slow view    The SHIFT slow timing view's setup at               nothing, since the view errs on the safe side
+                      mac_rx_tdata[0] is 5.9 ps stricter than the         (Section 10.2)
+                      routed block, so ``make handoff`` fails. The
+                      cause is not known.
+   Derates            The timing views carry no OCV derate.               cover the block's 5% derate and the macros' 10%
+                                                                          with the chip's own derates (Section 10.2)
+   SRAM views         The kit's macros have typical timing only and no    treat every figure through the macros as an
+                      layout.                                             estimate, and replace the four kinds of macro in
+                                                                          the GDS for a chip with real memories (Section 9)
+   =================  ==================================================  ==================================================
 
-scan_mode must be held at 0 in functional use, and scan_en at 0 with it.
-scan_mode is static and has no timing, so it must be set before scan_clk
-starts. Shift is timed at 100 MHz with the budgets of Section 9. Capture is
-not a timed mode, and its clock must be no faster than the shift clock. In
-functional use scan_out toggles with the last register of each chain and
-must be ignored.
+The clock switch simulations count beats but do not compare their data or
+order across a switch. That no beat is lost rests on the monitor's finding
+that no edge appears at the root or at mac_clk during a switch other than a
+source edge (tsa clock switch, Section 3).
 
-9 What the chip must guarantee
-==============================
-
-The block meets its timing only with the outside delays, drivers and loads of
-Table 8 at its ports. Budgets are maxima and count from the mean clock arrival
-at the block's registers, which for the MAC interface is the edge at the
-mac_clk pin. All minimum delays are 0, so an input may change at that edge.
-
-.. table:: Table 8. Port budgets, drivers and loads
-
-   ====================  ========  ===================  =================  ========
-   Ports                 Clock     Budget in, out ns    Driver             Load fF
-   ====================  ========  ===================  =================  ========
-   ``mac_rx_*``,         clk_core  0.40, 0.40 in        BUFx2_ASAP7_75t_L  4
-   ``mac_tx_*``                    FUNC_HI, 0.64, 0.64
-                                   in FUNC_LO
-   mac_clk               clk_core  forwarded clock                         4
-   dma_in_data,          clk_hi    0.55                 BUFx4_ASAP7_75t_L
-   dma_in_valid
-   dma_out_data,         clk_hi    0.50                                    8
-   dma_out_valid
-   ``emu_rx_*``,         clk_emu   2.25, 2.25           BUFx2_ASAP7_75t_L  4
-   ``emu_tx_*``
-   ``apb_*``             pclk      5.0, 5.0             BUFx2_ASAP7_75t_L  4
-   scan_in, scan_en,     scan_clk  4.0, 4.0             BUFx2_ASAP7_75t_L  4
-   scan_out
-   all other ports in    scan_clk  4.0, 4.0             as above           as above
-   SHIFT
-   clk_hi, clk_lo,                                      BUFx4_ASAP7_75t_L
-   clk_emu, pclk,
-   scan_clk
-   rst_core_n,           none                           BUFx2_ASAP7_75t_L
-   rst_ft_n, rst_emu_n,
-   presetn, scan_mode
-   ====================  ========  ===================  =================  ========
-
-Besides these, the chip must:
-
-* supply the clocks of Table 1 with their phases and jitter,
-* drive each input with a cell no weaker than the one named, and load each
-  output with no more than the load given,
-* apply the resets as Section 3 says,
-* start frames on mac_rx at least 3 core cycles apart, counted from first
-  beat to first beat (interface specification, Section 3.1), also while the
-  MAC client catches up after a clock switch,
-* apply rst_emu_n to the emulator's end of the link together with the block,
-  falling between the same two rising edges of clk_emu at both ends, and
-  follow the credit rules of Section 4,
-* have the emulator set up its QPs again after the ERROR flit of code 3 that
-  follows a core reset, and recover its notices after a link reset as
-  Section 4 says,
-* have the emulator hand over READ responses as Section 4 says,
-* keep the bump, package and chip supply within 1.0% of static drop, and
-* place the MAC client next to the west edge and leave the block's area free
-  of chip signal routing.
+The following were not measured, and the next routed run should record them:
+the lead of the macro clock pins over the register leaves (Section 9), the
+power under sustained line-rate traffic in FUNC_HI alone and any dynamic drop
+(Section 8), and every layout figure with the page grants, the macro clock
+tap buffers and the scan chains restitched by clock leaf (Section 1).
