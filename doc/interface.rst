@@ -436,35 +436,63 @@ whenever either grantable count is not zero, carrying both grantable counts,
 and adds them to the granted counts. One GRANT flit carries every page that
 has become grantable since the last one. While waiting, it sends no GRANT.
 
-The emulator keeps two page credit counts, request and response, which are
-zero after its link reset, and adds the counts of each GRANT flit to them. It
-may send the PACKET flit of a packet of ``p`` pages only when the count of the
-packet's class is at least ``p``, and it subtracts ``p`` then. A granted
-packet therefore finds its pages free when it reaches the head of the FIFO.
-With nothing held and nothing in flight, the emulator's counts are exactly 54
-and 10.
+Grants are numbered by epochs. The emulator keeps an 8-bit epoch counter and
+begins a new epoch, by incrementing it, each time it sets its page credits to
+zero. A RESUME flit carries the number of an epoch (Table 6), and RESUME(E)
+below is the RESUME of epoch E. The block stores the number of the last RESUME
+that it read and copies it into every GRANT flit, so that each GRANT names the
+epoch whose RESUME started the grants that it belongs to. The emulator adds
+only the GRANT flits of its present epoch.
 
-The emulator sets both counts to zero and owes one RESUME flit after each link
-reset and after each ERROR flit of code 3 that it receives. It sends every
-RESUME that it owes before any further PACKET flit, one for each of these
-events, even when an earlier one has not yet been sent. A link reset does not
-cancel the RESUME flits still owed. The block counts them in the same way: one
-for each rst_emu_n, one for each ERROR flit of code 3 that counts as sent
-(Table 9), and one less for each RESUME read, also while rst_core_n holds the
-core side. A RESUME restarts the grants only when it is the last one owed, or
-none is owed, and no ERROR flit of code 3 is still to be sent. It then clears both granted
-counts and the block starts running. Every other RESUME is read and dropped.
-This rule keeps a RESUME that waited in the FIFO across a reset from starting
-grants that the emulator has since cleared.
+The emulator must keep these rules:
+
+1. It keeps a request and a response page credit count. Both are zero after
+   its link reset.
+2. It sets both counts to zero and increments its epoch counter after each
+   link reset and after each ERROR flit of code 3 that it receives. It may do
+   so at other times as well.
+3. After setting its counts to zero it sends a RESUME flit that carries its
+   present epoch, between two messages and before any further PACKET flit.
+   When it begins a second epoch before that RESUME is sent, one RESUME with
+   the newer number covers both. A RESUME lost to a reset is replaced by the
+   RESUME of the epoch that the reset begins.
+4. It sends at most one RESUME flit for each epoch.
+5. On a GRANT flit whose epoch equals its present epoch it adds the request
+   and response pages to its counts. Every other GRANT flit is dropped.
+6. It sends the PACKET flit of a packet of ``p`` pages only when the count of
+   the packet's class is at least ``p``, and subtracts ``p`` then.
+7. The counter wraps from 255 to 0. Fewer than 256 epochs must begin between
+   the block writing a GRANT flit and the emulator reading it.
+
+A granted packet therefore finds its pages free when it reaches the head of
+the FIFO. With nothing held and nothing in flight, the emulator's counts are
+exactly 54 and 10 in its present epoch.
+
+When the block reads a RESUME flit in either state, it clears both granted
+counts, stores the RESUME's epoch and starts running, so that it grants the
+pool less the held count again under that epoch. A RESUME read while
+rst_core_n holds the core side is dropped with every other flit. The rule is
+safe because the emulator sends RESUME(E) only after setting its counts to
+zero, and every packet that it handed under an older epoch precedes RESUME(E)
+in the FIFO. When the block reads RESUME(E) it has therefore counted the
+pages of those packets as held. Every GRANT written before that read carries
+an older epoch and is dropped by the emulator.
 
 rst_core_n clears the held and granted counts and leaves the block waiting.
-rst_emu_n leaves the block waiting and keeps both counts, so that whole
-messages kept in the FIFO still use their grants when they are read. A GRANT
-flit that has not been sent at rst_emu_n is lost (Table 9), and the RESUME that
-follows makes both ends agree again. The same holds for a packet that the
-reset dropped, whose pages were subtracted at the emulator only. After
-power-up the first GRANT after the RESUME grants 54 and 10. Without a RESUME
-the block never grants. COMPLETION and QP_SETUP flits need no pages.
+The ERROR flit of code 3 that follows begins a new epoch at the emulator, and
+its RESUME restarts the grants. rst_emu_n leaves the block waiting and keeps
+both counts, so that whole messages kept in the FIFO still use their grants
+when they are read. A GRANT flit that has not been sent at rst_emu_n is lost
+(Table 9), and the RESUME that follows makes both ends agree again. The same
+holds for a packet that the reset dropped, whose pages were subtracted at the
+emulator only. When both resets are asserted together, both FIFOs are emptied
+and the block keeps no count. The emulator begins one epoch for the link reset
+and another when it receives the ERROR flit of code 3. The block may read the
+RESUME of the first and grant the whole pool under it, and these GRANT flits
+are dropped because the emulator has moved on. The RESUME of the second then
+clears the granted counts again. After power-up the first GRANT after the
+RESUME grants 54 and 10. Without a RESUME the block never grants. COMPLETION
+and QP_SETUP flits need no pages.
 
 A PACKET flit sent without a grant is still taken once the free list holds its
 pages (Section 6). It then raises the held count beyond what was granted and
@@ -495,8 +523,8 @@ flits. Unnamed bits are zero.
    0x6     ERROR             to emulator      23:0 QPN, 31:24 code (1 retries, 2 no QP, 3 core reset)
    0x7     CNP_RECEIVED      to emulator      23:0 QPN
    0x8     GRANT             to emulator      6:0 request pages granted, 14:8 response pages granted
-                                              (either may be 0, not both)
-   0x9     RESUME            to block         none
+                                              (either may be 0, not both), 23:16 epoch
+   0x9     RESUME            to block         7:0 epoch
    ======  ================  ===============  ======================================================================
 
 A GRANT flit is sent between two messages, never inside a delivery. While
@@ -695,7 +723,8 @@ Table 9 gives what each reset does alone.
                 already whole in the bridge FIFO are still sent. Requests
                 already acknowledged but not yet delivered are lost with the
                 receive half. The held and granted page counts are cleared and
-                no GRANT is sent until a RESUME (Section 5.1).
+                no GRANT is sent until a RESUME is read after the reset. Each
+                GRANT then carries that RESUME's epoch (Section 5.1).
    rst_emu_n    The credits and the emulator side restart. From the emulator,
                 whole messages in the FIFO are kept and a partly written one is
                 dropped; if the core side had begun to read that partly written
@@ -716,10 +745,11 @@ Table 9 gives what each reset does alone.
                 rst_emu_n, which reaches it without a clock, until the emulator
                 side has settled after the release, and that side then starts
                 reading at the last write, so a flit written before the reset is
-                never sent after it. The held and granted page counts are kept,
-                and no GRANT is written until a RESUME (Section 5.1). The emulator
-                must count a flit as sent by the same rule, and both ends agree
-                only when rst_emu_n falls at both in the same clk_emu cycle
+                never sent after it. The held and granted page counts and the
+                epoch are kept, and no GRANT is written until a RESUME is read
+                (Section 5.1). The emulator must count a flit as sent by the
+                same rule, and both ends agree only when rst_emu_n falls at
+                both in the same clk_emu cycle
                 (integration notes, Section 4). Otherwise a delivery, or a
                 message from the emulator, that is on the link at that edge can
                 be lost or taken twice. rst_core_n and rst_emu_n asserted

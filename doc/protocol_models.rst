@@ -416,13 +416,14 @@ they take two responses. Cycles are core cycles.
 
 ``proto/tsa_grants.m`` has two adapters, each a block with its emulator, joined
 by a lossless fabric that keeps order. Each emulator hands its block a READ of
-the other adapter (1 page) and then three WRITEs (2 pages each), and answers
-the READ that it receives with one READ response (2 pages). Each block's
-responder holds its ACK while a READ is outstanding and releases it when the
-READ response has been sent, as the interface specification states in
-Section 4.2. The link from each emulator to its block is a FIFO of two whole
-messages. GRANT flits on their way to the emulator are kept as one sum per
-class. Table 10 gives the sizes, which keep the shape of the block's rule.
+the other adapter (1 page) and then WRITEs (2 pages each), and answers the READ
+that it receives with one READ response (2 pages). Each block's responder
+holds its ACK while a READ is outstanding and releases it when the READ
+response has been sent, as the interface specification states in Section 4.2.
+The link from each emulator to its block is a FIFO of two whole messages.
+Toward the emulator, GRANT and ERROR flits wait in a queue of three notices,
+in which neighbouring GRANTs of one epoch are summed. Table 10 gives the
+sizes, which keep the shape of the block's rule.
 
 .. table:: Table 10. Sizes of the grant model
 
@@ -433,24 +434,47 @@ class. Table 10 gives the sizes, which keep the shape of the block's rule.
    POOL_REQUEST     4        54 pages
    POOL_RESPONSE    2        10 pages, two longest READ responses
    LONGEST          2        5 pages
-   REQUEST_COUNT    4        any
+   REQUEST_COUNT    4        any (2 in the runs with a core reset)
    LINK_DEPTH       2        64 flits
    FABRIC_DEPTH     2        any (lossless)
+   NOTICE_DEPTH     3        64 flits
    LINK_RESETS      1        any, adapter 0 only
+   CORE_RESETS      0        any, adapter 0 only
+   JOINT_RESETS     0        any, adapter 0 only
+   STALE_COUNT      1        packets handed after a core reset
    ===============  =======  ====================================================
 
-The link reset of adapter 0 may come in any state. It clears the emulator's
-credits and the GRANTs on their way, leaves the block waiting with its held
-and granted counts, keeps the messages in the FIFO and makes the emulator owe
-one more RESUME. The block counts the RESUMEs that it is owed and restarts the
-grants only on the last one, as Section 5.1 of the interface specification
-states.
+Grants follow the epoch rule of Section 5.1 of the interface specification.
+The emulator starts in epoch 0 with its RESUME unsent. Each time it clears its
+credits it increments its epoch and owes one RESUME that carries it, and two
+clearings before that RESUME is sent share it. It adds a GRANT only when the
+GRANT's epoch equals its own. A RESUME read by the block clears both granted
+counts, stores the epoch and starts the grants, whatever the state.
 
+Three resets of adapter 0 may come in any state, each at most as often as its
+constant allows. The link reset clears the emulator's credits, begins an
+epoch, loses the GRANTs on their way (an ERROR of code 3 among them is sent
+again) and leaves the block waiting with its held and granted counts. The
+core reset reads and drops the whole FIFO from the emulator, clears the held
+and granted counts, leaves the block waiting and queues an ERROR of code 3,
+whose arrival begins an epoch at the emulator. The joint reset does both and
+empties both FIFOs, so the ERROR flit is the only notice left. A core reset
+ends every connection, which the model does not set up again. From then on
+the fabric is empty, both blocks discard what they hold and what they take,
+and each emulator may still spend its credits on one packet that its block
+discards.
+
+``WRITTEN_OWED_COUNT`` puts back the rule before epochs: the emulator sends
+one RESUME for each event and adds every GRANT, and the block counts the
+RESUMEs it is owed (one for each link reset and for each ERROR of code 3 sent,
+one less for each RESUME read, set to one at the joint reset) and restarts
+the grants only on the last one while no ERROR of code 3 is unsent.
 ``WRITTEN_FIVE_PAGES`` puts back the rule before grants, scaled: the FIFO is
 read only while the longest packet's pages are free, and the emulator hands
-packets with no page credits. ``WRITTEN_ANY_RESUME`` lets every RESUME
-restart the grants. ``MUTANT_IGNORE_HELD`` seeds a fault in which the
-grantable count leaves out the held pages.
+packets with no page credits. ``WRITTEN_ANY_EPOCH`` lets the emulator add
+every GRANT, whatever its epoch. ``MUTANT_IGNORE_HELD`` seeds a fault in which
+the grantable count leaves out the held pages, and ``MUTANT_IGNORE_ERROR`` one
+in which the emulator begins no epoch on an ERROR of code 3.
 
 7.2 Properties
 --------------
@@ -463,40 +487,57 @@ Table 11 gives the checks.
    Property            Check
    ==================  ===================================================
    No deadlock         Every state that rumur reaches has an enabled
-                       rule. The finished state, with every request
-                       acknowledged and every READ answered, keeps one
-                       idle rule enabled, so only a stuck state fails.
-   Held pages          The held counts equal the pages of the requests
-                       taken and not yet acknowledged, and of the READ
-                       responses taken and not yet sent
+                       rule. The settled state, with every request
+                       acknowledged, every READ answered and every FIFO
+                       empty, keeps one idle rule enabled, so only a stuck
+                       state fails.
+   Held pages          Until a core reset, the held counts equal the pages
+                       of the requests taken and not yet acknowledged, and
+                       of the READ responses taken and not yet sent
    Promised pages      For each class, held pages plus the pages of
-                       packets in the FIFO, of GRANTs on their way and of
-                       the emulator's credits are within the pool
+                       packets in the FIFO plus the largest credit count
+                       that the emulator reaches while it reads the
+                       notices now queued are within the pool
    Held and granted    For each class, the block's held and granted
                        counts are within the pool
    No wait for pages   The packet at the head of each FIFO finds its
                        pages free
+   Grants restart      Once settled, with every RESUME sent and read and
+                       nothing left to grant, the emulator's credits and
+                       the block's held pages make up each pool
    ==================  ===================================================
 
 7.3 Results
 -----------
 
-The figures below come from one run of ``proto/run_models.sh`` on 2 threads
-with rumur v2025.02.02 (``--deadlock-detection stuck``, C compiled with
-``-O2 -mcx16``), in which every run of Tables 5, 6 and 12 ended as expected.
-Table 12 gives the runs of the grant model. As in Section 3, the state count
-at an error varies from run to run.
+Table 12 gives the runs of the grant model from a later run of
+``proto/run_models.sh`` than that of Section 3, on 2 threads with rumur
+v2025.02.02 (``--deadlock-detection stuck``, C compiled with ``-O2 -mcx16``),
+in which every run of the script ended as expected. As in Section 3, the state
+count at an error varies from run to run.
 
 .. table:: Table 12. Runs of the grant model
 
-   ===========  ====================  ========  ======  ================================
-   Run          Setting               States    Time    Result
-   ===========  ====================  ========  ======  ================================
-   grants       Table 10               323,085     5 s  no error
-   five_pages   WRITTEN_FIVE_PAGES      15,455     0 s  deadlock
-   any_resume   WRITTEN_ANY_RESUME         109     0 s  promised pages within the pools
-   ignore_held  MUTANT_IGNORE_HELD          89     0 s  promised pages within the pools
-   ===========  ====================  ========  ======  ================================
+   =============  ======================================  ==========  ======  ================================
+   Run            Setting                                     States    Time  Result
+   =============  ======================================  ==========  ======  ================================
+   grants         Table 10                                   323,256     7 s  no error
+   grants_resets  one core and one joint reset, no link    9,906,640   163 s  no error
+                  reset, REQUEST_COUNT 2
+   grants_link    one link and one core reset,             5,980,166   105 s  no error
+                  REQUEST_COUNT 2
+   five_pages     WRITTEN_FIVE_PAGES                          20,473     0 s  deadlock
+   any_epoch      WRITTEN_ANY_EPOCH                              118     0 s  promised pages within the pools
+   owed_count     WRITTEN_OWED_COUNT, resets as                2,946     0 s  promised pages within the pools
+                  grants_resets
+   ignore_held    MUTANT_IGNORE_HELD                             113     0 s  promised pages within the pools
+   ignore_error   MUTANT_IGNORE_ERROR, one core reset,           744     0 s  grants restart after every reset
+                  REQUEST_COUNT 2
+   =============  ======================================  ==========  ======  ================================
+
+With REQUEST_COUNT 4, one core reset and one joint reset, the epoch rule was
+still running after 300 s and about 29.5 million states on 3 threads, so the
+runs with a core reset hand two requests on each side.
 
 The five_pages trace is the fault that the grants remove. Both emulators hand
 their READ and two WRITEs, which leave one page free in each block, and a
@@ -505,42 +546,57 @@ READ, and the READ response that its emulator builds waits in the FIFO behind
 that WRITE. Each responder holds the ACK of the two WRITEs behind its
 outstanding READ, so neither block frees a page.
 
-The any_resume trace shows why a RESUME must answer the newest reset. The
-emulator's power-up RESUME waits in the FIFO across the link reset, restarts
-the grants when it is read, and the RESUME that follows the reset restarts them
-again, so the emulator holds two pools of credits.
+The owed_count trace is the joint-reset case of finding GR-01 of the tsa
+design review, with the power-up RESUME in the place of the one owed for an
+earlier ERROR of code 3. Both resets fall before that RESUME is sent. The
+block's owed count is set to one, while the emulator owes a RESUME for
+power-up and one for the link reset, and a third once the ERROR flit of the
+core reset arrives. The first RESUME is read with two owed and is dropped. The
+second restarts the grants with one owed, and the third restarts them again
+with none owed. The emulator adds both GRANTs and holds 8 request pages of
+credits against a pool of 4.
+With epochs, grants_resets finds no error at the same size.
+
+The any_epoch trace shows why the emulator must check the epoch. The
+power-up RESUME waits in the FIFO across the link reset, the block grants
+under epoch 0 when it reads it, and the RESUME of epoch 1 restarts the grants.
+An emulator that adds both GRANTs holds two pools of credits. The
+ignore_error trace ends settled after a core reset with the block still
+waiting, because no RESUME follows the ERROR flit.
 
 7.4 Decisions and omissions
 ---------------------------
 
 The model needed the decisions below, which Section 5.1 of the interface
-specification now states.
+specification states.
 
-- G1 The emulator owes one RESUME for each link reset and each ERROR flit of
-  code 3, sends each of them, and a link reset does not cancel one still owed.
-  An emulator that merges them would leave the block waiting for ever, which
-  a first version of the model showed: a link reset before the power-up RESUME
-  was sent left the block owed two RESUMEs and sent one.
-- G2 A RESUME restarts the grants only when it is the last one owed (the
-  any_resume run).
+- G1 The emulator sends a RESUME after each clearing of its credits before
+  any further PACKET flit, and one RESUME may cover two clearings. A link
+  reset does not cancel a RESUME still to be sent.
+- G2 Every RESUME read restarts the grants, and the emulator drops each GRANT
+  of another epoch (the any_epoch and owed_count runs).
 - G3 A packet takes all its pages at its PACKET flit in the model, and the held
   count counts them from there in the block, so a packet's later pages are
   never granted twice.
 
 The model leaves out the following:
 
-- the core reset, which tears every QP down and would need QP set-up in the
-  model. Its RESUME rule is the same count as the link reset's, with the
-  ERROR flit of code 3 as the event, and the block's wait while that flit is
-  unsent is reasoned, not modelled
-- the link reset of adapter 1, which is the same rule on the other side. A
-  run with two link resets of adapter 0 (``LINK_RESETS=2``) found no error in
-  730,736 states and 15 s, and is not part of the script
+- QP set-up after a core reset. After the first core reset only discarded
+  packets flow, so the grants are checked across the reset but the request
+  traffic that follows it is not
+- the wrap of the 8-bit epoch counter, since the model's epochs never repeat.
+  The specification's limit of fewer than 256 epochs while a GRANT is on its
+  way is not checked
+- clearings of the credits by the emulator at other times than a reset,
+  which the specification allows
+- the link reset of adapter 1, which is the same rule on the other side
 - flits within a message, so a packet cut by a link reset and its aborted END
   do not occur, and the pages that such a packet never takes are given back
   by the RTL (the staging buffer's assertion of held pages against the free
   list checks them in simulation)
+- the cycle in which the block reads a RESUME, in which the RTL takes no
+  grant, since a GRANT taken then would carry the older epoch
 - retries, drops, replays and the receive half, which the message model covers
   for one adapter
-- the order of messages to the emulator, since the emulator takes every
-  delivery and GRANT at once
+- the order of GRANTs against deliveries toward the emulator, since only
+  GRANT and ERROR flits are queued

@@ -32,6 +32,8 @@ requester_core tsa_messages pass  PEER_REQUESTS=0 CORE_RESETS=1
 both           tsa_messages pass  PEER_REQUESTS=1 EMULATOR_REQUESTS=1 DROPS=0 REFUSALS=0 EARLY_TIMEOUTS=0
 pipeline       tsa_pipeline pass
 grants         tsa_grants   pass
+grants_resets  tsa_grants   pass  LINK_RESETS=0 CORE_RESETS=1 JOINT_RESETS=1 REQUEST_COUNT=2
+grants_link    tsa_grants   pass  LINK_RESETS=1 CORE_RESETS=1 REQUEST_COUNT=2
 read_release   tsa_messages "ACK or NAK overtakes a READ response"            EMULATOR_REQUESTS=0 WRITTEN_READ_RELEASE=true
 hold_ack_only  tsa_messages "ACK or NAK overtakes a READ response"            EMULATOR_REQUESTS=0 WRITTEN_HOLD_ACK_ONLY=true
 duplicate_read tsa_messages "last READ response without an outstanding READ" EMULATOR_REQUESTS=0 WRITTEN_DUPLICATE_READ=true
@@ -49,8 +51,10 @@ sweep_last     tsa_pipeline "sweep examines a QP every three cycles"         WRI
 fill_first     tsa_pipeline "write-back is pending"                          MUTANT_FILL_FIRST=true
 refill         tsa_pipeline "QP cached at most once"                         MUTANT_REFILL=true
 five_pages     tsa_grants   "deadlock"                                       WRITTEN_FIVE_PAGES=true
-any_resume     tsa_grants   "promised pages within the pools"                WRITTEN_ANY_RESUME=true
+any_epoch      tsa_grants   "promised pages within the pools"                WRITTEN_ANY_EPOCH=true
+owed_count     tsa_grants   "promised pages within the pools"                WRITTEN_OWED_COUNT=true LINK_RESETS=0 CORE_RESETS=1 JOINT_RESETS=1 REQUEST_COUNT=2
 ignore_held    tsa_grants   "promised pages within the pools"                MUTANT_IGNORE_HELD=true
+ignore_error   tsa_grants   "grants restart after every reset"               MUTANT_IGNORE_ERROR=true LINK_RESETS=0 CORE_RESETS=1 REQUEST_COUNT=2
 EOF
 )
 

@@ -1,5 +1,5 @@
 -- ==============================================================
--- tsa_grants.m   two adapters, transmit page grants
+-- tsa_grants.m   two adapters, transmit page grants by epoch
 -- ==============================================================
 
 -- ============================================================
@@ -14,18 +14,32 @@ const
   REQUEST_COUNT:  4;
   LINK_DEPTH:     2;
   FABRIC_DEPTH:   2;
+  NOTICE_DEPTH:   3;
   LINK_RESETS:    1;
+  CORE_RESETS:    0;
+  JOINT_RESETS:   0;
+  STALE_COUNT:    1;
 
   -- The take rule before grants: the link FIFO is read only while the
   -- longest packet's pages are free, and the emulator hands without grants
   WRITTEN_FIVE_PAGES:  false;
 
-  -- Every RESUME read restarts the grants, also one that answers an
-  -- older link reset
-  WRITTEN_ANY_RESUME:  false;
+  -- The emulator adds every GRANT, whatever its epoch
+  WRITTEN_ANY_EPOCH:   false;
+
+  -- The rule before epochs: the emulator sends one RESUME for each event
+  -- and adds every GRANT, and the block counts the RESUMEs it is owed,
+  -- restarting the grants only on the last one
+  WRITTEN_OWED_COUNT:  false;
 
   -- Seeded fault: grants leave out the pages held
   MUTANT_IGNORE_HELD:  false;
+
+  -- Seeded fault: the emulator begins no epoch on an ERROR of code 3
+  MUTANT_IGNORE_ERROR: false;
+
+  EPOCH_LAST: LINK_RESETS + CORE_RESETS + 2 * JOINT_RESETS;
+  OWED_LAST:  LINK_RESETS + CORE_RESETS + 2 * JOINT_RESETS + 1;
 
 -- ============================================================
 -- Types
@@ -36,14 +50,17 @@ type
   RequestIndex: 0..REQUEST_COUNT;
   PageCount:    0..PAGE_COUNT;
   GrantCount:   0..2*PAGE_COUNT;
+  Epoch:        0..EPOCH_LAST;
 
   LinkKind:     enum {HAND_REQUEST, HAND_RESPONSE, RESUME};
   PacketKind:   enum {REQUEST, READ_RESPONSE, ACK};
+  NoticeKind:   enum {GRANT_FLIT, ERROR_FLIT};
   GrantState:   enum {WAIT, RUN};
 
   LinkMessage: record
     kind:  LinkKind;
     index: RequestIndex;
+    epoch: Epoch;
   end;
 
   -- Emulator to block, whole messages
@@ -63,7 +80,22 @@ type
     slot:  array [0..FABRIC_DEPTH-1] of Packet;
   end;
 
-  -- Request 0 is a READ of the peer, the others are WRITEs
+  -- GRANT and ERROR flits on their way to the emulator. Neighbouring
+  -- GRANTs of one epoch are summed.
+  Notice: record
+    kind:     NoticeKind;
+    request:  GrantCount;
+    response: GrantCount;
+    epoch:    Epoch;
+  end;
+
+  Notices: record
+    count: 0..NOTICE_DEPTH;
+    slot:  array [0..NOTICE_DEPTH-1] of Notice;
+  end;
+
+  -- Request 0 is a READ of the peer, the others are WRITEs. Packets taken
+  -- after a core reset are discarded and counted in the stale fields.
   Block: record
     handed:           RequestIndex;
     sent:             RequestIndex;
@@ -74,10 +106,13 @@ type
     ack_due:          boolean;
     held_request:     PageCount;
     held_response:    PageCount;
+    stale_request:    PageCount;
+    stale_response:   PageCount;
     granted_request:  GrantCount;
     granted_response: GrantCount;
     state:            GrantState;
-    owed:             0..LINK_RESETS+1;
+    epoch:            Epoch;
+    owed:             0..OWED_LAST;
   end;
 
   Emulator: record
@@ -85,22 +120,22 @@ type
     respond:          0..1;
     credit_request:   GrantCount;
     credit_response:  GrantCount;
-    resumes:          0..LINK_RESETS+1;
-  end;
-
-  -- GRANT flits on their way to the emulator, summed
-  Flying: record
-    request:  GrantCount;
-    response: GrantCount;
+    epoch:            Epoch;
+    resume_due:       boolean;
+    resumes:          0..OWED_LAST;
+    stale_left:       0..STALE_COUNT;
   end;
 
 var
-  block:       array [Side] of Block;
-  emulator:    array [Side] of Emulator;
-  link:        array [Side] of Link;
-  fabric:      array [Side] of Fabric;
-  flying:      array [Side] of Flying;
-  resets_left: 0..LINK_RESETS;
+  block:         array [Side] of Block;
+  emulator:      array [Side] of Emulator;
+  link:          array [Side] of Link;
+  fabric:        array [Side] of Fabric;
+  notices:       array [Side] of Notices;
+  torn_down:     boolean;
+  link_left:     0..LINK_RESETS;
+  core_left:     0..CORE_RESETS;
+  joint_left:    0..JOINT_RESETS;
 
 -- ============================================================
 -- Functions and procedures
@@ -176,10 +211,58 @@ begin
   return total;
 end;
 
-procedure LinkPush(s: Side; kind: LinkKind; index: RequestIndex);
+function ErrorWaiting(s: Side): boolean;
+begin
+  for i: 0..NOTICE_DEPTH-1 do
+    if i < notices[s].count & notices[s].slot[i].kind = ERROR_FLIT then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Whether the emulator adds a GRANT of this epoch while in the given one
+function Accepted(grant: Epoch; present: Epoch): boolean;
+begin
+  return WRITTEN_OWED_COUNT | WRITTEN_ANY_EPOCH | grant = present;
+end;
+
+-- The largest credit count of one class that the emulator reaches while it
+-- reads the notices now on their way
+function Promised(s: Side; request: boolean): GrantCount;
+var credit: 0..8*PAGE_COUNT;
+var most:   0..8*PAGE_COUNT;
+var epoch:  Epoch;
+begin
+  credit := request ? emulator[s].credit_request : emulator[s].credit_response;
+  epoch  := emulator[s].epoch;
+  most   := credit;
+  for i: 0..NOTICE_DEPTH-1 do
+    if i < notices[s].count then
+      if notices[s].slot[i].kind = ERROR_FLIT then
+        credit := 0;
+        if epoch < EPOCH_LAST then
+          epoch := epoch + 1;
+        end;
+      elsif Accepted(notices[s].slot[i].epoch, epoch) then
+        credit := credit + (request ? notices[s].slot[i].request : notices[s].slot[i].response);
+        if credit > most then
+          most := credit;
+        end;
+      end;
+    end;
+  end;
+  if most > 2*PAGE_COUNT then
+    return 2*PAGE_COUNT;
+  end;
+  return most;
+end;
+
+procedure LinkPush(s: Side; kind: LinkKind; index: RequestIndex; epoch: Epoch);
 begin
   link[s].slot[link[s].count].kind  := kind;
   link[s].slot[link[s].count].index := index;
+  link[s].slot[link[s].count].epoch := epoch;
   link[s].count := link[s].count + 1;
 end;
 
@@ -208,12 +291,94 @@ begin
   fabric[s].count := fabric[s].count - 1;
 end;
 
-function Finished(): boolean;
+procedure NoticePop(s: Side);
+begin
+  for i: 0..NOTICE_DEPTH-2 do
+    notices[s].slot[i] := notices[s].slot[i+1];
+  end;
+  undefine notices[s].slot[NOTICE_DEPTH-1];
+  notices[s].count := notices[s].count - 1;
+end;
+
+procedure ErrorPush(s: Side);
+begin
+  notices[s].slot[notices[s].count].kind     := ERROR_FLIT;
+  notices[s].slot[notices[s].count].request  := 0;
+  notices[s].slot[notices[s].count].response := 0;
+  notices[s].slot[notices[s].count].epoch    := 0;
+  notices[s].count := notices[s].count + 1;
+end;
+
+-- A core reset ends every connection. From then on only packets handed
+-- with older credits flow, and the block discards each one that it takes.
+procedure TearDown();
+begin
+  torn_down := true;
+  for s: Side do
+    fabric[s].count := 0;
+    undefine fabric[s].slot;
+    block[s].stale_request  := block[s].stale_request + block[s].held_request;
+    block[s].stale_response := block[s].stale_response + block[s].held_response;
+    block[s].responses      := 0;
+    block[s].reads          := 0;
+    block[s].ack_due        := false;
+    emulator[s].respond := 0;
+    emulator[s].next    := REQUEST_COUNT;
+  end;
+end;
+
+-- The emulator clears its credits and begins a new epoch
+procedure NewEpoch(s: Side);
+begin
+  emulator[s].credit_request  := 0;
+  emulator[s].credit_response := 0;
+  if WRITTEN_OWED_COUNT then
+    emulator[s].resumes := emulator[s].resumes + 1;
+  else
+    emulator[s].epoch      := emulator[s].epoch + 1;
+    emulator[s].resume_due := true;
+  end;
+end;
+
+procedure CoreReset(s: Side);
+begin
+  block[s].held_request     := 0;
+  block[s].held_response    := 0;
+  block[s].stale_request    := 0;
+  block[s].stale_response   := 0;
+  block[s].granted_request  := 0;
+  block[s].granted_response := 0;
+  block[s].state            := WAIT;
+  ErrorPush(s);
+end;
+
+function Settled(): boolean;
 begin
   for s: Side do
-    if block[s].freed != REQUEST_COUNT | emulator[s].respond != 0 |
-       block[s].responses != 0 | block[s].ack_due | fabric[s].count != 0 |
-       LinkPages(s, HAND_REQUEST) + LinkPages(s, HAND_RESPONSE) != 0 then
+    if emulator[s].respond != 0 | block[s].responses != 0 | block[s].ack_due |
+       fabric[s].count != 0 | link[s].count != 0 | notices[s].count != 0 |
+       block[s].stale_request + block[s].stale_response != 0 then
+      return false;
+    end;
+    if !torn_down & block[s].freed != REQUEST_COUNT then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- Settled, with every RESUME sent and read and no grant left to send
+function Quiet(): boolean;
+begin
+  if !Settled() then
+    return false;
+  end;
+  for s: Side do
+    if emulator[s].resume_due | emulator[s].resumes != 0 |
+       (torn_down & emulator[s].stale_left > 0 & emulator[s].credit_request >= LONGEST) |
+       (block[s].state = RUN &
+        (Spare(POOL_REQUEST, block[s].held_request, block[s].granted_request) > 0 |
+         Spare(POOL_RESPONSE, block[s].held_response, block[s].granted_response) > 0)) then
       return false;
     end;
   end;
@@ -224,6 +389,9 @@ end;
 -- Start
 -- ============================================================
 
+-- Both resets have just been released: the emulator is in epoch 0 with its
+-- RESUME unsent, and the ERROR flit of the power-up core reset is not
+-- modelled
 startstate
 begin
   for s: Side do
@@ -236,21 +404,29 @@ begin
     block[s].ack_due          := false;
     block[s].held_request     := 0;
     block[s].held_response    := 0;
+    block[s].stale_request    := 0;
+    block[s].stale_response   := 0;
     block[s].granted_request  := 0;
     block[s].granted_response := 0;
     block[s].state            := WAIT;
+    block[s].epoch            := 0;
     block[s].owed             := 1;
     emulator[s].next            := 0;
     emulator[s].respond         := 0;
     emulator[s].credit_request  := 0;
     emulator[s].credit_response := 0;
-    emulator[s].resumes         := WRITTEN_FIVE_PAGES ? 0 : 1;
-    link[s].count   := 0;
-    fabric[s].count := 0;
-    flying[s].request  := 0;
-    flying[s].response := 0;
+    emulator[s].epoch           := 0;
+    emulator[s].resume_due      := !WRITTEN_FIVE_PAGES & !WRITTEN_OWED_COUNT;
+    emulator[s].resumes         := (WRITTEN_FIVE_PAGES | !WRITTEN_OWED_COUNT) ? 0 : 1;
+    emulator[s].stale_left      := STALE_COUNT;
+    link[s].count    := 0;
+    fabric[s].count  := 0;
+    notices[s].count := 0;
   end;
-  resets_left := LINK_RESETS;
+  torn_down  := false;
+  link_left  := LINK_RESETS;
+  core_left  := CORE_RESETS;
+  joint_left := JOINT_RESETS;
 end;
 
 -- ============================================================
@@ -260,46 +436,84 @@ end;
 ruleset s: Side do
 
   rule "emulator hands a request"
-    emulator[s].next < REQUEST_COUNT & link[s].count < LINK_DEPTH & emulator[s].resumes = 0 &
+    !torn_down & emulator[s].next < REQUEST_COUNT & link[s].count < LINK_DEPTH &
+    !emulator[s].resume_due & emulator[s].resumes = 0 &
     (WRITTEN_FIVE_PAGES | emulator[s].credit_request >= RequestPages(emulator[s].next))
   ==>
   begin
     if !WRITTEN_FIVE_PAGES then
       emulator[s].credit_request := emulator[s].credit_request - RequestPages(emulator[s].next);
     end;
-    LinkPush(s, HAND_REQUEST, emulator[s].next);
+    LinkPush(s, HAND_REQUEST, emulator[s].next, 0);
     emulator[s].next := emulator[s].next + 1;
   end;
 
   rule "emulator hands a READ response"
-    emulator[s].respond > 0 & link[s].count < LINK_DEPTH & emulator[s].resumes = 0 &
+    emulator[s].respond > 0 & link[s].count < LINK_DEPTH &
+    !emulator[s].resume_due & emulator[s].resumes = 0 &
     (WRITTEN_FIVE_PAGES | emulator[s].credit_response >= LONGEST)
   ==>
   begin
     if !WRITTEN_FIVE_PAGES then
       emulator[s].credit_response := emulator[s].credit_response - LONGEST;
     end;
-    LinkPush(s, HAND_RESPONSE, 0);
+    LinkPush(s, HAND_RESPONSE, 0, 0);
     emulator[s].respond := emulator[s].respond - 1;
   end;
 
-  -- One RESUME for each link reset, also when an earlier one is unsent
+  -- After the connections end, the emulator can still spend its credits on
+  -- packets that the block discards
+  rule "emulator hands a packet after a core reset"
+    torn_down & emulator[s].stale_left > 0 & link[s].count < LINK_DEPTH &
+    !emulator[s].resume_due & emulator[s].resumes = 0 &
+    emulator[s].credit_request >= LONGEST
+  ==>
+  begin
+    emulator[s].credit_request := emulator[s].credit_request - LONGEST;
+    LinkPush(s, HAND_REQUEST, 1, 0);
+    emulator[s].stale_left := emulator[s].stale_left - 1;
+  end;
+
   rule "emulator sends RESUME"
+    emulator[s].resume_due & link[s].count < LINK_DEPTH
+  ==>
+  begin
+    LinkPush(s, RESUME, 0, emulator[s].epoch);
+    emulator[s].resume_due := false;
+  end;
+
+  -- One RESUME for each event, also when an earlier one is unsent
+  rule "emulator sends an owed RESUME"
     emulator[s].resumes > 0 & link[s].count < LINK_DEPTH
   ==>
   begin
-    LinkPush(s, RESUME, 0);
+    LinkPush(s, RESUME, 0, 0);
     emulator[s].resumes := emulator[s].resumes - 1;
   end;
 
   rule "GRANT reaches the emulator"
-    flying[s].request + flying[s].response > 0
+    notices[s].count > 0 & notices[s].slot[0].kind = GRANT_FLIT
   ==>
   begin
-    emulator[s].credit_request  := emulator[s].credit_request + flying[s].request;
-    emulator[s].credit_response := emulator[s].credit_response + flying[s].response;
-    flying[s].request  := 0;
-    flying[s].response := 0;
+    if Accepted(notices[s].slot[0].epoch, emulator[s].epoch) then
+      emulator[s].credit_request  := emulator[s].credit_request + notices[s].slot[0].request;
+      emulator[s].credit_response := emulator[s].credit_response + notices[s].slot[0].response;
+    end;
+    NoticePop(s);
+  end;
+
+  -- The ERROR flit of code 3 counts as sent when it leaves the block
+  rule "ERROR of code 3 reaches the emulator"
+    notices[s].count > 0 & notices[s].slot[0].kind = ERROR_FLIT
+  ==>
+  begin
+    NoticePop(s);
+    if !MUTANT_IGNORE_ERROR then
+      NewEpoch(s);
+    end;
+    if WRITTEN_OWED_COUNT & block[s].owed < OWED_LAST then
+      block[s].owed := block[s].owed + 1;
+    end;
   end;
 
 end;
@@ -322,45 +536,82 @@ ruleset s: Side do
     pages := MessagePages(link[s].slot[0]);
     switch link[s].slot[0].kind
     case RESUME:
-      if WRITTEN_ANY_RESUME | block[s].owed <= 1 then
+      if !WRITTEN_OWED_COUNT |
+         (block[s].owed <= 1 & !ErrorWaiting(s)) then
         block[s].granted_request  := 0;
         block[s].granted_response := 0;
         block[s].state            := RUN;
+        block[s].epoch            := link[s].slot[0].epoch;
       end;
       if block[s].owed > 0 then
         block[s].owed := block[s].owed - 1;
       end;
     case HAND_REQUEST:
-      assert link[s].slot[0].index = block[s].handed "requests taken in order";
+      if torn_down then
+        block[s].stale_request := block[s].stale_request + pages;
+      else
+        assert link[s].slot[0].index = block[s].handed "requests taken in order";
+        block[s].handed := block[s].handed + 1;
+      end;
       block[s].held_request    := block[s].held_request + pages;
       block[s].granted_request := block[s].granted_request - Smaller(block[s].granted_request, pages);
-      block[s].handed          := block[s].handed + 1;
     case HAND_RESPONSE:
+      if torn_down then
+        block[s].stale_response := block[s].stale_response + pages;
+      else
+        block[s].responses := block[s].responses + 1;
+      end;
       block[s].held_response    := block[s].held_response + pages;
       block[s].granted_response := block[s].granted_response - Smaller(block[s].granted_response, pages);
-      block[s].responses        := block[s].responses + 1;
     end;
     LinkPop(s);
+  end;
+
+  rule "block discards a packet"
+    block[s].stale_request + block[s].stale_response > 0
+  ==>
+  begin
+    if block[s].stale_request > 0 then
+      block[s].held_request  := block[s].held_request - 1;
+      block[s].stale_request := block[s].stale_request - 1;
+    else
+      block[s].held_response  := block[s].held_response - 1;
+      block[s].stale_response := block[s].stale_response - 1;
+    end;
   end;
 
   rule "block grants"
     !WRITTEN_FIVE_PAGES & block[s].state = RUN &
     (Spare(POOL_REQUEST, block[s].held_request, block[s].granted_request) > 0 |
-     Spare(POOL_RESPONSE, block[s].held_response, block[s].granted_response) > 0)
+     Spare(POOL_RESPONSE, block[s].held_response, block[s].granted_response) > 0) &
+    (notices[s].count < NOTICE_DEPTH |
+     (notices[s].slot[NOTICE_DEPTH-1].kind = GRANT_FLIT &
+      notices[s].slot[NOTICE_DEPTH-1].epoch = block[s].epoch))
   ==>
   var request: GrantCount;
   var response: GrantCount;
+  var last: 0..NOTICE_DEPTH;
   begin
     request  := Spare(POOL_REQUEST, block[s].held_request, block[s].granted_request);
     response := Spare(POOL_RESPONSE, block[s].held_response, block[s].granted_response);
     block[s].granted_request  := block[s].granted_request + request;
     block[s].granted_response := block[s].granted_response + response;
-    flying[s].request  := flying[s].request + request;
-    flying[s].response := flying[s].response + response;
+    last := notices[s].count;
+    if last > 0 & notices[s].slot[last-1].kind = GRANT_FLIT &
+       notices[s].slot[last-1].epoch = block[s].epoch then
+      notices[s].slot[last-1].request  := notices[s].slot[last-1].request + request;
+      notices[s].slot[last-1].response := notices[s].slot[last-1].response + response;
+    else
+      notices[s].slot[last].kind     := GRANT_FLIT;
+      notices[s].slot[last].request  := request;
+      notices[s].slot[last].response := response;
+      notices[s].slot[last].epoch    := block[s].epoch;
+      notices[s].count := last + 1;
+    end;
   end;
 
   rule "block sends a request"
-    block[s].sent < block[s].handed & fabric[s].count < FABRIC_DEPTH
+    block[s].sent < block[s].handed & fabric[s].count < FABRIC_DEPTH & !torn_down
   ==>
   begin
     FabricPush(s, REQUEST, block[s].sent);
@@ -425,29 +676,75 @@ ruleset s: Side do
 end;
 
 -- ============================================================
--- Link reset of adapter 0
+-- Resets of adapter 0
 -- ============================================================
 
--- Whole messages in the FIFO are kept and GRANTs not yet sent are lost.
--- The block keeps its held and granted counts and waits for the RESUME.
+-- Whole messages in the FIFO are kept. GRANTs not yet sent are lost and an
+-- ERROR of code 3 is sent again. The block keeps its held and granted
+-- counts and waits for a RESUME.
 rule "link reset"
-  !WRITTEN_FIVE_PAGES & resets_left > 0
+  !WRITTEN_FIVE_PAGES & link_left > 0
 ==>
 begin
-  resets_left := resets_left - 1;
-  emulator[0].credit_request  := 0;
-  emulator[0].credit_response := 0;
-  emulator[0].resumes         := emulator[0].resumes + 1;
-  flying[0].request  := 0;
-  flying[0].response := 0;
+  link_left := link_left - 1;
+  NewEpoch(0);
+  if ErrorWaiting(0) then
+    notices[0].count := 0;
+    undefine notices[0].slot;
+    ErrorPush(0);
+  else
+    notices[0].count := 0;
+    undefine notices[0].slot;
+  end;
   block[0].state := WAIT;
-  block[0].owed  := block[0].owed + 1;
+  if WRITTEN_OWED_COUNT & block[0].owed < OWED_LAST then
+    block[0].owed := block[0].owed + 1;
+  end;
 end;
 
--- The finished state keeps one rule enabled, so that only a stuck state
+-- The core side reads and drops the whole FIFO, RESUMEs included, and the
+-- block sends an ERROR of code 3
+rule "core reset"
+  !WRITTEN_FIVE_PAGES & core_left > 0 & notices[0].count < NOTICE_DEPTH
+==>
+begin
+  core_left := core_left - 1;
+  if !torn_down then
+    TearDown();
+  end;
+  for i: 0..LINK_DEPTH-1 do
+    if i < link[0].count & link[0].slot[i].kind = RESUME & block[0].owed > 0 then
+      block[0].owed := block[0].owed - 1;
+    end;
+  end;
+  link[0].count := 0;
+  undefine link[0].slot;
+  CoreReset(0);
+end;
+
+-- Both FIFOs are emptied, and the ERROR of code 3 is the only flit left
+-- toward the emulator
+rule "core and link reset together"
+  !WRITTEN_FIVE_PAGES & joint_left > 0
+==>
+begin
+  joint_left := joint_left - 1;
+  if !torn_down then
+    TearDown();
+  end;
+  NewEpoch(0);
+  link[0].count := 0;
+  undefine link[0].slot;
+  notices[0].count := 0;
+  undefine notices[0].slot;
+  CoreReset(0);
+  block[0].owed := 1;
+end;
+
+-- The settled state keeps one rule enabled, so that only a stuck state
 -- counts as a deadlock
 rule "every request answered"
-  Finished()
+  Settled()
 ==>
 begin
 end;
@@ -457,6 +754,7 @@ end;
 -- ============================================================
 
 invariant "held pages match the requests and responses"
+  torn_down |
   forall s: Side do
     block[s].held_request = RequestsHeld(s) &
     block[s].held_response = LONGEST * block[s].responses
@@ -466,10 +764,8 @@ invariant "held pages match the requests and responses"
 invariant "promised pages within the pools"
   WRITTEN_FIVE_PAGES |
   forall s: Side do
-    block[s].held_request + LinkPages(s, HAND_REQUEST) + flying[s].request +
-      emulator[s].credit_request <= POOL_REQUEST &
-    block[s].held_response + LinkPages(s, HAND_RESPONSE) + flying[s].response +
-      emulator[s].credit_response <= POOL_RESPONSE
+    block[s].held_request + LinkPages(s, HAND_REQUEST) + Promised(s, true) <= POOL_REQUEST &
+    block[s].held_response + LinkPages(s, HAND_RESPONSE) + Promised(s, false) <= POOL_RESPONSE
   end;
 
 invariant "block held and granted within the pools"
@@ -483,4 +779,12 @@ invariant "no packet waits at the link head for pages"
   WRITTEN_FIVE_PAGES |
   forall s: Side do
     link[s].count = 0 | FreePages(s) >= MessagePages(link[s].slot[0])
+  end;
+
+-- Once nothing moves, the emulator holds both pools in its present epoch
+invariant "grants restart after every reset"
+  WRITTEN_FIVE_PAGES | !Quiet() | MUTANT_IGNORE_HELD |
+  forall s: Side do
+    emulator[s].credit_request + block[s].held_request = POOL_REQUEST &
+    emulator[s].credit_response + block[s].held_response = POOL_RESPONSE
   end;

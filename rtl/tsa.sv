@@ -221,6 +221,7 @@ module tsa
   logic [1:0]         from_link_kind;
   logic [2:0]         from_link_pages;
   logic               link_resume;
+  logic [7:0]         link_resume_epoch;
   logic [6:0]         sent_end_report;
 
   logic [15:0]        cfg_timebase_hi;
@@ -289,6 +290,7 @@ module tsa
     .from_link_kind     (from_link_kind),
     .from_link_pages    (from_link_pages),
     .link_resume        (link_resume),
+    .link_resume_epoch  (link_resume_epoch),
     .cfg_timebase_hi    (cfg_timebase_hi),
     .cfg_timebase_lo    (cfg_timebase_lo),
     .cfg_retry_delay    (cfg_retry_delay),
@@ -373,30 +375,31 @@ module tsa
   // ============================================================
 
   tsa_emu_bridge u_emu_bridge (
-    .clk_core        (clk_core),
-    .core_reset      (core_reset),
-    .link_reset_core (link_reset_core),
-    .clk_link        (clk_link),
-    .link_reset      (link_reset),
-    .to_link_valid   (to_link_valid),
-    .to_link_ready   (to_link_ready),
-    .to_link_data    (to_link_data),
-    .to_link_two     (to_link_two),
-    .to_link_end     (to_link_end),
-    .from_link_valid (from_link_valid),
-    .from_link_ready (from_link_ready),
-    .from_link_data  (from_link_data),
-    .from_link_two   (from_link_two),
-    .from_link_kind  (from_link_kind),
-    .from_link_pages (from_link_pages),
-    .link_resume     (link_resume),
-    .sent_end_report (sent_end_report),
-    .emu_rx_data     (emu_rx_data),
-    .emu_rx_valid    (emu_rx_valid),
-    .emu_rx_credit   (emu_rx_credit),
-    .emu_tx_data     (emu_tx_data),
-    .emu_tx_valid    (emu_tx_valid),
-    .emu_tx_credit   (emu_tx_credit)
+    .clk_core          (clk_core),
+    .core_reset        (core_reset),
+    .link_reset_core   (link_reset_core),
+    .clk_link          (clk_link),
+    .link_reset        (link_reset),
+    .to_link_valid     (to_link_valid),
+    .to_link_ready     (to_link_ready),
+    .to_link_data      (to_link_data),
+    .to_link_two       (to_link_two),
+    .to_link_end       (to_link_end),
+    .from_link_valid   (from_link_valid),
+    .from_link_ready   (from_link_ready),
+    .from_link_data    (from_link_data),
+    .from_link_two     (from_link_two),
+    .from_link_kind    (from_link_kind),
+    .from_link_pages   (from_link_pages),
+    .link_resume       (link_resume),
+    .link_resume_epoch (link_resume_epoch),
+    .sent_end_report   (sent_end_report),
+    .emu_rx_data       (emu_rx_data),
+    .emu_rx_valid      (emu_rx_valid),
+    .emu_rx_credit     (emu_rx_credit),
+    .emu_tx_data       (emu_tx_data),
+    .emu_tx_valid      (emu_tx_valid),
+    .emu_tx_credit     (emu_tx_credit)
   );
 
   // ============================================================

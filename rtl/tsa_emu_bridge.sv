@@ -27,6 +27,7 @@ module tsa_emu_bridge
   output logic [1:0]   from_link_kind,
   output logic [2:0]   from_link_pages,
   output logic         link_resume,
+  output logic [7:0]   link_resume_epoch,
   output logic [6:0]   sent_end_report,
 
   // Emulator side
@@ -782,44 +783,23 @@ module tsa_emu_bridge
   // RESUME flits from the emulator
   // ============================================================
 
-  // The emulator sends one RESUME for each link reset and one for each
-  // ERROR of code 3 sent, and RESUMEs written before a reset stay in the
-  // FIFO. Only the one that answers the newest of these events restarts the
-  // page grants; an older one would let grants sent before the emulator
-  // cleared its counts add to those sent after. The count is kept through
-  // a core reset, which reads and drops flits, and set when both resets meet.
+  // A RESUME carries the emulator's epoch in bits 7:0. One read while the
+  // core is in reset is dropped with every other flit.
   logic         resume_read;
-  logic         resume_link_new;
-  logic         resume_announce_new;
-  logic         resume_announce_pending;
-  logic [7:0]   resume_owed_q;
-  logic [7:0]   resume_owed_added;
-  logic [1:0]   resume_announce_seen_q;
-  logic         resume_link_seen_q;
 
-  assign resume_read             = rx_pop && rx_position == AT_CONTROL && rx_flit_type == FLIT_RESUME;
-  assign resume_link_new         = link_reset_core && !resume_link_seen_q;
-  assign resume_announce_new     = tx_announce_sent_core != resume_announce_seen_q;
-  assign resume_announce_pending = tx_announce || tx_announce_written != resume_announce_seen_q;
-  assign resume_owed_added       = resume_owed_q + 8'(resume_link_new) + 8'(resume_announce_new);
-
-  always_ff @(posedge clk_core) begin
-    resume_link_seen_q     <= link_reset_core;
-    resume_announce_seen_q <= tx_announce_sent_core;
-    if (tx_flush_now) begin
-      resume_owed_q <= 8'd1;
-    end else if (resume_read && resume_owed_added != 8'd0) begin
-      resume_owed_q <= resume_owed_added - 8'd1;
-    end else begin
-      resume_owed_q <= resume_owed_added;
-    end
-  end
+  assign resume_read = rx_pop && rx_position == AT_CONTROL && rx_flit_type == FLIT_RESUME;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       link_resume <= 1'b0;
     end else begin
-      link_resume <= resume_read && !resume_announce_pending && resume_owed_q <= 8'd1;
+      link_resume <= resume_read;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (resume_read) begin
+      link_resume_epoch <= rx_flit[7:0];
     end
   end
 

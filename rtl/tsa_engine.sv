@@ -64,6 +64,7 @@ module tsa_engine
   input  logic [1:0]              from_link_kind,
   input  logic [2:0]              from_link_pages,
   input  logic                    link_resume,
+  input  logic [7:0]              link_resume_epoch,
 
   // Registers
   input  logic [15:0]             cfg_timebase_hi,
@@ -268,6 +269,7 @@ module tsa_engine
   logic                    grant_valid;
   logic [6:0]              grant_request;
   logic [6:0]              grant_response;
+  logic [7:0]              grant_epoch;
   logic                    grant_taken;
 
   tsa_staging u_staging (
@@ -310,6 +312,7 @@ module tsa_engine
     .from_link_kind            (from_link_kind),
     .from_link_pages           (from_link_pages),
     .link_resume               (link_resume),
+    .link_resume_epoch         (link_resume_epoch),
     .link_event_valid          (link_event_valid),
     .link_event_flit           (link_event_flit),
     .link_event_taken          (link_event_taken),
@@ -365,6 +368,7 @@ module tsa_engine
     .grant_valid               (grant_valid),
     .grant_request             (grant_request),
     .grant_response            (grant_response),
+    .grant_epoch               (grant_epoch),
     .grant_taken               (grant_taken),
     .events                    (staging_events)
   );
@@ -416,6 +420,7 @@ module tsa_engine
     .grant_valid          (grant_valid),
     .grant_request        (grant_request),
     .grant_response       (grant_response),
+    .grant_epoch          (grant_epoch),
     .grant_taken          (grant_taken),
     .events               (reissue_events)
   );

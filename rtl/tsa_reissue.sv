@@ -57,6 +57,7 @@ module tsa_reissue
   input  logic                    grant_valid,
   input  logic [6:0]              grant_request,
   input  logic [6:0]              grant_response,
+  input  logic [7:0]              grant_epoch,
   output logic                    grant_taken,
 
   output logic [COUNT_EVENTS-1:0] events
@@ -141,6 +142,7 @@ module tsa_reissue
   logic         notice_grant_q;
   logic [6:0]   grant_request_q;
   logic [6:0]   grant_response_q;
+  logic [7:0]   grant_epoch_q;
 
   // Record line of the packet at the head of the ring
   logic [10:0]  record_length_q;
@@ -231,6 +233,7 @@ module tsa_reissue
     if (grant_taken) begin
       grant_request_q  <= grant_request;
       grant_response_q <= grant_response;
+      grant_epoch_q    <= grant_epoch;
     end
   end
 
@@ -418,6 +421,7 @@ module tsa_reissue
     notice_flit = '0;
     if (notice_grant_q) begin
       notice_flit[127:124] = FLIT_GRANT;
+      notice_flit[23:16]   = grant_epoch_q;
       notice_flit[14:8]    = grant_response_q;
       notice_flit[6:0]     = grant_request_q;
     end else if (notice_cnp_q) begin

@@ -55,6 +55,7 @@ module tsa_staging
   input  logic [1:0]              from_link_kind,
   input  logic [2:0]              from_link_pages,
   input  logic                    link_resume,
+  input  logic [7:0]              link_resume_epoch,
   output logic                    link_event_valid,
   output logic [127:0]            link_event_flit,
   input  logic                    link_event_taken,
@@ -120,6 +121,7 @@ module tsa_staging
   output logic                    grant_valid,
   output logic [6:0]              grant_request,
   output logic [6:0]              grant_response,
+  output logic [7:0]              grant_epoch,
   input  logic                    grant_taken,
 
   output logic [COUNT_EVENTS-1:0] events
@@ -706,6 +708,7 @@ module tsa_staging
   logic [7:0]              spare_response;
   logic                    grant_run_q;
   logic                    grant_settle_q;
+  logic [7:0]              grant_epoch_q;
   logic                    take_response;
   logic                    take_request;
   logic [2:0]              take_pages;
@@ -745,15 +748,14 @@ module tsa_staging
     end
   end
 
-  // A RESUME clears the grants, and a grant taken in its cycle is counted
-  // after it, because its flit leaves after the emulator cleared its counts
+  // A RESUME clears the grants and starts its epoch
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_request_q  <= '0;
       granted_response_q <= '0;
     end else if (link_resume) begin
-      granted_request_q  <= grant_taken ? grantable_request_q : 7'd0;
-      granted_response_q <= grant_taken ? grantable_response_q : 7'd0;
+      granted_request_q  <= '0;
+      granted_response_q <= '0;
     end else begin
       granted_request_q  <= granted_request_q -
                             (take_request ? used_request : 7'd0) +
@@ -789,10 +791,20 @@ module tsa_staging
     end
   end
 
-  assign grant_valid    = grant_run_q && !grant_settle_q && !link_reset &&
+  always_ff @(posedge clk) begin
+    if (reset)
+      grant_epoch_q <= '0;
+    else if (link_resume)
+      grant_epoch_q <= link_resume_epoch;
+  end
+
+  // No grant is taken in the RESUME cycle, since it would carry the old epoch
+  // and be dropped by the emulator while counted here
+  assign grant_valid    = grant_run_q && !grant_settle_q && !link_reset && !link_resume &&
                           (grantable_request_q != 7'd0 || grantable_response_q != 7'd0);
   assign grant_request  = grantable_request_q;
   assign grant_response = grantable_response_q;
+  assign grant_epoch    = grant_epoch_q;
 
   // ============================================================
   // Chain walker
