@@ -66,19 +66,31 @@ returns its first credit at edge 2, or at edge 1 where a case asks for it.
 The emulator also keeps the two page-credit counts of the transmit page
 grants (interface specification, Section 5), one for the request class and
 one for the response class (READ responses). Both are zero after a link
-reset, and each GRANT flit adds its two counts. A packet is started only when
-the count of its class holds its pages, min(5, max(1, ceil(LENGTH / 256))),
-and the pages are taken from the count at its PACKET flit. A request that
-waits for pages holds back the requests and control messages behind it, but
-READ responses and COMPLETION flits pass it. After each link reset and on
-each ERROR notice of code 3 the emulator sets both counts to zero and sends
-one RESUME ahead of any PACKET flit, so it sends two at power-up. A packet
-not yet begun when the ERROR notice arrives waits for the new credits. When a
-case asks for stale packets, the emulator keeps its queue through a core
-reset and hands it after the release on its old credits until the ERROR
-notice arrives. Otherwise it drops the packets still queued at a core reset,
-as before. A case can also have the emulator hold back the rest of a packet
-after a given number of its flits, so that a link reset cuts it.
+reset, and a GRANT flit adds its two counts when it carries the emulator's
+present grant epoch. A packet is started only when the count of its class
+holds its pages, min(5, max(1, ceil(LENGTH / 256))), and the pages are taken
+from the count at its PACKET flit. A request that waits for pages holds back
+the requests and control messages behind it, but READ responses and
+COMPLETION flits pass it.
+
+The emulator numbers its grant epochs with an 8-bit counter. After each link
+reset, on each ERROR notice of code 3, and between messages where a case asks
+for it, the emulator sets both counts to zero, increments the epoch and sends
+a RESUME that carries the new epoch in bits 7:0 ahead of any further PACKET
+flit. Power-up counts as a link reset and a core reset, so the emulator
+starts at epoch 1 and sends RESUMEs of epochs 1 and 2. A GRANT whose epoch
+(bits 23:16) is not the present one is dropped, and the number dropped is
+printed at the end of every run. By default each epoch gets its own RESUME. A
+case can instead have the epochs that wait together covered by one RESUME of
+the newest, and can set a least spacing in clk_emu cycles between two
+RESUMEs, during which the emulator starts nothing else. A RESUME that a link
+reset finds not yet sent is replaced by the RESUME of the link reset's own
+epoch. A packet not yet begun when the ERROR notice arrives waits for the new
+credits. When a case asks for stale packets, the emulator keeps its queue
+through a core reset and hands it after the release on its old credits until
+the ERROR notice arrives. Otherwise it drops the packets still queued at a
+core reset, as before. A case can also have the emulator hold back the rest
+of a packet after a given number of its flits, so that a link reset cuts it.
 
 Run the testbench from the repository root with Verilator::
 
@@ -192,12 +204,14 @@ they stood when those results were taken.
                            is placed at 27 offsets against the sweep's read of its deadline.
    +test=deadlock          The block's side of two adapters whose request credits are used     SR-04, LR-05,
                            up while each holds its ACKs behind a READ. Then the page grants:   Section 15
-                           request credits used up by 5-page WRITEs to a silent peer while
+                           request credits used up by 5-page WRITEs to a silent peer while     Section 18
                            twelve 5-page READ responses pass, rst_emu_n while credits flow
                            both ways, rst_emu_n that cuts a packet from the emulator after
-                           the block has counted its pages, and rst_core_n alone with stale
-                           packets handed before the ERROR notice. Credits back to 54 and
-                           10 after each case.
+                           the block has counted its pages, rst_core_n alone with stale
+                           packets handed before the ERROR notice, a new grant epoch while
+                           GRANTs of the old one wait in the block's FIFO, and the joint
+                           reset of Section 18.1 in six variants. Credits back to 54 and 10
+                           after each case.
    ======================  ==================================================================  ==============
 
 The 64-page burst holds mac_tx_tready low and hands ten 5-page WRITEs and one
@@ -373,14 +387,17 @@ the order or timing free.
                                 probe's last beat, on a transmit side that is otherwise idle.
    Response order               ACKs, NAKs and read responses of one QP leave in PSN order. The
                                 answer to a repeated READ starts again at the READ's first PSN.
-   Page grants                  A GRANT flit has zeros outside bits 6:0 and 14:8 and grants at
-                                least one page. After each GRANT the emulator's counts are at most
-                                54 and 10, and the first GRANT after power-up carries exactly 54
-                                and 10. No GRANT arrives between a reset and the emulator's
-                                RESUME. A count plus the pages that the testbench takes the block
-                                to hold may exceed its pool only until 100 more flits have
-                                arrived, and never at a quiet point. The block must never send a
-                                RESUME.
+   Page grants                  A GRANT flit has zeros outside bits 6:0, 14:8 and 23:16 and grants
+                                at least one page. Its epoch must be one that a RESUME has carried,
+                                and after a link reset one whose RESUME the emulator sent after the
+                                reset or whose credit had not come back by the reset.
+                                After each GRANT of the present epoch the emulator's counts are at
+                                most 54 and 10, and the first one added after power-up carries
+                                exactly 54 and 10. No GRANT arrives after a reset's credits are
+                                cleared and before the emulator's first RESUME that follows. A
+                                count plus the pages that the testbench takes the block to hold
+                                may exceed its pool only until 100 more flits have arrived, and
+                                never at a quiet point. The block must never send a RESUME.
    Held responses               No ACK, NAK or RNR NAK of a QP with a PSN at or past an accepted
                                 READ may leave before that READ's last response has left, a
                                 repeated READ counting as a READ of its own. A held response
@@ -1379,6 +1396,16 @@ retry delay is the reset value unless the case names another.
                                         them may leave. The credits must come back to 54 and 10. After
                                         a set-up, QPs 124 and 125 must send twelve WRITEs and QP 126
                                         must take twelve SENDs from the fabric.
+   New epoch with       128 writer,     The emulator withholds its credits to the block while QP 129
+   GRANTs in the FIFO   129 receiver    takes a 1,024-byte WRITE from the fabric, whose 66 flits outlast
+   (+test=deadlock)                     the block's 64 credits. Four 1,024-byte WRITEs are then handed
+                                        on QP 128 and acknowledged, so that their GRANTs queue behind
+                                        the delivery. 3,000 cycles later the emulator begins a new epoch
+                                        between messages and sends its RESUME, and 500 cycles after that
+                                        the credits are released. At least one GRANT of the old epoch
+                                        must be dropped, and the credits must read 54 and 10.
+   Joint reset          130 to 135      Section 18.1, one QP for each of six variants.
+   (+test=deadlock)
    Deadlock             110             Section 3 (SR-04).
    (+test=deadlock)
    Transmit window      28 and 29,      Eight 1,024-byte WRITEs and the two responses of a 2,048-byte
@@ -1514,7 +1541,7 @@ the credits' return to exactly 54 and 10 shows that the RESUME took them
 back. Only one stale packet reached the block between the core reset and its
 ERROR notice, because the notice arrived about 90 ns after the release. A
 RESUME that waits in the FIFO across a second reset, which the interface
-specification's count of owed RESUMEs covers, is reached only where the
+specification's count of owed RESUMEs covered, is reached only where the
 existing reset runs happen to place one. Two blocks with two emulators are
 not simulated.
 
@@ -1817,3 +1844,165 @@ the record check of u_record_low, which found a word of random start data
 written at address 80. The draw was the same in both runs, and mutant 24 was
 replaced as proved equivalent in both. Mutants 3, 5 and 12 survive over all
 modules, and 93, 103, 106 and 107 in control logic, as in so1.
+
+18 Grant epochs
+===============
+
+The RTL with numbered grant epochs replaces the block's count of owed RESUMEs
+by the epoch numbers of the interface specification (Section 5.1). The
+emulator model follows it as Section 1 describes, and its earlier rule of
+dropping every GRANT while a RESUME is owed is removed. Two cases were added
+to +test=deadlock after the core reset with stale packets, so the bench keeps
+its 11 runs. The first begins a new epoch while GRANTs of the old one wait in
+the block's FIFO (Table 20). The second is the joint reset below.
+
+18.1 Joint reset
+----------------
+
+The joint reset is the sequence of finding GR-01 in the tsa design review
+(Table 5). The emulator hands a 1,024-byte WRITE and holds back the rest of
+it after 10 of its 71 flits. rst_core_n is asserted alone, and its ERROR
+notice of code 3 arrives while the packet is held, so the RESUME of the epoch
+that the notice begins waits behind the packet. 2,000 cycles later rst_core_n
+and rst_emu_n fall in the same time step. The core is released after 30 ns
+and the link after 600 ns. The emulator drops the held packet, whose QP the
+core reset clears, and the link reset begins a second epoch before the first
+RESUME is sent. After the link release the ERROR notice of the joint reset
+begins a third. The phase fails when no packet is held or no RESUME waits at
+the joint reset. The edge-260 probe of the core reset and the checks of the
+first credit and first flit after the link release are made as for each reset
+alone, and the credits must read exactly 54 and 10 at the quiet point that
+follows.
+
+Table 32 lists the six variants. In the first three one RESUME covers the
+epochs of the first ERROR notice and of the link reset, and in the last three
+each epoch gets its own. The spacing is the least number of clk_emu cycles
+from one RESUME to the next. The epochs and the GRANT flits are those of the
+run of Section 18.2.
+
+.. table:: Table 32. Variants of the joint reset
+
+   ===  ==============  ========  ===============  =================================================
+   QP   First two       Spacing   RESUME epochs    GRANT flits of 54 and 10 pages
+        epochs
+   ===  ==============  ========  ===============  =================================================
+   130  one RESUME      0         11, 12           epoch 11 dropped, epoch 12 added
+   131  one RESUME      8         14, 15           epoch 14 dropped, epoch 15 added
+   132  one RESUME      16        17, 18           epoch 17 dropped, epoch 18 added
+   133  one each        0         19, 20, 21       epochs 19 and 20 dropped, epoch 21 added
+   134  one each        8         22, 23, 24       epochs 22 and 23 dropped, epoch 24 added
+   135  one each        16        25, 26, 27       epochs 25 and 26 dropped, epoch 27 added
+   ===  ==============  ========  ===============  =================================================
+
+18.2 Results on the RTL with numbered grant epochs
+--------------------------------------------------
+
+Table 33 gives the result of every run on the RTL with numbered grant epochs,
+which changes the bridge, engine, staging, reissue and top-level files of
+commit 2e9311c and was not yet committed when these runs were made. The
+testbench and programs are those of this section, built by Verilator 5.046
+at -O1 on two build threads. The runs were made two at a time, one thread
+each, and the wall times are the simulator's own. The eleven runs took
+18.8 s of wall time together, and the longest run took 3.69 s. The machine
+was shared with other jobs, and an earlier run on the same RTL, before the
+last change to the joint-reset phase check, took 15.1 s.
+
+.. table:: Table 33. Results on the RTL with numbered grant epochs
+
+   ======================  ======  =========  ==========  ======================================================
+   Run                     Result  Wall time  Simulated   Notes
+   ======================  ======  =========  ==========  ======================================================
+   +test=workload          pass    2.46 s     114 us      74 GRANT flits.
+   +test=errors            pass    0.51 s     31 us
+   +test=reads             pass    2.43 s     145 us      615 GRANT flits.
+   +test=replay            pass    1.48 s     91 us
+   +test=ack_request       pass    0.76 s     38 us
+   +test=ordering          pass    0.72 s     42 us
+   +test=registers         pass    0.16 s     8 us
+   +test=resets            pass    3.56 s     154 us      110 RESUME flits.
+   +test=clock_switch      pass    0.46 s     28 us
+   +test=tx_windows        pass    3.69 s     217 us
+   +test=deadlock          pass    1.58 s     87 us       231 GRANT flits, 18 of them dropped, and 24 RESUME
+                                                          flits. 8 GRANTs of the old epoch dropped in the new
+                                                          epoch case.
+   ======================  ======  =========  ==========  ======================================================
+
+In every run the emulator sends RESUMEs of epochs 1 and 2 at power-up, the
+block answers each with a GRANT of 54 and 10 pages, and the first is dropped.
+
+18.3 Runs against wrong inputs
+------------------------------
+
+The testbench of this section was built against the RTL of commit 2e9311c,
+which restarts the grants by its count of owed RESUMEs and sends GRANT flits
+without an epoch. Every run failed at 133.6 ns with "GRANT of 54 and 10 pages
+carries epoch 0, which no RESUME has carried", and the emulator then waited
+for credits that never came. +test=deadlock reported "QP 110 read response 1
+not sent within 2000 cycles" and ended after three quiet points were missed
+at 569 us, before its grant cases were reached. The joint reset therefore
+cannot be shown to fail on that RTL alone, because no run gets past
+power-up.
+
+The cases were also run against changed copies, made in the build folder and
+not kept. Table 34 gives the first failure of +test=deadlock, and of
++test=resets where it was run.
+
+.. table:: Table 34. Epoch cases against changed copies
+
+   ==========================================  ====================================================
+   Copy                                        Result
+   ==========================================  ====================================================
+   RTL with epochs, but restarted by the       deadlock passes, with 223 GRANT flits of which 10
+   owed count of commit 2e9311c                were dropped. Section 18.4.
+   Testbench whose emulator adds every         "request page credits reach 108 after a GRANT, over
+   GRANT                                       the pool of 54" at 133.6 ns (power-up)
+   The same, adding every GRANT from 56 us     "request page credits reach 74" at 57,273.6 ns in
+                                               the new epoch case
+   The same, adding every GRANT from 60 us     "request page credits reach 108" and "response page
+                                               credits reach 20" at 61,143.6 ns, in the first
+                                               variant of the joint reset
+   Program without the withheld credits of     "0 GRANT flits of an earlier epoch dropped since the
+   the new epoch case                          epoch step, expected at least 1"
+   Program without the held packet of the      "joint reset without a held packet and a waiting
+   joint reset                                 RESUME (held 0, RESUMEs waiting 0, core in reset
+                                               0)", once for each variant
+   RTL with epochs, granted counts kept at a   deadlock: "QP 110 read response 1 not sent within
+   RESUME                                      2000 cycles". resets: "QP 66 request PSN 0x804201
+                                               not sent within 20000 cycles".
+   RTL with epochs, grants running after       "GRANT of 54 and 10 pages carries epoch 0, which no
+   rst_core_n without a RESUME                 RESUME has carried" at 98.6 ns in both runs
+   RTL with epochs, grants not stopped by      deadlock: "GRANT of 3 and 0 pages carries epoch 2,
+   rst_emu_n                                   whose RESUME was read before the last link reset"
+                                               at 32,638.6 ns. resets: the same for epoch 6.
+   RTL with epochs, a GRANT taken in the       deadlock and resets pass. Section 18.4.
+   cycle of a RESUME
+   ==========================================  ====================================================
+
+The copy whose grants are not stopped by rst_emu_n passed both runs until the
+check of epochs after a link reset was added. That check counts a RESUME as
+read by the block once its link credit has come back, and accepts after a
+link reset only the epochs of RESUMEs sent after the reset or whose credit had
+not come back by then.
+
+18.4 Limits of the epoch cases
+------------------------------
+
+With GRANT flits that carry epochs, the owed count of commit 2e9311c does no
+harm in these cases. Its copy above drops the earlier RESUMEs of the joint
+reset and restarts the grants on the newest, and the emulator adds the
+GRANTs of that epoch only. The over-grant of GR-01 is reproduced here only by
+an emulator that adds every GRANT. The copy that takes a GRANT in the cycle
+of a RESUME survives. Its GRANT carries the old epoch and is dropped by the
+emulator, and the RESUME clears the block's granted counts in the same
+cycle, so by reading of the staging unit the only effect is one more dropped
+flit. This was reasoned and not proved, and the dropped counts of both runs
+equalled those of the unchanged RTL, so the cycle was not shown to be
+reached.
+
+The epochs do not wrap in any run. The most is 110 RESUMEs in +test=resets,
+so a GRANT of an epoch 256 older is never seen. The joint reset is run at one
+placing only, with the core released after 30 ns and the link after 600 ns,
+and the RESUME spacings are 0, 8 and 16 clk_emu cycles. The check of epochs
+after a link reset assumes that the block returns a link credit only after
+its core side has read the flit. A RESUME read after a core reset from
+before it, which the block drops, is not placed by any case.

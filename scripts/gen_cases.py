@@ -43,6 +43,7 @@ SET_DISCARD_HELD = 10
 SET_CREDIT_LIMIT = 11
 SET_STALE_PACKETS = 12
 SET_CUT_FLITS = 13
+SET_RESUME_MODE = 14
 SET_LAST_HOLD = 21
 
 PHASE_TX_MEASURE = 1
@@ -73,6 +74,9 @@ PHASE_GRANT_WAIT = 25
 PHASE_LINK_CUT = 26
 PHASE_REPLAY_RELEASE = 31
 PHASE_TX_DONE = 32
+PHASE_JOINT_RESET = 33
+PHASE_EPOCH_STEP = 34
+PHASE_GRANTS_DROPPED = 35
 
 MODE_NORMAL = 0
 MODE_ACKREQ_ONLY = 1
@@ -3081,6 +3085,54 @@ def cut_packet_grants(p, writer, reader, probe_qpn):
     p.read_qp(probe_qpn)
 
 
+def joint_reset_grants(p, writer, spacing, merged):
+    """rst_core_n alone while the emulator holds back a 1,024-byte WRITE
+    after 10 flits, so the RESUME that answers the ERROR notice of code 3
+    waits behind it. rst_core_n and rst_emu_n then fall together, the core
+    is released after 30 ns and the link after 600 ns. The emulator spaces
+    its RESUMEs by the given clk_emu cycles and covers the epochs that wait
+    together by one RESUME or by one each."""
+    p.mark()
+    setup_many(p, [writer])
+    p.set(SET_RESUME_MODE, (spacing << 8) | int(merged))
+    p.set(SET_CUT_FLITS, 10)
+    p.hand(writer, m.WRITE_ONLY, 1024)
+    p.wait(500)
+    p.phase(PHASE_CORE_RESET, 10, 30)
+    p.model.core_reset()
+    p.lines = 0
+    p.request(writer, m.SEND_ONLY, 64, reset_probe=True)
+    p.wait(2000)
+    p.phase(PHASE_JOINT_RESET, 30, 600, 150)
+    p.model.core_reset()
+    p.lines = 0
+    p.request(writer, m.SEND_ONLY, 64, reset_probe=True)
+    p.quiet()
+    p.phase(PHASE_POOLS, 20000)
+    p.set(SET_RESUME_MODE, 0)
+    p.clear_counters()
+
+
+def stale_epoch_grants(p, writer, receiver):
+    """The emulator starts a new epoch while GRANTs of the old one wait in
+    the block's FIFO behind a delivery, which the emulator's withheld credits
+    stop. Those GRANTs must be dropped, and the credits come back to exactly
+    the pools."""
+    p.mark()
+    setup_many(p, [writer, receiver], base_psn=0x40000)
+    p.set(SET_CREDITS, 0)
+    p.request(receiver, m.WRITE_ONLY, 1024)
+    for i in range(4):
+        p.hand(writer, m.WRITE_ONLY, 1024)
+    p.wait(3000)
+    p.phase(PHASE_EPOCH_STEP)
+    p.wait(500)
+    p.set(SET_CREDITS, 1)
+    p.quiet()
+    p.phase(PHASE_POOLS, 20000)
+    p.phase(PHASE_GRANTS_DROPPED, 1)
+
+
 def grant_cases(p):
     setup_many(p, [120, 121, 122, 123, 124, 125, 126, 127])
     p.clear_counters()
@@ -3089,6 +3141,12 @@ def grant_cases(p):
     link_reset_grants(p, [122, 123], 121, 150)
     cut_packet_grants(p, 127, 121, 150)
     core_reset_grants(p, [124, 125], 126)
+    stale_epoch_grants(p, 128, 129)
+    writer = 130
+    for merged in (True, False):
+        for spacing in (0, 8, 16):
+            joint_reset_grants(p, writer, spacing, merged)
+            writer += 1
 
 
 RUNS = {

@@ -1289,8 +1289,20 @@ module tsa_tb;
   int        grant_count[2] = '{0, 0};
   int        pool_size[2] = '{POOL_REQUEST, POOL_RESPONSE};
   HeldPacket held_packets[$];
-  int        resume_owed = 1;
-  bit        resume_since_core_reset = 0;
+  // Grant epochs. Power-up counts as a link reset, so epoch 1 is due at once.
+  logic [7:0] emu_epoch = 8'd1;
+  logic [7:0] epochs_unsent[$] = '{8'd1};
+  bit         epoch_sent[256];
+  bit         epoch_grantable[256];
+  longint     resume_position[256];
+  longint     link_flits_sent = 0;
+  longint     link_credits_back = 0;
+  bit         resume_since_reset = 0;
+  bit         resume_merge = 0;
+  int         resume_spacing = 0;
+  longint     last_resume_edge = -1;
+  longint     grants_dropped = 0;
+  longint     dropped_at_step = 0;
   bit        stale_packets = 0;
   int        cut_flits = 0;
   bit        cut_reached = 0;
@@ -1349,11 +1361,12 @@ module tsa_tb;
       $display("%0t page credits %0d/%0d set to zero (%s)", $realtime, grant_count[0], grant_count[1], why);
     grant_count[0] = 0;
     grant_count[1] = 0;
-    resume_owed++;
+    emu_epoch++;
+    epochs_unsent.push_back(emu_epoch);
   endtask
 
   function automatic bit resume_waiting();
-    return resume_owed > 0 || (emu_current != null && emu_index == 0 && emu_current.flits[0][127:124] == FLIT_RESUME);
+    return epochs_unsent.size() > 0 || (emu_current != null && emu_index == 0 && emu_current.flits[0][127:124] == FLIT_RESUME);
   endfunction
 
   // Freeing is seen no later than the block frees, except at retry
@@ -1380,19 +1393,28 @@ module tsa_tb;
 
   task automatic receive_grant(logic [127:0] flit);
     int granted[2];
+    logic [7:0] epoch;
     granted[0] = int'(flit[6:0]);
     granted[1] = int'(flit[14:8]);
+    epoch = flit[23:16];
     grants_received++;
-    if (trace) $display("%0t GRANT request %0d response %0d", $realtime, granted[0], granted[1]);
-    if (flit[123:15] != '0 || flit[7] != 1'b0)
+    if (trace)
+      $display("%0t GRANT request %0d response %0d epoch %0d (emulator epoch %0d)", $realtime, granted[0],
+               granted[1], epoch, emu_epoch);
+    if (flit[123:24] != '0 || flit[15] != 1'b0 || flit[7] != 1'b0)
       fail($sformatf("GRANT flit with bits outside its fields set: 0x%032x", flit));
     if (granted[0] == 0 && granted[1] == 0)
       fail("GRANT flit of zero pages");
-    if (resume_waiting()) begin
-      // Only the answer to an earlier RESUME after the same reset can be here,
-      // and the next RESUME takes it back.
-      if (!resume_since_core_reset)
-        fail($sformatf("GRANT of %0d and %0d pages between a reset and the RESUME", granted[0], granted[1]));
+    if (!epoch_sent[epoch])
+      fail($sformatf("GRANT of %0d and %0d pages carries epoch %0d, which no RESUME has carried",
+                     granted[0], granted[1], epoch));
+    else if (!epoch_grantable[epoch])
+      fail($sformatf("GRANT of %0d and %0d pages carries epoch %0d, whose RESUME was read before the last link reset",
+                     granted[0], granted[1], epoch));
+    if (resume_waiting() && !resume_since_reset)
+      fail($sformatf("GRANT of %0d and %0d pages between a reset and the RESUME", granted[0], granted[1]));
+    if (epoch != emu_epoch) begin
+      grants_dropped++;
       return;
     end
     if (!first_grant_seen) begin
@@ -1418,13 +1440,26 @@ module tsa_tb;
     HeldPacket held;
     int page_class;
     int pages;
-    if (resume_owed > 0) begin
+    if (epochs_unsent.size() > 0) begin
+      logic [7:0] epoch;
+      // Nothing passes a RESUME that waits out its spacing
+      if (last_resume_edge >= 0 && emu_edge < last_resume_edge + resume_spacing) begin
+        chosen = null;
+        return;
+      end
+      if (resume_merge) begin
+        epoch = epochs_unsent[$];
+        epochs_unsent.delete();
+      end else begin
+        epoch = epochs_unsent.pop_front();
+      end
       m = new();
-      m.flits.push_back(resume_flit());
-      resume_owed--;
-      resume_since_core_reset = 1;
+      m.flits.push_back(resume_flit(epoch));
+      epoch_sent[epoch] = 1;
+      last_resume_edge = emu_edge;
+      resume_since_reset = 1;
       resumes_sent++;
-      if (trace) $display("%0t RESUME", $realtime);
+      if (trace) $display("%0t RESUME epoch %0d", $realtime, epoch);
       chosen = m;
       return;
     end
@@ -1495,6 +1530,11 @@ module tsa_tb;
       emu_rx_data = emu_current.flits[emu_index];
       emu_rx_valid = 1;
       emu_credits--;
+      link_flits_sent++;
+      if (emu_current.flits[emu_index][127:124] == FLIT_RESUME) begin
+        epoch_grantable[emu_current.flits[emu_index][7:0]] = 1;
+        resume_position[emu_current.flits[emu_index][7:0]] = link_flits_sent;
+      end
       emu_index++;
       if (emu_index == emu_current.flits.size()) emu_current = null;
       if (link_first_flit_edge < 0) link_first_flit_edge = emu_edge + 1;
@@ -1518,6 +1558,7 @@ module tsa_tb;
         fail("emu_rx_credit high during the link reset");
       if (!link_in_reset) begin
         emu_credits++;
+        link_credits_back++;
         if (link_first_credit_edge < 0) link_first_credit_edge = upcoming;
         if (emu_credits > 64)
           fail("the block returned more than 64 credits");
@@ -1987,6 +2028,10 @@ module tsa_tb;
         last_hold_left = 0;
       end
       SET_STALE_PACKETS: stale_packets = value[0];
+      SET_RESUME_MODE: begin
+        resume_merge = value[0];
+        resume_spacing = int'(value[15:8]);
+      end
       SET_CUT_FLITS: begin
         cut_flits = int'(value);
         cut_reached = 0;
@@ -2193,6 +2238,9 @@ module tsa_tb;
       PHASE_POOLS:        phase_pools(value1);
       PHASE_GRANT_WAIT:   phase_grant_wait(int'(value1), value2);
       PHASE_LINK_CUT:     phase_link_cut(value1, value2, value3);
+      PHASE_JOINT_RESET:  phase_joint_reset(value1, value2, value3);
+      PHASE_EPOCH_STEP:   phase_epoch_step();
+      PHASE_GRANTS_DROPPED: phase_grants_dropped(int'(value1));
       default:            fail($sformatf("unknown phase %0d", phase));
     endcase
   endtask
@@ -2253,6 +2301,27 @@ module tsa_tb;
       end
     end
     $display("page credits back to %0d and %0d", POOL_REQUEST, POOL_RESPONSE);
+  endtask
+
+  // The emulator starts a new epoch between messages with nothing reset
+  task automatic phase_epoch_step();
+    dropped_at_step = grants_dropped;
+    clear_grants("new epoch");
+    if (emu_current != null && emu_index == 0 && emu_current.flits[0][127:124] == FLIT_PACKET) begin
+      unhold_message(emu_current);
+      emu_queue.push_front(emu_current);
+      emu_current = null;
+    end
+    $display("%0t emulator epoch %0d started with page credits at zero", $realtime, emu_epoch);
+  endtask
+
+  task automatic phase_grants_dropped(int least);
+    if (grants_dropped - dropped_at_step < least)
+      fail($sformatf("%0d GRANT flits of an earlier epoch dropped since the epoch step, expected at least %0d",
+                     grants_dropped - dropped_at_step, least));
+    else
+      $display("%0d GRANT flits of an earlier epoch dropped since the epoch step",
+               grants_dropped - dropped_at_step);
   endtask
 
   // A packet of the class waits in the emulator for pages
@@ -2376,7 +2445,7 @@ module tsa_tb;
     end
 
     held_packets.delete();
-    resume_since_core_reset = 0;
+    resume_since_reset = 0;
     excess_flits = '{-1, -1};
 
     // The emulator stops handing packets to a block in reset, unless the
@@ -2457,6 +2526,35 @@ module tsa_tb;
     link_reset_assert(hold_ns, setting);
   endtask
 
+  // rst_core_n and rst_emu_n fall together while the emulator holds back a
+  // packet with a RESUME waiting behind it. The emulator drops the packet,
+  // whose QP the core reset clears. The link reset follows the core reset's
+  // own bookkeeping in the same time step, so that deliveries written before
+  // it are dropped rather than expected again. The program goes on after the
+  // core release, and the link is released after link_ns.
+  task automatic phase_joint_reset(logic [31:0] core_ns, logic [31:0] link_ns, logic [31:0] setting);
+    if (!cut_reached || emu_current == null || epochs_unsent.size() == 0 || core_in_reset) begin
+      fail($sformatf("joint reset without a held packet and a waiting RESUME (held %0d, RESUMEs waiting %0d, core in reset %0d)",
+                     cut_reached, epochs_unsent.size(), core_in_reset));
+      return;
+    end
+    @(posedge clk_emu);
+    #0.4;
+    $display("%0t joint reset after %0d flits of a held packet, epochs %0d to %0d without a RESUME", $realtime,
+             emu_index, epochs_unsent[0], epochs_unsent[$]);
+    cut_flits = 0;
+    cut_reached = 0;
+    unhold_message(emu_current);
+    emu_current = null;
+    fork
+      begin
+        wait (core_in_reset === 1'b1);
+        link_reset_assert(link_ns, setting);
+      end
+    join_none
+    phase_core_reset(0, core_ns);
+  endtask
+
   // rst_emu_n while the emulator holds back the rest of a packet. The reset
   // waits until the emulator has all 64 credits back, so the block has read
   // the PACKET flit, counted its pages and taken every data flit sent.
@@ -2530,17 +2628,22 @@ module tsa_tb;
     emu_credits = 0;
     block_credits = 0;
     owed_credits = 0;
+
+    // Only a RESUME whose credit has not come back may still be read
+    for (int e = 0; e < 256; e++)
+      if (epoch_grantable[e] && resume_position[e] <= link_credits_back) epoch_grantable[e] = 0;
+    link_flits_sent = 0;
+    link_credits_back = 0;
     clear_grants("link reset");
-    resume_since_core_reset = 0;
+    resume_since_reset = 0;
     excess_flits = '{-1, -1};
     if (emu_current != null) begin
       $display("link reset cut the emulator's message 0x%032x after %0d of %0d flits", emu_current.flits[0],
                emu_index, emu_current.flits.size());
       // The block drops a part message, so a packet needs its pages again
       unhold_message(emu_current);
-      if (emu_current.flits[0][127:124] == FLIT_RESUME)
-        resume_owed++;
-      else
+      // The link reset's own epoch replaces a RESUME not yet sent
+      if (emu_current.flits[0][127:124] != FLIT_RESUME)
         emu_queue.push_front(emu_current);
       emu_current = null;
     end
@@ -3106,8 +3209,8 @@ module tsa_tb;
     checks_armed = 1;
     run_program();
     phase_pools(100000);
-    $display("GRANT flits %0d, RESUME flits %0d, ERROR notices of code 2 %0d", grants_received, resumes_sent,
-             discard_notices);
+    $display("GRANT flits %0d (%0d of an earlier epoch dropped), RESUME flits %0d, ERROR notices of code 2 %0d",
+             grants_received, grants_dropped, resumes_sent, discard_notices);
     $display("mac_clk narrowest high pulse %0.3f ns, low pulse %0.3f ns; feedthrough cycles checked %0d",
              narrowest_high, narrowest_low, ft_checked);
     finish_run();

@@ -39,6 +39,7 @@ package tsa_tb_pkg;
   localparam int SET_CREDIT_LIMIT = 11;
   localparam int SET_STALE_PACKETS = 12;
   localparam int SET_CUT_FLITS    = 13;
+  localparam int SET_RESUME_MODE  = 14;
   localparam int SET_LAST_HOLD    = 21;
 
   // Phases
@@ -70,6 +71,9 @@ package tsa_tb_pkg;
   localparam int PHASE_LINK_CUT     = 26;
   localparam int PHASE_REPLAY_RELEASE = 31;
   localparam int PHASE_TX_DONE       = 32;
+  localparam int PHASE_JOINT_RESET   = 33;
+  localparam int PHASE_EPOCH_STEP    = 34;
+  localparam int PHASE_GRANTS_DROPPED = 35;
 
   // Responder modes of the fabric peer
   localparam int MODE_NORMAL      = 0;
@@ -454,10 +458,11 @@ package tsa_tb_pkg;
     return flit;
   endfunction
 
-  function automatic logic [127:0] resume_flit();
+  function automatic logic [127:0] resume_flit(logic [7:0] epoch);
     logic [127:0] flit;
     flit = '0;
     flit[127:124] = FLIT_RESUME;
+    flit[7:0] = epoch;
     return flit;
   endfunction
 
