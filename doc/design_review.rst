@@ -441,7 +441,8 @@ pulses rst_emu_n while presetn is low, a setting that delays the emulator's
 use of a GRANT flit, and settings that delay the emulator's RESUME flits
 after the first one. The throughput probes ran the same programs on the
 testbench and RTL of commit 548cbab, before the grants. Table 5 lists the
-findings. None is fixed, and no case in the repository covers them yet.
+findings. GR-01 and GR-02 are fixed by numbered grant epochs, which replace
+the owed count. GR-03 and GR-04 stay open.
 
 .. list-table:: Table 5. Findings on the transmit page grants
    :header-rows: 1
@@ -468,16 +469,19 @@ findings. None is fixed, and no case in the repository covers them yet.
        wait in the FIFO for pages with a READ response behind them, which is
        the hold of SR-04.
      - high
-     - Open. Suggested: the emulator numbers its RESUME flits, the block
-       copies the number of the RESUME that started its grants into every
-       GRANT, and the emulator adds only the GRANTs that carry the number of
-       its newest RESUME. The owed count and its rule for the joint reset are
-       then not needed. The grant model should gain the core reset, its ERROR
-       flit and the joint reset, which it leaves out now.
-     - None yet. The probe fails with the testbench's own emulator at every
-       delay from 8 to 24 cycles that was tried. An emulator that adds every
-       GRANT, as the specification states, also fails when its RESUMEs are
-       spaced 8 to 16 cycles apart.
+     - Fixed in 4ac83c4. The emulator numbers its RESUME flits with an
+       8-bit epoch, the block carries the epoch of the RESUME that started
+       its grants in every GRANT, and the emulator adds only GRANTs of its
+       newest epoch, so the owed count is gone (interface specification,
+       Section 5.1). The grant model gained the core reset of one adapter,
+       its ERROR flit and the joint reset: the owed-count rule fails its
+       pool invariant there and the epoch rule passes (protocol models,
+       Section 7).
+     - +test=deadlock, the joint reset in six variants (one RESUME or one
+       for each epoch, spacings of 0, 8 and 16 cycles) and a new epoch
+       while GRANTs of the old one wait in the FIFO. An emulator that adds
+       every GRANT fails it with 108 and 20 credits (verification,
+       Section 18).
    * - GR-02
      - The specification cannot be built from at a joint reset. Its block
        rule counts one owed RESUME for each rst_emu_n and does not state that
@@ -490,13 +494,12 @@ findings. None is fixed, and no case in the repository covers them yet.
        arrives while a RESUME is still owed. At a RESUME spacing of 8 cycles
        the GR-01 probe passes with that rule and fails without it.
      - medium
-     - Open. Suggested: state the joint reset in the interface
-       specification (Section 5.1 and Table 9), or remove the owed count with
-       the fix of GR-01. Every rule that the testbench's emulator keeps should
-       be an obligation of the emulator in the specification, or be taken
-       out of the model.
-     - None yet. The count rule was found by reading. The emulator rule is
-       shown by the GR-01 probe with and without it.
+     - Fixed with GR-01. The owed count is gone, the interface
+       specification (Section 5.1) lists the emulator's obligations one by
+       one, and Table 9 states what each reset and the joint reset do to the
+       epoch and the counts. The testbench's emulator keeps exactly those
+       rules.
+     - +test=deadlock (as GR-01).
    * - GR-03
      - Sixteen READ responses of 1,024 bytes take 41% longer to cross the
        link while the block delivers 1,024-byte WRITEs, and 46% longer when
@@ -641,6 +644,6 @@ cycles at each of the last six beats of a READ's last response, with a held
 ACK and with a held NAK, and checks that neither leaves before that beat. It
 passes.
 
-The findings of Table 5 are open. The GR-01 probes passed whenever the
-emulator sent every owed RESUME at its first credits, but that is not proved
-to hold at every timing.
+GR-03 and GR-04 of Table 5 are open, and the integration notes state them as
+limitations. The joint reset is run at one timing of the two releases, and
+the 8-bit epoch is not seen to wrap in any run.
