@@ -83,9 +83,9 @@ foreach name {clk_hi clk_lo} {
 
 # The tree builder puts the macros on a tree of their own, clocked
 # far ahead of the registers. Their clock pins are taken off the
-# nets here and joined to a node one level above the register
-# leaves once the tree stands, so that they are clocked a little
-# early, which their 50 ps hold time wants.
+# nets here and joined through a tap buffer to a node two levels above
+# the register leaves once the tree stands, so that they are clocked
+# a little early, which their 50 ps hold time wants.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -190,14 +190,28 @@ proc tree_buffers {net depth} {
     return $found
 }
 
-# A buffer whose net feeds further buffers is one level above the
-# leaves. Where a tree has no such level the root net serves.
+# Output nets of the tree buffers that a net drives
+proc buffer_loads {net} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match clkbuf* [[$iterm getInst] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+    return $nets
+}
+
+# A net that drives buffers which drive further buffers is two levels
+# above the leaves. The macros hang there through their tap buffer,
+# so that they are clocked ahead of the registers that feed them.
+# Where a tree has no such level the root net serves.
 proc branch_nets {root_net} {
     set nets {}
     foreach entry [tree_buffers $root_net 0] {
         lassign $entry inst net depth
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+        foreach load [buffer_loads $net] {
+            if {[llength [buffer_loads $load]]} {
                 lappend nets [list $net [pin_location [lindex [$inst getITerms] 0]]]
                 break
             }

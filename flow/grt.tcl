@@ -40,7 +40,13 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin $tree_hold_margin -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_final.rpt
+global_route -end_incremental
+
+# The incremental routes leave a few edges over capacity around the
+# cells that the repairs added in the staging channel, which a whole
+# route clears.
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $flow_dir/grt_congestion_final.rpt
 
 global_connect
 check_placement -verbose
