@@ -43,8 +43,9 @@ detailed_placement
 global_route -end_incremental
 
 # The incremental routes leave a few edges over capacity around the
-# cells that the repairs added in the staging channel, which a whole
-# route clears.
+# cells that the repairs added in the staging channel. A whole route
+# with the repaired netlist spreads them again (7 edges to 1 on
+# build11's placement).
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $flow_dir/grt_congestion_final.rpt
 
