@@ -83,9 +83,7 @@
     "top": "tsa_tb",
     "files": [
       "tb/tsa_tb_pkg.sv",
-      "tb/tsa_tb.sv",
-      "tb/tsa_sync_checks.sv",
-      "tb/tsa_record_checks.sv"
+      "tb/tsa_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -23,4 +23,28 @@ module fakeram_256x64 (
     end
   end
 
+  // Access rule of the QP record macros, the only instances of this
+  // model: a record is written only by the clear after core reset
+  // (zeros) and by the write-back of a way filled from the same
+  // address, so a non-zero word goes only where the macro was read
+  // since its last write
+  reg     read_since_write [0:255];
+  integer address;
+
+  initial begin
+    for (address = 0; address < 256; address = address + 1)
+      read_since_write[address] = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      if (wd_in !== 64'd0 && !read_since_write[addr_in])
+        $error("%m: word %h written at address %0d, which was not read since its last write",
+               wd_in, addr_in);
+      read_since_write[addr_in] = 1'b0;
+    end else if (ce_in === 1'b1 && we_in === 1'b0) begin
+      read_since_write[addr_in] = 1'b1;
+    end
+  end
+
 endmodule
