@@ -24,11 +24,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Beside the SI checks conditioned on SE, the kit's scan flops carry
-# a pair with no condition. The constant on SE turns off only the
-# conditioned pair, so the timer went on checking every scan input.
-# With SE low the flop's next state is !D whatever SI holds, so that
-# pair is disabled here. SHIFT keeps every SI check.
-set_disable_timing -from CLK -to SI [get_lib_cells */SDF*]
+# a pair with no condition, which the constant on SE does not turn
+# off. Those checks stay: the chains are stitched by clock leaf after
+# the tree, so they hold without delay cells of their own.
 
 # The glitch-free mux is held on clk_lo at the AO222 enables, as
 # after a switch with CONTROL.CLOCK_SELECT at 1.
