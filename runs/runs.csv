@@ -26,3 +26,7 @@ route_3,2026-12-20,62fe3c7,routed and GDS,16.3,0.0,6.4,88 tracks,0,116442,32045,
 route_4,2026-12-20,2dc8854,routed and GDS,3.1,0.0,9.1,134 tracks,0,118303,32223,61
 route_5,2026-12-20,8b746f6,routed and GDS,17.0,0.0,9.6,103 tracks,0,122756,33138,61
 route_6,2026-12-20,09aae74,routed and GDS,2.4,0.0,8.3,185 tracks,0,123680,33185,61
+route_7,2026-12-21,09aae74 RTL with the flow of b073c8a less the macro taps,routed and GDS,26.8,0.0,-0.3,13 tracks,0,124591,33277,61
+route_8,2026-12-21,887d43e with the flow of b073c8a,routed and GDS,14.2,0.0,8.6,26 tracks,0,123618,33231,61
+route_9,2026-12-21,a8a42d5 with the flow of 7fc8ced,routed and GDS,20.2,0.0,-1.2,7 tracks,0,107944,32293,60
+route_10,2026-12-21,4ac83c4 RTL with the flow of 022e485 less the whole route after repair,routed and GDS,14.6,0.0,8.1,7 tracks,0,107480,32203,59
