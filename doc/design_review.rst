@@ -211,14 +211,18 @@ open.
        halves while each holds its ACKs behind an outstanding READ whose
        response needs pages.
      - high
-     - Partly addressed. The emulator's FIFO is read only while five pages are
-       free, so a packet never waits for pages inside the FIFO
-       (doc/interface.rst Section 6). The mutual hold between two adapters is
-       not solved. The suggested fix, not adopted yet, reserves five pages for
-       read responses and grants pages before the emulator sends a request.
-     - Open, and the fix is open. +test=deadlock runs the block's side of the
-       hold against a peer that stands in for the second adapter, and fails
-       as a known miss.
+     - Fixed in 5ae4ae5 and 4ac83c4. The emulator link grants transmit
+       pages by class, 54 for requests and 10 held back for READ responses,
+       and the emulator hands a packet only against pages granted for its
+       class, so a request never waits in the FIFO ahead of a response (the
+       interface specification Section 5.1). The grants carry numbered
+       epochs (Table 5, GR-01). The Murphi model of two adapters deadlocks
+       under the old five-page rule and is free of deadlock under the grants
+       (the protocol models Section 7).
+     - +test=deadlock: the block's side of the hold against a peer that
+       stands in for the second adapter, with the READ response sent within
+       2,000 cycles while the peer holds its responses. Passes and is in the
+       sign-off list.
    * - SR-05
      - A frame longer than its headers state ran past its 36-line reservation
        and overwrote acknowledged packets.
@@ -258,7 +262,7 @@ specification alone.
      - medium
      - Specification only. First beats must be at least 3 cycles apart, which
        the MAC client keeps, also while it catches up after a clock switch
-       (the interface specification Section 3.1, the integration notes Sections 2 and 9).
+       (the interface specification Section 3.1, the integration notes Sections 3.3 and 5).
        The four tags follow from three frames between header and verdict
        (the plan Section 10.1).
      - Open. Twelve 2-beat requests 3 cycles apart on uncached QPs, in both
@@ -297,9 +301,10 @@ specification alone.
      - Not fixed in the RTL, because a held-response mask per QP is a new
        structure. The limitation and what the emulator must do (hand over
        READ responses well within the requesters' retry time) are stated in
-       the interface specification Section 4.2 and the integration notes Section 4. The
-       mutual hold of two ports is case SR-04.
-     - Open. +test=deadlock is the two-port form and fails as a known miss.
+       the interface specification Section 4.2 and the integration notes
+       Section 7.4. The mutual hold of two ports was case SR-04, which the
+       page grants remove.
+     - Open as a limitation. +test=deadlock, the two-port form, passes.
    * - LR-06
      - Retry exhaustion, set-up and tear-down left a QP's held responses in
        the queue, where they stayed until a core reset or were sent out of
@@ -353,7 +358,7 @@ specification alone.
        other, so a delivery arrives twice or a message is lost.
      - high
      - Not fixed, because the fix needs sequence numbers on the link.
-       the interface specification Table 9 and the integration notes Sections 3, 4 and 9
+       the interface specification Table 9 and the integration notes Sections 4.3, 4.4 and 5
        require both ends to see rst_emu_n fall between the same two clk_emu
        edges, and state the outcome otherwise.
      - Open. The testbench drives one rst_emu_n to both ends and cannot show
@@ -364,7 +369,7 @@ specification alone.
      - medium
      - Not fixed in the RTL. The emulator recovers QP state by a QP_COMMAND
        read after each link reset (the interface specification Table 9,
-       the integration notes Section 4). The core-reset ERROR notice is already
+       the integration notes Section 4.4). The core-reset ERROR notice is already
        sent again.
      - Open. The lost notices cannot be seen at the ports.
    * - LR-13
@@ -382,7 +387,7 @@ specification alone.
        link reset is lost for good.
      - medium
      - Specification only. The emulator returns its first credit at its own
-       edge 4 and counts from its own edge 2 (the integration notes Section 4,
+       edge 4 and counts from its own edge 2 (the integration notes Section 4.4,
        the interface specification Table 8).
      - +test=resets: 64 credits from edge 2 give 64 flits, and from edge 1
        the first is lost and 63 flits are sent. Passes.
@@ -579,10 +584,9 @@ testbench is its only run here.
 ============
 
 The second review's case SR-04 (two adapters that fill both transmit halves
-while each holds ACKs behind an outstanding READ) is not solved. The
-testbench run +test=deadlock shows it and fails, and it stays outside the
-sign-off list as a known miss until the design reserves pages for read
-responses or grants pages before the emulator sends a request.
+while each holds ACKs behind an outstanding READ) is solved by the transmit
+page grants, and +test=deadlock passes in the sign-off list. The review of
+the grants (Table 5) leaves GR-03 and GR-04 open.
 
 The two points found while the plan's budgets were derived are settled in
 the specification: emulator events on uncached QPs wait in the bridge FIFO

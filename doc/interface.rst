@@ -750,7 +750,7 @@ Table 9 gives what each reset does alone.
                 (Section 5.1). The emulator must count a flit as sent by the
                 same rule, and both ends agree only when rst_emu_n falls at
                 both in the same clk_emu cycle
-                (integration notes, Section 4). Otherwise a delivery, or a
+                (integration notes, Section 4.4). Otherwise a delivery, or a
                 message from the emulator, that is on the link at that edge can
                 be lost or taken twice. rst_core_n and rst_emu_n asserted
                 together empty both FIFOs and clear the count, so both must be

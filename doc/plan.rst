@@ -165,8 +165,8 @@ setup for an input, or the clock-to-output and the wire for an output.
 For example the MAC inputs in FUNC_HI leave 1.000 - 0.400 - 0.030 = 0.570 ns,
 and the DMA inputs leave 1.000 - 0.550 - 0.030 = 0.420 ns. The DMA budgets are
 the tightest, so the two feedthrough stages sit directly under their pins
-(Section 12.3). Drivers and loads at the ports are given in doc/integration.rst
-Section 9.
+(Section 12.3). Drivers and loads at the ports are given in the integration
+notes, Section 5.
 
 4 Clocks
 ========
@@ -308,8 +308,8 @@ it takes a packet or a set-up. The count of delivery END flits sent on the link
 together, as at power-up, and it does not advance while rst_emu_n is asserted.
 The resets need no order among themselves, with one exception at power-up. The
 clock mux has no defined state until presetn has been asserted, so rst_core_n
-must be released after presetn has been asserted once (doc/integration.rst
-Section 3).
+must be released after presetn has been asserted once (integration notes,
+Section 4.2).
 
 7 Clock-domain crossings
 ========================
@@ -817,7 +817,7 @@ M5 and those on the west and east edges on M4, both at a pitch of 0.048 um.
    Total  2,005
    =====  =====  =================================================  =========  ============
 
-The pin order on each edge is given in doc/integration.rst Section 6.
+The pin order on each edge is given in the integration notes, Section 2.
 
 12.5 Power grid and drop
 ------------------------
