@@ -401,7 +401,7 @@ CELL_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*
                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 .PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case mux-switch mux-switch-case \
-        clock-switch-report clock-switch-report-case
+        sync-check sync-check-case clock-switch-report clock-switch-report-case
 
 # Every chain shifted end to end on the netlist
 scan-shift:
@@ -452,6 +452,36 @@ mux-switch-case:
 	grep -q 'clk_hi -> clk_lo: high pulse of 200 ps' $(CHECKS)/mux_switch_case/clock_switch.rpt
 	grep -q 'clk_hi -> clk_lo: switch of' $(CHECKS)/mux_switch_case/clock_switch.rpt
 	grep -q '^Case .*clk_lo -> clk_hi .*PASS$$' $(CHECKS)/mux_switch_case/clock_switch.rpt
+
+# The three synchronizer wrappers against their checkers, at
+# random clock phases
+SYNC_SEEDS ?= 1 2 3 4 5 6 7 8
+
+sync-check:
+	$(PYTHON) scripts/sync_check.py --seeds $(SYNC_SEEDS) --out $(CHECKS)/sync_check
+
+# tsa_sync with its second stage on the falling edge and
+# tsa_reset_sync with one stage must each fail
+sync-check-case:
+	@mkdir -p $(CHECKS)/sync_check_case
+	$(PYTHON) tests/cases/sync_mutants_gen.py falling-stage2 rtl/cells/tsa_sync.sv \
+	    > $(CHECKS)/sync_check_case/tsa_sync.sv
+	$(PYTHON) tests/cases/sync_mutants_gen.py one-stage rtl/cells/tsa_reset_sync.sv \
+	    > $(CHECKS)/sync_check_case/tsa_reset_sync.sv
+	if $(PYTHON) scripts/sync_check.py --seeds 1 2 --data-sync $(CHECKS)/sync_check_case/tsa_sync.sv \
+	    --out $(CHECKS)/sync_check_case/data > $(CHECKS)/sync_check_case/data.log 2>&1; then \
+	    echo "sync_check passed tsa_sync with its second stage on the falling edge"; exit 1; \
+	fi
+	grep -q 'first error of sync_unit_tb.u_data_check: output .* is not the input of 2 rising edges before' \
+	    $(CHECKS)/sync_check_case/data/sync_check.rpt
+	test "$$(grep -c '^Seed [0-9]*: FAIL$$' $(CHECKS)/sync_check_case/data/sync_check.rpt)" = 2
+	if $(PYTHON) scripts/sync_check.py --seeds 1 2 --reset-sync $(CHECKS)/sync_check_case/tsa_reset_sync.sv \
+	    --out $(CHECKS)/sync_check_case/reset > $(CHECKS)/sync_check_case/reset.log 2>&1; then \
+	    echo "sync_check passed tsa_reset_sync with one stage"; exit 1; \
+	fi
+	grep -q 'first error of sync_unit_tb.u_reset_check: reset is 0 after 1 rising edges since release' \
+	    $(CHECKS)/sync_check_case/reset/sync_check.rpt
+	test "$$(grep -c '^Seed [0-9]*: FAIL$$' $(CHECKS)/sync_check_case/reset/sync_check.rpt)" = 2
 
 # Pulse widths at the clk_core root and mac_clk and the gating
 # checks at the mux enables, in both functional modes at both
@@ -507,7 +537,7 @@ clock-switch-report-case:
 SIGNOFF_OUT    ?= $(BUILD)/signoff/tsa
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-shift-case \
-                  reset-xcheck reset-xcheck-case mux-switch mux-switch-case \
+                  reset-xcheck reset-xcheck-case mux-switch mux-switch-case sync-check sync-check-case \
                   clock-switch-report clock-switch-report-case handoff-check handoff-sdc-case
 
 .PHONY: signoff

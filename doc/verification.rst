@@ -9,10 +9,9 @@ The block is verified at its ports by one self-checking testbench, ``tsa_tb``
 in tb/tsa_tb.sv, with its packet, CRC and flit library in tb/tsa_tb_pkg.sv. The
 design stands once as ``dut`` with its default parameters (QP_CACHE_ENTRIES 8).
 The testbench drives and judges the ports only and writes no files, so the
-same runs apply to the synthesized and routed netlists. Besides it, bound
-checks (Section 17) watch the synchronizers and the QP record macros from
-inside. Those bound to a wrapper module run on the RTL only, while those bound
-to a cell or a macro model also run wherever the netlist keeps that module.
+same runs apply to the synthesized and routed netlists. The QP record
+macros' model checks their access rule in every run, and the synchronizer
+wrappers are checked in a unit testbench of their own (Section 17).
 
 Expected results come from a Python reference model of the interface
 specification (model/tsa_model.py). The case generator (scripts/gen_cases.py) drives the
@@ -1694,72 +1693,100 @@ copies above it changed no count and could not fail alone.
 17 Synchronizer and record-macro checks and mutant proofs
 =========================================================
 
-17.1 Bound checks
------------------
+17.1 Synchronizer unit bench and record check
+---------------------------------------------
 
-Two bind files are built with the testbench and run in every run. The
-synchronizer checks hold every synchronizer to the depth and edge that the
-plan gives for its crossings (Section 7). The record check holds the two
-QP record macros to the access rule that the plan gives with the miss
-budget (Section 9.3). Table 28 lists the checks.
+The synchronizer checks hold every synchronizer to the depth and edge that
+the plan gives for its crossings (Section 7). They run in a unit testbench of
+the three wrappers, ``sync_unit_tb`` in tb/sync_unit_tb.sv, and no longer in
+``tsa_tb``, because the sign-off command's design check does not allow the
+sign-off bench to reach inside the design. ``make sync-check`` runs the unit
+bench for eight seeds, and every seed must pass.
 
-.. table:: Table 28. Bound checks
+The unit bench instantiates tsa_sync (WIDTH 4), tsa_clock_sync and
+tsa_reset_sync directly. tsa_sync and tsa_reset_sync are clocked at 1.0 ns,
+and tsa_clock_sync at 1.6 ns. The data of tsa_sync changes at random rising
+edges of the 1.6 ns clock, the input of tsa_clock_sync at random rising edges
+of the 1.0 ns clock, and reset_n at rising edges of a 5.0 ns clock, low for
+one to three and high for one to four of its cycles. scan_mode is high
+through the third quarter of the run. Each clock starts after a delay drawn
+between 0.1 ns and 0.1 ns plus its period, in steps of 1 ps, and every draw
+follows the ``+seed`` plusarg. A run lasts 4,000 ns.
+
+The checkers come from tb/tsa_sync_checks.sv. The depth checks are
+instantiated beside the wrappers, and the stage check is bound to the two
+flip-flop cells by the unit bench, where it judges only the cells named
+u_stage2. Every checker counts the edges it judged and its errors. The bench
+prints its pass line only when every count of judged edges is above zero,
+at least one release was judged and no check found an error. The script
+(scripts/sync_check.py) also fails a seed on a non-zero exit or a missing
+pass line. Table 28 lists the checks.
+
+.. table:: Table 28. Synchronizer and record checks
 
    =====================  ==========================  =================================================
-   Check                  Bound to                    Fails when
+   Check                  Attached to                 Fails when
    =====================  ==========================  =================================================
    tsa_sync_depth_check   tsa_sync, tsa_clock_sync    the output differs from the input of two active
-                                                      edges before (rising for tsa_sync, falling for
+                          in the unit bench           edges before (rising for tsa_sync, falling for
                                                       tsa_clock_sync), from the third edge on
-   tsa_reset_depth_check  tsa_reset_sync              reset is not released at the second rising edge
-                                                      after reset_n rises, or is still low 1 ps after
+   tsa_reset_depth_check  tsa_reset_sync in the unit  reset is not released at the second rising edge
+                          bench                       after reset_n rises, or is still low 1 ps after
                                                       reset_n falls (scan_mode 0)
    tsa_stage_check        DFFHQNx1_ASAP7_75t_SL,      D of a cell named u_stage2 changes between two
-                          DFFLQNx1_ASAP7_75t_SL       active edges of its own CLK
-   tsa_record_check       fakeram_256x64              a non-zero word is written at an address that was
+                          DFFLQNx1_ASAP7_75t_SL in    active edges of its own CLK
+                          the unit bench
+   Record access rule     fakeram_256x64 model        a non-zero word is written at an address that was
                                                       not read since its last write
    =====================  ==========================  =================================================
 
-The mutants check of the sign-off command flattens the design into one
-module and keeps only the cells and macros as instances, so the wrapper checks
-do not run there. The stage check and the record check are bound to the cell
-and macro modules for that reason, and they find a wrapper's cells by instance
-name. Every tsa_sync and tsa_clock_sync names its second stage u_stage2, and
-fakeram_256x64 serves only the two record macros.
+The record access rule of the QP record macros, which the plan gives with the
+miss budget (Section 9.3), is checked inside the macro model
+models/fakeram_256x64.v, which serves only the two record macros. It runs in
+every simulation of that model, the runs of ``tsa_tb`` included, without
+reaching into the design. It was not rerun for this section.
 
-Each check was seen to fail on a copy of the RTL with one fault made by hand in
-the build folder, outside the repository. Table 29 gives the copies and the
-first error. The small benches drive one wrapper with data that changes every
-1.66 ns against a destination clock of 1 ns period.
+Run sc1 is ``make sync-check`` on the RTL, and run sc2 is
+``make sync-check-case``, which builds the unit bench for seeds 1 and 2
+against two faulty copies of the wrappers written into the build folder by
+tests/cases/sync_mutants_gen.py. The target passes only when both copies
+fail with the message of their check. Run sc3 builds the unit bench, for seeds
+1 and 2, against two more copies changed in the build folder and not kept.
+Table 29 gives the results. For the faulty copies it gives the failures of
+seed 1, and seed 2 failed in the same checks.
 
-.. table:: Table 29. Checks on faulty copies
+.. table:: Table 29. Unit bench runs
 
-   ===============================================  ==================  =====================================================
-   Fault                                            Bench               First error
-   ===============================================  ==================  =====================================================
-   stage 2 of tsa_sync on the falling edge          small bench         tsa_sync_depth_check: output 1 is not the input of
-                                                                        2 rising edges before (0)
-   stage 2 of tsa_clock_sync on the rising edge,    small bench         tsa_sync_depth_check: output 0 is not the input of
-   cell checks left out                                                 2 falling edges before (1)
-   stage 2 of tsa_clock_sync on the rising edge     small bench         tsa_stage_check of u_c.u_stage2: D changed between
-                                                                        active clock edges
-   stage 2 of tsa_reset_sync on the falling edge    small bench         tsa_reset_depth_check: reset is 0 after 1 rising
-                                                                        edges since release
-   stage 2 of tsa_reset_sync without its            small bench         tsa_reset_depth_check: reset_n is low but reset is 0
-   asynchronous set
-   bit 0 of u_emu_bridge.u_rx_writer_sync, stage 2  tsa_tb, workload    tsa_stage_check of that cell at 66.137 ns (also
-   on the falling edge (mutant 9)                   and rst_emu         rst_emu at 67.137 ns)
-   we_in of u_record_low stuck at 1 (mutant 22)     tsa_tb, all runs    tsa_record_check of u_record_low: word
-                                                                        0000800000000000 written at address 0 (workload);
-                                                                        7 of the 12 runs fail, and ack_request,
-                                                                        registers, rst_ft, rst_apb and clock_switch pass
-   ===============================================  ==================  =====================================================
+   ===  ===============================================  ============================================================
+   Run  Design                                           Result
+   ===  ===============================================  ============================================================
+   sc1  RTL, seeds 1 to 8                                all pass. Per seed, 3,997 or 3,998 edges of tsa_sync and
+                                                         2,497 falling edges of tsa_clock_sync judged, 2,085 to
+                                                         2,265 edges of tsa_reset_sync with 131 to 137 releases,
+                                                         and 131 to 137 assertions of reset_n, all without error
+   sc2  tsa_sync with u_stage2 on the falling edge       fail. The depth check failed at 1,256 of 3,997 edges, first
+                                                         "output 6 is not the input of 2 rising edges before (8)",
+                                                         and the stage checks of the four u_stage2 cells at 626 to
+                                                         700 edges each
+   sc2  tsa_reset_sync without u_stage2                  fail. "reset is 0 after 1 rising edges since release
+                                                         (release after 2)" at 132 of 2,265 edges
+   sc3  tsa_clock_sync with u_stage2 on the rising edge  fail. The depth check failed at 990 of 2,497 edges, first
+                                                         "output 1 is not the input of 2 falling edges before (0)",
+                                                         and the stage check of u_stage2 at 991 edges
+   sc3  tsa_reset_sync, u_stage2 without its             fail. "reset_n is low but reset is x" at all 132
+        asynchronous set                                 assertions of reset_n
+   ===  ===============================================  ============================================================
 
-With the record macro's write enable stuck at 1, every fill read also writes
-the low word of another cache entry at the filled QP. The design writes back
-every valid entry when it is evicted, so the wrong word is always overwritten
-before it is read and no port shows it. This was reasoned from the RTL, not
-proved. No case was added for it, and the record check catches it instead.
+A run of the unit bench cut to 1 ns judged no edge and failed in every
+check. The eight seeds of run sc1 took 0.66 s together.
+
+Before this change the same checkers were bound into ``tsa_tb``, and Section
+17.3 gives what they found in the mutants check. With the synchronizer checks out
+of the sign-off bench, the stage check no longer sees the synchronizers
+inside the block, such as u_emu_bridge.u_rx_writer_sync, so mutant 9 of the
+mutants check is no longer caught by it. The bound record check failed 7 of
+the 12 runs of ``tsa_tb`` with the write enable of u_record_low stuck at 1
+(mutant 22). The rule in the macro model was not run against that fault.
 
 17.2 Mutant proofs
 ------------------

@@ -50,6 +50,10 @@ step reset-xcheck make -s reset-xcheck reset-xcheck-case
 # that must fail
 step mux-switch make -s mux-switch mux-switch-case
 
+# Synchronizer wrappers at random clock phases, and the two faulty
+# copies that must fail
+step sync-check make -s sync-check sync-check-case
+
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

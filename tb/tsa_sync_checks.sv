@@ -1,5 +1,5 @@
 // ==============================================================
-// tsa_sync_checks.sv   synchronizer depth checks, bound by module
+// tsa_sync_checks.sv   checkers of the synchronizer wrappers
 // ==============================================================
 
 `timescale 1ns/1ps
@@ -20,13 +20,20 @@ module tsa_sync_depth_check #(
 
   logic [WIDTH-1:0] expected [STAGES];
   int unsigned      edges = 0;
+  int unsigned      judged = 0;
+  int unsigned      errors = 0;
 
   // Judged in the active region of the edge, so that data_out still holds
   // the value of the previous edge, as the stages themselves see it
   task automatic judge();
-    if (edges >= STAGES && data_out !== expected[STAGES-1])
-      $error("%m: output %h is not the input of %0d %s edges before (%h)",
-             data_out, STAGES, FALLING ? "falling" : "rising", expected[STAGES-1]);
+    if (edges >= STAGES) begin
+      judged++;
+      if (data_out !== expected[STAGES-1]) begin
+        errors++;
+        $error("%m: output %h is not the input of %0d %s edges before (%h)",
+               data_out, STAGES, FALLING ? "falling" : "rising", expected[STAGES-1]);
+      end
+    end
     for (int stage = STAGES - 1; stage > 0; stage--)
       expected[stage] <= expected[stage-1];
     expected[0] <= data_in;
@@ -55,22 +62,36 @@ module tsa_reset_depth_check #(
 );
 
   int unsigned edges_since_release = 0;
+  int unsigned judged = 0;
+  int unsigned releases = 0;
+  int unsigned assertions = 0;
+  int unsigned errors = 0;
+  int unsigned assertion_errors = 0;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       edges_since_release <= 0;
     end else begin
-      if (reset !== !(edges_since_release >= STAGES || scan_mode))
+      judged++;
+      if (edges_since_release == STAGES - 1 && !scan_mode) releases++;
+      if (reset !== !(edges_since_release >= STAGES || scan_mode)) begin
+        errors++;
         $error("%m: reset is %b after %0d rising edges since release (release after %0d)",
                reset, edges_since_release, STAGES);
+      end
       if (edges_since_release < STAGES) edges_since_release <= edges_since_release + 1;
     end
   end
 
   // Assertion is asynchronous, so reset must be high 1 ps after reset_n falls
   always @(negedge reset_n)
-    #0.001 if (reset_n === 1'b0 && scan_mode === 1'b0 && reset !== 1'b1)
-      $error("%m: reset_n is low but reset is %b", reset);
+    #0.001 if (reset_n === 1'b0 && scan_mode === 1'b0) begin
+      assertions++;
+      if (reset !== 1'b1) begin
+        assertion_errors++;
+        $error("%m: reset_n is low but reset is %b", reset);
+      end
+    end
 
 endmodule
 
@@ -95,20 +116,27 @@ module tsa_stage_check #(
     return 1'b0;
   endfunction
 
-  bit          judged = 1'b0;
+  bit          named = 1'b0;
   int unsigned edges = 0;
+  int unsigned judged = 0;
+  int unsigned errors = 0;
   realtime     previous_edge = 0.0;
   realtime     last_change = 0.0;
 
-  initial judged = named_stage2($sformatf("%m"));
+  initial named = named_stage2($sformatf("%m"));
 
   always @(posedge D or negedge D) last_change = $realtime;
 
   task automatic judge();
-    if (judged) begin
-      if (edges >= 1 && last_change > previous_edge && last_change < $realtime)
-        $error("%m: D changed at %0t, between active clock edges at %0t and %0t",
-               last_change, previous_edge, $realtime);
+    if (named) begin
+      if (edges >= 1) begin
+        judged++;
+        if (last_change > previous_edge && last_change < $realtime) begin
+          errors++;
+          $error("%m: D changed at %0t, between active clock edges at %0t and %0t",
+                 last_change, previous_edge, $realtime);
+        end
+      end
       previous_edge = $realtime;
       if (edges < 1) edges++;
     end
@@ -121,36 +149,3 @@ module tsa_stage_check #(
   end
 
 endmodule
-
-// ==============================================================
-// Binds
-// ==============================================================
-
-bind tsa_sync tsa_sync_depth_check #(.WIDTH(WIDTH), .STAGES(2)) u_depth_check (
-  .clock    (clock),
-  .data_in  (data_in),
-  .data_out (data_out)
-);
-
-bind tsa_clock_sync tsa_sync_depth_check #(.WIDTH(1), .STAGES(2), .FALLING(1'b1)) u_depth_check (
-  .clock    (clock),
-  .data_in  (data_in),
-  .data_out (data_out)
-);
-
-bind tsa_reset_sync tsa_reset_depth_check #(.STAGES(2)) u_depth_check (
-  .clock     (clock),
-  .reset_n   (reset_n),
-  .scan_mode (scan_mode),
-  .reset     (reset)
-);
-
-bind DFFHQNx1_ASAP7_75t_SL tsa_stage_check #(.FALLING(1'b0)) u_stage_check (
-  .CLK (CLK),
-  .D   (D)
-);
-
-bind DFFLQNx1_ASAP7_75t_SL tsa_stage_check #(.FALLING(1'b1)) u_stage_check (
-  .CLK (CLK),
-  .D   (D)
-);
