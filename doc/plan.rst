@@ -326,9 +326,9 @@ an enable changes while that source is low. A synchronizer's output therefore
 follows its input by exactly two active edges of the receiving clock, and a
 reset is released at the second rising edge after its port rises. The column
 Stages of Table 9 gives the depth and the edge. A stage clocked on the other
-edge would halve the resolution time of the crossing, so testbench assertions
-bound to the three wrappers and to the second stage of every data and enable
-pair check the depth in every run.
+edge would halve the resolution time of the crossing, so a unit testbench of
+the three wrappers (``make sync-check``) checks the depth at random phases of
+the source clock, with a check on the second stage of every pair.
 
 .. table:: Table 9. Crossings
 
@@ -527,8 +527,8 @@ macros, the sweep reads word 1 only, and set-ups, tear-downs and QP_COMMAND
 reads work on the cache entry. Entries held at a core reset are dropped
 without a write-back, as the clear follows. Every non-zero word is therefore
 written at an address whose record was read since that address was last
-written. A testbench assertion bound to the macro model checks this at both
-macros. Zero words are left out of the check, because the clear and the
+written. A check inside the macro's simulation model watches this at both
+macros in every testbench run. Zero words are left out of the check, because the clear and the
 write-back of an all-zero word look alike at the pins.
 
 9.4 Timer ranges
