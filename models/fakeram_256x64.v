@@ -27,18 +27,21 @@ module fakeram_256x64 (
   // model: a record is written only by the clear after core reset
   // (zeros) and by the write-back of a way filled from the same
   // address, so a non-zero word goes only where the macro was read
-  // since its last write
+  // since its last write. A scan shift drives the pins with chain
+  // data, so the shift check turns the rule off (+no_access_rule).
   reg     read_since_write [0:255];
+  reg     access_rule;
   integer address;
 
   initial begin
+    access_rule = !$test$plusargs("no_access_rule");
     for (address = 0; address < 256; address = address + 1)
       read_since_write[address] = 1'b0;
   end
 
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b1) begin
-      if (wd_in !== 64'd0 && !read_since_write[addr_in])
+      if (access_rule && wd_in !== 64'd0 && !read_since_write[addr_in])
         $error("%m: word %h written at address %0d, which was not read since its last write",
                wd_in, addr_in);
       read_since_write[addr_in] = 1'b0;

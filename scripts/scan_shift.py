@@ -70,7 +70,7 @@ def main():
     sources = simulation.netlist_sources(arguments.netlist, arguments.cell_models, arguments.out)
     sources.append(simulation.tb_path("scan_shift_tb.sv"))
     status, text, seconds = simulation.simulate("netlist", sources, "scan_shift_tb",
-                                                [f"+chains={os.path.abspath(length_file)}"],
+                                                [f"+chains={os.path.abspath(length_file)}", "+no_access_rule"],
                                                 arguments.out, "scan_shift")
 
     results = {}
