@@ -421,6 +421,15 @@ addresses kept by the response queue and its tags (about 5,000), and an
 inverter on the output of each flop, because the kit's scan flops have only
 an inverted output (about 15,000 inverters).
 
+The routed design of the last run (route_11, runs/signoff_7.rst) holds
+107,588 standard cells: 87,441 synthesized, 7,740 hold buffers, 103 lockup
+latches, 7,835 buffers from timing repair and 1,045 cells of the clock trees
+and macro clock taps. That is over the specification's ceiling of 100,000.
+Before the scan chains were stitched by clock leaf after the tree, route_6
+held 123,680, of them 23,444 hold buffers (runs/route_7.rst). The
+synthesized netlist alone is 87% of the ceiling at the floor of the cache
+size, so the ceiling is not met and stays an open item.
+
 9 Queue-pair state
 ==================
 
