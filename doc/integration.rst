@@ -20,11 +20,16 @@ Table 1 gives the main figures of the routed block.
    ===============  ==================================================  ==========================
    Item             Value                                               Run
    ===============  ==================================================  ==========================
-   Die              272.970 x 206.280 um (56,308 um2), fixed at RTL     route_6
+   Die              272.970 x 206.280 um (56,308 um2), fixed at RTL     route_11
                     freeze
-   Core             268.650 x 201.960 um inside a 2.16 um margin        route_6
-   Signal pins      2,005 on the four edges                             route_6, ``make handoff``
-   Cells            123,680 standard cells, 7,275 taps, 11 macros       route_6
+   Core             268.650 x 201.960 um inside a 2.16 um margin        route_11
+   Utilization      52.12% of the core at the floorplan                 route_11
+   Signal pins      2,005 on the four edges                             route_11, ``make handoff``
+   Cells            107,588 standard cells (7,740 of them hold          route_11
+                    buffers, 8,762 or 8.1% SLVT), 7,275 taps, 11
+                    macros
+   Flow slack       setup +7.5 ps, hold +7.3 ps over every mode and     route_11,
+                    corner, estimates (Section 9)                       ``make timing-final``
    Routing          signals on M2 to M7 (M1 to M7 allowed), power mesh  signoff_6, routing
                     on M8 and M9, no violation
    Worst slack      setup +16.4 ps, hold +8.4 ps over every mode and    signoff_6, slack
@@ -35,13 +40,15 @@ Table 1 gives the main figures of the routed block.
                     caught, bar 26)
    ===============  ==================================================  ==========================
 
-route_6 is the routed database of the RTL of commit 09aae74, and signoff_6 is
-the whole sign-off run on it. The block is not signed off. Since route_6 the
-RTL has gained the transmit page grants of Section 7, and the flow now hangs
-each macro clock pin on a tap buffer (Section 9) and restitches the scan
-chains by clock leaf (Section 3.5). No routed run of these changes exists yet,
-so every layout figure in these notes is to be refreshed at the next routed
-run.
+route_11 is the routed database that ``make signoff`` builds from a clean
+clone of commit 4e2db36. Its RTL has the transmit page grants with numbered
+epochs of Section 7, its macro clock pins hang on tap buffers (Section 9) and
+its scan chains are stitched by clock leaf after the clock trees are built
+(Section 3.5). route_6 is the earlier routed database of the RTL of commit
+09aae74, and signoff_6 is the whole sign-off run on it. Every figure named
+signoff_6 in these notes (routing, sign-off slack, power, static drop, clock
+and port skew) therefore comes from the route_6 layout. The block is not
+signed off.
 
 The chip must not route signals over the block. It connects to the block only
 at the 2,005 edge pins and at the bumps over the block's M9 straps. The LEF
@@ -76,7 +83,7 @@ gives the pins of each edge in their order along it.
    Total         2,005
    =====  =====  =====  ======================================================================
 
-The pin counts are those of the route_6 abstract (Section 10.3). The DMA bus
+The pin counts are those of the route_11 abstract (Section 10.3). The DMA bus
 passes straight through, so the chip's DMA source must lie north of the block
 and its sink south of it, with bit i of both in the same column. The MAC
 client must be placed next to the west edge, because its budget in Section 5
@@ -111,36 +118,47 @@ use, and each must run when its reset is released. The feedthrough always
 runs on clk_hi, so clk_hi must also run in FUNC_LO.
 
 The plan leaves 50 ps of the 500 ps clk_hi half period for the duty-cycle
-error of the source, which allows clk_hi phases of 450 ps. On route_6 the
-routed clock path narrows a low pulse by up to 26.6 ps at the clk_core root
-and 35.6 ps at mac_clk (tsa clock switch, Section 4). The 450 ps pulse limit
-at those points therefore holds only with a clk_hi low phase of at least
-476.6 ps at the root and 485.6 ps at mac_clk, and the chip should supply that
-until the block's clock path is improved (Section 11).
+error of the source, which allows clk_hi phases of 450 ps. On route_11 the
+routed clock path narrows a low pulse by up to 26.9 ps at the clk_core root
+and 38.2 ps at mac_clk, the ideal 500 ps less the narrowest low pulse that
+the timer gives in FUNC_HI at the slow corner (tsa clock switch, Sections 2.2
+and 4). The 450 ps pulse limit at those points therefore holds only with a
+clk_hi low phase of at least 476.9 ps at the root and 488.2 ps at mac_clk,
+and the chip should supply at least 488.2 ps until the block's clock path is
+improved (Section 11).
 
 3.2 Insertion delay and skew
 ----------------------------
 
-Table 4 gives the clock tree figures of the routed block, the SHIFT skew at
-the slow corner. The insertion delay counts from the clock pin to the latest register, muxes
-included, with the late derate.
+Table 4 gives the clock tree figures of route_11 at the slow and fast
+corners, from the flow's final timing of each mode. The insertion delay counts
+from the clock pin to the registers, muxes included, with the late derate, and
+is given from the earliest to the latest register. The skew of a domain is the
+spread between those two. The two sign-off rows come from signoff_6, on the
+earlier layout route_6.
 
 .. table:: Table 4. Insertion delay and skew
 
-   ==================================  =========  =============================  ==============================
-   Figure                              Limit ps   Value ps                       Run
-   ==================================  =========  =============================  ==============================
-   Insertion, core from clk_hi         350        282.6 to 336.7                 route_6, ``make timing-final``
-   Insertion, core from clk_lo         350        280.1 to 334.2                 route_6, ``make timing-final``
-   Insertion, clk_emu                  350        at most 263.5                  route_6, ``make timing-final``
-   Insertion, pclk                     350        122.0                          route_6, ``make timing-final``
-   Skew, core and feedthrough          80         54.1                           route_6, ``make timing-final``
-   Skew, clk_emu                       80         61.6                           route_6, ``make timing-final``
-   Skew, pclk                          80         3.0                            route_6, ``make timing-final``
-   Skew, SHIFT                         80         78.6                           route_6, ``make timing-final``
-   Clock skew, sign-off                           59.9                           signoff_6, clocks
-   Port skew, sign-off                            49.1                           signoff_6, clocks
-   ==================================  =========  =============================  ==============================
+   ===================================  =========  ========================================  ==============================
+   Figure                               Limit ps   Value ps                                  Run
+   ===================================  =========  ========================================  ==============================
+   Insertion, core and feedthrough      350        297.9 to 332.4 slow, 187.1 to 214.2 fast  route_11, ``make timing-final``
+   from clk_hi, FUNC_HI
+   Insertion, core from clk_lo,         350        295.2 to 329.7 slow, 186.2 to 213.2 fast  route_11, ``make timing-final``
+   FUNC_LO
+   Insertion, feedthrough, FUNC_LO      350        301.6 to 331.4 slow, 191.1 to 212.5 fast  route_11, ``make timing-final``
+   Insertion, clk_emu                   350        206.9 to 218.3 slow, 138.7 to 152.5 fast  route_11, ``make timing-final``
+   Insertion, pclk                      350        120.6 to 126.4 slow, 76.6 to 81.8 fast    route_11, ``make timing-final``
+   Insertion, SHIFT                                365.4 to 412.7 slow, 223.9 to 257.2 fast  route_11, ``make timing-final``
+   Skew, core and feedthrough, FUNC_HI  80         34.5 slow, 27.0 fast                      route_11, ``make timing-final``
+   Skew, core, FUNC_LO                  80         34.5 slow, 27.0 fast                      route_11, ``make timing-final``
+   Skew, feedthrough, FUNC_LO           80         29.8 slow, 21.4 fast                      route_11, ``make timing-final``
+   Skew, clk_emu                        80         11.4 slow, 13.9 fast                      route_11, ``make timing-final``
+   Skew, pclk                           80         5.8 slow, 5.2 fast                        route_11, ``make timing-final``
+   Skew, SHIFT                          80         47.2 slow, 33.3 fast                      route_11, ``make timing-final``
+   Clock skew, sign-off                            59.9                                      signoff_6, clocks
+   Port skew, sign-off                             49.1                                      signoff_6, clocks
+   ===================================  =========  ========================================  ==============================
 
 The hand-off timing views carry the insertion delay as the clock pins'
 minimum and maximum clock tree paths (Section 10.2). Sign-off's port skew is
@@ -200,21 +218,21 @@ register needs to be written. TIMEBASE holds one tick length for each source
 (bits 15:0 on clk_hi, 31:16 on clk_lo), so deadlines keep their length
 across a switch, and traffic may continue through it.
 
-Table 6 gives the switch times measured on route_6 (tsa clock switch, Tables
+Table 6 gives the switch times measured on route_11 (tsa clock switch, Tables
 2, 3 and 6).
 
-.. table:: Table 6. Clock switch results, route_6
+.. table:: Table 6. Clock switch results, route_11
 
    ================  =============  ===================  =============  ===========
    Direction         Zero delay ns  Routed, mac_clk ns   clk_lo cycles  Limit
    ================  =============  ===================  =============  ===========
-   clk_hi to clk_lo  4.874          4.880                3.05           8 cycles
-   clk_lo to clk_hi  7.500          7.509                4.69           8 cycles
+   clk_hi to clk_lo  4.874          4.876                3.05           8 cycles
+   clk_lo to clk_hi  7.500          7.503                4.69           8 cycles
    ================  =============  ===================  =============  ===========
 
 The routed column is the longer of the slow and fast corners' delays, and the
 cycle count is that of the longer figure. The narrowest pulse with routed
-delays is 473.4 ps at the root (timer bound) and 464.4 ps at mac_clk (timer
+delays is 473.1 ps at the root (timer bound) and 461.8 ps at mac_clk (timer
 pulse check), both the clk_hi low phase in FUNC_HI at the slow corner, against
 a limit of 450 ps.
 
@@ -222,13 +240,12 @@ a limit of 450 ps.
 --------
 
 Scan replaces all registers except the synchronizers and the clock mux. The
-registers form 16 chains, from scan_in[i] to scan_out[i], of 1,583 registers
-each, the last of 1,577 (route_6, ``make scan-shift``). A lockup latch is
-placed where a chain crosses from one clock tree to another. The flow now
-restitches the chains by clock leaf once the clock trees are built, which
-keeps the chain lengths (run scan_order_1) but changes the order and the
-number of lockup latches, so the chain order must be taken from the
-netlist of the hand-off.
+registers form 16 chains, from scan_in[i] to scan_out[i], of 1,589 registers
+each (route_11, ``make check-final``). The chains are stitched by clock leaf
+once the clock trees are built, and a lockup latch is placed where a chain
+crosses from one clock tree to another, 103 in all on route_11. The order
+depends on the clock trees, so the chain order must be taken from the netlist
+of the hand-off.
 
 Table 7 gives the test controls.
 
@@ -407,7 +424,7 @@ one named and load each output with no more than the load given.
 
 The chip's timing of these interfaces should use the hand-off views of
 Section 10, which resolve the budgets to clock pins of the netlist and carry
-the block's own port timing of route_6.
+the block's own port timing of route_11.
 
 6 DMA feedthrough
 =================
@@ -430,30 +447,33 @@ Each stage holds the 512 data bits and the valid. Bit i of dma_out lies under
 bit i of dma_in, so each bit runs straight down the core on M7 and M5, about
 178 um, in one clk_hi cycle. The feedthrough branch of the clk_hi tree is
 padded to the core's arrival, so the 80 ps skew limit of clk_hi covers the
-feedthrough and the core together (54.1 ps on route_6). In SHIFT the
+feedthrough and the core together (34.5 ps at the slow corner on route_11,
+Table 4). In SHIFT the
 feedthrough registers take scan_clk through a scan mux of their own and shift
 in the chains.
 
-On route_6, 466 of the 513 first-stage registers lie in the north half of the
-block, and 214 of the 513 second-stage registers also lie there, away from
-the south pins that they drive. Table 12 gives the routed timing at bit 0 in
+On route_11, 417 of the 513 first-stage registers (u_feedthrough.first_data
+and first_valid) lie in the north half of the block, and 339 of the 513
+second-stage registers (u_feedthrough.out_data and out_valid) lie in the
+south half. The other 174 second-stage registers lie in the north half, away
+from the south pins that they drive. Table 12 gives the routed timing at bit 0 in
 FUNC_HI, counted from the clock edge at the block's clk_hi pin (Section 10.2
 defines the figures). A negative setup figure means that the data may arrive
 after that edge.
 
-.. table:: Table 12. Feedthrough timing at the pins, route_6, ps
+.. table:: Table 12. Feedthrough timing at the pins, route_11, ps
 
    ====================================  ==========  ==========
    Figure                                Slow        Fast
    ====================================  ==========  ==========
-   Setup at dma_in_data[0]               -124.2      -99.1
-   Hold at dma_in_data[0]                174.5       122.9
-   Latest output at dma_out_data[0]      561.1       326.9
-   Earliest output at dma_out_data[0]    536.2       314.7
+   Setup at dma_in_data[0]               -101.2      -94.1
+   Hold at dma_in_data[0]                156.7       119.8
+   Latest output at dma_out_data[0]      557.5       332.2
+   Earliest output at dma_out_data[0]    538.1       320.0
    ====================================  ==========  ==========
 
-The worst hold path of FUNC_HI at the slow corner in signoff_6 is a
-feedthrough input, dma_in_data[274] to its first-stage register, at +19.1 ps.
+The worst hold path of FUNC_HI at the slow corner in signoff_6, on route_6, is
+a feedthrough input, dma_in_data[274] to its first-stage register, at +19.1 ps.
 
 7 Emulator link
 ===============
@@ -652,7 +672,7 @@ The block has one supply, VDD and VSS, with no power domains or switches. It
 assumes bumps on a 40 um array for each rail over the whole block, and it is
 fed at points on its M9 straps under each bump's pad. The chip's bump map
 must therefore line up with the block's M9 straps, whose positions the LEF
-abstract gives as the VDD and VSS pins (13 strap shapes on route_6).
+abstract gives as the VDD and VSS pins (13 strap shapes on route_11).
 
 Table 16 gives the power and static drop figures of signoff_6. All of them
 rest on the SRAMs' typical-only views and on the stated macro power, so they
@@ -726,15 +746,16 @@ estimate too. The kit has no layout for any of the four kinds, and the block's
 GDS holds empty cells in their place (Section 10).
 
 The 15 macro clock pins are taken off the tree that the tree builder gives the
-macros and joined one level above the register leaves of their own clock
-tree, so that they are clocked ahead of the registers. This absorbs most of
-the macros' 50 ps hold time at the cost of setup on paths into them, and the
-plan sets the lead at about 50 ps. In route_6 each pin was joined to the
-branch net itself. The flow now hangs each pin (25 fF) on a tap buffer of its
-own beside the branch net's driver, because three pins joined to one emulator
-branch slowed that branch's leaves. The lead of the macro clock pins was not
-recorded for route_6. It depends on the branch chosen and on the tap buffer's
-delay, and the next routed run should record it.
+macros and joined two levels above the register leaves of their own clock
+tree, or at the root net where a tree has no such level, so that they are
+clocked ahead of the registers. This absorbs most of the macros' 50 ps hold
+time at the cost of setup on paths into them, and the plan sets the lead at
+about 50 ps. In route_6 each pin was joined to the branch net itself. In
+route_11 each pin (25 fF) hangs on a tap buffer of its own beside the branch
+net's driver, because three pins joined to one emulator branch slowed that
+branch's leaves. The lead of the macro clock pins was recorded neither for
+route_6 nor in the route_11 figures of these notes. It depends on the branch
+chosen and on the tap buffer's delay.
 
 10 Hand-off views
 =================
@@ -770,10 +791,11 @@ files is committed, and each is rebuilt from a clean checkout.
    ===============  =========================  ==================================================
 
 The read-back checks write their reports into build/flow/handoff_checks/. The
-figures in Tables 19 to 21 come from a ``make handoff`` run on the routed
-database of route_6. Those of the views written with the derates on and of the
-copies made in the router's session come from single runs of the same scripts
-on the same database.
+figures in Tables 19 to 21 come from the ``make handoff`` run of ``make
+signoff`` on the routed database of route_11. Those of the views written with
+the derates on, of the copies made in the router's session, of the slow copy
+read at the fast corner and of the failing cases come from single runs of the
+same scripts on the earlier database route_6.
 
 The kit's macros are stand-ins without layout. A chip that uses real memories
 must replace the four kinds of macro in the GDS and check the block again.
@@ -788,8 +810,8 @@ Each budget counts from the clock pin of one register of tsa.v, the one that
 the procedure picks in an OpenSTA session on tsa.v and tsa.spef at the copy's
 corner, and the clocks are set propagated without condition. The procedure
 picks another register at each corner, so each mode has one copy for each
-corner. With the slow corner's copy read at the fast corner, the worst hold
-slack of SHIFT moved by 3.0 ps. The copies source no file and hold no path of
+corner. On route_6, with the slow corner's copy read at the fast corner, the
+worst hold slack of SHIFT moved by 3.0 ps. The copies source no file and hold no path of
 this machine. Each names its origin in its header.
 
 Each copy is read in a fresh OpenSTA session with tsa.v, the kit's Liberty of
@@ -801,38 +823,39 @@ that of the mode SDC by more than 1 ps. The mac_clk port carries the forwarded c
 as an unconstrained endpoint with either SDC, so a port that is the source of
 a clock is passed over. Table 19 gives the results at both corners.
 
-.. table:: Table 19. Worst slack and unconstrained endpoints, mode SDC against hand-off copy
+.. table:: Table 19. Worst slack and unconstrained endpoints, mode SDC against hand-off copy, route_11
 
    =======  ======  =============  =============  ============  ============  =========  =========
    Mode     Corner  Setup mode ps  Setup copy ps  Hold mode ps  Hold copy ps  Open mode  Open copy
    =======  ======  =============  =============  ============  ============  =========  =========
-   FUNC_HI  slow    2.333          2.333          16.740        16.740        0          0
-   FUNC_HI  fast    242.024        242.024        10.105        10.105        0          0
-   FUNC_LO  slow    90.977         90.977         16.740        16.740        0          0
-   FUNC_LO  fast    242.024        242.024        10.105        10.105        0          0
-   SHIFT    slow    643.819        643.819        16.926        16.926        18,552     18,552
-   SHIFT    fast    789.823        789.823        8.823         8.823         18,552     18,552
+   FUNC_HI  slow    27.207         27.207         26.231        26.231        0          0
+   FUNC_HI  fast    170.287        170.287        7.721         7.721         0          0
+   FUNC_LO  slow    6.911          6.911          16.194        16.194        0          0
+   FUNC_LO  fast    63.674         63.674         7.721         7.721         0          0
+   SHIFT    slow    688.817        688.817        26.231        26.231        18,496     18,496
+   SHIFT    fast    817.936        817.936        8.577         8.577         18,496     18,496
    =======  ======  =============  =============  ============  ============  =========  =========
 
-In SHIFT, OpenSTA leaves 18,552 endpoints unconstrained under the mode SDC
-itself (15,331 SI pins, 3,083 D pins, 128 emu_tx_data and 10 scan_out ports), where the router's timer reports only mac_clk and the unloaded
-apb_pprot inputs. The check lists them as open rather than failing on them,
+In SHIFT on route_11, OpenSTA leaves 18,496 endpoints unconstrained under the
+mode SDC itself (15,183 SI pins, 3,174 D pins and 139 ports), at both
+corners. On route_6 the router's timer reported only mac_clk and the unloaded
+apb_pprot inputs there. The check lists them as open rather than failing on them,
 and the cause is not yet known. The specification's rule of no unconstrained
 endpoint is therefore met in FUNC_HI and FUNC_LO, and unmet in SHIFT in
 OpenSTA.
 
 The budget procedure leaves the SRAM macros out of the mean in the router's
 session, but cannot tell them from registers in OpenSTA, so the two pick
-different reference registers. In SHIFT the router's pick for clk_core is a
-register that OpenSTA does not reach with clk_core. A copy made from the
-router's picks left the 291 MAC input registers unconstrained in SHIFT and
-moved the worst hold slack by up to 1.09 ps, so the copies are made in
-OpenSTA. In FUNC_HI at the slow corner the two picks differ in worst hold
+different reference registers. On route_6, in SHIFT, the router's pick for
+clk_core was a register that OpenSTA does not reach with clk_core. A copy made
+from the router's picks left the 291 MAC input registers unconstrained in
+SHIFT and moved the worst hold slack by up to 1.09 ps, so the copies are made
+in OpenSTA. In FUNC_HI at the slow corner the two picks differed in worst hold
 slack by 0.45 ps.
 
-The check was seen to fail on a bad input. The slow corner's copy of FUNC_HI
-without the two output delays of the DMA outputs (tests/cases, ``make
-handoff-sdc-case``) failed with 513 unconstrained endpoints, starting
+The check was seen to fail on a bad input. On route_6 the slow corner's copy
+of FUNC_HI without the two output delays of the DMA outputs (tests/cases,
+``make handoff-sdc-case``) failed with 513 unconstrained endpoints, starting
 with ``dma_out_data[0]``.
 
 10.2 Timing models
@@ -881,56 +904,58 @@ must reach the pin before the clock edge at the block's clock pin, negative
 where it may come later. The hold figure is the time for which it must stay
 after that edge, and the output figures are the latest and earliest arrival
 at the pin after the edge. A figure more than 5 ps from the routed one fails.
-Table 20 gives the results. One figure misses: the SHIFT slow view's setup
-figure at mac_rx_tdata[0] is 5.9 ps stricter than the routed one, so ``make
-handoff`` fails on it. Its cause is not known. Every other figure is within
-3.7 ps of the routed one. The setup figures at dma_in_data[0] and the earliest
-outputs are up to 3.4 ps in the views' favour, and the chip's margins must
-cover that. The check was seen to fail on a FUNC_HI slow view written with the
-derates on and without the header note, on its setup and hold figures and on
-each missing case value.
+Table 20 gives the results on route_11, with each difference taken before
+rounding. One figure misses: the SHIFT slow view's setup figure at
+mac_rx_tdata[0] is -157.2 ps against -163.3 ps routed, 6.2 ps stricter than
+the routed one, so the timing model check of ``make handoff`` fails on it.
+Its cause is not known. The abstract and the constraints pass their checks.
+Every other figure is within 4.3 ps of the routed one. The setup figures at
+dma_in_data[0] and the earliest outputs are up to 3.9 ps in the views' favour,
+and the chip's margins must cover that. On route_6 the check was seen to fail
+on a FUNC_HI slow view written with the derates on and without the header
+note, on its setup and hold figures and on each missing case value.
 
-.. table:: Table 20. Timing models against the routed block, ps
+.. table:: Table 20. Timing models against the routed block, route_11, ps
 
    ============  ===============================  ======  ======  ==========
    Model         Figure                           Model   Routed  Difference
    ============  ===============================  ======  ======  ==========
-   FUNC_HI slow  setup at dma_in_data[0]          -127.6  -124.2  -3.4
-   FUNC_HI slow  hold at dma_in_data[0]           177.7   174.5   3.3
-   FUNC_HI slow  latest output dma_out_data[0]    564.7   561.1   3.7
-   FUNC_HI slow  earliest output dma_out_data[0]  539.3   536.2   3.1
-   FUNC_HI slow  setup at mac_rx_tdata[0]         -84.5   -84.5   -0.1
-   FUNC_HI slow  latest output mac_tx_tdata[0]    421.8   418.2   3.6
-   FUNC_HI fast  setup at dma_in_data[0]          -102.5  -99.1   -3.4
-   FUNC_HI fast  hold at dma_in_data[0]           126.4   122.9   3.4
-   FUNC_HI fast  latest output dma_out_data[0]    330.7   326.9   3.7
-   FUNC_HI fast  earliest output dma_out_data[0]  317.9   314.7   3.2
-   FUNC_HI fast  setup at mac_rx_tdata[0]         -86.7   -85.3   -1.4
-   FUNC_HI fast  latest output mac_tx_tdata[0]    255.0   251.3   3.7
-   FUNC_LO slow  setup at dma_in_data[0]          -127.6  -124.2  -3.4
-   FUNC_LO slow  hold at dma_in_data[0]           177.7   174.5   3.3
-   FUNC_LO slow  latest output dma_out_data[0]    564.7   561.1   3.7
-   FUNC_LO slow  earliest output dma_out_data[0]  539.3   536.2   3.1
-   FUNC_LO slow  setup at mac_rx_tdata[0]         -81.0   -82.2   1.2
-   FUNC_LO slow  latest output mac_tx_tdata[0]    419.1   415.9   3.2
-   FUNC_LO fast  setup at dma_in_data[0]          -102.5  -99.1   -3.4
-   FUNC_LO fast  hold at dma_in_data[0]           126.4   122.9   3.4
-   FUNC_LO fast  latest output dma_out_data[0]    330.7   326.9   3.7
-   FUNC_LO fast  earliest output dma_out_data[0]  317.9   314.7   3.2
-   FUNC_LO fast  setup at mac_rx_tdata[0]         -84.1   -83.4   -0.7
-   FUNC_LO fast  latest output mac_tx_tdata[0]    252.9   249.4   3.5
-   SHIFT slow    setup at dma_in_data[0]          -200.0  -199.5  -0.4
-   SHIFT slow    hold at dma_in_data[0]           255.3   255.3   -0.0
-   SHIFT slow    latest output dma_out_data[0]    642.8   642.3   0.5
-   SHIFT slow    earliest output dma_out_data[0]  611.6   611.4   0.1
-   SHIFT slow    setup at mac_rx_tdata[0]         -149.3  -155.1  5.9
-   SHIFT slow    latest output mac_tx_tdata[0]    489.0   488.8   0.2
-   SHIFT fast    setup at dma_in_data[0]          -132.8  -132.3  -0.4
-   SHIFT fast    hold at dma_in_data[0]           158.3   158.0   0.3
-   SHIFT fast    latest output dma_out_data[0]    362.6   362.1   0.5
-   SHIFT fast    earliest output dma_out_data[0]  348.3   348.1   0.2
-   SHIFT fast    setup at mac_rx_tdata[0]         -127.1  -130.6  3.5
-   SHIFT fast    latest output mac_tx_tdata[0]    297.2   296.6   0.6
+   FUNC_HI slow  setup at dma_in_data[0]          -105.1  -101.2  -3.9
+   FUNC_HI slow  hold at dma_in_data[0]           160.3   156.7   3.6
+   FUNC_HI slow  latest output dma_out_data[0]    561.5   557.5   4.0
+   FUNC_HI slow  earliest output dma_out_data[0]  541.8   538.1   3.7
+   FUNC_HI slow  setup at mac_rx_tdata[0]         -99.1   -98.5   -0.6
+   FUNC_HI slow  latest output mac_tx_tdata[0]    441.9   437.7   4.3
+   FUNC_HI fast  setup at dma_in_data[0]          -97.9   -94.1   -3.8
+   FUNC_HI fast  hold at dma_in_data[0]           123.5   119.8   3.7
+   FUNC_HI fast  latest output dma_out_data[0]    336.1   332.2   3.9
+   FUNC_HI fast  earliest output dma_out_data[0]  323.8   320.0   3.8
+   FUNC_HI fast  setup at mac_rx_tdata[0]         -91.5   -89.6   -2.0
+   FUNC_HI fast  latest output mac_tx_tdata[0]    269.8   265.7   4.2
+   FUNC_LO slow  setup at dma_in_data[0]          -105.1  -101.2  -3.9
+   FUNC_LO slow  hold at dma_in_data[0]           160.3   156.7   3.6
+   FUNC_LO slow  latest output dma_out_data[0]    561.5   557.5   4.0
+   FUNC_LO slow  earliest output dma_out_data[0]  541.8   538.1   3.7
+   FUNC_LO slow  setup at mac_rx_tdata[0]         -96.0   -96.0   0.1
+   FUNC_LO slow  latest output mac_tx_tdata[0]    439.6   435.2   4.3
+   FUNC_LO fast  setup at dma_in_data[0]          -97.9   -94.1   -3.8
+   FUNC_LO fast  hold at dma_in_data[0]           123.5   119.8   3.7
+   FUNC_LO fast  latest output dma_out_data[0]    336.1   332.2   3.9
+   FUNC_LO fast  earliest output dma_out_data[0]  323.8   320.0   3.8
+   FUNC_LO fast  setup at mac_rx_tdata[0]         -89.9   -88.7   -1.2
+   FUNC_LO fast  latest output mac_tx_tdata[0]    268.8   264.8   4.0
+   SHIFT slow    setup at dma_in_data[0]          -174.1  -173.6  -0.5
+   SHIFT slow    hold at dma_in_data[0]           233.8   233.8   0.0
+   SHIFT slow    latest output dma_out_data[0]    635.5   634.9   0.5
+   SHIFT slow    earliest output dma_out_data[0]  610.7   610.4   0.4
+   SHIFT slow    setup at mac_rx_tdata[0]         -157.2  -163.3  6.2
+   SHIFT slow    latest output mac_tx_tdata[0]    503.1   502.5   0.6
+   SHIFT fast    setup at dma_in_data[0]          -124.6  -124.1  -0.6
+   SHIFT fast    hold at dma_in_data[0]           151.5   151.0   0.5
+   SHIFT fast    latest output dma_out_data[0]    364.3   363.5   0.8
+   SHIFT fast    earliest output dma_out_data[0]  350.5   350.2   0.3
+   SHIFT fast    setup at mac_rx_tdata[0]         -127.2  -130.6  3.4
+   SHIFT fast    latest output mac_tx_tdata[0]    307.7   306.7   1.0
    ============  ===============================  ======  ======  ==========
 
 10.3 LEF abstract
@@ -944,7 +969,7 @@ obstructed over the whole die, the M8 obstructions equal to the DEF's M8 power
 stripes, and the VDD and VSS pins equal to its M9 stripes, with no
 obstruction on M9. Table 21 gives the result.
 
-.. table:: Table 21. LEF abstract against the routed DEF
+.. table:: Table 21. LEF abstract against the routed DEF, route_11
 
    ============  =========================  ====================
    Item          LEF                        DEF
@@ -995,20 +1020,22 @@ stated for the integrator rather than removed, and each is open.
    GR-04              One GRANT flit is sent for each page freed on its   allow for the slower deliveries under one-page
                       own, so deliveries of short packets take longer     traffic (Section 7.5)
                       (5,179 ns against 4,659 ns in the review's probe).
-   Epoch rule         The RTL of route_6 predates the transmit page       build the emulator to the epoch rule, and expect
-                      grants, and the RTL has not yet taken the epoch     the layout figures to change at the next routed
-                      rule of Section 7.2, which settles review           run
-                      findings GR-01 and GR-02.
-   clk_hi duty cycle  On route_6 the routed clock path takes 26.6 ps of   supply a clk_hi low phase of at least 485.6 ps
-                      a low pulse at the clk_core root and 35.6 ps at     (Section 3.1)
+   Epoch rule         The RTL of route_11 (commit 4e2db36) has the        build the emulator to the epoch rule
+                      epoch rule of Section 7.2, which settles review
+                      findings GR-01 and GR-02. The RTL of route_6,
+                      on which the signoff_6 figures rest, predates
+                      the transmit page grants.
+   clk_hi duty cycle  On route_11 the routed clock path takes 26.9 ps     supply a clk_hi low phase of at least 488.2 ps
+                      of a low pulse at the clk_core root and 38.2 ps at  (Section 3.1)
                       mac_clk, so a 450 ps source phase does not keep
                       the 450 ps pulse limit.
-   SHIFT endpoints    In SHIFT, OpenSTA leaves 18,552 endpoints           not rely on an OpenSTA session alone for SHIFT
-                      unconstrained under the mode's own constraints,     until the cause is found (Section 10.1)
-                      where the router's timer reports none but mac_clk
-                      and apb_pprot. The cause is not known.
-   SHIFT slow view    The SHIFT slow timing view's setup at               nothing, since the view errs on the safe side
-                      mac_rx_tdata[0] is 5.9 ps stricter than the         (Section 10.2)
+   SHIFT endpoints    In SHIFT on route_11, OpenSTA leaves 18,496         not rely on an OpenSTA session alone for SHIFT
+                      endpoints unconstrained under the mode's own        until the cause is found (Section 10.1)
+                      constraints, where on route_6 the router's timer
+                      reported none but mac_clk and apb_pprot. The
+                      cause is not known.
+   SHIFT slow view    On route_11 the SHIFT slow timing view's setup at   nothing, since the view errs on the safe side
+                      mac_rx_tdata[0] is 6.2 ps stricter than the         (Section 10.2)
                       routed block, so ``make handoff`` fails. The
                       cause is not known.
    Derates            The timing views carry no OCV derate.               cover the block's 5% derate and the macros' 10%
@@ -1023,8 +1050,8 @@ order across a switch. That no beat is lost rests on the monitor's finding
 that no edge appears at the root or at mac_clk during a switch other than a
 source edge (tsa clock switch, Section 3).
 
-The following were not measured, and the next routed run should record them:
-the lead of the macro clock pins over the register leaves (Section 9), the
-power under sustained line-rate traffic in FUNC_HI alone and any dynamic drop
-(Section 8), and every layout figure with the page grants, the macro clock
-tap buffers and the scan chains restitched by clock leaf (Section 1).
+The following were not measured: the lead of the macro clock pins over the
+register leaves (Section 9), the power under sustained line-rate traffic in
+FUNC_HI alone and any dynamic drop (Section 8). The sign-off figures of these
+notes (routing, sign-off slack, power, static drop, clock and port skew) are
+those of signoff_6 on route_6 (Section 1).
