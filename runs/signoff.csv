@@ -6,16 +6,16 @@ tsa,bench_hi_tx_beats_per_cycle,1
 tsa,bench_lo_rx_beats_per_cycle,1
 tsa,bench_lo_rx_cycles_per_packet,3
 tsa,bench_lo_tx_beats_per_cycle,1
-tsa,cell_area_um2,19099.4
+tsa,cell_area_um2,18123.4
 tsa,core_area_um2,54256.6
 tsa,die_area_um2,56308.3
-tsa,excepted_endpoints,3668
+tsa,excepted_endpoints,3664
 tsa,exceptions,32
-tsa,hold_slack_ns,0.008373
+tsa,hold_slack_ns,0.007721
 tsa,max_delays_ns,6
 tsa,period_ns,1
-tsa,power_mw,95.6321
-tsa,setup_slack_ns,0.016388
-tsa,synth_cells,87306
-tsa,timed_endpoints,168532
-tsa,wire_length_um,1.22058e+06
+tsa,power_mw,95.9557
+tsa,setup_slack_ns,0.006911
+tsa,synth_cells,87430
+tsa,timed_endpoints,170077
+tsa,wire_length_um,1.21358e+06
