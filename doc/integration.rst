@@ -30,25 +30,23 @@ Table 1 gives the main figures of the routed block.
                     macros
    Flow slack       setup +7.5 ps, hold +7.3 ps over every mode and     route_11,
                     corner, estimates (Section 9)                       ``make timing-final``
-   Routing          signals on M2 to M7 (M1 to M7 allowed), power mesh  signoff_6, routing
+   Routing          signals on M2 to M7 (M1 to M7 allowed), power mesh  signoff_7, routing
                     on M8 and M9, no violation
-   Worst slack      setup +16.4 ps, hold +8.4 ps over every mode and    signoff_6, slack
+   Worst slack      setup +6.9 ps, hold +7.7 ps over every mode and     signoff_7, slack
                     corner
-   Power            95.6 mW on the workload, an estimate (Section 8)    signoff_6, power
-   Static drop      1.77% (12.4 mV) on the worse rail, an estimate      signoff_6, ir
-   Sign-off         open, only the mutation bar missed (25 of 30        signoff_6
-                    caught, bar 26)
+   Power            96.0 mW on the workload, an estimate (Section 8)    signoff_7, power
+   Static drop      1.77% (12.4 mV) on the worse rail, an estimate      signoff_7, ir
+   Sign-off         SIGNOFF PASS, 28 checks passed in all three modes   signoff_7
    ===============  ==================================================  ==========================
 
 route_11 is the routed database that ``make signoff`` builds from a clean
 clone of commit 4e2db36. Its RTL has the transmit page grants with numbered
 epochs of Section 7, its macro clock pins hang on tap buffers (Section 9) and
 its scan chains are stitched by clock leaf after the clock trees are built
-(Section 3.5). route_6 is the earlier routed database of the RTL of commit
-09aae74, and signoff_6 is the whole sign-off run on it. Every figure named
-signoff_6 in these notes (routing, sign-off slack, power, static drop, clock
-and port skew) therefore comes from the route_6 layout. The block is not
-signed off.
+(Section 3.5). signoff_7 is the whole sign-off run on route_11, and it ends
+in SIGNOFF PASS (runs/signoff_7.rst). route_6 is the earlier routed database
+of the RTL of commit 09aae74, and figures named route_6 or signoff_6 come from
+it.
 
 The chip must not route signals over the block. It connects to the block only
 at the 2,005 edge pins and at the bumps over the block's M9 straps. The LEF
@@ -134,8 +132,7 @@ Table 4 gives the clock tree figures of route_11 at the slow and fast
 corners, from the flow's final timing of each mode. The insertion delay counts
 from the clock pin to the registers, muxes included, with the late derate, and
 is given from the earliest to the latest register. The skew of a domain is the
-spread between those two. The two sign-off rows come from signoff_6, on the
-earlier layout route_6.
+spread between those two. The two sign-off rows come from signoff_7.
 
 .. table:: Table 4. Insertion delay and skew
 
@@ -156,8 +153,8 @@ earlier layout route_6.
    Skew, clk_emu                        80         11.4 slow, 13.9 fast                      route_11, ``make timing-final``
    Skew, pclk                           80         5.8 slow, 5.2 fast                        route_11, ``make timing-final``
    Skew, SHIFT                          80         47.2 slow, 33.3 fast                      route_11, ``make timing-final``
-   Clock skew, sign-off                            59.9                                      signoff_6, clocks
-   Port skew, sign-off                             49.1                                      signoff_6, clocks
+   Clock skew, sign-off                            59.5                                      signoff_7, clocks
+   Port skew, sign-off                             23.2                                      signoff_7, clocks
    ===================================  =========  ========================================  ==============================
 
 The hand-off timing views carry the insertion delay as the clock pins'
@@ -390,8 +387,8 @@ inputs in FUNC_HI).
 
 All minimum delays are 0. An input may therefore change at the reference
 edge, and a neighbour that captures an output must need no hold time after
-that edge. In signoff_6 the clock arrival of every port register lies within
-49.1 ps of the mean arrival.
+that edge. In signoff_7 the clock arrival of every port register lies within
+23.2 ps of the mean arrival.
 
 The block meets its timing only with the driving cells and loads of Table 10
 at its ports. The chip must drive each input with a cell no weaker than the
@@ -472,8 +469,9 @@ after that edge.
    Earliest output at dma_out_data[0]    538.1       320.0
    ====================================  ==========  ==========
 
-The worst hold path of FUNC_HI at the slow corner in signoff_6, on route_6, is
-a feedthrough input, dma_in_data[274] to its first-stage register, at +19.1 ps.
+The feedthrough's own paths are not the worst of the block in signoff_7: the
+worst hold path of FUNC_HI at the slow corner runs inside the QP unit, at
++26.2 ps (route_6 and signoff_6 had a feedthrough input there, at +19.1 ps).
 
 7 Emulator link
 ===============
@@ -674,7 +672,7 @@ fed at points on its M9 straps under each bump's pad. The chip's bump map
 must therefore line up with the block's M9 straps, whose positions the LEF
 abstract gives as the VDD and VSS pins (13 strap shapes on route_11).
 
-Table 16 gives the power and static drop figures of signoff_6. All of them
+Table 16 gives the power and static drop figures of signoff_7. All of them
 rest on the SRAMs' typical-only views and on the stated macro power, so they
 are estimates.
 
@@ -683,18 +681,16 @@ are estimates.
    ============================  ====================================  ===================  =================
    Figure                        Value                                 Limit or share       Run
    ============================  ====================================  ===================  =================
-   Power on the workload         95.6 mW, estimate                                          signoff_6, power
+   Power on the workload         96.0 mW, estimate                                          signoff_7, power
    Macro power within it         38 mW at 1.0 GHz, stated              6 mW a 256x256       stated in the
                                                                        macro, 2 mW each     limits
                                                                        other
-   Static drop, VDD              1.76% (12.3 mV) at                    2.0% (14 mV)         signoff_6, ir
-                                 u_emu_bridge.u_rx_low.u_macro
-   Static drop, VSS              1.77% (12.4 mV) at                    2.0% (14 mV)         signoff_6, ir
-                                 u_emu_bridge.u_rx_high.u_macro
+   Static drop, VDD              1.76% (12.3 mV)                       2.0% (14 mV)         signoff_7, ir
+   Static drop, VSS              1.77% (12.4 mV)                       2.0% (14 mV)         signoff_7, ir
    Drop above the pad            set by the chip                       1.0% (7 mV)          chip
    ============================  ====================================  ===================  =================
 
-The power figure is sign-off's power check on the final netlist of route_6,
+The power figure is sign-off's power check on the final netlist of route_11,
 with the activity of the testbench run +test=workload over its whole length,
 the constraints' loads and drivers and the extracted parasitics. That run
 carries sustained MAC traffic in FUNC_HI, switches to FUNC_LO through
@@ -703,13 +699,13 @@ emulator and register reads in between. The figure is therefore an average
 over both modes. The power under sustained line-rate traffic in FUNC_HI alone was not
 measured, and it depends on the share of the run spent at full traffic.
 Each macro carries the stated power less the 0.129 mW of leakage that the
-kit's views already charge. Four instances draw 4 x 95.6 = 382.4 mW on this
+kit's views already charge. Four instances draw 4 x 96.0 = 384.0 mW on this
 workload.
 
 The static drop limit is 3% of the 0.70 V supply on each rail (21 mV),
 counted from the bump to the cell rail. The block's grid takes 2.0% of it
 (14 mV) from the feed points down, and used 1.77% (12.4 mV) on the worse rail
-in signoff_6. The bump, package and chip supply above the pad must stay
+in signoff_7. The bump, package and chip supply above the pad must stay
 within the other 1.0% (7 mV). The 0.23% that the block left unused rests on
 the estimated power and should not be counted on by the chip. Only the static
 drop was analysed.
@@ -739,10 +735,11 @@ instances and clocks.
 The kit gives these macros typical timing only. They carry a 10% timing derate,
 and every figure through them (timing, power and drop) is an
 estimate. Their clock-to-output is about 220 ps before derate, so their
-outputs are registered before any logic. The worst setup path of FUNC_HI at the
-slow corner in signoff_6 (+16.4 ps) ends at a data input of
-u_engine.u_staging.u_bank0.u_macro, so the block's worst setup slack is an
-estimate too. The kit has no layout for any of the four kinds, and the block's
+outputs are registered before any logic. In signoff_6 on route_6 the worst
+setup path of FUNC_HI at the slow corner (+16.4 ps) ended at a data input of
+u_engine.u_staging.u_bank0.u_macro. In signoff_7 it runs between core
+registers (u_resp_gen.events to the counters of the register file, +27.2 ps),
+but paths into the macros stay estimates. The kit has no layout for any of the four kinds, and the block's
 GDS holds empty cells in their place (Section 10).
 
 The 15 macro clock pins are taken off the tree that the tree builder gives the
@@ -1022,9 +1019,8 @@ stated for the integrator rather than removed, and each is open.
                       (5,179 ns against 4,659 ns in the review's probe).
    Epoch rule         The RTL of route_11 (commit 4e2db36) has the        build the emulator to the epoch rule
                       epoch rule of Section 7.2, which settles review
-                      findings GR-01 and GR-02. The RTL of route_6,
-                      on which the signoff_6 figures rest, predates
-                      the transmit page grants.
+                      findings GR-01 and GR-02. signoff_7 ran on this
+                      RTL.
    clk_hi duty cycle  On route_11 the routed clock path takes 26.9 ps     supply a clk_hi low phase of at least 488.2 ps
                       of a low pulse at the clk_core root and 38.2 ps at  (Section 3.1)
                       mac_clk, so a 450 ps source phase does not keep
@@ -1054,4 +1050,4 @@ The following were not measured: the lead of the macro clock pins over the
 register leaves (Section 9), the power under sustained line-rate traffic in
 FUNC_HI alone and any dynamic drop (Section 8). The sign-off figures of these
 notes (routing, sign-off slack, power, static drop, clock and port skew) are
-those of signoff_6 on route_6 (Section 1).
+those of signoff_7 on route_11 (Section 1).
