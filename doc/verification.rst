@@ -169,31 +169,35 @@ they stood when those results were taken.
                            64-page burst.
    +test=ordering          Duplicate SEND and READ, PEND at 31 with a repeated READ and the    DR-03, F8,
                            RNR timer code, back-to-back verdicts and completions on one QP,    LR-07, LR-08,
-                           a COMPLETION above PEND, the least recently used QP against         LR-09
-                           COMPLETION fills, ACK and CNP coalescing, a full response queue
+                           a COMPLETION above PEND, the least recently used QP against         LR-09,
+                           COMPLETION fills, ACK and CNP coalescing, a full response queue     Section 19
                            met by an in-sequence SEND, a repeated SEND, a SEND ahead of EPSN
                            and a repeated READ, back-to-back verdicts with two entries free,
                            ACK 100 and NAK 101 of one QP in entries of swapped age, an ACK
                            and a NAK of one QP behind held ACKs of four others, multi-packet
                            messages, a received CNP, received CNPs of five QPs behind a
-                           stalled link, set-up of a QP in use, tear-down.
+                           stalled link, set-up of a QP in use, tear-down. Last, CE-marked
+                           WRITEs at line rate behind tready, the last CNP in the last free
+                           entry (Section 19).
    +test=registers         Every register, byte strobes, read-only and unmapped addresses,
                            QP set-up, read-back and tear-down through QP_COMMAND, counters
                            and their clearing.
    +test=resets            Each reset alone in mid-traffic, with an access in the first        DR-04, SR-02,
                            cycle after each release. First rst_core_n while a QP that is not   F6, LR-10,
-                           set up again holds a chain with a running deadline, packets of      LR-13, LR-14
-                           that QP from both sides afterwards, then rst_core_n with two
+                           set up again holds a chain with a running deadline, packets of      LR-13, LR-14,
+                           that QP from both sides afterwards, then rst_core_n with two        Section 19
                            deliveries whole and one in part in the block's FIFO, followed by
                            rst_emu_n. Then rst_ft_n twice with tready random, and presetn
                            in FUNC_LO. Last a READ and a WRITE whole in the block's FIFO at
                            rst_emu_n, rst_emu_n alone in mid-traffic and the credit count,
                            once more while the emulator is part way through a long packet
-                           and a delivery is on the link, the emulator's first credit at
-                           edge 1, and rst_emu_n placed from 2.45 ns before to 2.45 ns after
-                           the edge that takes an END flit, in steps of 100 ps, in both
-                           modes. A QP_SETUP flit offered during each link reset must have
-                           no effect.
+                           and a delivery is on the link, again with the emulator's FIFO
+                           position at 32 or more and COMPLETION flits among its messages
+                           (Section 19), the emulator's first credit at edge 1, and
+                           rst_emu_n placed from 2.45 ns before to 2.45 ns after the edge
+                           that takes an END flit, in steps of 100 ps, in both modes. A
+                           QP_SETUP flit offered during each link reset must have no
+                           effect.
    +test=clock_switch      Six CONTROL switches, both ways, under traffic, each at another
                            phase of pclk against the sources, with tready random.
    +test=tx_windows        A long request held at its last beat while its QP is set up again   Section 14
@@ -684,13 +688,15 @@ later has its later number in parentheses.
                                                design then merges the two notices and the mutant does not, and
                                                the interface specification (Section 4.3) allows both. The
                                                second check, on the changed reissue engine, no longer draws it.
-   5       bridge, write pointer at link       None. During rst_emu_n the Gray copy of the write pointer carries
-           reset                               bit 5 inverted. The core side reads the FIFO only in its run
-                                               state, which it enters after the writer's busy flag has fallen
-                                               through a synchronizer of the same depth, and the writer restores
-                                               the Gray copy on the edge at which that flag falls. The wrong
-                                               value is never compared. Reasoned from the RTL, not proved. The
-                                               second check numbers it 4.
+   5       bridge, write pointer at link       +test=resets, link reset at a FIFO position of 32 or more
+           reset                               (Section 19), which passes on the mutant. During rst_emu_n the
+                                               Gray copy of the write pointer carries bit 5 inverted. The core
+                                               side reads the FIFO only in its run state, which it enters after
+                                               the writer's busy flag has fallen through a synchronizer of the
+                                               same depth, and the writer restores the Gray copy on the edge at
+                                               which that flag falls. The wrong value is never compared.
+                                               Reasoned from the RTL and seen in a probe (Section 19), not
+                                               proved. The second check numbers it 4.
    7       response generator, entry age       +test=ordering, ACK and NAK of QP 167 behind the held ACKs of
                                                QPs 160 to 163 (below). With the mutant entry 4 counts as older
                                                than entry 6, so the two responses of QP 167 wait for each other
@@ -728,12 +734,14 @@ later has its later number in parentheses.
                                                in the first three queue entries, so that the ACK of a latency
                                                probe on QP 25 takes the fourth. With the mutant the run fails
                                                with "latency probe QP 25 PSN 0x019005 was contended".
-   (3)     response generator, CNP room        None. The signal is read only for a CNP that waits for its entry.
-                                               Every response and CNP is decided only while two entries are left
-                                               after those already claimed, so a waiting CNP always finds an
-                                               entry and the signal is high whenever it is read. Stuck at 1 it
-                                               changes nothing at the ports. Reasoned from the RTL, not proved.
-                                               Drawn in the RTL of commit b196c20 only.
+   (3)     response generator, CNP room        +test=ordering, last CNP in the last free entry (Section 19),
+                                               which passes on the mutant. The signal is read only for a CNP
+                                               that waits for its entry. Every response and CNP is decided only
+                                               while two entries are left after those already claimed, so a
+                                               waiting CNP always finds an entry and the signal is high whenever
+                                               it is read. Stuck at 1 it changes nothing at the ports. Reasoned
+                                               from the RTL and seen in a probe (Section 19), not proved. Drawn
+                                               in the RTL of commit b196c20 and again in signoff_7.
    (8)     reissue engine, CNP notice order    None. The mutant changes the order in which CNP_RECEIVED notices
                                                of different QPs reach the emulator. The interface specification
                                                states no order and no bound between the notices of different
@@ -2033,3 +2041,135 @@ and the RESUME spacings are 0, 8 and 16 clk_emu cycles. The check of epochs
 after a link reset assumes that the block returns a link credit only after
 its core side has read the flit. A RESUME read after a core reset from
 before it, which the block drops, is not placed by any case.
+
+19 Cases of mutants 3 and 5
+===========================
+
+The sign-off run signoff_7 left mutant 3 (resp_cnp_room stuck at 1) and
+mutant 5 (the Gray copy of the receive write pointer with bit 5 inverted
+while rst_emu_n holds the writer) among its survivors. Each now has a case in
+an existing run, so the bench keeps its 11 runs. Neither case fails on its
+mutant, because neither mutant changes an output at the ports (Section
+19.3).
+
+19.1 Cases
+----------
+
+Table 35 gives the two cases. QPs are set up by QP_SETUP flits, and cycles
+are core cycles.
+
+.. table:: Table 35. Cases of mutants 3 and 5
+
+   ===============  ================  ===================================================================
+   Case             Run               Stimulus and check
+   ===============  ================  ===================================================================
+   Last CNP in the  +test=ordering    QPs 224 to 229 get one SEND each, so that all six are cached, and
+   last free entry                    the counters are cleared. With tready low, the ACK of a SEND on QP
+                                      224 is held on mac_tx for 20 cycles, and CE-marked WRITE only
+                                      packets of three beats on QPs 225 to 228 follow back to back, one
+                                      every 3 cycles. Each owes an ACK and a CNP, so the four take all
+                                      eight queue entries and the fourth CNP takes the last. A CE-marked
+                                      WRITE on QP 229 follows at once and must be dropped, with no ACK,
+                                      CNP or delivery, and RX_DROPPED must read 1 before tready rises.
+                                      Then five ACKs and four CNPs must leave, each byte by byte as the
+                                      model, and CNPS_SENT, ACKS_SENT and RX_DROPPED must read 4, 5 and
+                                      1. Sent again, the WRITE on QP 229 must get its ACK and CNP,
+                                      CNPS_SENT must read 5, and the records of QPs 228 and 229 must read
+                                      as the model.
+   Link reset at a  +test=resets      After the link reset that meets a long packet (Table 1), QPs 86 to
+   FIFO position                      88 each accept six SENDs with the emulator's completions withheld,
+   of 32 or more                      so PEND is 6. In four rounds the emulator then hands one COMPLETION
+                                      flit for each of them, among requests from the fabric on QPs 83 to
+                                      85 and 400-byte SENDs that it hands for QP 89, and last a
+                                      1,024-byte WRITE of QP 89. rst_emu_n falls 53 clk_emu cycles later,
+                                      the emulator sending nothing in the last 3. The testbench counts
+                                      the flits that the block's FIFO from the emulator keeps since both
+                                      FIFOs were last emptied, less the part of a message that a link
+                                      reset cuts, and the phase fails unless that count is at least 32
+                                      modulo 256 at the reset. Afterwards no request of QP 89 may leave
+                                      twice or differ from the packet handed, PEND of QPs 86 to 88 must
+                                      read 2, every delivery must reach the emulator once and in order,
+                                      and the block must spend exactly the emulator's 64 credits and
+                                      return 64 of its own by the quiet point.
+   ===============  ================  ===================================================================
+
+In the run the count was 1,447 at the reset (167 modulo 256). The reset cut a
+400-byte SEND of QP 89 after 13 of its 31 flits, which the emulator then sent
+again whole, and a delivery of QP 83 after 41 of its 51 flits. A copy of the
+bridge that printed its pointers, made in the build folder and not kept, gave
+a write pointer of 180 and a rollback point of 167 at that reset, so the
+count matches the pointer that the writer rolls back to. The core side had
+read all 180 flits, the 13 of the cut SEND included, so no whole message
+waited in the FIFO and the reader rewound to the rollback point. Whole
+messages waiting there at the reset are not arranged by this case.
+
+19.2 Results
+------------
+
+With both cases, scripts/sim.sh (Verilator 5.046 at -O1, 4 build threads)
+passed the eleven runs on the RTL of commit 5ad2096, with "11 passed, 0
+failed". The simulated time of +test=ordering rose from 42 us to 46 us, and
+that of +test=resets from 155 us to 164 us. The machine was shared with other
+jobs. Run one after another with one thread each, the eleven runs took 16.0 s
+before the cases and 16.6 s after them, and 16.7 s and 15.5 s in a second
+pair, so the change is within the spread of the machine. Scaled by the
+simulated times of the two runs it is about 0.2 s.
+
+Both mutants, the probe copies and three changed copies were built in the
+build folder with the command of scripts/sim.sh and are not kept. Table 36
+gives the results. The runs marked "case alone" use a program that holds
+only set-ups, 24 requests of traffic and the case, written by a script in
+the build folder from the generator's functions and not kept.
+
+.. table:: Table 36. Cases of mutants 3 and 5 against the mutants and changed copies
+
+   ==========================================  ====================================================
+   Copy                                        Result
+   ==========================================  ====================================================
+   Mutant 3                                    all eleven runs pass. The +test=ordering log with
+                                               +trace equals that of the RTL line for line, less
+                                               the simulator's own report lines.
+   Mutant 5                                    all eleven runs pass. The +test=resets log with
+                                               +trace equals that of the RTL in the same way.
+   resp_cnp_room stuck at 0                    +test=ordering fails. In the CNP case "APB read
+                                               0x024: 0x00000000, expected 0x00000001", then "QP
+                                               229 unexpected ACK PSN 0x0e5001 MSN 0x000002" and
+                                               the four CNPs missing at the quiet point.
+   Mutant 5, with the writer's busy flag       case alone fails: "GRANT of 49 and 10 pages carries
+   taken from the reset alone and the          epoch 95, which no RESUME has carried", then not
+   reader's wait for the writer's answer       quiet with a handed request never sent and 57 of
+   removed                                     the emulator's 64 credits back, and PEND of QP 86
+                                               read 4 where 2 was expected. +test=resets fails at
+                                               its first link reset, before the case.
+   The same two changes without mutant 5       case alone passes.
+   RTL, case alone without the 40 COMPLETION   "link reset with the FIFO position at 7 modulo
+   flits for a QP that is not set up, which    256, the case needs 32 or more"
+   the other case-alone runs send first to
+   move the FIFO position past 32
+   ==========================================  ====================================================
+
+19.3 Why neither mutant changes an output
+-----------------------------------------
+
+Mutant 3. The QP unit reads resp_cnp_room only in a cycle in which a CNP
+waits and no other response is decided. It decides a response, or claims a
+CNP, only while resp_room holds, that is while the free entries number at
+least two more than the response being written and the waiting CNP. By
+induction over the cycles, the free entries are therefore never fewer than
+the response being written plus the waiting CNP, and resp_cnp_room, which
+needs one entry more than the response being written, is high whenever it is
+read. A probe of the response generator in the build folder, not kept,
+counted the free entries less the response being written in every cycle in
+which a CNP waited. Over the eleven runs 35 such cycles came, the least
+count was 1, in the LR-07 case and at the fourth CNP of the case above, and
+resp_cnp_room was never low in them. This was reasoned from the RTL and seen
+in the probe, not proved.
+
+Mutant 5. The reason is that of Table 7. The probe copy of the bridge carried
+mutant 5 and beside it the correct Gray copy, through a synchronizer of its
+own. The two differed at the core side in 5,911 core cycles of +test=resets
+and 3,505 of +test=deadlock, and the reader was in its run state in none of
+them. Only a copy that also lets the reader run before the writer has
+restored the Gray copy shows the mutant at the ports (Table 36). The case
+therefore catches a wrong pointer that the reader reads, and the design's
+handshake keeps the reader from reading this one.

@@ -1107,6 +1107,53 @@ def held_queue_reuse(p, readers, sender, owed, qpn):
     p.read_qp(qpn)
 
 
+def cnp_last_entry(p, ahead, marked, dropped):
+    """tready is low. The ACK of a request on ahead takes the transmit path,
+    and CE-marked WRITEs on the marked QPs follow at line rate, each taking
+    an entry for its ACK and one for its CNP, so that the last CNP takes the
+    last free entry. A CE-marked WRITE on dropped then finds no room and is
+    dropped and counted, with neither ACK nor CNP. Once tready rises, every
+    ACK and CNP leaves once, and the dropped WRITE is taken when sent again."""
+    p.mark()
+    setup_many(p, [ahead] + marked + [dropped])
+
+    # One request each, so that all are cached and their verdicts keep the
+    # spacing of their frames
+    for qpn in [ahead] + marked + [dropped]:
+        p.request(qpn, m.SEND_ONLY, 16, gap=4)
+    p.quiet()
+    p.clear_counters()
+
+    p.set(SET_TREADY, 0)
+    p.request(ahead, m.SEND_ONLY, 16)
+    p.phase(PHASE_TX_HELD, 20, 2000)
+    p.pace = False
+    cnps = 0
+    for qpn in marked:
+        outcome = p.request(qpn, m.WRITE_ONLY, 16, ecn=3)
+        cnps += len([r for r in outcome.responses if r.kind == m.RESP_CNP])
+    if cnps != len(marked) or p.model.queue_free() != 0:
+        raise RuntimeError("%s: the marked WRITEs do not fill the response queue" % p.name)
+    lost = p.packet(dropped, m.WRITE_ONLY, length=16, ecn=3)
+    if p.send(lost.frame()).counter != "RX_DROPPED":
+        raise RuntimeError("%s: the model took the WRITE that the full queue must drop" % p.name)
+    p.pace = True
+    p.phase(PHASE_RX_IDLE, 100)
+    p.check_counters(["RX_DROPPED"])
+    p.set(SET_TREADY, 1)
+    p.quiet()
+    p.apb_read(m.REG_CNPS_SENT, cnps)
+    p.apb_read(m.REG_ACKS_SENT, 1 + len(marked))
+    p.check_counters(["RX_DROPPED"])
+    p.phase(PHASE_COUNTERS)
+
+    p.send(lost.frame())
+    p.quiet()
+    p.apb_read(m.REG_CNPS_SENT, cnps + 1)
+    p.read_qp(dropped)
+    p.read_qp(marked[-1])
+
+
 def run_ordering():
     p = Program("ordering", "responses in PSN order, duplicates, RNR, coalescing and CNPs")
     p.start()
@@ -1263,6 +1310,9 @@ def run_ordering():
     p.check_counters(["RX_PACKETS", "RX_DROPPED", "RX_ERRORS", "ICRC_ERRORS", "SEQ_NAKS", "RNR_NAKS",
                       "CNPS_RECEIVED"])
     p.phase(PHASE_COUNTERS)
+
+    # The last CNP behind a low tready takes the last free entry
+    cnp_last_entry(p, 224, [225, 226, 227, 228], 229)
     return p
 
 
@@ -2548,11 +2598,51 @@ def link_reset_cases(p):
     p.phase(PHASE_NO_REPLAY, 74, 0)
     p.phase(PHASE_NO_REPLAY, 75, 0)
 
+    # Again with the writer rolled back to a pointer of 32 or more
+    link_reset_position(p, [83, 84, 85], 89, [86, 87, 88], 79)
+
     early_credit(p, 70, 79)
     link_reset_sweep(p, responders, 79)
     p.phase(PHASE_CLOCK_SWITCH, 1)
     link_reset_sweep(p, responders, 79)
     p.check_counters(["RX_PACKETS", "RX_DROPPED", "RX_ERRORS", "ICRC_ERRORS"])
+
+
+def link_reset_position(p, responders, requester, counted, probe_qpn, least=32):
+    """rst_emu_n in mid-traffic once the block's FIFO from the emulator has
+    kept at least `least` flits, modulo 256, since both FIFOs were last
+    emptied, so that the writer rolls back to a pointer at least that high.
+    Requests arrive from the fabric while the emulator hands requests and
+    COMPLETION flits, and the emulator is part way through a packet at the
+    reset. Each handed request must then leave on the MAC once, each
+    COMPLETION must be applied once (PEND as the model), every delivery must
+    reach the emulator once and in order, and the credits of both
+    directions must come back whole."""
+    p.mark()
+    setup_many(p, responders + [requester] + counted)
+    for qpn in counted:
+        p.completions(qpn, False)
+        for i in range(6):
+            p.request(qpn, m.SEND_ONLY, 16, gap=4)
+    p.quiet()
+
+    for i in range(4):
+        for qpn in counted:
+            p.completion(qpn)
+        reset_traffic(p, responders, requester, 4)
+    p.hand(requester, m.WRITE_ONLY, 1024)
+    p.phase(PHASE_LINK_RESET, 50, 40, probe_qpn | (least << 16))
+    p.quiet()
+    p.phase(PHASE_NO_REPLAY, requester, 0)
+    for qpn in counted + [probe_qpn]:
+        p.read_qp(qpn)
+
+    p.phase(PHASE_CREDIT_COUNT, 64, 0)
+    p.request(responders[0], m.WRITE_ONLY, 1024)
+    p.phase(PHASE_CREDIT_COUNT, 64, 800)
+    for qpn in counted:
+        p.completions(qpn, True)
+    p.quiet()
 
 
 def link_flush(p, qpn, filler):

@@ -1273,6 +1273,10 @@ module tsa_tb;
   longint    link_first_flit_edge = -1;
   longint    link_first_credit_edge = -1;
 
+  // Flits that the block's receive FIFO keeps since both FIFOs were last
+  // emptied. A link reset drops the part of a message that was on the link.
+  longint    fifo_position = 0;
+
   // ============================================================
   // Transmit page grants
   // ============================================================
@@ -1531,6 +1535,7 @@ module tsa_tb;
       emu_rx_valid = 1;
       emu_credits--;
       link_flits_sent++;
+      fifo_position++;
       if (emu_current.flits[emu_index][127:124] == FLIT_RESUME) begin
         epoch_grantable[emu_current.flits[emu_index][7:0]] = 1;
         resume_position[emu_current.flits[emu_index][7:0]] = link_flits_sent;
@@ -2610,11 +2615,27 @@ module tsa_tb;
   endtask
 
   // setting holds the QPN of the set-up flit offered during the reset in
-  // 7:0, and in 15:8 the edge of the emulator's first credit (0 for edge 2)
+  // 7:0, in 15:8 the edge of the emulator's first credit (0 for edge 2), and
+  // in 23:16 the least FIFO position, modulo 256, that the case needs
   task automatic link_reset_assert(logic [31:0] hold_ns, logic [31:0] setting);
     logic [127:0] probe;
     longint release_edge;
     bit waiting;
+    longint kept;
+
+    // FIFO position once the part message is dropped. With rst_core_n also
+    // low the FIFO is emptied.
+    kept = fifo_position - (emu_current != null ? longint'(emu_index) : 0);
+    if (rst_core_n === 1'b0)
+      kept = 0;
+    if (setting[23:16] != 0) begin
+      $display("%0t link reset with the FIFO position at %0d (%0d modulo 256), %0d flits of a message on the link",
+               $realtime, kept, kept % 256, emu_current != null ? emu_index : 0);
+      if (kept % 256 < longint'(setting[23:16]))
+        fail($sformatf("link reset with the FIFO position at %0d modulo 256, the case needs %0d or more",
+                       kept % 256, setting[23:16]));
+    end
+    fifo_position = kept;
     rst_emu_n = 0;
     link_in_reset = 1;
     emu_pause = 0;
