@@ -204,3 +204,14 @@ if {$tree_built} {
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
 }
+
+# Scan links that join trees of asynchronous functional clocks. SI
+# is taken only in shift, on scan_clk, so each is bounded like a
+# crossing and has no hold check.
+foreach {from to} {
+    clk_hi  clk_emu
+    clk_emu pclk
+} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

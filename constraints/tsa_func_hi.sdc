@@ -180,3 +180,16 @@ foreach {from to} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# The scan chains pass from one clock tree to another through lockup
+# latches, and the kit's scan flops keep an SI check with SE at 0.
+# These links join asynchronous clocks, and with scan_en at 0 no
+# register takes its SI input, so each is bounded like a crossing
+# and has no hold check.
+foreach {from to} {
+    clk_hi  clk_emu
+    clk_emu pclk
+} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

@@ -21,7 +21,13 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # Shift: every clock mux passes scan_clk, every clock gate is held
 # open by its test enable and every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is held at 1 on the scan flops' SE pins, not at the port.
+# OpenSTA turns off a clock gate's rising CLK to GCLK arc when its SE
+# pin is a constant 1, which leaves every gated register unclocked.
+# The clock gates take scan_en as an input, timed like scan_in.
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $scan_enables
 
 # Both functional enables of the core mux are off in test mode,
 # whatever the glitch-free mux holds.
@@ -100,7 +106,7 @@ set_output_delay {*}$core -max 4000 $mac_outputs
 set_output_delay {*}$core -min 0    $mac_outputs
 
 set other_inputs [get_ports {dma_in_data[*] dma_in_valid emu_rx_data[*] emu_rx_valid emu_tx_credit
-    apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*] scan_in[*]}]
+    apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*] scan_in[*] scan_en}]
 set other_outputs [get_ports {dma_out_data[*] dma_out_valid emu_rx_credit emu_tx_data[*] emu_tx_valid
     apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 set scan [at_mean_arrival scan_clk]
