@@ -251,7 +251,46 @@ handoff-sdc-case: handoff
 	    --out $(HANDOFF_CHECKS)/sdc_case > $(HANDOFF_CHECKS)/sdc_case.log 2>&1; then \
 	    echo "check_handoff_sdc passed a copy without the DMA output delays"; exit 1; \
 	fi
-	grep -q '^FAIL FUNC_HI slow: unconstrained endpoint dma_out_data' $(HANDOFF_CHECKS)/sdc_case.log
+	grep -q '^FAIL FUNC_HI slow: handoff: unconstrained endpoint dma_out_data' $(HANDOFF_CHECKS)/sdc_case.log
+
+# It must also fail on a SHIFT copy that holds scan_en at the port,
+# which leaves the registers behind clock gates untimed in OpenSTA
+.PHONY: handoff-shift-case
+handoff-shift-case: handoff
+	$(PYTHON) tests/cases/handoff_shift_port_case_gen.py $(HANDOFF)/tsa_shift_slow.sdc \
+	    > $(HANDOFF_CHECKS)/handoff_shift_port_case.sdc
+	if $(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --constraints constraints \
+	    --modes SHIFT --sdc SHIFT_slow=$(HANDOFF_CHECKS)/handoff_shift_port_case.sdc \
+	    --out $(HANDOFF_CHECKS)/shift_case > $(HANDOFF_CHECKS)/shift_case.log 2>&1; then \
+	    echo "check_handoff_sdc passed a SHIFT copy with scan_en held at the port"; exit 1; \
+	fi
+	grep -q '^FAIL SHIFT slow: handoff: [0-9]* SI pins timed for [0-9]* scan flops' $(HANDOFF_CHECKS)/shift_case.log
+
+# Standard cells of the synthesized and the final netlist by kind
+.PHONY: cell-kinds
+cell-kinds: final
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/cell_kinds.py synthesized=$(SYNTH_DIR)/tsa.v final=$(FLOW)/6_final.v \
+	    > $(CHECKS)/cell_kinds.rpt
+	cat $(CHECKS)/cell_kinds.rpt
+
+# Every launch and capture clock pair of the flow SDC and of each
+# mode, with its relation, on the routed netlist
+.PHONY: clock-pairs clock-pairs-case
+clock-pairs: final
+	$(PYTHON) scripts/check_clock_pairs.py --netlist $(FLOW)/6_final.v --constraints constraints \
+	    --out $(CHECKS)/clock_pairs
+
+# The check must fail on FUNC_LO without its clk_core to clk_hi bound
+clock-pairs-case: final
+	@mkdir -p $(CHECKS)/clock_pairs_case
+	$(PYTHON) tests/cases/clock_pairs_dropped_gen.py constraints/tsa_func_lo.sdc \
+	    > $(CHECKS)/clock_pairs_case/tsa_func_lo_dropped.sdc
+	if $(PYTHON) scripts/check_clock_pairs.py --netlist $(FLOW)/6_final.v --constraints constraints \
+	    --names FUNC_LO --sdc FUNC_LO=$(CHECKS)/clock_pairs_case/tsa_func_lo_dropped.sdc \
+	    --out $(CHECKS)/clock_pairs_case > $(CHECKS)/clock_pairs_case.log 2>&1; then \
+	    echo "check_clock_pairs passed FUNC_LO without its clk_core to clk_hi bound"; exit 1; fi
+	grep -q '^FAIL FUNC_LO: clk_core -> clk_hi joins asynchronous clocks' $(CHECKS)/clock_pairs_case.log
 
 # Every mode at both corners from the tree on, six sessions side
 # by side with two threads each. The slow corner's summary in
@@ -538,7 +577,8 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff/tsa
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-shift-case \
                   reset-xcheck reset-xcheck-case mux-switch mux-switch-case sync-check sync-check-case \
-                  clock-switch-report clock-switch-report-case handoff-check handoff-sdc-case
+                  clock-switch-report clock-switch-report-case handoff-check handoff-sdc-case \
+                  handoff-shift-case clock-pairs clock-pairs-case cell-kinds
 
 .PHONY: signoff
 signoff: gds handoff

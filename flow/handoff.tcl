@@ -127,9 +127,18 @@ if {$view eq "lib"} {
     set source [open $model]
     set text [read $source]
     close $source
+    # Case values on scan flops' SE pins are counted, not listed
     set note "/* Mode $mode at the $corner corner, with these case values:\n"
+    set scan_enables {}
     foreach case $cases {
+        if {[regexp {^set_case_analysis (\S+) \[get_pins \{[^\}]*/SE\}\]$} $case -> value]} {
+            dict incr scan_enables $value
+            continue
+        }
         append note " *   $case\n"
+    }
+    dict for {value count} $scan_enables {
+        append note " *   set_case_analysis $value on the SE pins of $count scan flops\n"
     }
     append note " * The arcs carry no OCV derate, and the SRAM macros have typical views only. */"
     set comment "\n  comment : \"\";"

@@ -165,6 +165,9 @@ def check_case_note(path, sdc_text, mode):
         leaf = target.split("/")[-1].strip()
         if not re.search(rf"set_case_analysis {value} \[get_\w+ \{{?[^}}\]]*{re.escape(leaf)}\}}?\]", head):
             faults.append(f"case value {value} on {target.strip()} is not stated in the model")
+    for value in re.findall(r"set_case_analysis\s+(\S+)\s+\$scan_enables", sdc_text):
+        if not re.search(rf"set_case_analysis {value} on the SE pins of \d+ scan flops", head):
+            faults.append(f"case value {value} on the scan flops' SE pins is not stated in the model")
     return faults
 
 
@@ -322,7 +325,7 @@ def main():
                 report.append(f"{name:<14} {counts['setup']:5d} inputs with setup, {counts['hold']:5d} with hold, "
                               f"{counts['output']:5d} outputs with arcs, clocks {' '.join(clocks)}")
                 wrapper, wrapper_sdc = wrapper_files(pins, sdc_text, mode, corner, args.out)
-                probes = " ".join(f"{kind} {port}" for kind, port, _ in PROBES)
+                probes = " ".join(f"{kind} {port} {PROBE_CLOCKS[mode][group]}" for kind, port, group in PROBES)
                 common = {"CORNER": corner, "PROBES": probes}
                 jobs[(mode, corner, "routed")] = pool.submit(
                     run_session, os.path.join(args.out, f"routed_{name}.log"),

@@ -15,6 +15,13 @@ SESSION = os.path.join(HERE, "handoff_timing.tcl")
 MODES = ("FUNC_HI", "FUNC_LO", "SHIFT")
 SLACK_TOLERANCE_PS = 1.0
 
+# Endpoints that may stay unconstrained, each with its reason. A
+# forwarded clock's port is also named by its generated clock.
+NAMED_ENDPOINTS = (
+    (r"mac_clk", "forwarded clock, the source of the generated clock mac_clk"),
+    (r"apb_pprot\[\d+\]", "unread input"),
+)
+
 # Anything that ties the copy to this machine or to the budget
 # procedure of the sign-off command
 MACHINE_PATTERNS = (
@@ -62,6 +69,11 @@ def parse_session(text):
             unconstrained.append(line.strip())
     result["unconstrained"] = unconstrained
     result["clock_sources"] = set(re.findall(r"^==== clock_source (\S+)$", text, re.M))
+    for key in ("endpoints_si", "endpoints_lockup_d", "scan_flops", "lockups"):
+        match = re.search(rf"^==== {key} (\d+)$", text, re.M)
+        if not match:
+            raise ValueError(f"no {key} in the session log")
+        result[key] = int(match.group(1))
     return result
 
 
@@ -83,6 +95,7 @@ def main():
     spef = os.path.join(args.handoff, "tsa.spef")
     faults = []
     opens = []
+    counts = []
     lines = []
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -128,36 +141,39 @@ def main():
                     faults.append(f"{mode} {corner}: {kind}: {error}")
                     continue
                 result = results[kind]
-                # A forwarded clock's port (mac_clk) is the source of a
-                # generated clock, not a data endpoint.
-                result["data_unconstrained"] = [end for end in result["unconstrained"]
-                                                if end not in result["clock_sources"]]
+                named = [end for end in result["unconstrained"]
+                         if end in result["clock_sources"]
+                         or any(re.fullmatch(pattern, end) for pattern, _ in NAMED_ENDPOINTS)]
+                result["data_unconstrained"] = [end for end in result["unconstrained"] if end not in named]
+                result["named"] = named
+                unconstrained = set(result["unconstrained"])
+                result["timed_si"] = result["endpoints_si"] - sum(end.endswith("/SI") for end in unconstrained)
+                result["timed_lockup_d"] = result["endpoints_lockup_d"] - sum(
+                    end.startswith("scan_lockup_") and end.endswith("/D") for end in unconstrained)
                 lines.append(f"{mode:<8} {corner:<6} {kind:<8} {result['setup_wns_ps']:12.3f} "
                              f"{result['hold_wns_ps']:12.3f} {len(result['data_unconstrained']):13d} "
                              f"{len(result['sdc_messages']):12d}")
-            if "handoff" in results:
-                copy = results["handoff"]
-                for message in copy["sdc_messages"][:10]:
-                    faults.append(f"{mode} {corner}: reading the copy: {message}")
-
-                # OpenSTA leaves endpoints unconstrained in SHIFT under the
-                # mode SDC itself, which the router's timer does not. They
-                # are listed as open, and only an endpoint that the copy
-                # adds fails.
-                shared = set(results["mode"]["data_unconstrained"]) if "mode" in results else set()
-                added = [end for end in copy["data_unconstrained"] if end not in shared]
-                for end in added[:10]:
-                    faults.append(f"{mode} {corner}: unconstrained endpoint {end}")
-                if len(added) > 10:
-                    faults.append(f"{mode} {corner}: {len(added)} unconstrained endpoints in all")
-                if shared:
-                    kinds = {}
-                    for end in shared:
-                        kind = end.rsplit("/", 1)[1] + " pins" if "/" in end else "ports"
-                        kinds[kind] = kinds.get(kind, 0) + 1
-                    summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
-                    opens.append(f"{mode} {corner}: {len(shared)} endpoints unconstrained under the mode SDC "
-                                 f"as well ({summary})")
+            for kind, result in results.items():
+                if kind == "handoff":
+                    for message in result["sdc_messages"][:10]:
+                        faults.append(f"{mode} {corner}: reading the copy: {message}")
+                ends = result["data_unconstrained"]
+                for end in ends[:10]:
+                    faults.append(f"{mode} {corner}: {kind}: unconstrained endpoint {end}")
+                if len(ends) > 10:
+                    faults.append(f"{mode} {corner}: {kind}: {len(ends)} unconstrained endpoints in all")
+                if result["named"]:
+                    opens.append(f"{mode} {corner}: {kind}: unconstrained and named: {' '.join(result['named'])}")
+                if mode == "SHIFT":
+                    counts.append(f"{mode} {corner}: {kind}: SI pins timed {result['timed_si']} of "
+                                  f"{result['endpoints_si']}, scan flops {result['scan_flops']}; "
+                                  f"lockup D pins timed {result['timed_lockup_d']}, lockups {result['lockups']}")
+                    if result["timed_si"] != result["scan_flops"]:
+                        faults.append(f"{mode} {corner}: {kind}: {result['timed_si']} SI pins timed "
+                                      f"for {result['scan_flops']} scan flops")
+                    if result["timed_lockup_d"] != result["lockups"]:
+                        faults.append(f"{mode} {corner}: {kind}: {result['timed_lockup_d']} lockup D pins timed "
+                                      f"for {result['lockups']} lockup latches")
             if len(results) == 2:
                 for key in ("setup_wns_ps", "hold_wns_ps"):
                     difference = results["handoff"][key] - results["mode"][key]
@@ -165,7 +181,8 @@ def main():
                         faults.append(f"{mode} {corner}: {key} {results['handoff'][key]:.3f} with the copy, "
                                       f"{results['mode'][key]:.3f} with the mode SDC")
 
-    lines += [f"OPEN {item}" for item in opens]
+    lines += [f"SCAN {item}" for item in counts]
+    lines += [f"NAMED {item}" for item in opens]
     lines += [f"FAIL {fault}" for fault in faults]
     lines.append("hand-off constraints: " + ("FAIL" if faults else "PASS")
                  + f" (slack within {SLACK_TOLERANCE_PS:g} ps of the mode SDC)")

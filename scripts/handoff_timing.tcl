@@ -50,6 +50,22 @@ foreach clock [all_clocks] {
     }
 }
 
+# Scan endpoints against the scan cells, for the shift count
+set scan_inputs 0
+set lockup_inputs 0
+foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    if {[string match */SI $name]} {
+        incr scan_inputs
+    } elseif {[string match scan_lockup_*/D $name]} {
+        incr lockup_inputs
+    }
+}
+puts "==== endpoints_si $scan_inputs"
+puts "==== endpoints_lockup_d $lockup_inputs"
+puts "==== scan_flops [llength [get_cells -quiet -filter {ref_name =~ SDFH*} *]]"
+puts "==== lockups [llength [get_cells -quiet scan_lockup_*]]"
+
 # ==============================================================
 # Port probes
 # ==============================================================
@@ -58,9 +74,17 @@ foreach clock [all_clocks] {
 # compared with it are taken without one.
 if {[info exists ::env(PROBES)]} {
     unset_timing_derate
-    foreach {kind port} $::env(PROBES) {
+    foreach {kind port clock} $::env(PROBES) {
         set side [expr {$kind in {setup output_max} ? "max" : "min"}]
         if {$kind in {setup hold}} {
+            # An input is timed from the clock at the block's pin, as
+            # the model's arcs are. The mode's budget counts from a
+            # register's clock pin instead, whose path shares the core
+            # tree with the capture and so earns reconvergence credit
+            # that no arc can carry.
+            if {$view eq "routed"} {
+                set_input_delay 0 -clock $clock [get_ports $port]
+            }
             set paths [list -from [get_ports $port]]
         } else {
             set paths [list -to [get_ports $port]]
