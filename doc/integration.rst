@@ -264,6 +264,94 @@ not a timed mode, and its clock must be no faster than the shift clock. In
 functional use scan_out toggles with the last register of each chain and
 must be ignored.
 
+3.6 Clock relations
+-------------------
+
+Two clocks are synchronous when they come from one source. clk_core and
+mac_clk come from clk_hi in FUNC_HI, from clk_lo in FUNC_LO and from scan_clk
+in SHIFT, and every other pair of sources is asynchronous. Each asynchronous
+pair that has paths is bounded in the SDC to one clk_hi period with
+``set_max_delay -ignore_clock_latency`` and has no hold check. Table 8 gives
+every launch and capture pair with paths on route_12, with the number of
+setup endpoints, from ``make clock-pairs``, which reads the flow SDC and each
+mode SDC in OpenSTA on the routed netlist. S marks a pair timed as
+synchronous, A a bounded pair, 0 a pair without paths and a dash a clock that
+the mode does not have.
+
+.. table:: Table 8. Launch and capture clock pairs, route_12
+
+   ========  ========  ========  ========  ========  ============================================
+   Launch    Capture   FUNC_HI   FUNC_LO   SHIFT     Stated by
+   ========  ========  ========  ========  ========  ============================================
+   clk_core  clk_core  S 52,357  S 52,357  S 52,356  common source
+   clk_core  clk_emu   A 20      A 20      0         crossing list
+   clk_core  clk_hi    S 1       A 1       0         common source in FUNC_HI, scan link list in
+                                                     FUNC_LO
+   clk_core  clk_lo    0         0         0
+   clk_core  pclk      A 164     A 164     0         crossing list
+   clk_core  scan_clk  A 15      A 15      S 198     scan_out bound, common source in SHIFT
+   clk_emu   clk_core  A 69      A 69      0         crossing list
+   clk_emu   clk_emu   S 1,098   S 1,098   \-        common source
+   clk_emu   pclk      A 1       A 1       \-        scan link list
+   clk_emu   scan_clk  A 1       A 1       \-        scan_out bound
+   clk_hi    clk_core  0         0         0
+   clk_hi    clk_emu   A 1       A 1       \-        scan link list
+   clk_hi    clk_hi    S 2,572   S 2,572   S 6       common source
+   clk_hi    clk_lo    A 1       A 1       A 1       crossing list
+   clk_hi    pclk      A 1       A 1       \-        crossing list
+   clk_hi    scan_clk  0         0         A 1       crossing list
+   clk_lo    clk_core  A 1       S 1       A 1       crossing list, common source in FUNC_LO
+   clk_lo    clk_hi    A 1       A 1       A 1       crossing list
+   clk_lo    clk_lo    S 3       S 3       S 2       common source
+   pclk      clk_core  A 603     A 603     0         crossing list
+   pclk      clk_hi    A 1       A 1       \-        crossing list
+   pclk      pclk      S 474     S 474     \-        common source
+   scan_clk  clk_core  A 15      A 15      S 3,702   scan_in bound, common source in SHIFT
+   scan_clk  clk_hi    0         0         A 1       crossing list
+   scan_clk  pclk      A 1       A 1       \-        scan_in bound
+   scan_clk  scan_clk  0         0         S 4,164   common source
+   ========  ========  ========  ========  ========  ============================================
+
+The crossing list holds the pairs that pass a synchronizer, a Gray pointer
+or a handshake. The scan link list holds the pairs that only a scan chain
+joins, where a chain passes from one clock tree to another through a lockup
+latch. The kit's scan flops keep an SI check with SE at 0, and no register
+takes its SI input in functional use, so those links are bounded like a
+crossing. Up to route_11 the mode SDCs left the scan links unbounded, and
+FUNC_LO timed the link from the lockup latch scan_lockup_15_99 to a
+feedthrough register's SI on the nearest edges of clk_lo and clk_hi, which
+gave the block's worst setup slack, 6.9 ps in signoff_7.
+
+The flow SDC gives each pair the same relation through its copies
+clk_core_hi, clk_core_lo and clk_core_scan of the core clock. Its logically
+exclusive groups of shift and functional clocks cut 11 pairs that the modes
+bound: the scan port bounds in FUNC_HI and FUNC_LO, and in SHIFT the pairs of
+the glitch-free mux's enable flops, which keep their functional clocks. The
+check fails on an asynchronous pair timed as synchronous, on a bound inside
+one source, and on a pair that a mode and the flow treat in other ways. It was
+seen to fail on the FUNC_LO SDC without its clk_core to clk_hi bound
+(``make clock-pairs-case``).
+
+With the scan links bounded, FUNC_LO's worst setup path at SS on route_12 is
+the DMA input budget into the feedthrough, with 108.9 ps of slack in the
+sign-off timing:
+
+.. code-block:: text
+
+   Startpoint: dma_in_data[200] (input port clocked by clk_hi)
+   Endpoint: u_feedthrough.first_data[200]$_DFF_P_
+   ...
+                                 0.5500    0.8429 ^ input external delay
+        1    0.7279    0.0081    0.0153    0.8597 ^ input12865/Y (BUFx3_ASAP7_75t_SL)
+        1   11.6272    0.2210    0.1167    0.9764 ^ hold32243/Y (HB2xp67_ASAP7_75t_L)
+   ...
+                                           1.1030   data arrival time
+                                 1.0000    1.0000   clock clk_hi (rise edge)
+   ...
+                                -0.0300    1.2353   clock uncertainty
+                                -0.0234    1.2119   library setup time
+                                           0.1089   slack (MET)
+
 4 Resets
 ========
 
@@ -272,12 +360,12 @@ must be ignored.
 
 The block has four active-low resets, one for each clock domain. Each is
 asserted asynchronously, without regard to its clock, and released through a
-two-stage synchronizer of its own clock. Table 8 gives what each reaches, how
+two-stage synchronizer of its own clock. Table 9 gives what each reaches, how
 long it must stay low and the first transfer that its port accepts after the
 release, counted in its clock from edge 0, the first rising edge at which the
 synchronizer samples the reset high (interface specification, Table 8).
 
-.. table:: Table 8. Resets
+.. table:: Table 9. Resets
 
    ==========  ========  ==============================  ====================  ==================================
    Reset       Clock     Reaches                         Low for at least      First transfer after release
@@ -313,7 +401,7 @@ while the clocks run. The resets are then released in this order:
 3. rst_ft_n is released.
 4. rst_core_n and rst_emu_n are released, in either order. The core clears
    its QP table before mac_rx_tready rises, and the link returns its credits,
-   at the edges of Table 8.
+   at the edges of Table 9.
 5. The block sends the ERROR flit of code 3 that follows every core reset.
    The emulator answers it with a RESUME flit (Section 7.2), and the QPs are
    set up through QP_COMMAND or QP_SETUP flits. Software writes TIMEBASE and
@@ -325,11 +413,11 @@ clk_core runs.
 4.3 Each reset alone
 --------------------
 
-After power-up each reset may be used alone in mid-traffic. Table 9 gives
+After power-up each reset may be used alone in mid-traffic. Table 10 gives
 what each does alone and what the other side must then do. The full effect
 is given in the interface specification, Table 9.
 
-.. table:: Table 9. Effect of each reset alone
+.. table:: Table 10. Effect of each reset alone
 
    ==========  ==========================================================  ==========================================
    Reset       Effect                                                      The other side must
@@ -375,7 +463,7 @@ this (Section 11, LR-11).
 5 Port budgets
 ==============
 
-The block was closed to the port budgets of Table 10. A budget is the share
+The block was closed to the port budgets of Table 11. A budget is the share
 of the period that lies outside the block. Budgets are maxima and count from
 the mean clock arrival at the block's registers, which for the MAC interface
 is the edge at the mac_clk pin. An input must be stable at its pin no later
@@ -390,11 +478,11 @@ edge, and a neighbour that captures an output must need no hold time after
 that edge. In signoff_7 the clock arrival of every port register lies within
 23.2 ps of the mean arrival.
 
-The block meets its timing only with the driving cells and loads of Table 10
+The block meets its timing only with the driving cells and loads of Table 11
 at its ports. The chip must drive each input with a cell no weaker than the
 one named and load each output with no more than the load given.
 
-.. table:: Table 10. Port budgets, drivers and loads
+.. table:: Table 11. Port budgets, drivers and loads
 
    ============================  ========  =========  ============  ===========  =================  =======
    Ports                         Clock     Period ns  Budget in,    Left inside  Driver             Load fF
@@ -428,10 +516,10 @@ the block's own port timing of route_11.
 
 dma_out_data and dma_out_valid equal dma_in_data and dma_in_valid of two clk_hi
 cycles earlier, in both functional modes and whatever the core clock. The
-feedthrough has no path to the core and no clock-domain crossing. Table 11
+feedthrough has no path to the core and no clock-domain crossing. Table 12
 gives its two register stages.
 
-.. table:: Table 11. Feedthrough stages
+.. table:: Table 12. Feedthrough stages
 
    ======  =========  ==========================  ======  ==========================
    Stage   Registers  Placement                   Clock   Reset
@@ -453,12 +541,12 @@ On route_11, 417 of the 513 first-stage registers (u_feedthrough.first_data
 and first_valid) lie in the north half of the block, and 339 of the 513
 second-stage registers (u_feedthrough.out_data and out_valid) lie in the
 south half. The other 174 second-stage registers lie in the north half, away
-from the south pins that they drive. Table 12 gives the routed timing at bit 0 in
+from the south pins that they drive. Table 13 gives the routed timing at bit 0 in
 FUNC_HI, counted from the clock edge at the block's clk_hi pin (Section 10.2
 defines the figures). A negative setup figure means that the data may arrive
 after that edge.
 
-.. table:: Table 12. Feedthrough timing at the pins, route_11, ps
+.. table:: Table 13. Feedthrough timing at the pins, route_11, ps
 
    ====================================  ==========  ==========
    Figure                                Slow        Fast
@@ -482,9 +570,9 @@ worst hold path of FUNC_HI at the slow corner runs inside the QP unit, at
 Both directions of the link carry 128-bit flits, one a clk_emu cycle while the
 sender holds a credit, and each direction has a receiving FIFO of 64 flits.
 The emulator's receiving FIFO must also hold 64 flits. Transfers are governed
-by the credit classes of Table 13.
+by the credit classes of Table 14.
 
-.. table:: Table 13. Credit classes
+.. table:: Table 14. Credit classes
 
    =========================  ======  ====================================  ===================
    Class                      Pool    Returned or granted by                Restarted by
@@ -500,7 +588,7 @@ After the release of rst_emu_n:
 1. Each sender starts with no credits.
 2. Each receiver returns its 64 credits one a cycle. The block returns its
    first credit at its own edge 3 and counts credits from its own edge 2
-   (Table 8).
+   (Table 9).
 3. A sender may send a flit in the cycle after it receives a credit, and only
    while it holds one.
 4. A packet that was partly sent in either direction when the reset came is
@@ -532,11 +620,11 @@ of 10, which is two of the longest READ responses, so requests can never take
 the pages that a READ response needs. COMPLETION and QP_SETUP flits need no
 pages.
 
-The RESUME and GRANT flits carry a numbered epoch, and Table 14 gives their
+The RESUME and GRANT flits carry a numbered epoch, and Table 15 gives their
 fields. This rule replaces the count of owed RESUME flits that the interface
 specification, Section 5.1, states.
 
-.. table:: Table 14. Grant flits
+.. table:: Table 15. Grant flits
 
    ======  ======  ===========  =====================================================
    Type    Name    Direction    Fields
@@ -639,10 +727,10 @@ GR-03. A GRANT flit waits in the block's transmit FIFO behind up to 64 flits
 (320 ns) and behind the rest of the delivery in progress (up to 365 ns) before
 the emulator sees it, while the response pool of 10 pages covers about 730 ns
 of link time. READ responses are therefore slowed while the block delivers
-requests. Table 15 gives the time of sixteen 1,024-byte READ responses, from
+requests. Table 16 gives the time of sixteen 1,024-byte READ responses, from
 their hand-over to the emulator until the last has left on the MAC.
 
-.. table:: Table 15. Sixteen 1,024-byte READ responses, ns
+.. table:: Table 16. Sixteen 1,024-byte READ responses, ns
 
    ===========================  ==============  ==============  ===============
    Deliveries to the emulator   Before grants   GRANT used at   GRANT used
@@ -672,11 +760,11 @@ fed at points on its M9 straps under each bump's pad. The chip's bump map
 must therefore line up with the block's M9 straps, whose positions the LEF
 abstract gives as the VDD and VSS pins (13 strap shapes on route_11).
 
-Table 16 gives the power and static drop figures of signoff_7. All of them
+Table 17 gives the power and static drop figures of signoff_7. All of them
 rest on the SRAMs' typical-only views and on the stated macro power, so they
 are estimates.
 
-.. table:: Table 16. Power and static drop
+.. table:: Table 17. Power and static drop
 
    ============================  ====================================  ===================  =================
    Figure                        Value                                 Limit or share       Run
@@ -713,10 +801,10 @@ drop was analysed.
 9 Macros
 ========
 
-The block holds 11 SRAM macros of the kit, which Table 17 lists with their
+The block holds 11 SRAM macros of the kit, which Table 18 lists with their
 instances and clocks.
 
-.. table:: Table 17. Macros
+.. table:: Table 18. Macros
 
    ==================  =====  ============  ========================================  ===========================  ================================
    Kit macro           Count  Size um       Instances                                 Clock pins                   Contents
@@ -757,13 +845,13 @@ chosen and on the tap buffer's delay.
 10 Hand-off views
 =================
 
-``make handoff`` builds the views of Table 18 into build/flow/handoff/ from the
+``make handoff`` builds the views of Table 19 into build/flow/handoff/ from the
 routed database, after the flow has run, and then reads the abstract, the
 constraints and the timing models back as Sections 10.1 to 10.3 describe. Each
 read-back check fails the target. ``make signoff`` runs it too. None of these
 files is committed, and each is rebuilt from a clean checkout.
 
-.. table:: Table 18. Hand-off views
+.. table:: Table 19. Hand-off views
 
    ===============  =========================  ==================================================
    View             Files                      Contents
@@ -788,7 +876,7 @@ files is committed, and each is rebuilt from a clean checkout.
    ===============  =========================  ==================================================
 
 The read-back checks write their reports into build/flow/handoff_checks/. The
-figures in Tables 19 to 21 come from the ``make handoff`` run of ``make
+figures in Tables 20 to 22 come from the ``make handoff`` run of ``make
 signoff`` on the routed database of route_11. Those of the views written with
 the derates on, of the copies made in the router's session, of the slow copy
 read at the fast corner and of the failing cases come from single runs of the
@@ -818,9 +906,9 @@ error, when the copy leaves an endpoint unconstrained that the mode SDC
 constrains, or when the worst setup or hold slack of the copy differs from
 that of the mode SDC by more than 1 ps. The mac_clk port carries the forwarded clock and is reported
 as an unconstrained endpoint with either SDC, so a port that is the source of
-a clock is passed over. Table 19 gives the results at both corners.
+a clock is passed over. Table 20 gives the results at both corners.
 
-.. table:: Table 19. Worst slack and unconstrained endpoints, mode SDC against hand-off copy, route_11
+.. table:: Table 20. Worst slack and unconstrained endpoints, mode SDC against hand-off copy, route_11
 
    =======  ======  =============  =============  ============  ============  =========  =========
    Mode     Corner  Setup mode ps  Setup copy ps  Hold mode ps  Hold copy ps  Open mode  Open copy
@@ -901,7 +989,7 @@ must reach the pin before the clock edge at the block's clock pin, negative
 where it may come later. The hold figure is the time for which it must stay
 after that edge, and the output figures are the latest and earliest arrival
 at the pin after the edge. A figure more than 5 ps from the routed one fails.
-Table 20 gives the results on route_11, with each difference taken before
+Table 21 gives the results on route_11, with each difference taken before
 rounding. One figure misses: the SHIFT slow view's setup figure at
 mac_rx_tdata[0] is -157.2 ps against -163.3 ps routed, 6.2 ps stricter than
 the routed one, so the timing model check of ``make handoff`` fails on it.
@@ -912,7 +1000,7 @@ and the chip's margins must cover that. On route_6 the check was seen to fail
 on a FUNC_HI slow view written with the derates on and without the header
 note, on its setup and hold figures and on each missing case value.
 
-.. table:: Table 20. Timing models against the routed block, route_11, ps
+.. table:: Table 21. Timing models against the routed block, route_11, ps
 
    ============  ===============================  ======  ======  ==========
    Model         Figure                           Model   Routed  Difference
@@ -964,9 +1052,9 @@ layer and rectangle, each pin on exactly one edge in the layer of that edge
 (M5 on the north and south edges, M4 on the west and east), M1 to M7
 obstructed over the whole die, the M8 obstructions equal to the DEF's M8 power
 stripes, and the VDD and VSS pins equal to its M9 stripes, with no
-obstruction on M9. Table 21 gives the result.
+obstruction on M9. Table 22 gives the result.
 
-.. table:: Table 21. LEF abstract against the routed DEF, route_11
+.. table:: Table 22. LEF abstract against the routed DEF, route_11
 
    ============  =========================  ====================
    Item          LEF                        DEF
@@ -992,10 +1080,10 @@ block on M8 and M9 (Section 1), which the abstract does not enforce there.
 11 Limitations
 ==============
 
-The limitations of Table 22 stay with the block as it stands. They are
+The limitations of Table 23 stay with the block as it stands. They are
 stated for the integrator rather than removed, and each is open.
 
-.. table:: Table 22. Limitations
+.. table:: Table 23. Limitations
 
    =================  ==================================================  ==================================================
    Item               Limitation                                          What the chip or the emulator must do
