@@ -20,15 +20,15 @@ Table 1 gives the main figures of the routed block.
    ===============  ==================================================  ==========================
    Item             Value                                               Run
    ===============  ==================================================  ==========================
-   Die              272.970 x 206.280 um (56,308 um2), fixed at RTL     route_11
+   Die              272.970 x 206.280 um (56,308 um2), fixed at RTL     route_12
                     freeze
-   Core             268.650 x 201.960 um inside a 2.16 um margin        route_11
-   Utilization      52.12% of the core at the floorplan                 route_11
-   Signal pins      2,005 on the four edges                             route_11, ``make handoff``
-   Cells            107,588 standard cells (7,740 of them hold          route_11
-                    buffers, 8,762 or 8.1% SLVT), 7,275 taps, 11
+   Core             268.650 x 201.960 um inside a 2.16 um margin        route_12
+   Utilization      52.12% of the core at the floorplan                 route_12
+   Signal pins      2,005 on the four edges                             route_12, ``make handoff``
+   Cells            109,287 standard cells (8,807 of them hold          route_12
+                    buffers, 8,188 or 7.5% SLVT), 7,275 taps, 11
                     macros
-   Flow slack       setup +7.5 ps, hold +7.3 ps over every mode and     route_11,
+   Flow slack       setup +33.0 ps, hold +5.6 ps over every mode and    route_12,
                     corner, estimates (Section 9)                       ``make timing-final``
    Routing          signals on M2 to M7 (M1 to M7 allowed), power mesh  signoff_7, routing
                     on M8 and M9, no violation
@@ -39,14 +39,20 @@ Table 1 gives the main figures of the routed block.
    Sign-off         SIGNOFF PASS, 28 checks passed in all three modes   signoff_7
    ===============  ==================================================  ==========================
 
-route_11 is the routed database that ``make signoff`` builds from a clean
-clone of commit 4e2db36. Its RTL has the transmit page grants with numbered
-epochs of Section 7, its macro clock pins hang on tap buffers (Section 9) and
-its scan chains are stitched by clock leaf after the clock trees are built
-(Section 3.5). signoff_7 is the whole sign-off run on route_11, and it ends
-in SIGNOFF PASS (runs/signoff_7.rst). route_6 is the earlier routed database
-of the RTL of commit 09aae74, and figures named route_6 or signoff_6 come from
-it.
+route_12 is the routed database that the flow of commit 34228e6 builds from
+the RTL of commit 4e2db36. That RTL has the transmit page grants with numbered
+epochs of Section 7, the macro clock pins hang on tap buffers (Section 9) and
+the scan chains are stitched by clock leaf after the clock trees are built
+(Section 3.5). route_11 is the routed database that ``make signoff`` builds
+from a clean clone of commit 4e2db36, of the same RTL. The constraints of
+route_12 differ from those of route_11 in two ways: SHIFT holds scan_en at 1
+on the scan flops' SE pins instead of on the port (Section 10.1), and the scan
+links between asynchronous clocks are bounded in the flow and in both
+functional modes (Section 3.6). signoff_7 is the whole sign-off run on
+route_11, and it ends in SIGNOFF PASS (runs/signoff_7.rst). The figures named
+signoff_7 are therefore those of route_11. route_6 is the earlier routed
+database of the RTL of commit 09aae74, and figures named route_6 or signoff_6
+come from it.
 
 The chip must not route signals over the block. It connects to the block only
 at the 2,005 edge pins and at the bumps over the block's M9 straps. The LEF
@@ -81,7 +87,7 @@ gives the pins of each edge in their order along it.
    Total         2,005
    =====  =====  =====  ======================================================================
 
-The pin counts are those of the route_11 abstract (Section 10.3). The DMA bus
+The pin counts are those of the route_12 abstract (Section 10.3). The DMA bus
 passes straight through, so the chip's DMA source must lie north of the block
 and its sink south of it, with bit i of both in the same column. The MAC
 client must be placed next to the west edge, because its budget in Section 5
@@ -116,43 +122,43 @@ use, and each must run when its reset is released. The feedthrough always
 runs on clk_hi, so clk_hi must also run in FUNC_LO.
 
 The plan leaves 50 ps of the 500 ps clk_hi half period for the duty-cycle
-error of the source, which allows clk_hi phases of 450 ps. On route_11 the
-routed clock path narrows a low pulse by up to 26.9 ps at the clk_core root
-and 38.2 ps at mac_clk, the ideal 500 ps less the narrowest low pulse that
-the timer gives in FUNC_HI at the slow corner (tsa clock switch, Sections 2.2
-and 4). The 450 ps pulse limit at those points therefore holds only with a
-clk_hi low phase of at least 476.9 ps at the root and 488.2 ps at mac_clk,
-and the chip should supply at least 488.2 ps until the block's clock path is
-improved (Section 11).
+error of the source, which allows clk_hi phases of 450 ps. On route_12 the
+routed clock path narrows a low pulse by up to 27.9 ps at the clk_core root
+and 40.9 ps at mac_clk, the ideal 500 ps less the narrowest low pulse that the
+timer gives in FUNC_HI at the slow corner (``make clock-switch-report``,
+defined in tsa clock switch, Sections 2.2 and 4). The 450 ps pulse limit at
+those points therefore holds only with a clk_hi low phase of at least 477.9 ps
+at the root and 490.9 ps at mac_clk, and the chip should supply at least 490.9
+ps until the block's clock path is improved (Section 11).
 
 3.2 Insertion delay and skew
 ----------------------------
 
-Table 4 gives the clock tree figures of route_11 at the slow and fast
-corners, from the flow's final timing of each mode. The insertion delay counts
-from the clock pin to the registers, muxes included, with the late derate, and
-is given from the earliest to the latest register. The skew of a domain is the
-spread between those two. The two sign-off rows come from signoff_7.
+Table 4 gives the clock tree figures of route_12 at the slow and fast corners,
+from the flow's final timing of each mode. The insertion delay counts from the
+clock pin to the registers, muxes included, with the late derate, and is given
+from the earliest to the latest register. The skew of a domain is the spread
+between those two. The two sign-off rows come from signoff_7 on route_11.
 
 .. table:: Table 4. Insertion delay and skew
 
    ===================================  =========  ========================================  ==============================
    Figure                               Limit ps   Value ps                                  Run
    ===================================  =========  ========================================  ==============================
-   Insertion, core and feedthrough      350        297.9 to 332.4 slow, 187.1 to 214.2 fast  route_11, ``make timing-final``
+   Insertion, core and feedthrough      350        278.4 to 314.9 slow, 179.3 to 210.4 fast  route_12, ``make timing-final``
    from clk_hi, FUNC_HI
-   Insertion, core from clk_lo,         350        295.2 to 329.7 slow, 186.2 to 213.2 fast  route_11, ``make timing-final``
+   Insertion, core from clk_lo,         350        276.8 to 313.2 slow, 175.2 to 206.3 fast  route_12, ``make timing-final``
    FUNC_LO
-   Insertion, feedthrough, FUNC_LO      350        301.6 to 331.4 slow, 191.1 to 212.5 fast  route_11, ``make timing-final``
-   Insertion, clk_emu                   350        206.9 to 218.3 slow, 138.7 to 152.5 fast  route_11, ``make timing-final``
-   Insertion, pclk                      350        120.6 to 126.4 slow, 76.6 to 81.8 fast    route_11, ``make timing-final``
-   Insertion, SHIFT                                365.4 to 412.7 slow, 223.9 to 257.2 fast  route_11, ``make timing-final``
-   Skew, core and feedthrough, FUNC_HI  80         34.5 slow, 27.0 fast                      route_11, ``make timing-final``
-   Skew, core, FUNC_LO                  80         34.5 slow, 27.0 fast                      route_11, ``make timing-final``
-   Skew, feedthrough, FUNC_LO           80         29.8 slow, 21.4 fast                      route_11, ``make timing-final``
-   Skew, clk_emu                        80         11.4 slow, 13.9 fast                      route_11, ``make timing-final``
-   Skew, pclk                           80         5.8 slow, 5.2 fast                        route_11, ``make timing-final``
-   Skew, SHIFT                          80         47.2 slow, 33.3 fast                      route_11, ``make timing-final``
+   Insertion, feedthrough, FUNC_LO      350        281.4 to 306.0 slow, 180.2 to 202.2 fast  route_12, ``make timing-final``
+   Insertion, clk_emu                   350        203.9 to 210.2 slow, 134.3 to 142.0 fast  route_12, ``make timing-final``
+   Insertion, pclk                      350        115.9 to 120.1 slow, 74.8 to 78.7 fast    route_12, ``make timing-final``
+   Insertion, SHIFT                                373.1 to 415.4 slow, 221.3 to 274.2 fast  route_12, ``make timing-final``
+   Skew, core and feedthrough, FUNC_HI  80         36.4 slow, 31.1 fast                      route_12, ``make timing-final``
+   Skew, core, FUNC_LO                  80         36.4 slow, 31.1 fast                      route_12, ``make timing-final``
+   Skew, feedthrough, FUNC_LO           80         24.6 slow, 22.0 fast                      route_12, ``make timing-final``
+   Skew, clk_emu                        80         6.3 slow, 7.7 fast                        route_12, ``make timing-final``
+   Skew, pclk                           80         4.1 slow, 3.9 fast                        route_12, ``make timing-final``
+   Skew, SHIFT                          80         42.3 slow, 52.9 fast                      route_12, ``make timing-final``
    Clock skew, sign-off                            59.5                                      signoff_7, clocks
    Port skew, sign-off                             23.2                                      signoff_7, clocks
    ===================================  =========  ========================================  ==============================
@@ -215,32 +221,35 @@ register needs to be written. TIMEBASE holds one tick length for each source
 (bits 15:0 on clk_hi, 31:16 on clk_lo), so deadlines keep their length
 across a switch, and traffic may continue through it.
 
-Table 6 gives the switch times measured on route_11 (tsa clock switch, Tables
-2, 3 and 6).
+Table 6 gives the switch times. The zero-delay simulation was run on route_11
+(tsa clock switch, Table 2) and the RTL is unchanged since. The routed column
+is the timed simulation of route_12 with its routed delays (``make
+clock-switch-report``).
 
-.. table:: Table 6. Clock switch results, route_11
+.. table:: Table 6. Clock switch results
 
    ================  =============  ===================  =============  ===========
    Direction         Zero delay ns  Routed, mac_clk ns   clk_lo cycles  Limit
+                     route_11       route_12
    ================  =============  ===================  =============  ===========
-   clk_hi to clk_lo  4.874          4.876                3.05           8 cycles
-   clk_lo to clk_hi  7.500          7.503                4.69           8 cycles
+   clk_hi to clk_lo  4.874          4.884                3.05           8 cycles
+   clk_lo to clk_hi  7.500          7.514                4.70           8 cycles
    ================  =============  ===================  =============  ===========
 
 The routed column is the longer of the slow and fast corners' delays, and the
 cycle count is that of the longer figure. The narrowest pulse with routed
-delays is 473.1 ps at the root (timer bound) and 461.8 ps at mac_clk (timer
-pulse check), both the clk_hi low phase in FUNC_HI at the slow corner, against
-a limit of 450 ps.
+delays on route_12 is 472.1 ps at the root (timer bound) and 459.1 ps at
+mac_clk (timer pulse check), both the clk_hi low phase in FUNC_HI at the slow
+corner, against a limit of 450 ps.
 
 3.5 Scan
 --------
 
 Scan replaces all registers except the synchronizers and the clock mux. The
 registers form 16 chains, from scan_in[i] to scan_out[i], of 1,589 registers
-each (route_11, ``make check-final``). The chains are stitched by clock leaf
+each (route_12, ``make check-final``). The chains are stitched by clock leaf
 once the clock trees are built, and a lockup latch is placed where a chain
-crosses from one clock tree to another, 103 in all on route_11. The order
+crosses from one clock tree to another, 92 in all on route_12. The order
 depends on the clock trees, so the chain order must be taken from the netlist
 of the hand-off.
 
@@ -509,7 +518,7 @@ one named and load each output with no more than the load given.
 
 The chip's timing of these interfaces should use the hand-off views of
 Section 10, which resolve the budgets to clock pins of the netlist and carry
-the block's own port timing of route_11.
+the block's own port timing of route_12.
 
 6 DMA feedthrough
 =================
@@ -532,29 +541,29 @@ Each stage holds the 512 data bits and the valid. Bit i of dma_out lies under
 bit i of dma_in, so each bit runs straight down the core on M7 and M5, about
 178 um, in one clk_hi cycle. The feedthrough branch of the clk_hi tree is
 padded to the core's arrival, so the 80 ps skew limit of clk_hi covers the
-feedthrough and the core together (34.5 ps at the slow corner on route_11,
+feedthrough and the core together (36.4 ps at the slow corner on route_12,
 Table 4). In SHIFT the
 feedthrough registers take scan_clk through a scan mux of their own and shift
 in the chains.
 
 On route_11, 417 of the 513 first-stage registers (u_feedthrough.first_data
 and first_valid) lie in the north half of the block, and 339 of the 513
-second-stage registers (u_feedthrough.out_data and out_valid) lie in the
-south half. The other 174 second-stage registers lie in the north half, away
-from the south pins that they drive. Table 13 gives the routed timing at bit 0 in
-FUNC_HI, counted from the clock edge at the block's clk_hi pin (Section 10.2
-defines the figures). A negative setup figure means that the data may arrive
-after that edge.
+second-stage registers (u_feedthrough.out_data and out_valid) lie in the south
+half. The other 174 second-stage registers lie in the north half, away from
+the south pins that they drive. Table 13 gives the routed timing of route_12
+at bit 0 in FUNC_HI, counted from the clock edge at the block's clk_hi pin
+(Section 10.2 defines the figures). A negative setup figure means that the
+data may arrive after that edge.
 
-.. table:: Table 13. Feedthrough timing at the pins, route_11, ps
+.. table:: Table 13. Feedthrough timing at the pins, route_12, ps
 
    ====================================  ==========  ==========
    Figure                                Slow        Fast
    ====================================  ==========  ==========
-   Setup at dma_in_data[0]               -101.2      -94.1
-   Hold at dma_in_data[0]                156.7       119.8
-   Latest output at dma_out_data[0]      557.5       332.2
-   Earliest output at dma_out_data[0]    538.1       320.0
+   Setup at dma_in_data[0]               -90.1       -85.6
+   Hold at dma_in_data[0]                138.0       110.1
+   Latest output at dma_out_data[0]      485.1       294.0
+   Earliest output at dma_out_data[0]    460.8       281.7
    ====================================  ==========  ==========
 
 The feedthrough's own paths are not the worst of the block in signoff_7: the
@@ -758,7 +767,7 @@ The block has one supply, VDD and VSS, with no power domains or switches. It
 assumes bumps on a 40 um array for each rail over the whole block, and it is
 fed at points on its M9 straps under each bump's pad. The chip's bump map
 must therefore line up with the block's M9 straps, whose positions the LEF
-abstract gives as the VDD and VSS pins (13 strap shapes on route_11).
+abstract gives as the VDD and VSS pins (13 strap shapes on route_12).
 
 Table 17 gives the power and static drop figures of signoff_7. All of them
 rest on the SRAMs' typical-only views and on the stated macro power, so they
@@ -876,11 +885,11 @@ files is committed, and each is rebuilt from a clean checkout.
    ===============  =========================  ==================================================
 
 The read-back checks write their reports into build/flow/handoff_checks/. The
-figures in Tables 20 to 22 come from the ``make handoff`` run of ``make
-signoff`` on the routed database of route_11. Those of the views written with
-the derates on, of the copies made in the router's session, of the slow copy
-read at the fast corner and of the failing cases come from single runs of the
-same scripts on the earlier database route_6.
+figures in Tables 20 to 22 and those of the two failing constraint cases come
+from ``make handoff`` and its read-back checks on route_12. Those of the views
+written with the derates on, of the copies made in the router's session, of
+the slow copy read at the fast corner and of the other failing cases come from
+single runs of the same scripts on the earlier database route_6.
 
 The kit's macros are stand-ins without layout. A chip that uses real memories
 must replace the four kinds of macro in the GDS and check the block again.
@@ -902,32 +911,42 @@ this machine. Each names its origin in its header.
 Each copy is read in a fresh OpenSTA session with tsa.v, the kit's Liberty of
 its corner and tsa.spef, and the mode's own SDC in a second session of the
 same set-up. The check fails when reading the copy gives a warning or an
-error, when the copy leaves an endpoint unconstrained that the mode SDC
-constrains, or when the worst setup or hold slack of the copy differs from
-that of the mode SDC by more than 1 ps. The mac_clk port carries the forwarded clock and is reported
-as an unconstrained endpoint with either SDC, so a port that is the source of
-a clock is passed over. Table 20 gives the results at both corners.
+error, when the worst setup or hold slack of the copy differs from that of the
+mode SDC by more than 1 ps, or when either SDC leaves an endpoint
+unconstrained, in any mode and at either corner. Two endpoints are passed
+over: the mac_clk port, which carries the forwarded clock and is the source of
+a clock, and the apb_pprot inputs, which nothing reads. In SHIFT the check
+also counts the SI pins and the lockup latches' D pins that are timed, and it
+fails unless they match the scan flops and the lockup latches of the netlist.
+Table 20 gives the results at both corners.
 
-.. table:: Table 20. Worst slack and unconstrained endpoints, mode SDC against hand-off copy, route_11
+.. table:: Table 20. Worst slack and unconstrained endpoints, mode SDC against hand-off copy, route_12
 
    =======  ======  =============  =============  ============  ============  =========  =========
    Mode     Corner  Setup mode ps  Setup copy ps  Hold mode ps  Hold copy ps  Open mode  Open copy
    =======  ======  =============  =============  ============  ============  =========  =========
-   FUNC_HI  slow    27.207         27.207         26.231        26.231        0          0
-   FUNC_HI  fast    170.287        170.287        7.721         7.721         0          0
-   FUNC_LO  slow    6.911          6.911          16.194        16.194        0          0
-   FUNC_LO  fast    63.674         63.674         7.721         7.721         0          0
-   SHIFT    slow    688.817        688.817        26.231        26.231        18,496     18,496
-   SHIFT    fast    817.936        817.936        8.577         8.577         18,496     18,496
+   FUNC_HI  slow    45.722         45.722         23.649        23.649        0          0
+   FUNC_HI  fast    257.839        257.839        8.424         8.424         0          0
+   FUNC_LO  slow    108.920        108.920        23.649        23.649        0          0
+   FUNC_LO  fast    257.839        257.839        8.424         8.424         0          0
+   SHIFT    slow    701.118        701.118        23.649        23.649        0          0
+   SHIFT    fast    823.756        823.756        8.425         8.425         0          0
    =======  ======  =============  =============  ============  ============  =========  =========
 
-In SHIFT on route_11, OpenSTA leaves 18,496 endpoints unconstrained under the
-mode SDC itself (15,183 SI pins, 3,174 D pins and 139 ports), at both
-corners. On route_6 the router's timer reported only mac_clk and the unloaded
-apb_pprot inputs there. The check lists them as open rather than failing on them,
-and the cause is not yet known. The specification's rule of no unconstrained
-endpoint is therefore met in FUNC_HI and FUNC_LO, and unmet in SHIFT in
+On route_12 the only unconstrained endpoint in any mode and corner is mac_clk,
+with either SDC. In SHIFT both SDCs time the SI pins of all 25,424 scan flops
+and the D pins of all 92 lockup latches at both corners. The specification's
+rule of no unconstrained endpoint is therefore met in all three modes in
 OpenSTA.
+
+Up to route_11 SHIFT held scan_en at 1 on the port. On route_11 OpenSTA then
+left 18,496 endpoints unconstrained under the mode SDC itself (15,183 SI pins,
+3,174 D pins and 139 ports) at both corners, and the check only listed them.
+The kit's clock gate (ICGx*) has a CLK to GCLK rising arc with no condition,
+and OpenSTA turns that arc off when the gate's SE pin is a constant 1. Every
+register behind a clock gate therefore had no clock in SHIFT. The mode now
+puts the case value on the SE pins of the scan flops and times scan_en into
+the clock gates like scan_in.
 
 The budget procedure leaves the SRAM macros out of the mean in the router's
 session, but cannot tell them from registers in OpenSTA, so the two pick
@@ -938,10 +957,13 @@ SHIFT and moved the worst hold slack by up to 1.09 ps, so the copies are made
 in OpenSTA. In FUNC_HI at the slow corner the two picks differed in worst hold
 slack by 0.45 ps.
 
-The check was seen to fail on a bad input. On route_6 the slow corner's copy
-of FUNC_HI without the two output delays of the DMA outputs (tests/cases,
-``make handoff-sdc-case``) failed with 513 unconstrained endpoints, starting
-with ``dma_out_data[0]``.
+The check was seen to fail on two bad inputs on route_12 (tests/cases). The
+slow corner's copy of FUNC_HI without the two output delays of the DMA outputs
+(``make handoff-sdc-case``) failed with 513 unconstrained endpoints, starting
+with ``dma_out_data[0]``. A SHIFT copy of the slow corner that holds scan_en
+at 1 on the port, as the mode did before (``make handoff-shift-case``), failed
+with 18,787 unconstrained endpoints, with the SI pins of only 10,234 of the
+25,424 scan flops and the D pins of 7 of the 92 lockup latches timed.
 
 10.2 Timing models
 ------------------
@@ -977,8 +999,9 @@ The check parses each view and requires the following:
 * a delay arc on every output,
 * the mode and each of its case values in the header.
 
-Inputs held by case analysis and apb_pprot, which drives nothing, have no arc
-and are passed over.
+The SHIFT views state the case value on the SE pins of the 25,424 scan flops
+as one line of the header. Inputs held by case analysis and apb_pprot, which
+drives nothing, have no arc and are passed over.
 
 Each view is then read into a fresh OpenSTA session with a wrapper netlist that
 instantiates tsa as one cell, with the mode's port clocks, drivers and loads,
@@ -988,59 +1011,68 @@ the hand-off SDC, without derates. The setup figure is the time by which data
 must reach the pin before the clock edge at the block's clock pin, negative
 where it may come later. The hold figure is the time for which it must stay
 after that edge, and the output figures are the latest and earliest arrival
-at the pin after the edge. A figure more than 5 ps from the routed one fails.
-Table 21 gives the results on route_11, with each difference taken before
-rounding. One figure misses: the SHIFT slow view's setup figure at
-mac_rx_tdata[0] is -157.2 ps against -163.3 ps routed, 6.2 ps stricter than
-the routed one, so the timing model check of ``make handoff`` fails on it.
-Its cause is not known. The abstract and the constraints pass their checks.
-Every other figure is within 4.3 ps of the routed one. The setup figures at
-dma_in_data[0] and the earliest outputs are up to 3.9 ps in the views' favour,
-and the chip's margins must cover that. On route_6 the check was seen to fail
-on a FUNC_HI slow view written with the derates on and without the header
-note, on its setup and hold figures and on each missing case value.
+at the pin after the edge. The routed probe times each input from the clock at
+the block's pin, as the model's arcs are. A figure more than 5 ps from the
+routed one fails. Table 21 gives the results on route_12, with each
+difference taken before rounding. Every figure is within 4.7 ps of the routed
+one, and the check passes. The setup figures at dma_in_data[0] and
+mac_rx_tdata[0] and the earliest outputs are up to 4.7 ps in the views'
+favour, and the chip's margins must cover that.
 
-.. table:: Table 21. Timing models against the routed block, route_11, ps
+On route_11 the SHIFT slow view's setup figure at mac_rx_tdata[0] was
+-157.2 ps against -163.3 ps routed, 6.2 ps off, and the check failed on it.
+The error lay in the routed probe, not in the model. The probe then timed the
+input with the mode's budget, which counts from the clock pin of a reference
+register. That launch path shares the core tree with the capture register, so
+OpenSTA took clock reconvergence pessimism off it (6.6 ps on route_11), which
+no arc of a model can carry. On route_12 the same routed path timed from
+clk_core at the reference register read -151.3 ps, and timed from the clock at
+the pin it reads -143.5 ps against -143.9 ps in the model. On route_6 the
+check was seen to fail on a FUNC_HI slow view written with the derates on and
+without the header note, on its setup and hold figures and on each missing
+case value.
+
+.. table:: Table 21. Timing models against the routed block, route_12, ps
 
    ============  ===============================  ======  ======  ==========
    Model         Figure                           Model   Routed  Difference
    ============  ===============================  ======  ======  ==========
-   FUNC_HI slow  setup at dma_in_data[0]          -105.1  -101.2  -3.9
-   FUNC_HI slow  hold at dma_in_data[0]           160.3   156.7   3.6
-   FUNC_HI slow  latest output dma_out_data[0]    561.5   557.5   4.0
-   FUNC_HI slow  earliest output dma_out_data[0]  541.8   538.1   3.7
-   FUNC_HI slow  setup at mac_rx_tdata[0]         -99.1   -98.5   -0.6
-   FUNC_HI slow  latest output mac_tx_tdata[0]    441.9   437.7   4.3
-   FUNC_HI fast  setup at dma_in_data[0]          -97.9   -94.1   -3.8
-   FUNC_HI fast  hold at dma_in_data[0]           123.5   119.8   3.7
-   FUNC_HI fast  latest output dma_out_data[0]    336.1   332.2   3.9
-   FUNC_HI fast  earliest output dma_out_data[0]  323.8   320.0   3.8
-   FUNC_HI fast  setup at mac_rx_tdata[0]         -91.5   -89.6   -2.0
-   FUNC_HI fast  latest output mac_tx_tdata[0]    269.8   265.7   4.2
-   FUNC_LO slow  setup at dma_in_data[0]          -105.1  -101.2  -3.9
-   FUNC_LO slow  hold at dma_in_data[0]           160.3   156.7   3.6
-   FUNC_LO slow  latest output dma_out_data[0]    561.5   557.5   4.0
-   FUNC_LO slow  earliest output dma_out_data[0]  541.8   538.1   3.7
-   FUNC_LO slow  setup at mac_rx_tdata[0]         -96.0   -96.0   0.1
-   FUNC_LO slow  latest output mac_tx_tdata[0]    439.6   435.2   4.3
-   FUNC_LO fast  setup at dma_in_data[0]          -97.9   -94.1   -3.8
-   FUNC_LO fast  hold at dma_in_data[0]           123.5   119.8   3.7
-   FUNC_LO fast  latest output dma_out_data[0]    336.1   332.2   3.9
-   FUNC_LO fast  earliest output dma_out_data[0]  323.8   320.0   3.8
-   FUNC_LO fast  setup at mac_rx_tdata[0]         -89.9   -88.7   -1.2
-   FUNC_LO fast  latest output mac_tx_tdata[0]    268.8   264.8   4.0
-   SHIFT slow    setup at dma_in_data[0]          -174.1  -173.6  -0.5
-   SHIFT slow    hold at dma_in_data[0]           233.8   233.8   0.0
-   SHIFT slow    latest output dma_out_data[0]    635.5   634.9   0.5
-   SHIFT slow    earliest output dma_out_data[0]  610.7   610.4   0.4
-   SHIFT slow    setup at mac_rx_tdata[0]         -157.2  -163.3  6.2
-   SHIFT slow    latest output mac_tx_tdata[0]    503.1   502.5   0.6
-   SHIFT fast    setup at dma_in_data[0]          -124.6  -124.1  -0.6
-   SHIFT fast    hold at dma_in_data[0]           151.5   151.0   0.5
-   SHIFT fast    latest output dma_out_data[0]    364.3   363.5   0.8
-   SHIFT fast    earliest output dma_out_data[0]  350.5   350.2   0.3
-   SHIFT fast    setup at mac_rx_tdata[0]         -127.2  -130.6  3.4
-   SHIFT fast    latest output mac_tx_tdata[0]    307.7   306.7   1.0
+   FUNC_HI slow  setup at dma_in_data[0]          -94.6   -90.1   -4.5
+   FUNC_HI slow  hold at dma_in_data[0]           142.3   138.0   4.3
+   FUNC_HI slow  latest output dma_out_data[0]    489.5   485.1   4.4
+   FUNC_HI slow  earliest output dma_out_data[0]  465.3   460.8   4.5
+   FUNC_HI slow  setup at mac_rx_tdata[0]         -56.2   -51.4   -4.7
+   FUNC_HI slow  latest output mac_tx_tdata[0]    406.2   401.6   4.6
+   FUNC_HI fast  setup at dma_in_data[0]          -88.8   -85.6   -3.2
+   FUNC_HI fast  hold at dma_in_data[0]           113.3   110.1   3.2
+   FUNC_HI fast  latest output dma_out_data[0]    297.5   294.0   3.4
+   FUNC_HI fast  earliest output dma_out_data[0]  285.0   281.7   3.2
+   FUNC_HI fast  setup at mac_rx_tdata[0]         -70.4   -67.0   -3.4
+   FUNC_HI fast  latest output mac_tx_tdata[0]    249.7   246.2   3.4
+   FUNC_LO slow  setup at dma_in_data[0]          -94.6   -90.1   -4.5
+   FUNC_LO slow  hold at dma_in_data[0]           142.3   138.0   4.3
+   FUNC_LO slow  latest output dma_out_data[0]    489.5   485.1   4.4
+   FUNC_LO slow  earliest output dma_out_data[0]  465.3   460.8   4.5
+   FUNC_LO slow  setup at mac_rx_tdata[0]         -52.2   -49.7   -2.5
+   FUNC_LO slow  latest output mac_tx_tdata[0]    402.9   400.2   2.8
+   FUNC_LO fast  setup at dma_in_data[0]          -88.8   -85.6   -3.2
+   FUNC_LO fast  hold at dma_in_data[0]           113.3   110.1   3.2
+   FUNC_LO fast  latest output dma_out_data[0]    297.5   294.0   3.4
+   FUNC_LO fast  earliest output dma_out_data[0]  285.0   281.7   3.2
+   FUNC_LO fast  setup at mac_rx_tdata[0]         -65.5   -63.0   -2.6
+   FUNC_LO fast  latest output mac_tx_tdata[0]    245.1   242.3   2.8
+   SHIFT slow    setup at dma_in_data[0]          -172.5  -172.1  -0.4
+   SHIFT slow    hold at dma_in_data[0]           225.0   225.1   -0.0
+   SHIFT slow    latest output dma_out_data[0]    572.9   572.5   0.3
+   SHIFT slow    earliest output dma_out_data[0]  543.1   542.7   0.4
+   SHIFT slow    setup at mac_rx_tdata[0]         -143.9  -143.5  -0.4
+   SHIFT slow    latest output mac_tx_tdata[0]    497.8   497.5   0.3
+   SHIFT fast    setup at dma_in_data[0]          -120.4  -120.0  -0.4
+   SHIFT fast    hold at dma_in_data[0]           146.2   146.0   0.2
+   SHIFT fast    latest output dma_out_data[0]    330.6   330.0   0.6
+   SHIFT fast    earliest output dma_out_data[0]  316.7   316.4   0.3
+   SHIFT fast    setup at mac_rx_tdata[0]         -126.0  -125.6  -0.4
+   SHIFT fast    latest output mac_tx_tdata[0]    307.6   307.0   0.6
    ============  ===============================  ======  ======  ==========
 
 10.3 LEF abstract
@@ -1054,7 +1086,7 @@ obstructed over the whole die, the M8 obstructions equal to the DEF's M8 power
 stripes, and the VDD and VSS pins equal to its M9 stripes, with no
 obstruction on M9. Table 22 gives the result.
 
-.. table:: Table 22. LEF abstract against the routed DEF, route_11
+.. table:: Table 22. LEF abstract against the routed DEF, route_12
 
    ============  =========================  ====================
    Item          LEF                        DEF
@@ -1105,23 +1137,14 @@ stated for the integrator rather than removed, and each is open.
    GR-04              One GRANT flit is sent for each page freed on its   allow for the slower deliveries under one-page
                       own, so deliveries of short packets take longer     traffic (Section 7.5)
                       (5,179 ns against 4,659 ns in the review's probe).
-   Epoch rule         The RTL of route_11 (commit 4e2db36) has the        build the emulator to the epoch rule
-                      epoch rule of Section 7.2, which settles review
-                      findings GR-01 and GR-02. signoff_7 ran on this
-                      RTL.
-   clk_hi duty cycle  On route_11 the routed clock path takes 26.9 ps     supply a clk_hi low phase of at least 488.2 ps
-                      of a low pulse at the clk_core root and 38.2 ps at  (Section 3.1)
+   Epoch rule         The RTL of route_12 (commit 4e2db36, built by the   build the emulator to the epoch rule
+                      flow of commit 34228e6) has the epoch rule of
+                      Section 7.2, which settles review findings GR-01
+                      and GR-02. signoff_7 ran on this RTL.
+   clk_hi duty cycle  On route_12 the routed clock path takes 27.9 ps     supply a clk_hi low phase of at least 490.9 ps
+                      of a low pulse at the clk_core root and 40.9 ps at  (Section 3.1)
                       mac_clk, so a 450 ps source phase does not keep
                       the 450 ps pulse limit.
-   SHIFT endpoints    In SHIFT on route_11, OpenSTA leaves 18,496         not rely on an OpenSTA session alone for SHIFT
-                      endpoints unconstrained under the mode's own        until the cause is found (Section 10.1)
-                      constraints, where on route_6 the router's timer
-                      reported none but mac_clk and apb_pprot. The
-                      cause is not known.
-   SHIFT slow view    On route_11 the SHIFT slow timing view's setup at   nothing, since the view errs on the safe side
-                      mac_rx_tdata[0] is 6.2 ps stricter than the         (Section 10.2)
-                      routed block, so ``make handoff`` fails. The
-                      cause is not known.
    Derates            The timing views carry no OCV derate.               cover the block's 5% derate and the macros' 10%
                                                                           with the chip's own derates (Section 10.2)
    SRAM views         The kit's macros have typical timing only and no    treat every figure through the macros as an
