@@ -8,9 +8,9 @@ falling edge, and the two enables interlock, so the old clock stops low before
 the new one starts. The gating and the scan mux are one AO222 cell,
 u_clocks.u_core_mux.u_cell, whose output Y is the clk_core root. The block
 forwards clk_core on mac_clk from a leaf of the core tree. This document gives
-the pulse widths and switch times at the root and at mac_clk of the route_11
-layout, built by ``make signoff`` from a clean clone of commit 4e2db36, with
-the cell and wire delays of the routed clock path.
+the pulse widths and switch times at the root and at mac_clk of the route_12
+layout, built by the flow of commit 34228e6 from the RTL of commit 4e2db36,
+with the cell and wire delays of the routed clock path.
 
 1 Requirements
 ==============
@@ -48,7 +48,9 @@ u_clocks.u_gfm_select), and the switch ends at the first rising edge of the
 new source at the root. Every rising edge at the root must be made by an edge
 of one of the sources.
 
-Table 2 gives the results on route_11.
+Table 2 gives the results on route_11, the earlier layout of the same RTL.
+This simulation was not rerun on route_12, so the netlist rows are those of
+the route_11 netlist.
 
 .. table:: Table 2. Zero-delay switch simulation, route_11
 
@@ -86,34 +88,34 @@ same analysis, late or early.
 
 Table 3 gives the narrowest pulses in ps.
 
-.. table:: Table 3. Narrowest pulses with routed delays (timer), route_11
+.. table:: Table 3. Narrowest pulses with routed delays (timer), route_12
 
    =======  ======  =========  ========  =========  ============  ===========  ============
    Mode     Corner  Root high  Root low  Root duty  mac_clk high  mac_clk low  mac_clk duty
    =======  ======  =========  ========  =========  ============  ===========  ============
-   FUNC_HI  slow    489.5      473.1     485.8      480.5         461.8        483.9
-   FUNC_HI  fast    494.0      483.6     491.2      494.5         472.2        484.1
-   FUNC_LO  slow    790.1      771.4     784.6      781.7         760.5        782.7
-   FUNC_LO  fast    794.4      782.2     790.3      795.5         771.3        783.1
+   FUNC_HI  slow    491.5      472.1     484.4      484.7         459.1        480.5
+   FUNC_HI  fast    494.1      483.1     491.1      495.5         472.8        484.0
+   FUNC_LO  slow    790.9      772.5     785.1      784.8         760.1        781.0
+   FUNC_LO  fast    794.3      783.4     791.1      796.0         773.2        784.0
    =======  ======  =========  ========  =========  ============  ===========  ============
 
 The falling edge is slower than the rising edge through the AO222 and the
 tree, so the low pulse is the narrower. The narrowest figure is the low pulse
-of clk_hi at the slow corner: 473.1 ps at the root and 461.8 ps at mac_clk,
-26.9 ps and 38.2 ps below the ideal 500 ps.
+of clk_hi at the slow corner: 472.1 ps at the root and 459.1 ps at mac_clk,
+27.9 ps and 40.9 ps below the ideal 500 ps.
 
 Table 4 gives the arrivals behind Table 3 in FUNC_HI, in ps. Rises count from
 the source's rising edge and falls from its falling edge.
 
-.. table:: Table 4. Arrivals at the root and mac_clk, FUNC_HI, route_11
+.. table:: Table 4. Arrivals at the root and mac_clk, FUNC_HI, route_12
 
    ======  =======  ========  ========  ========  ========
    Corner  Point    Rise min  Rise max  Fall min  Fall max
    ======  =======  ========  ========  ========  ========
-   slow    root     87.8      100.5     90.0      114.7
-   slow    mac_clk  325.6     380.9     328.2     397.0
-   fast    root     53.6      61.3      55.3      70.0
-   fast    mac_clk  209.3     242.7     215.7     258.6
+   slow    root     78.4      90.8      82.3      106.3
+   slow    mac_clk  309.9     362.4     316.0     382.0
+   fast    root     51.5      59.4      53.5      68.4
+   fast    mac_clk  204.6     236.7     211.3     252.7
    ======  =======  ========  ========  ========  ========
 
 2.3 Gating at the mux enables
@@ -130,15 +132,15 @@ requires it after the source falls.
 Table 5 gives the slack in ps. Both modes give the same figures, because the
 enable paths and the uncertainties of clk_hi and clk_lo are the same in both.
 
-.. table:: Table 5. Gating checks at the AO222 enables, route_11
+.. table:: Table 5. Gating checks at the AO222 enables, route_12
 
    ======  ===  ===========  ==========  ===================================
    Corner  Pin  Setup slack  Hold slack  Launched by
    ======  ===  ===========  ==========  ===================================
-   slow    A2   108.1        297.3       u_clocks.u_gfm_hi_enable.u_cell
-   slow    B2   361.2        330.3       u_clocks.u_gfm_lo_enable.u_stage2
-   fast    A2   260.2        169.0       u_clocks.u_gfm_hi_enable.u_cell
-   fast    B2   522.4        187.5       u_clocks.u_gfm_lo_enable.u_stage2
+   slow    A2   134.2        272.9       u_clocks.u_gfm_hi_enable.u_cell
+   slow    B2   334.9        355.6       u_clocks.u_gfm_lo_enable.u_stage2
+   fast    A2   277.1        153.7       u_clocks.u_gfm_hi_enable.u_cell
+   fast    B2   507.6        201.9       u_clocks.u_gfm_lo_enable.u_stage2
    ======  ===  ===========  ==========  ===================================
 
 Every check is met. A pulse at the root is therefore a whole source pulse
@@ -151,13 +153,13 @@ less the distortion of Table 3.
 The same report writes the delays of the routed netlist with its parasitics
 at each corner (SDF) and simulates the switch testbench on the whole netlist
 with them: the slow corner's maximum delays and the fast corner's minimum
-delays. Every cell of the netlist (107,242) and all but 1 of its 337,303 wire
-delays are annotated, those into the output ports included. The kit's cell models declare
-10 ps precision, so the simulation runs at 1 ps throughout. Timing checks are
-off in this run, because the synchronizers sample their inputs at any phase by
-design. Setup, hold and gating are left to the timer. The fast set holds 108
-negative minimum delays, most of them on the outputs of adder cells, and the
-simulator takes them as zero.
+delays. Every cell of the netlist (108,941) and all but 1 of its 338,936 wire
+delays are annotated, those into the output ports included. The kit's cell
+models declare 10 ps precision, so the simulation runs at 1 ps throughout.
+Timing checks are off in this run, because the synchronizers sample their
+inputs at any phase by design. Setup, hold and gating are left to the timer.
+The fast set holds 111 negative minimum delays, most of them on the outputs
+of adder cells, and the simulator takes them as zero.
 
 With delays, an edge at the root trails the source edge that made it. A root
 edge is credited to a source when that source's AND term at the cell's inputs
@@ -166,19 +168,19 @@ rose within the last 0.1 ns, and a mac_clk edge when it rose within the last
 
 Table 6 gives the results.
 
-.. table:: Table 6. Switch simulation with routed delays, route_11
+.. table:: Table 6. Switch simulation with routed delays, route_12
 
    ========  =======  ================  =====  =======  ======  =========  ==============
    Delays    Point    Direction         Count  High ps  Low ps  Switch ns  clk_lo periods
    ========  =======  ================  =====  =======  ======  =========  ==============
-   slow max  root     clk_hi to clk_lo  8      502      492     4.594      2.87
-   slow max  root     clk_lo to clk_hi  8      502      492     7.221      4.51
-   slow max  mac_clk  clk_hi to clk_lo  8      504      490     4.861      3.04
-   slow max  mac_clk  clk_lo to clk_hi  8      504      490     7.488      4.68
-   fast min  root     clk_hi to clk_lo  8      502      495     4.713      2.95
-   fast min  root     clk_lo to clk_hi  8      502      495     7.340      4.59
-   fast min  mac_clk  clk_hi to clk_lo  8      508      489     4.876      3.05
-   fast min  mac_clk  clk_lo to clk_hi  8      508      489     7.503      4.69
+   slow max  root     clk_hi to clk_lo  8      505      490     4.614      2.88
+   slow max  root     clk_lo to clk_hi  8      505      490     7.239      4.52
+   slow max  mac_clk  clk_hi to clk_lo  8      511      484     4.871      3.04
+   slow max  mac_clk  clk_lo to clk_hi  8      511      484     7.496      4.69
+   fast min  root     clk_hi to clk_lo  8      501      496     4.724      2.95
+   fast min  root     clk_lo to clk_hi  8      501      496     7.354      4.60
+   fast min  mac_clk  clk_hi to clk_lo  8      506      491     4.884      3.05
+   fast min  mac_clk  clk_lo to clk_hi  8      506      491     7.514      4.70
    ========  =======  ================  =====  =======  ======  =========  ==============
 
 Every rising edge was credited to a source, no value was unknown, and the
@@ -192,38 +194,41 @@ where the timer takes the worse of the early and late analyses.
 
 Table 7 sums up the narrowest pulses. The zero-delay figures give the
 sequence of the switch, and the routed figures add the delays of the clock
-path to it.
+path to it. The zero-delay row is that of route_11 (Table 2), and the other
+rows are of route_12.
 
-.. table:: Table 7. Narrowest pulses at the root and at mac_clk, route_11
+.. table:: Table 7. Narrowest pulses at the root and at mac_clk, route_12
 
    =======  =====================================  =======  ======  ======
    Point    Run                                    High ps  Low ps  Limit
    =======  =====================================  =======  ======  ======
-   root     zero-delay simulation                  500      500     450
-   root     timed simulation, both corners         502      492     450
-   root     timer bound, FUNC_HI slow              489.5    473.1   450
-   mac_clk  timed simulation, both corners         504      489     450
-   mac_clk  timer pulse check, FUNC_HI slow        480.5    461.8   450
+   root     zero-delay simulation, route_11        500      500     450
+   root     timed simulation, both corners         501      490     450
+   root     timer bound, FUNC_HI slow              491.5    472.1   450
+   mac_clk  timed simulation, both corners         506      484     450
+   mac_clk  timer pulse check, FUNC_HI slow        484.7    459.1   450
    =======  =====================================  =======  ======  ======
 
-Every pulse is at least 450 ps, in both directions. The longest switch is 7.500
-ns at zero delay (4.69 clk_lo periods) and 7.503 ns at mac_clk with the fast
-corner's delays (4.69 periods), within the 8 periods allowed. With delays the
-select at the mux comes from a flop at a leaf of the clk_hi tree, and it
-changes 0.373 ns later than at zero delay with the slow delays and 0.216 ns
-later with the fast ones, while the root trails the source edge by about
-0.1 ns (Table 4). The switches measured at the root are therefore
-0.28 ns (slow) and 0.16 ns (fast) shorter than at zero delay, and those at
-mac_clk, which trails the root by the core tree, are close to the zero-delay
-figures.
+Every pulse is at least 450 ps, in both directions. The longest switch is
+7.500 ns at zero delay on route_11 (4.69 clk_lo periods) and 7.514 ns at
+mac_clk with the fast corner's delays on route_12 (4.70 periods), within the
+8 periods allowed. With delays the select at the mux comes from a flop at a
+leaf of the clk_hi tree. On route_12 it changes 0.345 ns later than at zero
+delay with the slow delays and 0.201 ns later with the fast ones, while a
+rising edge at the root trails its source edge by 0.05 ns to 0.09 ns
+(Table 4). The switches measured at the root are therefore 0.26 ns (slow) and
+0.15 ns (fast) shorter than at zero delay, and those at mac_clk, which trails
+the root by the core tree, are close to the zero-delay figures.
 
-Each simulation accepted 3,781 receive beats and 3,939 feedthrough beats, the
-same counts at zero delay and with both sets of delays, and no APB access or
-status read failed. The testbench counts beats but does not compare their data
-or order across a switch. A lost or repeated beat is therefore not detected
-by this simulation, and the beat requirement of Table 1 rests on the monitor's
-finding that no edge appears at the root or at mac_clk during a switch other
-than a source edge.
+The zero-delay simulations of route_11 and the route_12 simulation with the
+fast delays each accepted 3,781 receive beats, and the route_12 simulation
+with the slow delays accepted 3,779. Every simulation carried 3,939
+feedthrough beats, and no APB access or status read failed. The 2 receive
+beats fewer with the slow delays were not traced. The testbench counts beats
+but does not compare their data or order across a switch. A lost or repeated
+beat is therefore not detected by this simulation, and the beat requirement
+of Table 1 rests on the monitor's finding that no edge appears at the root or
+at mac_clk during a switch other than a source edge.
 
 4 Limits
 ========
@@ -231,12 +236,12 @@ than a source edge.
 The sources are timed as ideal clocks. The plan leaves 50 ps of the clk_hi
 half period for the source's duty-cycle error, and the integration notes
 allow the chip a clk_hi phase of 450 ps. The routed path itself takes up to
-26.9 ps of a low pulse at the root and 38.2 ps at mac_clk on route_11: the
-ideal 500 ps less the narrowest low pulse of Table 3 (473.1 ps and 461.8 ps,
+27.9 ps of a low pulse at the root and 40.9 ps at mac_clk on route_12: the
+ideal 500 ps less the narrowest low pulse of Table 3 (472.1 ps and 459.1 ps,
 FUNC_HI at the slow corner). A clk_hi low phase must be at least the 450 ps
-limit plus that loss, 476.9 ps for the root and 488.2 ps for mac_clk. A source
+limit plus that loss, 477.9 ps for the root and 490.9 ps for mac_clk. A source
 at the integration notes' 450 ps would not meet the limit at either point on
-route_11.
+route_12.
 
 The root width is a bound from arrivals, because the timer checks no pulse
 width at a driver pin. It gives no credit for the shared path, so it is lower
@@ -265,7 +270,9 @@ Table 8 lists the targets.
                               delays with a 130 ps fall through the mux, must fail
    =========================  ============================================================
 
-Both report targets are part of ``make signoff``. The figures of this document
-come from ``make mux-switch`` and ``make clock-switch-report`` with FLOW set to
-the route_11 build. In that run the four timer sessions took 32 s together
-and each timed simulation 70 s to 72 s.
+Both report targets are part of ``make signoff``. The zero-delay figures of
+this document come from ``make mux-switch`` with FLOW set to the route_11
+build, and all others from ``make clock-switch-report`` with FLOW set to the
+route_12 build. In the route_12 run the four timer sessions took 68 s together
+with 2 threads each, and the timed simulations 61.4 s (slow) and 58.3 s
+(fast). ``make clock-switch-report-case`` was not run on route_12.
