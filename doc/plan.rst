@@ -276,7 +276,11 @@ Table 7 lists the modes, all timed on the one routed database.
 The implementation flow reads one merged constraint file in which both sources
 pass the mux as physically exclusive clocks and the test ports are left free.
 Sign-off reads one constraint file for each mode. Constraints are written in
-ps and fF. Capture (scan_mode 1, scan_en 0) is not a timed mode.
+ps and fF. Capture (scan_mode 1, scan_en 0) is not a timed mode. In SHIFT
+the constraint file holds scan_en at 1 on the scan flops' SE pins rather than
+on the port, because OpenSTA turns off a clock gate's rising clock arc when
+its SE pin is a constant 1, which leaves every gated register unclocked. The
+clock gates then take scan_en as an input with the scan port budget.
 
 6 Resets
 ========
@@ -358,6 +362,12 @@ the source clock, with a check on the second stage of every pair.
 The DMA feedthrough has no crossing, because it is sampled and driven on clk_hi
 and has no path to the core.
 
+The scan chains also join asynchronous clocks, where a chain passes from one
+clock tree to another through a lockup latch. No register takes its SI input
+in functional use, so each such link is bounded like a crossing, with no hold
+check. The integration notes (Section 3.6) list every pair of launch and
+capture clocks of each mode with its relation.
+
 8 Units
 =======
 
@@ -421,14 +431,35 @@ addresses kept by the response queue and its tags (about 5,000), and an
 inverter on the output of each flop, because the kit's scan flops have only
 an inverted output (about 15,000 inverters).
 
-The routed design of the last run (route_11, runs/signoff_7.rst) holds
-107,588 standard cells: 87,441 synthesized, 7,740 hold buffers, 103 lockup
-latches, 7,835 buffers from timing repair and 1,045 cells of the clock trees
-and macro clock taps. That is over the specification's ceiling of 100,000.
-Before the scan chains were stitched by clock leaf after the tree, route_6
-held 123,680, of them 23,444 hold buffers (runs/route_7.rst). The
-synthesized netlist alone is 87% of the ceiling at the floor of the cache
-size, so the ceiling is not met and stays an open item.
+The routed design of the release layout route_12 holds 109,287 standard
+cells. Table 10a gives them by kind, from ``make cell-kinds``, against the
+synthesized netlist of the same run. The synthesized netlist alone holds
+87,430, of them 11,538 inverters on register outputs, which the synthesis
+setting that keeps each register's polarity puts behind the scan flops' only
+output. That is over the specification's ceiling of 100,000 and stays an open
+item. Recovering the inverters, the hold buffers and the repair buffers has
+not been tried yet. Before the scan chains were stitched by clock leaf after
+the tree, route_6 held 123,680 cells, of them 23,444 hold buffers
+(runs/route_7.rst).
+
+.. table:: Table 10a. Standard cells by kind, route_12
+
+   ===============================  ===========  ========
+   Kind                             Synthesized  route_12
+   ===============================  ===========  ========
+   All standard cells               87,430       109,287
+   Flip-flops                       25,555       25,555
+   Scan lockup latches              0            92
+   Clock gates                      1,800        3,039
+   Inverters on a register output   11,538       10,808
+   Other inverters                  5,020        5,259
+   Hold buffers                     0            8,807
+   Repair buffers and clones        0            8,275
+   Port buffers                     0            1,863
+   Clock tree buffers               0            1,051
+   Scan shift and output buffers    0            31
+   Other logic                      43,517       44,507
+   ===============================  ===========  ========
 
 9 Queue-pair state
 ==================
