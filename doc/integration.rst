@@ -30,13 +30,13 @@ Table 1 gives the main figures of the routed block.
                     macros
    Flow slack       setup +33.0 ps, hold +5.6 ps over every mode and    route_12,
                     corner, estimates (Section 9)                       ``make timing-final``
-   Routing          signals on M2 to M7 (M1 to M7 allowed), power mesh  signoff_7, routing
+   Routing          signals on M2 to M7 (M1 to M7 allowed), power mesh  signoff_8, routing
                     on M8 and M9, no violation
-   Worst slack      setup +6.9 ps, hold +7.7 ps over every mode and     signoff_7, slack
+   Worst slack      setup +45.7 ps, hold +8.4 ps over every mode and    signoff_8, slack
                     corner
-   Power            96.0 mW on the workload, an estimate (Section 8)    signoff_7, power
-   Static drop      1.77% (12.4 mV) on the worse rail, an estimate      signoff_7, ir
-   Sign-off         SIGNOFF PASS, 28 checks passed in all three modes   signoff_7
+   Power            96.6 mW on the workload, an estimate (Section 8)    signoff_8, power
+   Static drop      1.77% (12.4 mV) on the worse rail, an estimate      signoff_8, ir
+   Sign-off         SIGNOFF PASS, 28 checks passed in all three modes   signoff_8
    ===============  ==================================================  ==========================
 
 route_12 is the routed database that the flow of commit 34228e6 builds from
@@ -48,9 +48,10 @@ from a clean clone of commit 4e2db36, of the same RTL. The constraints of
 route_12 differ from those of route_11 in two ways: SHIFT holds scan_en at 1
 on the scan flops' SE pins instead of on the port (Section 10.1), and the scan
 links between asynchronous clocks are bounded in the flow and in both
-functional modes (Section 3.6). signoff_7 is the whole sign-off run on
-route_11, and it ends in SIGNOFF PASS (runs/signoff_7.rst). The figures named
-signoff_7 are therefore those of route_11. route_6 is the earlier routed
+functional modes (Section 3.6). signoff_8 is the whole sign-off run on
+route_12, from a clean clone of commit 34228e6, and it ends in SIGNOFF PASS.
+signoff_7 is the whole sign-off run on route_11, and its figures are those of
+route_11. route_6 is the earlier routed
 database of the RTL of commit 09aae74, and figures named route_6 or signoff_6
 come from it.
 
@@ -138,7 +139,7 @@ Table 4 gives the clock tree figures of route_12 at the slow and fast corners,
 from the flow's final timing of each mode. The insertion delay counts from the
 clock pin to the registers, muxes included, with the late derate, and is given
 from the earliest to the latest register. The skew of a domain is the spread
-between those two. The two sign-off rows come from signoff_7 on route_11.
+between those two. The two sign-off rows come from signoff_8 on route_12.
 
 .. table:: Table 4. Insertion delay and skew
 
@@ -159,8 +160,8 @@ between those two. The two sign-off rows come from signoff_7 on route_11.
    Skew, clk_emu                        80         6.3 slow, 7.7 fast                        route_12, ``make timing-final``
    Skew, pclk                           80         4.1 slow, 3.9 fast                        route_12, ``make timing-final``
    Skew, SHIFT                          80         42.3 slow, 52.9 fast                      route_12, ``make timing-final``
-   Clock skew, sign-off                            59.5                                      signoff_7, clocks
-   Port skew, sign-off                             23.2                                      signoff_7, clocks
+   Clock skew, sign-off                            51.5                                      signoff_8, clocks
+   Port skew, sign-off                             13.3                                      signoff_8, clocks
    ===================================  =========  ========================================  ==============================
 
 The hand-off timing views carry the insertion delay as the clock pins'
@@ -342,8 +343,8 @@ seen to fail on the FUNC_LO SDC without its clk_core to clk_hi bound
 (``make clock-pairs-case``).
 
 With the scan links bounded, FUNC_LO's worst setup path at SS on route_12 is
-the DMA input budget into the feedthrough, with 108.9 ps of slack in the
-sign-off timing:
+the DMA input budget into the feedthrough, with 108.9 ps of slack in
+signoff_8:
 
 .. code-block:: text
 
@@ -484,8 +485,8 @@ inputs in FUNC_HI).
 
 All minimum delays are 0. An input may therefore change at the reference
 edge, and a neighbour that captures an output must need no hold time after
-that edge. In signoff_7 the clock arrival of every port register lies within
-23.2 ps of the mean arrival.
+that edge. In signoff_8 the clock arrival of every port register lies within
+13.3 ps of the mean arrival.
 
 The block meets its timing only with the driving cells and loads of Table 11
 at its ports. The chip must drive each input with a cell no weaker than the
@@ -566,9 +567,11 @@ data may arrive after that edge.
    Earliest output at dma_out_data[0]    460.8       281.7
    ====================================  ==========  ==========
 
-The feedthrough's own paths are not the worst of the block in signoff_7: the
-worst hold path of FUNC_HI at the slow corner runs inside the QP unit, at
-+26.2 ps (route_6 and signoff_6 had a feedthrough input there, at +19.1 ps).
+The feedthrough's own hold paths are not the worst of the block in
+signoff_8: the worst hold path of FUNC_HI at the slow corner is the second
+stage of a synchronizer in u_clocks, at +23.6 ps (route_6 and signoff_6 had a
+feedthrough input there, at +19.1 ps). The DMA input budget does give
+FUNC_LO's worst setup path, at +108.9 ps (Section 3.6).
 
 7 Emulator link
 ===============
@@ -769,7 +772,7 @@ fed at points on its M9 straps under each bump's pad. The chip's bump map
 must therefore line up with the block's M9 straps, whose positions the LEF
 abstract gives as the VDD and VSS pins (13 strap shapes on route_12).
 
-Table 17 gives the power and static drop figures of signoff_7. All of them
+Table 17 gives the power and static drop figures of signoff_8. All of them
 rest on the SRAMs' typical-only views and on the stated macro power, so they
 are estimates.
 
@@ -778,16 +781,16 @@ are estimates.
    ============================  ====================================  ===================  =================
    Figure                        Value                                 Limit or share       Run
    ============================  ====================================  ===================  =================
-   Power on the workload         96.0 mW, estimate                                          signoff_7, power
+   Power on the workload         96.6 mW, estimate                                          signoff_8, power
    Macro power within it         38 mW at 1.0 GHz, stated              6 mW a 256x256       stated in the
                                                                        macro, 2 mW each     limits
                                                                        other
-   Static drop, VDD              1.76% (12.3 mV)                       2.0% (14 mV)         signoff_7, ir
-   Static drop, VSS              1.77% (12.4 mV)                       2.0% (14 mV)         signoff_7, ir
+   Static drop, VDD              1.76% (12.3 mV)                       2.0% (14 mV)         signoff_8, ir
+   Static drop, VSS              1.77% (12.4 mV)                       2.0% (14 mV)         signoff_8, ir
    Drop above the pad            set by the chip                       1.0% (7 mV)          chip
    ============================  ====================================  ===================  =================
 
-The power figure is sign-off's power check on the final netlist of route_11,
+The power figure is sign-off's power check on the final netlist of route_12,
 with the activity of the testbench run +test=workload over its whole length,
 the constraints' loads and drivers and the extracted parasitics. That run
 carries sustained MAC traffic in FUNC_HI, switches to FUNC_LO through
@@ -796,13 +799,13 @@ emulator and register reads in between. The figure is therefore an average
 over both modes. The power under sustained line-rate traffic in FUNC_HI alone was not
 measured, and it depends on the share of the run spent at full traffic.
 Each macro carries the stated power less the 0.129 mW of leakage that the
-kit's views already charge. Four instances draw 4 x 96.0 = 384.0 mW on this
+kit's views already charge. Four instances draw 4 x 96.6 = 386.4 mW on this
 workload.
 
 The static drop limit is 3% of the 0.70 V supply on each rail (21 mV),
 counted from the bump to the cell rail. The block's grid takes 2.0% of it
 (14 mV) from the feed points down, and used 1.77% (12.4 mV) on the worse rail
-in signoff_7. The bump, package and chip supply above the pad must stay
+in signoff_8. The bump, package and chip supply above the pad must stay
 within the other 1.0% (7 mV). The 0.23% that the block left unused rests on
 the estimated power and should not be counted on by the chip. Only the static
 drop was analysed.
@@ -834,8 +837,8 @@ and every figure through them (timing, power and drop) is an
 estimate. Their clock-to-output is about 220 ps before derate, so their
 outputs are registered before any logic. In signoff_6 on route_6 the worst
 setup path of FUNC_HI at the slow corner (+16.4 ps) ended at a data input of
-u_engine.u_staging.u_bank0.u_macro. In signoff_7 it runs between core
-registers (u_resp_gen.events to the counters of the register file, +27.2 ps),
+u_engine.u_staging.u_bank0.u_macro. In signoff_8 it runs inside the QP unit
+(select_lead_pick_q to walk_limit, +45.7 ps),
 but paths into the macros stay estimates. The kit has no layout for any of the four kinds, and the block's
 GDS holds empty cells in their place (Section 10).
 
@@ -1140,7 +1143,7 @@ stated for the integrator rather than removed, and each is open.
    Epoch rule         The RTL of route_12 (commit 4e2db36, built by the   build the emulator to the epoch rule
                       flow of commit 34228e6) has the epoch rule of
                       Section 7.2, which settles review findings GR-01
-                      and GR-02. signoff_7 ran on this RTL.
+                      and GR-02. signoff_8 ran on route_12 of this RTL.
    clk_hi duty cycle  On route_12 the routed clock path takes 27.9 ps     supply a clk_hi low phase of at least 490.9 ps
                       of a low pulse at the clk_core root and 40.9 ps at  (Section 3.1)
                       mac_clk, so a 450 ps source phase does not keep
@@ -1161,4 +1164,4 @@ The following were not measured: the lead of the macro clock pins over the
 register leaves (Section 9), the power under sustained line-rate traffic in
 FUNC_HI alone and any dynamic drop (Section 8). The sign-off figures of these
 notes (routing, sign-off slack, power, static drop, clock and port skew) are
-those of signoff_7 on route_11 (Section 1).
+those of signoff_8 on route_12 (Section 1).

@@ -2050,7 +2050,8 @@ mutant 5 (the Gray copy of the receive write pointer with bit 5 inverted
 while rst_emu_n holds the writer) among its survivors. Each now has a case in
 an existing run, so the bench keeps its 11 runs. Neither case fails on its
 mutant, because neither mutant changes an output at the ports (Section
-19.3).
+19.3). In signoff_8, with both cases in the bench, the mutants check again caught
+26 of 30 and left 3 and 5 among the survivors.
 
 19.1 Cases
 ----------
