@@ -37,6 +37,8 @@ Table 1 gives the main figures of the routed block.
    Power            96.6 mW on the workload, an estimate (Section 8)    signoff_8, power
    Static drop      1.77% (12.4 mV) on the worse rail, an estimate      signoff_8, ir
    Sign-off         SIGNOFF PASS, 28 checks passed in all three modes   signoff_8
+   Release          1.0, SIGNOFF PASS with the release bars, 29 checks  release_1_0
+                    passed, every recorded figure unchanged
    ===============  ==================================================  ==========================
 
 route_12 is the routed database that the flow of commit 34228e6 builds from
@@ -50,6 +52,8 @@ on the scan flops' SE pins instead of on the port (Section 10.1), and the scan
 links between asynchronous clocks are bounded in the flow and in both
 functional modes (Section 3.6). signoff_8 is the whole sign-off run on
 route_12, from a clean clone of commit 34228e6, and it ends in SIGNOFF PASS.
+release_1_0 is the release run of release 1.0, which built route_12 again
+from a clean clone of commit f46a545 and passed with the release bars.
 signoff_7 is the whole sign-off run on route_11, and its figures are those of
 route_11. route_6 is the earlier routed
 database of the RTL of commit 09aae74, and figures named route_6 or signoff_6

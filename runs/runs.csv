@@ -32,3 +32,4 @@ route_9,2026-12-21,a8a42d5 with the flow of 7fc8ced,routed and GDS,20.2,0.0,-1.2
 route_10,2026-12-21,4ac83c4 RTL with the flow of 022e485 less the whole route after repair,routed and GDS,14.6,0.0,8.1,7 tracks,0,107480,32203,59
 route_11,2026-12-21,4e2db36 (clean clone),routed and GDS; signoff_7 SIGNOFF PASS,6.9,0.0,7.7,1 edge,0,107588,32210,59
 route_12,2026-12-21,34228e6 (clean clone; RTL of 4e2db36),routed and GDS; signoff_8 SIGNOFF PASS,45.7,0.0,8.4,1 edge,0,109287,32397,60
+release_1_0,2026-12-21,f46a545 (clean clone; release commit v1.0),routed and GDS; SIGNOFF PASS with --release,45.7,0.0,8.4,1 edge,0,109287,32397,60
