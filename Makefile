@@ -440,7 +440,7 @@ CELL_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*
                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 .PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case mux-switch mux-switch-case \
-        sync-check sync-check-case clock-switch-report clock-switch-report-case
+        sync-check sync-check-case index-check index-check-case clock-switch-report clock-switch-report-case
 
 # Every chain shifted end to end on the netlist
 scan-shift:
@@ -522,6 +522,39 @@ sync-check-case:
 	    $(CHECKS)/sync_check_case/reset/sync_check.rpt
 	test "$$(grep -c '^Seed [0-9]*: FAIL$$' $(CHECKS)/sync_check_case/reset/sync_check.rpt)" = 2
 
+# The main bench with the index checks of type_image and spill_crc
+# bound into the design, on runs with three-beat responses and ICRC
+# spills
+INDEX_RUNS ?= workload ordering tx_windows
+
+index-check:
+	$(PYTHON) scripts/index_check.py --runs $(INDEX_RUNS) --out $(CHECKS)/index_check
+
+# tsa_resp_gen with beat_final 3 and tsa_tx_sched with spill_shift
+# one larger must each fail in every run, in their own check alone
+index-check-case:
+	@mkdir -p $(CHECKS)/index_check_case
+	$(PYTHON) tests/cases/index_mutants_gen.py beat-final-3 rtl/tsa_resp_gen.sv \
+	    > $(CHECKS)/index_check_case/tsa_resp_gen.sv
+	$(PYTHON) tests/cases/index_mutants_gen.py spill-shift-up rtl/tsa_tx_sched.sv \
+	    > $(CHECKS)/index_check_case/tsa_tx_sched.sv
+	if $(PYTHON) scripts/index_check.py --runs $(INDEX_RUNS) --resp-gen $(CHECKS)/index_check_case/tsa_resp_gen.sv \
+	    --out $(CHECKS)/index_check_case/beat > $(CHECKS)/index_check_case/beat.log 2>&1; then \
+	    echo "index_check passed tsa_resp_gen with beat_final 3"; exit 1; \
+	fi
+	grep -q 'first error of u_beat_index_check: type_image read at beat_index 3, past its last entry 2' \
+	    $(CHECKS)/index_check_case/beat/index_check.rpt
+	! grep -q 'first error of u_spill_index_check' $(CHECKS)/index_check_case/beat/index_check.rpt
+	test "$$(grep -c '^Run [a-z_]*: FAIL$$' $(CHECKS)/index_check_case/beat/index_check.rpt)" = $(words $(INDEX_RUNS))
+	if $(PYTHON) scripts/index_check.py --runs $(INDEX_RUNS) --tx-sched $(CHECKS)/index_check_case/tsa_tx_sched.sv \
+	    --out $(CHECKS)/index_check_case/spill > $(CHECKS)/index_check_case/spill.log 2>&1; then \
+	    echo "index_check passed tsa_tx_sched with spill_shift one larger"; exit 1; \
+	fi
+	grep -q 'first error of u_spill_index_check: spill_crc read up to bit 39, past its last bit 31' \
+	    $(CHECKS)/index_check_case/spill/index_check.rpt
+	! grep -q 'first error of u_beat_index_check' $(CHECKS)/index_check_case/spill/index_check.rpt
+	test "$$(grep -c '^Run [a-z_]*: FAIL$$' $(CHECKS)/index_check_case/spill/index_check.rpt)" = $(words $(INDEX_RUNS))
+
 # Pulse widths at the clk_core root and mac_clk and the gating
 # checks at the mux enables, in both functional modes at both
 # corners of the routed design, and the switch simulated with the
@@ -577,6 +610,7 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff/tsa
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-shift-case \
                   reset-xcheck reset-xcheck-case mux-switch mux-switch-case sync-check sync-check-case \
+                  index-check index-check-case \
                   clock-switch-report clock-switch-report-case handoff-check handoff-sdc-case \
                   handoff-shift-case clock-pairs clock-pairs-case cell-kinds
 

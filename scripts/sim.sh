@@ -15,6 +15,10 @@ misses=$(grep -v '^#' tests/known_misses.txt | awk '{print $1}')
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
+# The index checks are bound into the design, which sign-off's bench
+# may not do, so they join here and not in design.json
+bench="$bench tb/tsa_index_checks.sv"
+
 verilator --binary --timing --assert -j "${THREADS:-4}" -O1 --top-module tsa_tb -Wno-fatal \
   --Mdir "$out/obj" tb/cells/asap7_cells.sv models/*.v $rtl $bench > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"

@@ -262,6 +262,11 @@ module tsa_tb;
   endtask
 
   task automatic finish_run();
+    foreach (check_judged[name]) begin
+      $display("CHECK %s judged %0d, %0d at the last entry, %0d errors", name,
+               check_judged[name], check_at_limit[name], check_errors[name]);
+      error_count += check_errors[name];
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -488,4 +488,14 @@ package tsa_tb_pkg;
     return flit;
   endfunction
 
+  // ============================================================
+  // Counts of checks bound into the design
+  // ============================================================
+
+  // Keyed by the checker's instance path. The bench prints them and adds
+  // their errors to its own before its verdict.
+  int unsigned check_judged[string];
+  int unsigned check_at_limit[string];
+  int unsigned check_errors[string];
+
 endpackage
