@@ -272,8 +272,10 @@ Table 7 gives the test controls.
    ==========  ==========  ====================================================
 
 scan_mode must be held at 0 in functional use, and scan_en at 0 with it.
-scan_mode is static and has no timing, so it must be set before scan_clk
-starts. Shift is timed at 100 MHz with the budgets of Section 5. Capture is
+scan_mode is static and has no timing. It must change only while scan_clk is
+stopped and all four resets are low, because a change can give a short pulse
+on the block's clocks and resets (plan, Section 13.1). Functional use after
+test then starts with the power-up order of Section 4.2. Shift is timed at 100 MHz with the budgets of Section 5. Capture is
 not a timed mode, and its clock must be no faster than the shift clock. In
 functional use scan_out toggles with the last register of each chain and
 must be ignored.

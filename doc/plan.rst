@@ -913,3 +913,121 @@ what it does not: utilization, skew and insertion delay per domain and mode,
 SLVT share, the scan shift through each chain, the four-state reset
 simulation, the clock switch and the floorplan rules. The figures of each run
 that decides something are recorded in runs/.
+
+13.1 Synthesis warnings
+-----------------------
+
+The synthesis of commit f46a545 gives 37 warnings in six groups, and none of
+them marks a fault. Table 16 gives each group with its reason, which was
+found by reading the RTL, and the evidence for it. The paragraphs below the
+table give the longer reasons.
+
+.. table:: Table 16. Synthesis warnings
+
+   =================  ==========================  ===============================  ================================================
+   Group              Where                       What it says                     Why it does no harm, and the evidence
+   =================  ==========================  ===============================  ================================================
+   Declaration order  13 uses in tsa_qp_unit,     a name is used on a line above   Each name is a variable declared further down
+                      tsa_reissue and             its declaration                  in the same module and is only read there, so
+                      tsa_staging                                                  no implicit net is made and every tool takes the
+                                                                                   declared variable. Both simulators build the
+                                                                                   RTL, and sign-off's comparison of the final
+                                                                                   netlist with the RTL passed in signoff_8.
+   Response image     tsa_resp_gen, beat_data     the read of type_image at        beat_index runs from 0 to beat_final while a
+                      load                        beat_index can pass its last     response is sent, and beat_final is at most 2.
+                                                  entry, 2                         Index check over the eleven runs: 18,611 used
+                                                                                   reads, 41 of entry 2, none past it.
+   Spilled ICRC       tsa_tx_sched, write data    the bytes read from spill_crc    spill_shift plus spill_bytes is always 4, so the
+                      of a spill beat             can pass its bit 31              highest bit read is 31. Index check over the
+                                                                                   eleven runs: 43 used reads, all up to bit 31,
+                                                                                   none past it.
+   Clock select       tsa_regs,                   a pclk register steers a clock,  The select reaches the clk_core mux only through
+                      CONTROL.CLOCK_SELECT        so registers on that clock       three or more register stages on the falling
+                                                  could take new values of the     edges of clk_hi and clk_lo, so no clk_core edge
+                                                  same pclk edge and race          is made from its new value. Structure of
+                                                                                   tsa_clocks, ``make sync-check`` and
+                                                                                   ``make mux-switch`` (signoff_8).
+   Scan mode          20 named (feedthrough,      a change of scan_mode reaches    scan_mode is static. It changes only on entry
+                      synchronizers, macro        the clock or reset of these      to or exit from test, with scan_clk stopped and
+                      wrappers, receive parser,   registers and macro pins both    the four resets low, as the integration notes
+                      ICRC) and 804 more by       true and inverted, so a pulse    require (Section 3.5). No run changes
+                      count                       may be seen while it changes     scan_mode.
+   Excluded cell      14 cells, the two stages    the netlist holds 14 cells of    The cell is excluded because it has no scan
+                      of the seven reset          a kind that synthesis is told    twin. These 14 are instantiated by hand and
+                      synchronizers               not to use                       kept, and the synchronizers are not scanned.
+   =================  ==========================  ===============================  ================================================
+
+**Response image.** tsa_resp_gen holds the response being sent as
+type_image, three beats of 32 bytes, and loads beat_data with
+type_image[beat_index] at every edge with busy and output_free. Only that
+load uses the read. beat_index is set to 0 when an entry is taken and
+advances by one with each loaded beat. The entry finishes at the load where
+beat_index equals beat_final, and then busy falls or the next entry starts
+again at 0. beat_final is 2 for a response of more than 64 bytes (a CNP, or
+an ACK or NAK with IPv6) and 1 otherwise. It stays fixed while the entry is
+sent, because the entry is marked started, so that no request merges into
+it, is never held, so that no discard frees it, and stays valid, so that no
+new request is written over it. beat_index therefore stays at or below 2 at
+every load. After the last beat it may rest at beat_final plus 1 with busy
+low, when no beat is loaded.
+
+**Spilled ICRC.** tsa_tx_sched puts the ICRC into a beat of its own when the
+last beat of a packet holds 29 to 32 bytes of message (message_bytes, which
+is 1 to 32). At that edge spill_bytes is loaded with message_bytes minus 28,
+1 to 4, and spill_shift with 32 minus message_bytes, 3 to 0, so their sum is
+always 4. In the next cycle byte j of the write data, for each j below
+spill_bytes, is bits 8(spill_shift + j) + 7 to 8(spill_shift + j) of
+spill_crc, and the highest of these is bit 31. The spill beat is used when it
+is loaded into the MAC register or pushed into the output queue, and not when
+it is dropped for a voided slot.
+
+Had either read passed the end, a four-state simulation would give an
+unknown there and the netlist any value. The equivalence check lets an
+unknown of the RTL match any value of the netlist, so its pass is no
+evidence for these two reads. The evidence is the pair of index checks that
+the testbench binds into the two units (tsa verification, Section 20). They
+judge every read whose value is used in the eleven runs of ``make sim``, and
+copies of the RTL with beat_final 3 and with spill_shift one larger fail
+them.
+
+**Clock select.** CONTROL.CLOCK_SELECT is a register of tsa_regs, clocked
+by pclk through its scan mux and cleared by presetn. In tsa_clocks it passes
+two flops on the falling edge of clk_hi (u_gfm_select) to want_lo. want_lo
+feeds the state flops u_gfm_hi_enable and u_gfm_lo_grant, also on the falling
+edge of clk_hi, and lo_grant passes two flops on the falling edge of clk_lo
+(u_gfm_lo_enable) to lo_enable. hi_enable and lo_enable, each gated by the
+inverse of scan_mode, enable clk_hi and clk_lo in the one AO222 cell
+(u_core_mux) that drives clk_core. A change of the select therefore passes
+three register stages on clk_hi before it can stop clk_hi, and five (three
+on clk_hi, two on clk_lo) before it can let clk_lo through. Each enable
+changes at a falling edge of the clock that it gates, while that clock is
+low, so the change makes no edge itself, and the first clk_core edge that it
+decides is that clock's next rising edge, half a period later. The race of
+the warning needs a register whose clock edge is made, in the same time
+step, from the new value of a register of the same edge. No clk_core edge is
+made from clock_select in that way, and the core reads pclk registers only
+through the crossings of Table 9.
+
+**Scan mode.** scan_mode is a static pin that is 0 in functional use
+(interface specification, Section 2), and the mode constraints hold it at 0
+in FUNC_HI and FUNC_LO and at 1 in SHIFT. At the scan muxes of clk_core,
+clk_ft, clk_link and clk_apb it enters one AND term inverted and the other
+true, and it also holds the reset synchronizers' outputs released, so a
+change can give a short pulse on these clocks or resets. It changes only on
+entry to or exit from test. On entry the shift then loads every scanned
+register. On exit the block's state is what the last shift left, so
+functional use must begin with the power-up order of the integration notes
+(Section 4.2) in any case, and a pulse at the change leaves nothing that this
+reset does not already have to clear. This holds only if scan_mode changes
+with scan_clk stopped and the four resets low, before the power-up order
+releases them. The integration notes require exactly that (Section 3.5).
+No run changes scan_mode, so the rule rests on this reasoning alone.
+
+**Declaration order and excluded cell.** The 13 uses are of front_qpn_next
+in tsa_qp_unit (two), of notice_cnp_q, cnp_found, held_room, rewind_pending_q
+and cnp_any in tsa_reissue (nine), and of free_seen_q and writer_release in
+tsa_staging (two).
+The excluded cell is the flop with asynchronous set and reset, kept out of
+synthesis' own choice because it has no scan twin. The reset synchronizers
+instantiate it for their asynchronous assertion, five in tsa_resets and two
+for the clock mux, and it stays exactly as instantiated.

@@ -96,8 +96,11 @@ Run the testbench from the repository root with Verilator::
    verilator --binary --timing -j 2 -O1 --top-module tsa_tb -Wno-fatal \
      --Mdir build/tb/obj rtl/tsa_pkg.sv rtl/cells/*.sv rtl/macros/*.sv models/*.v \
      tb/cells/asap7_cells.sv $(ls rtl/tsa_*.sv | grep -v pkg) rtl/tsa.sv \
-     tb/tsa_tb_pkg.sv tb/tsa_tb.sv tb/tsa_sync_checks.sv tb/tsa_record_checks.sv
+     tb/tsa_tb_pkg.sv tb/tsa_tb.sv tb/tsa_index_checks.sv
    build/tb/obj/Vtsa_tb +test=workload +period_ns=1
+
+The last file holds the index checks of Section 20, which the sign-off bench
+leaves out.
 
 ``+cases=DIR`` reads the programs from another folder than tests/cases.
 ``python3 scripts/gen_cases.py`` rewrites every program, and
@@ -2174,3 +2177,102 @@ them. Only a copy that also lets the reader run before the writer has
 restored the Gray copy shows the mutant at the ports (Table 36). The case
 therefore catches a wrong pointer that the reader reads, and the design's
 handshake keeps the reader from reading this one.
+
+20 Index checks of two array reads
+==================================
+
+20.1 Checks
+-----------
+
+Two reads of the RTL take an index whose range is wider than the array:
+type_image[beat_index] in tsa_resp_gen and the bytes of spill_crc at
+spill_shift in tsa_tx_sched. The plan gives the bound of each read and its
+reason (Section 13.1). Two checkers in tb/tsa_index_checks.sv are bound into
+these units and judge every read whose value is used, at the edge that loads
+it into a register. Table 37 lists them.
+
+.. table:: Table 37. Index checks
+
+   =====================  ============  ===============================  ============================================
+   Check                  Bound to      Judges a read at                 Fails when
+   =====================  ============  ===============================  ============================================
+   tsa_beat_index_check   tsa_resp_gen  each edge with busy and          beat_index is unknown or above 2
+                                        output_free, which loads
+                                        beat_data
+   tsa_spill_index_check  tsa_tx_sched  each edge with spill_pending     for some byte j below spill_bytes and 4,
+                                        where the spill beat is loaded   bit 8(spill_shift + j) + 7 is above 31, or
+                                        into the MAC register or pushed  spill_bytes or spill_shift is unknown
+                                        into the output queue
+   =====================  ============  ===============================  ============================================
+
+Each check counts the reads that it judged, those that reach the last entry
+of the array (entry 2, or bit 31), and its errors, in counters of
+tsa_tb_pkg keyed by its instance. The bench prints one line for each check
+ahead of its verdict and adds the errors to its own, so a run with a failed
+check ends with BENCH FAIL. Each failure also raises ``$error`` with the
+index, which ends a Verilator run at once.
+
+The checks reach inside the design, which the sign-off bench may not do
+(Section 17.1). design.json therefore leaves them out, and the runs of
+sign-off's bench check do not carry them. scripts/sim.sh adds the file to
+its Verilator build, so every run of ``make sim`` carries them. ``make
+index-check`` runs the bench with them in the simulator on +test=workload,
++test=ordering and +test=tx_windows, each of which sends three-beat
+responses and ICRC spills. It fails a run on a non-zero exit, a missing
+count line, a check that judged no read or no read of the last entry, any
+error, or a verdict other than BENCH PASS. ``make index-check-case`` writes
+two copies into the build folder with tests/cases/index_mutants_gen.py:
+tsa_resp_gen with beat_final 3 for a long response, and tsa_tx_sched with
+spill_shift one larger. It passes only when all three runs fail on each
+copy, with the message of that copy's check and none from the other check.
+
+20.2 Results
+------------
+
+Run ix1 is ``make index-check`` and ix2 is ``make index-check-case``. Run
+ix3 is ``make sim`` (Verilator 5.046, 4 build threads) with the checks, and
+ix4 builds the bench in Verilator with the command of scripts/sim.sh against
+the two copies of ix2, in the build folder and not kept. Table 38 gives the
+counts of ix3. All eleven runs, built in the simulator with the checks by
+scripts/index_check.py, passed with the same counts.
+
+.. table:: Table 38. Reads judged in each run, ix3
+
+   ==================  ==========  ==========  ==========  ==========
+   Run                 type_image  entry 2     spill_crc   bit 31
+   ==================  ==========  ==========  ==========  ==========
+   +test=workload      15,116      16          20          20
+   +test=errors        522         6           0           0
+   +test=reads         58          0           3           3
+   +test=replay        224         0           1           1
+   +test=ack_request   0           0           0           0
+   +test=ordering      1,128       14          3           3
+   +test=registers     8           0           0           0
+   +test=resets        1,146       0           0           0
+   +test=clock_switch  336         0           0           0
+   +test=tx_windows    45          5           16          16
+   +test=deadlock      28          0           0           0
+   All runs            18,611      41          43          43
+   ==================  ==========  ==========  ==========  ==========
+
+No check found an error in ix1 or ix3, and all eleven runs of ix3 passed.
+Table 39 gives the runs against the two copies.
+
+.. table:: Table 39. Index checks against the changed copies
+
+   ===  ======================================  ============================================================
+   Run  Design                                  Result
+   ===  ======================================  ============================================================
+   ix2  tsa_resp_gen with beat_final 3          all three runs fail with "type_image read at beat_index 3,
+                                                past its last entry 2", at 8 of 284, 12 of 1,130 and 5 of
+                                                50 judged reads. The bench's own checks also fail (bad
+                                                frame length and ICRC), and the runs end early on them.
+   ix2  tsa_tx_sched with spill_shift one       all three runs fail with "spill_crc read up to bit 39, past
+        larger                                  its last bit 31 (spill_shift 3, spill_bytes 2)", at every
+                                                judged spill (28, 3 and 16)
+   ix4  the same two copies in Verilator        every run stops at its first read past the end with the
+                                                same message
+   ===  ======================================  ============================================================
+
+ix1 took 5 s, at 0.8 to 1.9 s a run with its build, and ix2 took 12 s. ix3
+took 48 s with its build, and the two builds of ix4 took 33 and 35 s.
