@@ -440,7 +440,8 @@ CELL_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*
                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 .PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case mux-switch mux-switch-case \
-        sync-check sync-check-case index-check index-check-case clock-switch-report clock-switch-report-case
+        sync-check sync-check-case index-check index-check-case clock-switch-report clock-switch-report-case \
+        switch-traffic switch-traffic-case
 
 # Every chain shifted end to end on the netlist
 scan-shift:
@@ -563,6 +564,37 @@ clock-switch-report:
 	TIMER="$(LAYOUT)" $(PYTHON) scripts/clock_switch_timing.py --flow $(FLOW) --simulate \
 	    --cell-models $(CELL_MODELS) --out $(CHECKS)/clock_switch
 
+# The clock_switch run of the testbench on the routed netlist with
+# the delays that clock-switch-report wrote at both corners, so
+# that report must have run first
+SWITCH_CORNERS ?= slow fast
+
+switch-traffic:
+	$(PYTHON) scripts/switch_traffic.py --netlist $(CHECK_NETLIST) --sdf-dir $(CHECKS)/clock_switch \
+	    --corners $(SWITCH_CORNERS) --cell-models $(CELL_MODELS) --out $(CHECKS)/switch_traffic
+
+# The slow delays with dma_out_valid, and again with mac_tx_tvalid,
+# 700 ps late at the port must each fail the same run
+switch-traffic-case:
+	@mkdir -p $(CHECKS)/switch_traffic_case/feedthrough/timed_slow $(CHECKS)/switch_traffic_case/transmit/timed_slow
+	$(PYTHON) tests/cases/switch_traffic_late_gen.py $(CHECKS)/clock_switch/timed_slow/tsa_slow.sdf \
+	    --port dma_out_valid -o $(CHECKS)/switch_traffic_case/feedthrough/timed_slow/tsa_slow.sdf
+	$(PYTHON) tests/cases/switch_traffic_late_gen.py $(CHECKS)/clock_switch/timed_slow/tsa_slow.sdf \
+	    --port mac_tx_tvalid -o $(CHECKS)/switch_traffic_case/transmit/timed_slow/tsa_slow.sdf
+	for port in feedthrough transmit; do \
+	    if $(PYTHON) scripts/switch_traffic.py --netlist $(CHECK_NETLIST) \
+	        --sdf-dir $(CHECKS)/switch_traffic_case/$$port --corners slow --error-limit 10 --cell-models $(CELL_MODELS) \
+	        --out $(CHECKS)/switch_traffic_case/$$port/run > $(CHECKS)/switch_traffic_case/$$port.log 2>&1; then \
+	        echo "switch_traffic passed a late $$port valid"; exit 1; \
+	    fi; \
+	done
+	grep -q '^  ERROR .*dma_out_valid [01] in cycle [0-9]*, expected [01]' \
+	    $(CHECKS)/switch_traffic_case/feedthrough/run/switch_traffic.rpt
+	grep -q '^  ERROR .*mac_tx_tvalid fell while a beat was held' \
+	    $(CHECKS)/switch_traffic_case/transmit/run/switch_traffic.rpt
+	grep -q '^  ERROR .*transmitted frame of [0-9]* bytes is not RoCEv2' \
+	    $(CHECKS)/switch_traffic_case/transmit/run/switch_traffic.rpt
+
 # The report's slow delays with a 130 ps fall at the mux must fail
 # the timed simulation, so clock-switch-report must have run first.
 # Timer results with a section cut off, dropped or unreadable must
@@ -611,7 +643,8 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-shift-case \
                   reset-xcheck reset-xcheck-case mux-switch mux-switch-case sync-check sync-check-case \
                   index-check index-check-case \
-                  clock-switch-report clock-switch-report-case handoff-check handoff-sdc-case \
+                  clock-switch-report clock-switch-report-case switch-traffic switch-traffic-case \
+                  handoff-check handoff-sdc-case \
                   handoff-shift-case clock-pairs clock-pairs-case cell-kinds
 
 .PHONY: signoff

@@ -196,8 +196,17 @@ module mux_switch_tb;
     end
   end
 
+  longint mac_edges = 0;
+  bit     trace_beats = 0;
+
   always @(posedge mac_clk) begin
-    if (mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1) rx_beats++;
+    if (traffic) mac_edges++;
+    if (mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1) begin
+      rx_beats++;
+      if (trace_beats)
+        $display("MUX BEAT %0d edge %0d last %b data %08x", rx_beats, mac_edges, mac_rx_tlast,
+                 mac_rx_tdata[31:0] ^ mac_rx_tdata[255:224]);
+    end
   end
 
   always @(negedge clk_hi) begin
@@ -276,6 +285,10 @@ module mux_switch_tb;
   initial begin
     realtime start;
 
+    // Read here, since a process of its own would move the random
+    // streams of the processes declared after it
+    trace_beats = $test$plusargs("trace_beats");
+
     // presetn first, so that clk_core runs while the core reset is low
     #30.0;
     @(negedge pclk);
@@ -305,8 +318,12 @@ module mux_switch_tb;
     armed = 1;
     for (int index = 0; index < SWITCHES; index++) begin
       switch_to(1);
+      $display("MUX STEP %0d to clk_lo settled at %0.3f ns: %0d receive beats in %0d mac_clk edges",
+               2 * index + 1, $realtime, rx_beats, mac_edges);
       repeat ($urandom_range(50, 400)) @(posedge clk_hi);
       switch_to(0);
+      $display("MUX STEP %0d to clk_hi settled at %0.3f ns: %0d receive beats in %0d mac_clk edges",
+               2 * index + 2, $realtime, rx_beats, mac_edges);
       repeat ($urandom_range(50, 400)) @(posedge clk_hi);
     end
 
@@ -314,7 +331,8 @@ module mux_switch_tb;
 `ifdef TIMED
     u_forward_monitor.report();
 `endif
-    $display("MUX TRAFFIC %0d receive beats accepted, %0d feedthrough beats", rx_beats, dma_beats);
+    $display("MUX TRAFFIC %0d receive beats accepted in %0d mac_clk edges, %0d feedthrough beats",
+             rx_beats, mac_edges, dma_beats);
     $display("MUX ERRORS %0d", errors);
     $finish;
   end

@@ -253,12 +253,13 @@ module tsa_tb;
   // The first 40 errors are printed; the run goes on so that later checks and
   // the figures still report.
   int print_limit = 40;
+  int error_limit = 2000;
 
   task automatic fail(string message);
     error_count++;
     if (error_count <= print_limit)
       $display("ERROR %0t ns: %s", $realtime, message);
-    if (error_count >= 2000) finish_run();
+    if (error_count >= error_limit) finish_run();
   endtask
 
   task automatic finish_run();
@@ -705,6 +706,8 @@ module tsa_tb;
   logic         held_last;
   bit           held = 0;
   longint       held_since = 0;
+  longint       tx_beats_taken = 0;
+  longint       tx_frames_checked = 0;
 
   // ============================================================
   // Hold at the end of a READ's last response
@@ -819,9 +822,11 @@ module tsa_tb;
           if (tx_measure_start < 0) tx_measure_start = upcoming;
           tx_measure_beats++;
         end
+        tx_beats_taken++;
         for (int i = 0; i < 32; i++)
           if (mac_tx_tkeep[i]) tx_frame.push_back(mac_tx_tdata[8 * i +: 8]);
         if (mac_tx_tlast) begin
+          tx_frames_checked++;
           tx_in_frame = 0;
           note_last_beat(tx_frame, upcoming);
           check_tx_frame(tx_frame, tx_first_cycle, upcoming);
@@ -1826,6 +1831,62 @@ module tsa_tb;
   longint       ft_release_edge = -1000;
   longint       ft_checked = 0;
 
+  task automatic judge_feedthrough(longint upcoming);
+    if (checks_armed && ft_data.exists(upcoming - 2)) begin
+      ft_checked++;
+      if (ft_in_reset && ft_reset_seen && dma_out_valid !== 1'b0)
+        fail("dma_out_valid high during the feedthrough reset");
+      if (!ft_in_reset && dma_out_valid !== (ft_valid[upcoming - 2] && ft_pass[upcoming - 2] && ft_pass[upcoming - 1]))
+        fail($sformatf("dma_out_valid %b in cycle %0d, expected %b", dma_out_valid, upcoming,
+                       ft_valid[upcoming - 2] && ft_pass[upcoming - 2] && ft_pass[upcoming - 1]));
+      if (dma_out_data !== ft_data[upcoming - 2])
+        fail($sformatf("dma_out_data in cycle %0d differs from dma_in_data two cycles earlier", upcoming));
+    end
+  endtask
+
+`ifdef TIMED
+  // With routed delays the outputs may settle after the falling edge, so
+  // they are judged at the next rising edge of the port clock, as a
+  // receiving register would take them, before ft_edge counts that edge
+  always @(posedge clk_hi) judge_feedthrough(ft_edge + 1);
+
+  // Unknown outputs
+  // Outside their resets the control outputs must be known, and so must
+  // the data outputs in a cycle whose valid is high.
+  longint unknown_checked = 0;
+
+  always @(negedge mac_clk) begin
+    if (checks_armed && !core_in_reset) begin
+      unknown_checked++;
+      if ($isunknown({mac_tx_tvalid, mac_rx_tready}))
+        fail($sformatf("mac_tx_tvalid %b or mac_rx_tready %b unknown", mac_tx_tvalid, mac_rx_tready));
+      if (mac_tx_tvalid === 1'b1 && $isunknown({mac_tx_tkeep, mac_tx_tlast}))
+        fail("mac_tx_tkeep or mac_tx_tlast unknown in a valid beat");
+      for (int lane = 0; lane < 32; lane++)
+        if (mac_tx_tvalid === 1'b1 && mac_tx_tkeep[lane] === 1'b1 && $isunknown(mac_tx_tdata[8 * lane +: 8]))
+          fail($sformatf("mac_tx_tdata byte %0d unknown in a valid beat", lane));
+    end
+  end
+
+  always @(negedge clk_emu) begin
+    if (checks_armed && !link_in_reset) begin
+      if ($isunknown({emu_tx_valid, emu_rx_credit}))
+        fail($sformatf("emu_tx_valid %b or emu_rx_credit %b unknown", emu_tx_valid, emu_rx_credit));
+      if (emu_tx_valid === 1'b1 && $isunknown(emu_tx_data))
+        fail("emu_tx_data unknown in a valid flit");
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (checks_armed && presetn === 1'b1 && apb_psel === 1'b1) begin
+      if ($isunknown({apb_pready, apb_pslverr}))
+        fail($sformatf("apb_pready %b or apb_pslverr %b unknown", apb_pready, apb_pslverr));
+      if (apb_penable && apb_pready === 1'b1 && !apb_pwrite && $isunknown(apb_prdata))
+        fail($sformatf("apb_prdata unknown in a read of 0x%03x", apb_paddr));
+    end
+  end
+`endif
+
   always @(negedge clk_hi) begin
     longint upcoming;
     logic [511:0] data;
@@ -1839,17 +1900,10 @@ module tsa_tb;
     ft_data[upcoming] = data;
     ft_valid[upcoming] = valid;
     ft_pass[upcoming] = !ft_in_reset && upcoming >= ft_release_edge + 2;
+`ifndef TIMED
     #0.001;
-    if (checks_armed && ft_data.exists(upcoming - 2)) begin
-      ft_checked++;
-      if (ft_in_reset && ft_reset_seen && dma_out_valid !== 1'b0)
-        fail("dma_out_valid high during the feedthrough reset");
-      if (!ft_in_reset && dma_out_valid !== (ft_valid[upcoming - 2] && ft_pass[upcoming - 2] && ft_pass[upcoming - 1]))
-        fail($sformatf("dma_out_valid %b in cycle %0d, expected %b", dma_out_valid, upcoming,
-                       ft_valid[upcoming - 2] && ft_pass[upcoming - 2] && ft_pass[upcoming - 1]));
-      if (dma_out_data !== ft_data[upcoming - 2])
-        fail($sformatf("dma_out_data in cycle %0d differs from dma_in_data two cycles earlier", upcoming));
-    end
+    judge_feedthrough(upcoming);
+`endif
     if (ft_data.exists(upcoming - 4)) begin
       ft_data.delete(upcoming - 4);
       ft_valid.delete(upcoming - 4);
@@ -3203,6 +3257,7 @@ module tsa_tb;
     $timeformat(-9, 3, "", 0);
     trace = $test$plusargs("trace");
     void'($value$plusargs("print_errors=%d", print_limit));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
     file = {case_folder, "/", test_name, ".hex"};
@@ -3216,6 +3271,14 @@ module tsa_tb;
 
     // Every reset at once, released together
     #40;
+`ifdef TIMED
+    // Registers start unknown in the netlist, and clk_core has no edge
+    // while presetn is low, so presetn goes first and the other resets
+    // follow once the core reset has seen clk_core run
+    presetn = 1;
+    repeat (4) @(posedge mac_clk);
+    @(negedge clk_emu);
+`endif
     rst_core_n = 1;
     rst_emu_n = 1;
     rst_ft_n = 1;
@@ -3239,6 +3302,10 @@ module tsa_tb;
              grants_received, grants_dropped, resumes_sent, discard_notices);
     $display("mac_clk narrowest high pulse %0.3f ns, low pulse %0.3f ns; feedthrough cycles checked %0d",
              narrowest_high, narrowest_low, ft_checked);
+`ifdef TIMED
+    $display("TIMED transmit beats %0d, frames checked %0d; feedthrough cycles %0d; unknown-output cycles %0d",
+             tx_beats_taken, tx_frames_checked, ft_checked, unknown_checked);
+`endif
     finish_run();
   end
 
