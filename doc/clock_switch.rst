@@ -223,12 +223,22 @@ the root by the core tree, are close to the zero-delay figures.
 The zero-delay simulations of route_11 and the route_12 simulation with the
 fast delays each accepted 3,781 receive beats, and the route_12 simulation
 with the slow delays accepted 3,779. Every simulation carried 3,939
-feedthrough beats, and no APB access or status read failed. The 2 receive
-beats fewer with the slow delays were not traced. The testbench counts beats
-but does not compare their data or order across a switch. A lost or repeated
-beat is therefore not detected by this simulation, and the beat requirement
-of Table 1 rests on the monitor's finding that no edge appears at the root or
-at mac_clk during a switch other than a source edge.
+feedthrough beats, and no APB access or status read failed. The two beats
+were traced in run switch_traffic_1. The beats of the slow run are, one by
+one, the first 3,779 beats of the other runs at the same mac_clk edges. The
+slow delays move the hand-over past one more source edge at three of the
+sixteen switches, so the slow run makes 4,182 mac_clk edges in the time in
+which the others make 4,185, and the two beats that it lacks fall after its
+last edge. No beat is lost.
+
+The switch testbench counts beats but does not judge their data or order.
+``make switch-traffic`` does, with the routed delays at both corners: it runs
+the clock_switch run of the main testbench, six switches under traffic, on
+the routed netlist, and checks every transmitted frame, delivery and
+feedthrough beat and the unknown outputs across the switches. On route_12 it
+passed at both corners with 210 frames and 28,055 feedthrough cycles checked,
+and it fails when a valid output reaches its port a cycle late
+(switch_traffic_1).
 
 4 Limits
 ========

@@ -2276,3 +2276,32 @@ Table 39 gives the runs against the two copies.
 
 ix1 took 5 s, at 0.8 to 1.9 s a run with its build, and ix2 took 12 s. ix3
 took 48 s with its build, and the two builds of ix4 took 33 and 35 s.
+
+
+21 Timed run across the clock switches
+======================================
+
+The clock_switch run (Section 2) switches the core clock six times under
+traffic. ``make switch-traffic`` runs it on the routed netlist with the
+delays that ``make clock-switch-report`` writes, the slow corner's latest
+and the fast corner's earliest, so that every frame, delivery and
+feedthrough beat across a switch is judged with the routed delays. The
+define TIMED changes the testbench in three ways. The feedthrough output is
+judged at the next rising edge of clk_hi at the port instead of the falling
+edge, since its budget lets it settle after the falling edge. The resets are
+released in the power-up order of the integration notes (Section 4.2),
+because the netlist's registers start unknown and rst_core_n acts only while
+clk_core runs. The control outputs of the MAC port, the emulator link and
+the APB must be known outside their resets, and so must their data outputs
+whenever their valid is high.
+
+scripts/switch_traffic.py fails a corner on any testbench error, on a
+verdict other than BENCH PASS, on a count of zero among the transmit beats,
+frames, feedthrough cycles and unknown-check cycles that the testbench
+prints, and on fewer than three switches in each direction.
+``make switch-traffic-case`` makes the wire into dma_out_valid, and in a
+second copy that into mac_tx_tvalid, 700 ps later in the slow delays, so
+that each beat of that output is seen one cycle late, and passes only when
+both runs fail with the expected errors. Run switch_traffic_1 gives the
+results on route_12: both corners pass with 210 frames, 966 transmit beats
+and 28,055 feedthrough cycles checked, and both bad inputs fail.
