@@ -1,5 +1,5 @@
 ==============================================================
-route_3   clock entry buffers, delay cells for hold, port buffers
+route_3   clock entry buffers, hold delay cells, port buffers
 ==============================================================
 
 1 Cause and fix
