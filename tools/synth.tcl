@@ -48,10 +48,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build and write
 # ==============================================================
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/tsa.v
 
 report_cell_usage > $out_dir/cell_usage.rpt
+write_register_record -stored $out_dir/registers.txt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_wns > $out_dir/wns.rpt
