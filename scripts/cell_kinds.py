@@ -22,6 +22,7 @@ ADDED = (
     ("port buffers", r"(input|output)\d"),
     ("clock tree buffers", r"(clkbuf_|macro_clock_tap_|clk_\w+_entry_buffer|mac_clk_driver)"),
     ("scan shift and output buffers", r"(shift_pad_|scan_out_buffer_)"),
+    ("scan enable tree buffers", r"scan_enable_(leaf|branch)_\d"),
 )
 
 
