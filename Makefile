@@ -69,7 +69,8 @@ INPUTS_cts       := flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/sh
                     $(SETTINGS) $(FLOW_SDC) constraints/tsa_shift.sdc $(FLOW)/place.def
 INPUTS_grt       := flow/grt.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW)/cts.def
 INPUTS_route     := flow/route.tcl $(SETTINGS) $(FLOW)/grt.def
-INPUTS_eco       := flow/eco.tcl tools/eco_repair.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/route.def
+INPUTS_eco       := flow/eco.tcl tools/eco_repair.tcl flow/hold_trim.tcl scripts/hold_trim.py $(SETTINGS) \
+                    $(MODE_SDCS) $(FLOW)/route.def
 INPUTS_final     := flow/final.tcl flow/extract.tcl $(SETTINGS) $(FLOW)/eco.def
 INPUTS_gds       := scripts/def_to_gds.py $(FLOW)/6_final.def
 INPUTS_handoff   := flow/handoff.tcl flow/handoff_sdc.tcl $(SETTINGS) $(MODE_SDCS) $(FLOW)/6_final.odb \
@@ -136,13 +137,13 @@ $(STAMPS)/timing.done: $(STAMPS)/timing.inputs
 	done
 	touch $@
 
-# Clock trees, the chains restitched by leaf, and the repairs that
-# follow them
+# Clock trees, the chains restitched by leaf, the scan clock
+# branches balanced, and the repairs that follow them
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW)/cts.log
 	$(LAYOUT) flow/scan_order.tcl 2>&1 | tee $(FLOW)/scan_order.log
-	$(LAYOUT) flow/cts_repair.tcl 2>&1 | tee $(FLOW)/cts_repair.log
 	$(LAYOUT) flow/shift_balance.tcl 2>&1 | tee $(FLOW)/shift_balance.log
+	$(LAYOUT) flow/cts_repair.tcl 2>&1 | tee $(FLOW)/cts_repair.log
 	touch $@
 
 # Global route with repair, then detailed route and filler
@@ -160,17 +161,48 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 ECO_PASSES := FUNC_HI:slow:setup FUNC_LO:slow:setup SHIFT:fast:hold FUNC_LO:fast:hold \
               FUNC_HI:fast:hold SHIFT:slow:hold FUNC_LO:slow:hold FUNC_HI:slow:hold
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	cp $(FLOW)/route.odb $(FLOW)/eco_pass.odb
-	for pass in $(ECO_PASSES); do \
+# The repairs of every stage leave delay cells on paths with far more
+# hold than they need. Each is measured in every mode at both corners,
+# those that all six sessions can spare go, and the hold passes run
+# again for the paths that lost cells of two chains. The trim keeps
+# 2 ps over the passes' own margin, so that few paths need them.
+TRIM_SESSIONS    := FUNC_HI:fast FUNC_HI:slow FUNC_LO:fast FUNC_LO:slow SHIFT:fast SHIFT:slow
+TRIM_MARGIN      := 8.0
+ECO_FINAL_PASSES := SHIFT:fast:hold FUNC_LO:fast:hold FUNC_HI:fast:hold \
+                    SHIFT:slow:hold FUNC_LO:slow:hold FUNC_HI:slow:hold
+
+define eco_passes
+	for pass in $(2); do \
 	    IFS=: read -r mode corner kind <<< "$$pass"; \
+	    log=$(FLOW)/eco$(1)_$${mode}_$${corner}_$$kind; \
 	    MODE=$$mode CORNER=$$corner KIND=$$kind MODE_SDC=constraints/tsa_$${mode,,}.sdc \
 	    ECO_IN=$(FLOW)/eco_pass.odb ECO_OUT=$(FLOW)/eco_next.odb \
-	    $(LAYOUT) flow/eco.tcl > $(FLOW)/eco_$${mode}_$${corner}_$$kind.log 2>&1 || exit 1; \
+	    $(LAYOUT) flow/eco.tcl > $$log.log 2>&1 || exit 1; \
 	    mv $(FLOW)/eco_next.odb $(FLOW)/eco_pass.odb; \
 	    mv $(FLOW)/eco_next.def $(FLOW)/eco.def; \
-	    echo "$$pass: $$(paste -sd' ' $(FLOW)/eco_$${mode}_$${corner}_$$kind.rpt)"; \
+	    mv $(FLOW)/eco_$${mode}_$${corner}_$$kind.rpt $$log.rpt 2>/dev/null || true; \
+	    echo "$$pass: $$(paste -sd' ' $$log.rpt)"; \
 	done
+endef
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	cp $(FLOW)/route.odb $(FLOW)/eco_pass.odb
+	$(call eco_passes,,$(ECO_PASSES))
+	status=0; \
+	for session in $(TRIM_SESSIONS); do \
+	    IFS=: read -r mode corner <<< "$$session"; \
+	    STEP=measure MODE=$$mode CORNER=$$corner MODE_SDC=constraints/tsa_$${mode,,}.sdc THREADS=2 \
+	    TRIM_IN=$(FLOW)/eco_pass.odb TRIM_OUT=$(FLOW)/hold_trim_$${mode}_$$corner.txt \
+	    $(LAYOUT) flow/hold_trim.tcl > $(FLOW)/hold_trim_$${mode}_$$corner.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status = 0 ]
+	$(PYTHON) scripts/hold_trim.py $(foreach session,$(TRIM_SESSIONS),$(FLOW)/hold_trim_$(subst :,_,$(session)).txt) \
+	    --margin $(TRIM_MARGIN) --out $(FLOW)/hold_trim_cells.txt | tee $(FLOW)/hold_trim.rpt
+	STEP=remove TRIM_IN=$(FLOW)/eco_pass.odb TRIM_LIST=$(FLOW)/hold_trim_cells.txt \
+	    TRIM_RESULT=$(FLOW)/eco_trimmed.odb $(LAYOUT) flow/hold_trim.tcl > $(FLOW)/hold_trim.log 2>&1
+	mv $(FLOW)/eco_trimmed.odb $(FLOW)/eco_pass.odb
+	$(call eco_passes,_final,$(ECO_FINAL_PASSES))
 	mv $(FLOW)/eco_pass.odb $(FLOW)/eco.odb
 	touch $@
 
@@ -630,6 +662,25 @@ clock-switch-report-case:
 	! grep -q 'gating .* fails' $(CHECKS)/clock_switch_case/clock_switch_timing.rpt
 
 
+# Power of sign-off's last run by group of cells, so sign-off must
+# have run first
+.PHONY: power-groups power-groups-case
+power-groups:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_OUT) --limits signoff/tsa.limits.toml \
+	    > $(CHECKS)/power_groups.rpt
+	cat $(CHECKS)/power_groups.rpt
+
+# A flip-flop's row doubled must fail the sum against power_mw
+power-groups-case:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) tests/cases/power_groups_bad_gen.py $(SIGNOFF_OUT) $(CHECKS)/power_groups_case
+	if $(PYTHON) scripts/power_groups.py --signoff $(CHECKS)/power_groups_case --limits signoff/tsa.limits.toml \
+	    > $(CHECKS)/power_groups_case.log 2>&1; then \
+	    echo "power_groups passed a changed flip-flop row"; exit 1; \
+	fi
+	grep -q '^groups add up to [0-9.]* mW, sign-off.s power_mw is' $(CHECKS)/power_groups_case.log
+
 # ==============================================================
 # Sign-off
 # ==============================================================
@@ -658,4 +709,8 @@ signoff: gds handoff
 	signoff run signoff/tsa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	    > $(FLOW)/signoff_run.log 2>&1 || failed="$$failed signoff"; \
 	tail -n 1 $(FLOW)/signoff_run.log; \
+	for check in power-groups power-groups-case; do \
+	    $(MAKE) --no-print-directory $$check > $(FLOW)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
+	    echo "$$check: $$(if echo "$$failed" | grep -qw $$check; then echo FAIL; else echo pass; fi)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

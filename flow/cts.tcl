@@ -110,7 +110,7 @@ detailed_placement
 # SLVT buffers only, and a skew bound that leaves part of the
 # 80 ps for routing.
 clock_tree_synthesis -root_buf $cts_root -buf_list $cts_buffers \
-    -max_skew [expr {$skew_limit * 0.75}] -apply_ndr none -clone_clock_gates
+    -max_skew [expr {$skew_limit * 0.75}] -apply_ndr none
 
 # ==============================================================
 # Mux inputs
@@ -202,19 +202,24 @@ proc buffer_loads {net} {
     return $nets
 }
 
-# A net that drives buffers which drive further buffers is two levels
-# above the leaves. The macros hang there through their tap buffer,
-# so that they are clocked ahead of the registers that feed them.
-# Where a tree has no such level the root net serves.
+# Buffer levels below a net down to the register leaves
+proc levels_below {net} {
+    set deepest 0
+    foreach load [buffer_loads $net] {
+        set deepest [expr {max($deepest, 1 + [levels_below $load])}]
+    }
+    return $deepest
+}
+
+# The macros hang through their tap buffer on a net so many levels
+# above the leaves, so that they are clocked ahead of the registers
+# that feed them. Where a tree is not that deep the root net serves.
 proc branch_nets {root_net} {
     set nets {}
     foreach entry [tree_buffers $root_net 0] {
         lassign $entry inst net depth
-        foreach load [buffer_loads $net] {
-            if {[llength [buffer_loads $load]]} {
-                lappend nets [list $net [pin_location [lindex [$inst getITerms] 0]]]
-                break
-            }
+        if {[levels_below $net] >= $::macro_tap_levels} {
+            lappend nets [list $net [pin_location [lindex [$inst getITerms] 0]]]
         }
     }
     return $nets

@@ -4,8 +4,13 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The repair follows the balancing of the scan clock branches. Ahead
+# of it, the emulator, APB and feedthrough trees took scan_clk up to
+# 150 ps before the core, and hold was padded on crossings that the
+# balancing then cleared. In run route_13d, 1,165 of the 1,863 delay
+# cells on functional paths could have gone with no path under 6 ps.
 read_kit_corners
-read_db $flow_dir/cts_ordered.odb
+read_db $flow_dir/cts_balanced.odb
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_parasitics
@@ -20,13 +25,25 @@ read_constraints $::env(FLOW_SDC)
 
 report_cell_usage > $flow_dir/cts_ordered_cells.rpt
 
+# The placement estimate reads the wire from each macro's clock tap at
+# about twice its routed delay (95 against 44 ps into bank 2 in run
+# route_13b, 48 ps at global route), so every macro input looked short
+# of hold here. Their hold is repaired at global route instead.
+set macro_inputs {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+    if {[get_property $pin name] ni {clk wclk rclk}} { lappend macro_inputs $pin }
+}
+set_false_path -hold -to $macro_inputs
+
 # ==============================================================
 # Repair
 # ==============================================================
 
 repair_clock_nets
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin $tree_hold_margin -allow_setup_violations
+set_hold_margin $tree_hold_margin
+repair_timing -hold -hold_margin -0.01 -allow_setup_violations
+set_hold_margin 0
 global_connect
 detailed_placement
 check_placement -verbose
@@ -53,4 +70,5 @@ set report [open $flow_dir/cts_hold_buffers.rpt w]
 puts $report "hold buffers $hold_buffers"
 close $report
 
-write_db $flow_dir/cts_repaired.odb
+write_db  $flow_dir/cts.odb
+write_def $flow_dir/cts.def

@@ -44,7 +44,9 @@ remove_fillers
 
 # The router's own routed repair, with its extraction and rerouting
 # of the changed nets, is kept with the other tool files.
+set_hold_margin $eco_hold_margin
 source [file join [file dirname [info script]] .. tools eco_repair.tcl]
+set_hold_margin 0
 
 filler_placement $filler_cells
 global_connect

@@ -38,7 +38,9 @@ report_worst_slack -min >> $flow_dir/grt_before_repair_wns.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $tree_hold_margin -allow_setup_violations
+set_hold_margin $tree_hold_margin
+repair_timing -hold -hold_margin -0.01 -allow_setup_violations
+set_hold_margin 0
 detailed_placement
 global_route -end_incremental
 

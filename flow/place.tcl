@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # Placement
 # ==============================================================
 
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
 # Every port that switches meets a buffer first, so that the logic
 # behind it sees a known drive and load. mac_clk is left out: the
@@ -41,12 +41,76 @@ foreach port [$block getBTerms] {
     }
 }
 
+# ==============================================================
+# Scan enable tree
+# ==============================================================
+
+# scan_en reaches every scan flop and clock gate. Left to the repair,
+# it became a chain of 26 buffer levels and 1,132 buffers (run
+# route_13b). The pins are split by halves of their extent into
+# groups, each behind one buffer, and the group buffers again under
+# a second level.
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} { return [list $items] }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+           [split_groups [lrange $sorted $half end] $limit]
+}
+
+proc drive_groups {groups master prefix} {
+    set block [ord::get_db_block]
+    set drivers {}
+    set index 0
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        set net [odb::dbNet_create $block ${prefix}_net_$index]
+        incr index
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $group]
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        lappend drivers [list [$buffer findITerm A] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    return $drivers
+}
+
+set scan_enable_net [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y]
+set scan_enable_net [$scan_enable_net getNet]
+set sinks {}
+foreach iterm [$scan_enable_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_master [[ord::get_db] findMaster $scan_enable_buffer]
+set leaves [drive_groups [split_groups [lmap sink $sinks {lrange $sink 0 2}] $scan_enable_fanout] \
+    $leaf_master scan_enable_leaf]
+set branches [drive_groups [split_groups $leaves $scan_enable_fanout] $leaf_master scan_enable_branch]
+foreach branch $branches {
+    [lindex $branch 0] connect $scan_enable_net
+}
+puts "scan_en tree: [llength $sinks] pins, [llength $leaves] leaf and [llength $branches] branch buffers"
+
 estimate_parasitics -placement
 repair_design
 
 # The worst paths at this stage are long wires behind weak gates,
 # which sizing mends before the tree is built.
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 
 global_connect
 detailed_placement

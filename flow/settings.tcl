@@ -164,10 +164,16 @@ proc set_parasitics {} {
 # ==============================================================
 
 set place_density    0.62
+
+# scan_en tree, two levels of buffers, each driving at most this many
+# pins
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_fanout 96
 set cts_buffers      {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set cts_root         BUFx16f_ASAP7_75t_SL
 set forward_buffer   BUFx4f_ASAP7_75t_SL
 set macro_tap_buffer BUFx8_ASAP7_75t_SL
+set macro_tap_levels 3
 set entry_buffer     BUFx16f_ASAP7_75t_SL
 set shift_pad_cell   HB1xp67_ASAP7_75t_L
 set shift_pad_least  15.0
@@ -179,12 +185,27 @@ set skew_limit       80.0
 # or thread counts does not miss
 set timing_margin    5.0
 
-# Hold margin of the repairs at the tree and at global route. A scan
-# link within one leaf has 10 to 15 ps of hold at the fast corner,
-# the flop's own clock-to-output less hold and uncertainty, and
-# routing barely moves it, so 8 ps spares those links a delay cell
-# each. The ECO passes hold the routed design to the timing margin.
-set tree_hold_margin 8.0
+# Hold margins. A hold repair given a margin of 0 or more also pads
+# ends that already meet hold narrowly, for up to 0.6% of the area at
+# each call. In one ECO pass of run route_13g that padding put 2,619
+# delay cells behind 42 failing ends, where the same margin added to
+# the clocks' hold uncertainty, with the repair aimed just under 0,
+# took 69. The margins therefore go onto the specification's hold
+# uncertainty of 10 ps, which every mode gives every clock.
+#
+# On release 1.0 the routed hold read the same as sign-off's in
+# FUNC_HI and FUNC_LO and 2.8 ps lower in SHIFT, so the ECO passes
+# keep the 5 ps timing margin and 1 ps more. The tree and global route
+# stages read hold from estimates that came within 1 ps of the routed
+# figure on the registers that had no delay cells (run route_13b), so
+# their margin is 1 ps above that of the ECO passes.
+set hold_uncertainty 10.0
+set eco_hold_margin  6.0
+set tree_hold_margin 7.0
+
+proc set_hold_margin {margin} {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
+}
 
 # ==============================================================
 # Routing
@@ -192,7 +213,6 @@ set tree_hold_margin 8.0
 
 set route_adjustment       0.25
 set route_adjustment_upper 0.10
-set eco_hold_margin        6.0
 set eco_max_slew           288
 # Filler of each threshold voltage, since a gap takes the implant
 # of the cells beside it and the taps are RVT.

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # branch into each earlier tree gets delay cells up to the latest.
 # The functional clocks never pass these cells.
 read_kit slow
-read_db $flow_dir/cts_repaired.odb
+read_db $flow_dir/cts_ordered.odb
 set ::clock_tree_built 1
 read_constraints constraints/tsa_shift.sdc
 set_parasitics
@@ -177,5 +177,4 @@ dict for {mux latency} $after {
 }
 close $report
 
-write_db  $flow_dir/cts.odb
-write_def $flow_dir/cts.def
+write_db $flow_dir/cts_balanced.odb
