@@ -159,9 +159,7 @@ set_output_delay {*}$scan -min 0    $scan_outputs
 
 # Every mode holds the scan flops' SE pins by case analysis (scan_en
 # at 0 in FUNC_HI and FUNC_LO, the pins at 1 in SHIFT), so none checks
-# their hold. Left free here, they drew a delay cell onto most leaves
-# of the scan_en tree (531 in run route_13d). Hold is repaired from
-# the tree on.
+# their hold, and the repairs from the tree on leave them alone.
 if {$tree_built} {
     set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
     set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]

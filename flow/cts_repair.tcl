@@ -7,8 +7,9 @@ source [file join [file dirname [info script]] settings.tcl]
 # The repair follows the balancing of the scan clock branches. Ahead
 # of it, the emulator, APB and feedthrough trees took scan_clk up to
 # 150 ps before the core, and hold was padded on crossings that the
-# balancing then cleared. In run route_13d, 1,165 of the 1,863 delay
-# cells on functional paths could have gone with no path under 6 ps.
+# balancing then cleared. Repaired after the balancing, the delay
+# cells on functional paths went from 1,863 to 1,443 (runs route_13d
+# and route_13e).
 read_kit_corners
 read_db $flow_dir/cts_balanced.odb
 set_dont_use $dont_use_cells
