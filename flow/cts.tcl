@@ -152,6 +152,22 @@ foreach name {clk_hi clk_lo} {
     $input connect [[$block findBTerm $name] getNet]
 }
 
+# The tree builder moves the entry buffers next to the mux, which
+# leaves the 100 um wire on the port net, where a chip's timing model
+# can only see it as a lumped load: the hand-off models of route_12
+# and route_13 read the clk_hi and clk_lo paths 2.5 to 5.3 ps late.
+# The buffers go back beside their pins and stay there.
+foreach name {clk_hi clk_lo} {
+    set buffer [$block findInst ${name}_entry_buffer]
+    set height [[$buffer getMaster] getHeight]
+    $buffer setLocation [[[$block findBTerm $name] getBBox] xMin] [expr {[$core_box yMax] - 2 * $height}]
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+foreach name {clk_hi clk_lo} {
+    [$block findInst ${name}_entry_buffer] setPlacementStatus FIRM
+}
+
 # Buffers of the tree with nothing left to drive
 set removed 1
 while {$removed} {
