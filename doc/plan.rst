@@ -431,35 +431,34 @@ addresses kept by the response queue and its tags (about 5,000), and an
 inverter on the output of each flop, because the kit's scan flops have only
 an inverted output (about 15,000 inverters).
 
-The routed design of the release layout route_12 holds 109,287 standard
-cells. Table 10a gives them by kind, from ``make cell-kinds``, against the
-synthesized netlist of the same run. The synthesized netlist alone holds
-87,430, of them 11,538 inverters on register outputs, which the synthesis
-setting that keeps each register's polarity puts behind the scan flops' only
-output. That is over the specification's ceiling of 100,000 and stays an open
-item. Recovering the inverters, the hold buffers and the repair buffers has
-not been tried yet. Before the scan chains were stitched by clock leaf after
-the tree, route_6 held 123,680 cells, of them 23,444 hold buffers
+The routed design of release 1.0, route_12, held 109,287 standard cells,
+over the specification's ceiling of 100,000. Each kind of added cell was
+then taken back to its cause (Section 13.2), and route_14 holds 99,396.
+Table 10a gives the cells by kind, from ``make cell-kinds``, with the
+synthesized netlist of each. Before the scan chains were stitched by clock
+leaf after the tree, route_6 held 123,680 cells, of them 23,444 hold buffers
 (runs/route_7.rst).
 
-.. table:: Table 10a. Standard cells by kind, route_12
+.. table:: Table 10a. Standard cells by kind
 
-   ===============================  ===========  ========
-   Kind                             Synthesized  route_12
-   ===============================  ===========  ========
-   All standard cells               87,430       109,287
-   Flip-flops                       25,555       25,555
-   Scan lockup latches              0            92
-   Clock gates                      1,800        3,039
-   Inverters on a register output   11,538       10,808
-   Other inverters                  5,020        5,259
-   Hold buffers                     0            8,807
-   Repair buffers and clones        0            8,275
-   Port buffers                     0            1,863
-   Clock tree buffers               0            1,051
-   Scan shift and output buffers    0            31
-   Other logic                      43,517       44,507
-   ===============================  ===========  ========
+   ===============================  ===========  ========  ===========  ========
+   Kind                             Synthesized  route_12  Synthesized  route_14
+                                    (route_12)             (route_14)
+   ===============================  ===========  ========  ===========  ========
+   All standard cells               87,430       109,287   87,100       99,396
+   Flip-flops                       25,555       25,555    25,555       25,555
+   Scan lockup latches              0            92        0            64
+   Clock gates                      1,800        3,039     1,800        1,800
+   Inverters on a register output   11,538       10,808    12,239       11,788
+   Other inverters                  5,020        5,259     4,306        4,540
+   Hold buffers                     0            8,807     0            2,805
+   Repair buffers and clones        0            8,275     0            5,768
+   Port buffers                     0            1,863     0            1,996
+   Clock tree buffers               0            1,051     0            985
+   Scan shift and output buffers    0            31        0            28
+   Scan enable tree buffers         0            0         0            513
+   Other logic                      43,517       44,507    43,200       43,554
+   ===============================  ===========  ========  ===========  ========
 
 9 Queue-pair state
 ==================
@@ -906,7 +905,10 @@ clock tree are taken in a snake over the die, and the order is cut into 16
 chains of equal length. A lockup latch on the launching clock is placed where
 a chain crosses from one clock tree to another, and where it passes to a leaf
 clocked so much later that the shift would miss hold in SHIFT. Smaller
-shortfalls are left to the hold repair.
+shortfalls are left to the hold repair. Placement builds a two-level buffer
+tree for scan_en. The tree stage balances the four scan clock branches
+before its repair, and after the ECO passes a trim takes out the hold delay
+cells that every mode can spare at both corners (Section 13.2).
 
 Sign-off covers the three modes of Table 7. The project's own scripts measure
 what it does not: utilization, skew and insertion delay per domain and mode,
@@ -1031,3 +1033,127 @@ The excluded cell is the flop with asynchronous set and reset, kept out of
 synthesis' own choice because it has no scan twin. The reset synchronizers
 instantiate it for their asynchronous assertion, five in tsa_resets and two
 for the clock mux, and it stays exactly as instantiated.
+
+13.2 Cell count
+---------------
+
+Release 1.0 placed 109,287 standard cells, against the specification's
+ceiling of 100,000, where synthesis gave 87,430. Runs route_13a to route_13h
+took each kind of added cell back to its cause, judged at placement and
+global route and confirmed on the routed design (runs/route_13b.rst,
+route_13d.rst, route_13e.rst and route_13h.rst). route_14 (runs/route_14.rst)
+adds one fix of the clock entry buffers and is the layout of the record run
+on commit f9feeb8. The function, macros, outline, pins, constraints and clock
+structure are those of release 1.0, and the RTL is unchanged.
+
+**Register polarity.** The kit's scan flops store the complement of D and
+give only QN, so a register whose RTL value is read in its true polarity
+needs an inverter behind it, unless the logic that reads it takes the
+complement. Synthesis kept the polarity of every register in each build that
+was tried. Without the option that keeps polarity the netlist was the same
+file byte for byte, and with the register policy that lets registers merge,
+the 25,424 scan registers still stored the same polarity in the register
+record and the inverters on register outputs went from 11,538 to 11,620. No
+synthesis setting stores the complement.
+
+A fold of the synthesized netlist was tried outside the flow. A register
+whose output feeds only inverters, and whose data input is driven by a cell
+that drives nothing else, can store the complement: the driver becomes its
+complement (an inverter is taken out, AND2 becomes NAND2, and so on) and the
+inverters behind the register go. Of 25,541 registers, 5,518 feed only
+inverters, and 1,131 of these could be folded, for 2,087 cells fewer. Most of
+the others are driven by AO32, whose complement exists only in a size that
+the flow bars, or by a cell with other loads. The equivalence check against
+the RTL passed in 35 s on the netlist as synthesized and gave no answer after
+1,122 s on the folded one, since it pairs registers by the polarity that
+synthesis recorded; it passed only with that record edited by hand.
+Sign-off's register-by-register comparisons do not list complemented
+registers among what they follow. The fold is therefore not used, and the
+inverters stay, 11,788 in route_14.
+
+**Hold delay cells.** route_12 carried 8,807 hold delay cells and route_14
+carries 2,805. Four causes were found and removed.
+
+- The router's hold repair, given a margin of 0 or more, also pads ends that
+  already meet hold, up to 0.6% of the area at each call. One ECO pass put
+  2,619 cells behind 42 failing ends. The margins now go onto the clocks'
+  hold uncertainty, and the repairs aim just under 0 (69 cells for the same
+  pass).
+- The tree's repair ran before the scan clock branches were balanced, when
+  the emulator, APB and feedthrough trees took scan_clk up to 150 ps early,
+  and padded crossings that the balancing then cleared.
+- The placement estimate read the wire from each macro's clock tap at about
+  twice its routed delay (95 against 44 ps), so the macro inputs looked short
+  of hold at the tree. They are repaired at global route, whose estimate came
+  within 4 ps.
+- The flow constraints timed hold at the SE pins, which every mode holds by
+  case analysis. Once the repair followed the balancing, this cost only
+  about ten cells.
+
+After the ECO passes a trim measures every delay cell in the three modes at
+both corners, removes those that all six sessions can spare at 8 ps, and
+runs the hold passes again for the few paths that shared two trimmed chains.
+
+The margins follow from measured differences. On release 1.0 the routed
+hold of the flow read the same as sign-off's in FUNC_HI and FUNC_LO and
+2.8 ps lower in SHIFT, so the ECO passes keep the 5 ps timing margin and
+1 ps more (6 ps). The tree and global-route estimates came within 1 ps of
+the routed hold on registers without delay cells, so those stages keep
+7 ps.
+
+Table 17 gives the cells by the path they serve, from
+``scripts/added_cells.py``. The input ports are the largest class that is
+left. Their budgets give each input no hold of its own against the mean
+clock arrival, and at the fast corner the 5% early and late derates on about
+170 ps of clock latency, the 10 ps uncertainty and the flop's hold time leave
+25 to 35 ps to cover, which one or two delay cells give. A scan link between
+two clock leaves takes one cell where the later leaf would otherwise miss.
+
+.. table:: Table 17. Hold delay cells by the path they serve
+
+   ==============================  ========  ========  ===============
+   Path                            route_12  route_14  Chains on
+                                                       route_14
+   ==============================  ========  ========  ===============
+   dma_in_data into the first      2,016     974       510
+   feedthrough stage
+   mac_rx_tdata and tkeep          1,156     576       288
+   Other input ports               48        39        38
+   Scan links between clock        1,645     535       534
+   leaves
+   Scan links within a leaf,       16        24        22
+   and from scan_in
+   Macro pins                      1,085     184       184
+   Output ports                    444       0         0
+   Functional paths                2,397     473       314
+   All                             8,807     2,805     1,890
+   ==============================  ========  ========  ===============
+
+**Repair buffers and clones.** Timing-driven placement kept about 7,000
+buffers of its own repair passes (4.7% of the cell area), of which the
+placement stage's own repair would have needed fewer than half. Placement
+now keeps none of them, and its repair aims 10 ps over setup in place of
+20 ps, since FUNC_HI ended 45.7 ps over on route_12 and the later stages
+repair again. scan_en, which reaches the SE pins of 25,424 scan flops and
+1,800 clock gates, became a chain of up to 26 buffer levels when left to the
+repair. It now gets a planned tree of two levels, 512 leaf buffers of at most
+96 pins and 8 branch buffers, behind which the repairs add 65. The tree
+builder copied clock gates to split their loads (1,239 copies on route_12).
+Without the copies the trees still meet skew and insertion with the 5 ps
+margin, so none is made. The repair buffers left on route_14 sit on register
+outputs with many readers (2,613) and on long or heavily loaded logic nets
+(2,965), where the repairs buffered for slew, capacitance or setup. The
+router's power recovery was tried once on a global-route database and took
+its own changes back, as they saved no area.
+
+**Port buffers.** Sign-off's electrical check asks for a buffer at every
+port that switches, so every port group keeps one buffer a bit: the DMA
+feedthrough (513 in, 513 out), the MAC client, the emulator link, APB, scan
+and the four resets, 1,012 inputs and 984 outputs in all. mac_clk, the
+forwarded clock, is driven from a buffer beside the clock mux instead. On
+route_12, 133 inputs had a buffer of placement's own repair as their first
+cell, which port buffering then took for the port's buffer, so route_14
+counts 133 port buffers more.
+
+**Clock gates.** The 1,800 gates of synthesis are all kept, one for each
+enable that synthesis gates, and no copies are made.

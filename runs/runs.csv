@@ -33,3 +33,13 @@ route_10,2026-12-21,4ac83c4 RTL with the flow of 022e485 less the whole route af
 route_11,2026-12-21,4e2db36 (clean clone),routed and GDS; signoff_7 SIGNOFF PASS,6.9,0.0,7.7,1 edge,0,107588,32210,59
 route_12,2026-12-21,34228e6 (clean clone; RTL of 4e2db36),routed and GDS; signoff_8 SIGNOFF PASS,45.7,0.0,8.4,1 edge,0,109287,32397,60
 release_1_0,2026-12-21,f46a545 (clean clone; release commit v1.0),routed and GDS; SIGNOFF PASS with --release,45.7,0.0,8.4,1 edge,0,109287,32397,60
+route_13a,2026-12-21,working tree of ac6fb0c (placement keeps no repairs of its own),final database,5.5,0.0,8.0,2 edges,0,105936,32130,59
+route_13b,2026-12-21,working tree of ac6fb0c (no clock gate copies; macro taps three levels up),final database,29.1,0.0,8.8,4 edges,0,104669,31803,59
+route_13c,2026-12-21,working tree of ac6fb0c (tree hold margin 0; placement setup margin 10),final database,16.9,0.0,6.1,6 edges,0,104825,31816,59
+route_13d,2026-12-21,working tree of ac6fb0c (scan_en tree; macro hold at global route),final database,47.9,0.0,8.3,5 edges,0,104077,31736,58
+route_13e,2026-12-21,working tree of ac6fb0c (tree repair after the scan clock balance; synthesis at high effort),final database,15.9,0.0,8.6,5 edges,0,102165,31641,58
+route_13f,2026-12-21,working tree of ac6fb0c (no hold at SE pins in the flow SDC),final database,21.4,0.0,8.6,not kept,not kept,102277,31627,58
+route_13g,2026-12-21,working tree of ac6fb0c (delay cell trim after the ECO),final database,21.4,0.0,8.6,not kept,not kept,101958,31608,58
+route_13h,2026-12-21,working tree = 189272d (hold margins on the uncertainty),final database; timing-final,25.7,0.0,6.8,17 edges,0,99447,31469,58
+route_13,2026-12-21,e4bf370 (clean clone; record run stopped),project checks; all but handoff-check passed,30.5,0.0,5.6,6 edges,0,99642,31484,58
+route_14,2026-12-21,f9feeb8 (clean clone; record run),see signoff_9,,,,3 edges,0,99396,31477,58
