@@ -1108,6 +1108,8 @@ clock arrival, and at the fast corner the 5% early and late derates on about
 170 ps of clock latency, the 10 ps uncertainty and the flop's hold time leave
 25 to 35 ps to cover, which one or two delay cells give. A scan link between
 two clock leaves takes one cell where the later leaf would otherwise miss.
+The order of the chains across leaves was not changed, so the 535 links
+that need a cell keep it.
 
 .. table:: Table 17. Hold delay cells by the path they serve
 
@@ -1144,7 +1146,8 @@ margin, so none is made. The repair buffers left on route_14 sit on register
 outputs with many readers (2,613) and on long or heavily loaded logic nets
 (2,965), where the repairs buffered for slew, capacitance or setup. The
 router's power recovery was tried once on a global-route database and took
-its own changes back, as they saved no area.
+its own changes back, as they saved no area. Fanout limits in synthesis were
+not tried.
 
 **Port buffers.** Sign-off's electrical check asks for a buffer at every
 port that switches, so every port group keeps one buffer a bit: the DMA
