@@ -1160,3 +1160,27 @@ counts 133 port buffers more.
 
 **Clock gates.** The 1,800 gates of synthesis are all kept, one for each
 enable that synthesis gates, and no copies are made.
+
+**Power.** Table 18 gives sign-off's power by group for release 1.0
+(signoff_8 and release_1_0, route_12) and for the record run of route_14
+(signoff_9), each on the workload run of the same testbench and at the
+signed-off period, from ``make power-groups``. Most of the saving is in
+the clock tree, which lost the 1,239 copies of clock gates and 66 of its
+buffers. The hold buffers take less than half their former power, and the
+registers and macros take the same.
+
+.. table:: Table 18. Power by group, mW
+
+   ==============================  ========  ========
+   Group                           route_12  route_14
+   ==============================  ========  ========
+   Clock tree buffers              11.123    8.883
+   Clock gates                     2.015     1.401
+   Registers and lockup latches    13.387    13.437
+   Macros, with stated power       64.035    64.047
+   Hold buffers                    0.530     0.231
+   Repair buffers and clones       1.885     2.004
+   Port buffers                    1.431     1.248
+   Other logic                     2.226     2.412
+   All                             96.633    93.663
+   ==============================  ========  ========

@@ -49,4 +49,22 @@ from ``make handoff-check``. With the fix the check passes.
 3 Record run
 ============
 
-(filled from the record run)
+The record run signoff_9 built route_14 again from a clean clone of commit
+f9feeb8, with the same netlist file, and passed every project check and
+sign-off with SIGNOFF PASS (runs/signoff_9.rst).
+
+.. table:: Table 2. route_14 against route_12
+
+   ==============================  ===========  ===========
+   Figure                          route_12     route_14
+   ==============================  ===========  ===========
+   Placed standard cells           109,287      99,396
+   Hold buffers                    8,807        2,805
+   Repair buffers and clones       9,514        5,768
+   Cell area, sign-off, um2        18,310.5     17,391.4
+   Global route overflow, final    1 edge       3 edges
+   Detailed route violations       0            0
+   Sign-off setup, worst, ps       +45.7        +45.2
+   Sign-off hold, worst, ps        +8.4         +6.3
+   Power on the workload, mW       96.6         93.7
+   ==============================  ===========  ===========

@@ -6,16 +6,16 @@ tsa,bench_hi_tx_beats_per_cycle,1
 tsa,bench_lo_rx_beats_per_cycle,1
 tsa,bench_lo_rx_cycles_per_packet,3
 tsa,bench_lo_tx_beats_per_cycle,1
-tsa,cell_area_um2,18310.5
+tsa,cell_area_um2,17391.4
 tsa,core_area_um2,54256.6
 tsa,die_area_um2,56308.3
 tsa,excepted_endpoints,3674
 tsa,exceptions,36
-tsa,hold_slack_ns,0.008424
+tsa,hold_slack_ns,0.006295
 tsa,max_delays_ns,6
 tsa,period_ns,1
-tsa,power_mw,96.6331
-tsa,setup_slack_ns,0.045722
-tsa,synth_cells,87430
-tsa,timed_endpoints,172861
-tsa,wire_length_um,1.22277e+06
+tsa,power_mw,93.6633
+tsa,setup_slack_ns,0.045221
+tsa,synth_cells,87100
+tsa,timed_endpoints,167821
+tsa,wire_length_um,1.23906e+06
