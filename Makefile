@@ -348,6 +348,18 @@ timing-grt: grt
 timing-final: final
 	$(call tree_timing,6_final)
 
+# The routed design, timed with a MAC client that needs 200 ps of
+# hold, must miss its outputs' hold against the mac_clk pin
+.PHONY: mac-pin-case
+mac-pin-case: final
+	@mkdir -p $(CHECKS)/mac_pin_case
+	if STAGE=6_final MODE=FUNC_HI CORNER=fast THREADS=2 MODE_SDC=constraints/tsa_func_hi.sdc \
+	    MAC_CLIENT_HOLD_PS=200 REPORT_DIR=$(abspath $(CHECKS))/mac_pin_case \
+	    $(LAYOUT) flow/timing.tcl > $(CHECKS)/mac_pin_case/timing.log 2>&1; then \
+	    echo "timing passed a MAC client with 200 ps of hold"; exit 1; fi
+	grep -q 'clock budget missed in FUNC_HI: .*MAC output_hold -[0-9.]* ps against the mac_clk pin' \
+	    $(CHECKS)/mac_pin_case/timing.log
+
 # Static drop of the grid on the tree stage, fed under the bumps
 .PHONY: ir-estimate
 ir-estimate: cts
@@ -696,7 +708,7 @@ SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-
                   index-check index-check-case \
                   clock-switch-report clock-switch-report-case switch-traffic switch-traffic-case \
                   handoff-check handoff-sdc-case \
-                  handoff-shift-case clock-pairs clock-pairs-case cell-kinds
+                  handoff-shift-case clock-pairs clock-pairs-case cell-kinds mac-pin-case
 
 .PHONY: signoff
 signoff: gds handoff

@@ -36,8 +36,9 @@ proc pin_location {iterm} {
 # ==============================================================
 
 # mac_clk leaves on the west edge, and its wire on the mux output
-# slowed the root by 60 ps. A buffer beside the mux drives the port,
-# so the root sees one pin.
+# slowed the root by 60 ps. A buffer drives the port instead. The
+# tree builder takes its input as one more sink, and the repair step
+# moves it beside the pin onto a branch near it.
 # The root net takes a name of its own, since a net named like the
 # port would join the two in the netlist.
 set port [$block findBTerm mac_clk]

@@ -10,12 +10,13 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 
 # One corner a session, since with both loaded a generated clock's
 # latency mixes them. Placed stages are judged at the slow corner.
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : $flow_dir}]
 set tree_stages {cts_trial cts_tree cts grt 6_final}
 if {$stage in $tree_stages} {
     set ::clock_tree_built 1
-    set prefix $flow_dir/${stage}_${mode}_$corner
+    set prefix $report_dir/${stage}_${mode}_$corner
 } else {
-    set prefix $flow_dir/${stage}_$mode
+    set prefix $report_dir/${stage}_$mode
 }
 read_kit $corner
 read_db $flow_dir/$stage.odb
@@ -137,6 +138,46 @@ if {$stage in $tree_stages} {
             }
         }
     }
+    # MAC ports from the mac_clk pin. The MAC client is clocked by
+    # mac_clk, and the mode counts its budgets from the registers'
+    # mean arrival, so the budgets are moved here by the pin's offset
+    # from that mean and the ports timed again: inputs come that much
+    # later, and outputs must be valid and held that much later. The
+    # client's hold time (MAC_CLIENT_HOLD_PS) is 0 unless given.
+    if {$mode ne "SHIFT"} {
+        set client_hold [expr {[info exists ::env(MAC_CLIENT_HOLD_PS)] ? $::env(MAC_CLIENT_HOLD_PS) : 0}]
+        set pin [get_ports mac_clk]
+        set pin_arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        set mean [mean_clock_arrival clk_core]
+        set offset [expr {$pin_arrival - $mean}]
+        set budget [expr {0.4 * [get_property [get_clocks clk_core] period]}]
+        set mac_inputs  [get_ports {mac_rx_tdata[*] mac_rx_tkeep[*] mac_rx_tlast mac_rx_tuser mac_rx_tvalid mac_tx_tready}]
+        set mac_outputs [get_ports {mac_rx_tready mac_tx_tdata[*] mac_tx_tkeep[*] mac_tx_tlast mac_tx_tvalid}]
+        set core [at_mean_arrival clk_core]
+        set_input_delay  {*}$core -max [expr {$budget + $offset}] $mac_inputs
+        set_input_delay  {*}$core -min $offset $mac_inputs
+        set_output_delay {*}$core -max [expr {$budget - $offset}] $mac_outputs
+        set_output_delay {*}$core -min [expr {-$offset - $client_hold}] $mac_outputs
+
+        set mac_report [open ${prefix}_mac_pin.rpt w]
+        puts $mac_report [format "mac_clk pin %.1f ps, mean register arrival %.1f ps, offset %.1f ps, client hold %.1f ps" \
+            $pin_arrival $mean $offset $client_hold]
+        foreach {name side ports} [list input_setup max $mac_inputs input_hold min $mac_inputs \
+                                        output_setup max $mac_outputs output_hold min $mac_outputs] {
+            set direction [expr {[string match input* $name] ? "-from" : "-to"}]
+            with_output_to_variable text \
+                [list report_checks $direction $ports -path_delay $side -format end -group_path_count 1]
+            if {![regexp -line {^(\S+) \([^)]*\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> end slack]} {
+                error "no $name path of the MAC ports in $mode"
+            }
+            puts $mac_report [format "%-13s %8.1f ps  %s" $name $slack $end]
+            if {$stage eq "6_final" && $slack < 0} {
+                lappend failed [format "MAC %s %.1f ps against the mac_clk pin at %s" $name $slack $end]
+            }
+        }
+        close $mac_report
+    }
+
     puts $report [expr {[llength $failed] ? "MISSED: [join $failed {; }]" : "MET"}]
 }
 close $report
