@@ -101,7 +101,8 @@
       "+test=resets",
       "+test=clock_switch",
       "+test=tx_windows",
-      "+test=deadlock"
+      "+test=deadlock",
+      "+test=walks_and_ticks"
     ],
     "timescale": "1ns/1ps"
   },

@@ -96,6 +96,7 @@ REG_QP_COMMAND = 0x094
 
 ID_VALUE = 0x73540100
 TIMEBASE_RESET = (625 << 16) | 1000
+TIMEBASE_LEAST = 32
 TIMEOUT_RESET = (4 << 8) | 16
 
 COUNTERS = ["RX_PACKETS", "RX_DROPPED", "RX_ERRORS", "ICRC_ERRORS",
@@ -657,6 +658,20 @@ class Model:
                 self.queue.add(key)
             kept.append(response)
         out.responses = kept
+
+    # Registers
+    def write_timebase(self, data, strobe=0xF):
+        """TIMEBASE after a write. A field written below 32 cycles holds 32, so
+        that a deadline stays passed for longer than one sweep of the QPs."""
+        value = 0
+        for byte in range(4):
+            source = data if strobe >> byte & 1 else self.timebase
+            value |= source & (0xFF << 8 * byte)
+        for shift in (0, 16):
+            if (value >> shift) & 0xFFFF < TIMEBASE_LEAST:
+                value = value & ~(0xFFFF << shift) | TIMEBASE_LEAST << shift
+        self.timebase = value
+        return value
 
     def completion(self, qpn, count):
         qp = self.qps[qpn]

@@ -3239,6 +3239,161 @@ def grant_cases(p):
             writer += 1
 
 
+# ==============================================================
+# ACKED at a READ, latency on QP misses, short ticks
+# ==============================================================
+
+UPSN_FIELD = ((1 << 24) - 1) << 24
+
+# Payloads of 0 to 63 bytes, giving frames of two, three and four beats
+MISS_PROBE_LENGTHS = (0, 38, 6, 63, 1, 20, 4, 45, 2, 31)
+
+
+def ack_at_read(p, qpn, after_read, acks):
+    """Two SENDs, a READ of 100 bytes and after_read more SENDs go to a
+    silent peer, which then ACKs the PSNs at the given offsets from the
+    first SEND. An ACK at or past the READ frees the SENDs ahead of it and
+    stops there, so its ACKED notice names the second SEND, and the chain
+    goes again from the READ with RTRY advanced. A later ACK that frees
+    nothing sends no notice."""
+    p.mark()
+    p.clear_counters()
+    p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
+    first = p.block_psn[qpn]
+    p.hand(qpn, m.SEND_ONLY, 64)
+    p.hand(qpn, m.SEND_ONLY, 64)
+    read = p.block_psn[qpn]
+    p.hand(qpn, m.READ_REQUEST, 0, dma_length=100)
+    for i in range(after_read):
+        p.hand(qpn, m.SEND_ONLY, 64)
+    p.phase(PHASE_SENT, qpn, m.psn_add(p.block_psn[qpn], -1), 20000)
+
+    # A notice is owed from the ACK's last beat, and one not owed fails on arrival
+    for offset in acks:
+        p.send(peer_ack_frame(p, qpn, m.psn_add(first, offset)))
+        p.phase(PHASE_RX_IDLE, 400)
+        p.phase(PHASE_NOTICES, 400)
+        p.read_qp(qpn, RETRY_FIELDS | UPSN_FIELD)
+    replays = p.model.qps[qpn].rtry
+    p.phase(PHASE_NO_REPLAY, qpn, replays, replays)
+
+    # The peer answers from the READ on, at the next deadline
+    p.set(SET_RESP_EPSN, qpn | (read << 8))
+    p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
+    p.quiet()
+    qp = p.model.qps[qpn]
+    qp.upsn = p.block_psn[qpn]
+    qp.rtry = 0
+    qp.chain = []
+    p.read_qp(qpn)
+
+
+def acked_at_read(p):
+    p.start(timebase=(62 << 16) | 100, timeout=(2 << 8) | 31)
+    qpns = [150, 151, 152, 153, 154, 155]
+    setup_many(p, qpns)
+    for mode in (0, 1):
+        if mode == 1:
+            p.phase(PHASE_CLOCK_SWITCH, 1)
+        ack_at_read(p, qpns[3 * mode], 1, [3, 3])
+        ack_at_read(p, qpns[3 * mode + 1], 0, [2, 2])
+
+        # The first ACK ends ahead of the READ and replays nothing
+        ack_at_read(p, qpns[3 * mode + 2], 1, [1, 2])
+
+
+def miss_probes(p, qpns, period_ns):
+    """One SEND only a QP in turn, 300 to 1,000 ns apart. Every other QP of
+    the list passes between two probes of one QP, so each probe misses
+    the cache. The transmit side is idle and no COMPLETION is owed."""
+    p.mark()
+    for index, qpn in enumerate(qpns):
+        spacing_ns = 300 + (index * 170) % 700
+        p.wait(int(spacing_ns / period_ns))
+        p.request(qpn, m.SEND_ONLY, MISS_PROBE_LENGTHS[index % len(MISS_PROBE_LENGTHS)], probe=True)
+    p.quiet()
+
+
+def ack_latency_miss(p):
+    p.start()
+    qpns = list(range(160, 200))
+    for qpn in qpns:
+        p.setup(qpn, epsn=0x1000 * qpn, upsn=0x800000 + 0x100 * qpn, ipv6=qpn % 4 == 3)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.wait(50)
+    p.read_qp(qpns[-1])
+    p.clear_counters()
+
+    # COMPLETION flits wait until both modes are done
+    for qpn in qpns:
+        p.completions(qpn, False)
+    for mode in (0, 1):
+        if mode == 1:
+            p.phase(PHASE_CLOCK_SWITCH, 1)
+        miss_probes(p, qpns, 1.6 if mode else 1.0)
+    for qpn in qpns:
+        p.completions(qpn, True)
+    p.quiet()
+    p.check_counters(["RX_PACKETS", "RX_DROPPED"])
+    p.phase(PHASE_COUNTERS)
+    p.read_qp(qpns[0])
+    p.read_qp(qpns[-1])
+
+
+def write_timebase(p, data, strobe=0xF):
+    p.apb_write(m.REG_TIMEBASE, data, strobe)
+    p.apb_read(m.REG_TIMEBASE, p.model.write_timebase(data, strobe))
+
+
+def short_tick_exhaustion(p, qpn, delay, period_ns):
+    """A silent peer at a tick of 32 cycles. Each of six replays follows the
+    previous send by at most one retry delay and one sweep, and the seventh
+    deadline frees the chain with an ERROR notice."""
+    tick = m.TIMEBASE_LEAST
+    late = delay * tick + 768 + 200
+    p.mark()
+    p.clear_counters()
+    set_timeout(p, delay)
+    p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
+    p.hand(qpn, m.SEND_ONLY, 16)
+    p.phase(PHASE_SENT, qpn, m.psn_add(p.block_psn[qpn], -1), 20000)
+    p.op(OP_EXP_NOTICE, 0, *flit_words(m.error_flit(qpn, 1)))
+    p.phase(PHASE_NOTICES, int(7 * late * period_ns / 5.0) + 100)
+    p.phase(PHASE_RETRY_GAPS, qpn, (delay - 1) * tick, late)
+    p.phase(PHASE_NO_REPLAY, qpn, 6, 6)
+    p.model.retry_exhaust(qpn)
+    p.phase(PHASE_COUNTERS)
+    p.check_counters(["RETRY_FAILURES"])
+    p.read_qp(qpn, m.RECORD_MASK_SPEC & ~(7 << 77) & ~UPSN_FIELD)
+
+    # Tear-down frees the chain in any state, so every page is free at the end
+    p.teardown(qpn)
+    p.quiet()
+
+
+def short_tick(p):
+    p.start(timeout=(2 << 8) | 10)
+    setup_many(p, [60, 61])
+    p.mark()
+    for data, strobe in ((0x00200020, 0xF), (0x00210021, 0xF), (0x00000000, 0xF), (0x03E80001, 0xF),
+                         (0x00110011, 0xF), (0x04000271, 0xF), (0xFFFF001F, 0x3), (0x0001FFFF, 0xC),
+                         (0x00000002, 0xF)):
+        write_timebase(p, data, strobe)
+    short_tick_exhaustion(p, 60, 10, 1.0)
+    p.phase(PHASE_CLOCK_SWITCH, 1)
+    short_tick_exhaustion(p, 61, 10, 1.6)
+
+
+def run_walks_and_ticks():
+    p = Program("walks_and_ticks", "ACK latency on QP misses, ACKED at an unanswered READ, short ticks")
+    ack_latency_miss(p)
+    p.phase(PHASE_CLOCK_SWITCH, 0)
+    acked_at_read(p)
+    p.phase(PHASE_CLOCK_SWITCH, 0)
+    short_tick(p)
+    return p
+
+
 RUNS = {
     "workload": run_workload,
     "errors": run_errors,
@@ -3251,6 +3406,7 @@ RUNS = {
     "clock_switch": run_clock_switch,
     "deadlock": run_deadlock,
     "tx_windows": run_tx_windows,
+    "walks_and_ticks": run_walks_and_ticks,
 }
 
 
