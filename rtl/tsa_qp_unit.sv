@@ -288,18 +288,19 @@ module tsa_qp_unit
   logic [WAYS-1:0]     used_q;
 
   // Fill pipeline
-  logic                fill_read_next_q;
-  logic [7:0]          fill_qpn_q;
-  logic [WAYS-1:0]     fill_way_q;
+  logic                writeback_q;
+  logic [7:0]          writeback_tag_q;
+  logic [WAYS-1:0]     writeback_way_q;
   logic                read_pending_q;
   logic                read_for_fill_q;
   logic [WAYS-1:0]     read_way_q;
-  logic [127:0]        fill_data_q;
-  logic                install_q;
-  logic [WAYS-1:0]     install_way_q;
+  logic [8:0]          read_fields_q;
+  logic                install;
+
+  assign install = read_pending_q && read_for_fill_q;
 
   logic [WAYS-1:0]     present_ways;
-  assign present_ways = valid_q | (install_q ? install_way_q : '0);
+  assign present_ways = valid_q | (install ? read_way_q : '0);
 
   // ============================================================
   // Frame slots, one a tag
@@ -512,6 +513,8 @@ module tsa_qp_unit
   // ============================================================
 
   logic                walk_busy_q;
+  logic                error_follow_q;
+  logic                chain_hold;
   logic [SOURCES-1:0]  source_eligible;
   logic [SOURCES-1:0]  source_pick;
   qp_event_t           pick_event;
@@ -521,8 +524,9 @@ module tsa_qp_unit
   logic                select_hit_q;
   logic [WAYS-1:0]     select_way_q;
 
+  assign chain_hold      = walk_busy_q || !notice_room || error_follow_q;
   assign source_eligible = source_valid & ~source_taken &
-                           ~(source_chain & {SOURCES{walk_busy_q || !notice_room}}) &
+                           ~(source_chain & {SOURCES{chain_hold}}) &
                            {SOURCES{ready_q}};
   assign source_pick     = source_eligible & (~source_eligible + 1'b1);
 
@@ -580,7 +584,7 @@ module tsa_qp_unit
   assign take_select  = !take_verdict && select_valid_q && select_hit_q &&
                         |(select_way_q & valid_q) &&
                         |(select_source_q & source_valid) &&
-                        !(select_chain && (walk_busy_q || !notice_room));
+                        !(select_chain && chain_hold);
   assign loop_valid   = take_verdict || take_select;
   assign source_taken = take_select ? select_source_q : '0;
 
@@ -727,6 +731,8 @@ module tsa_qp_unit
   logic                want_read_entry;
   logic                want_notice;
   logic [1:0]          want_notice_kind;
+  logic [23:0]         want_notice_psn;
+  logic                want_error_follow;
   logic                want_walk;
   logic [2:0]          want_walk_mode;
   logic [23:0]         want_walk_limit;
@@ -765,6 +771,8 @@ module tsa_qp_unit
     want_read_entry    = 1'b0;
     want_notice        = 1'b0;
     want_notice_kind   = NOTICE_ACKED;
+    want_notice_psn    = loop_event.psn;
+    want_error_follow  = 1'b0;
     want_walk          = 1'b0;
     want_walk_mode     = WALK_FREE;
     want_walk_limit    = loop_event.psn;
@@ -927,7 +935,10 @@ module tsa_qp_unit
 
         // Acknowledgments for the transmit chain. A walk that would reach a
         // READ still waiting for responses frees the requests ahead of it and
-        // sends the chain again from it.
+        // sends the chain again from it. An ACK reports those requests with
+        // an ACKED notice of the PSN before the READ. They exist only while
+        // the READ has no response and lies ahead of UPSN, because a taken
+        // response frees them itself.
         EV_REQUESTER: begin
           if (qp_live && select_record.chn) begin
             if (select_event.flags == REQ_FREE) begin
@@ -942,6 +953,12 @@ module tsa_qp_unit
               want_walk_mode  = WALK_FREE_REPLAY;
               want_walk_limit = select_lead_psn - 24'd1;
               retry_charge    = 1'b1;
+              if (select_event.flags == REQ_ACK && !select_lead_started &&
+                  select_lead_psn != select_record.upsn) begin
+                want_notice      = 1'b1;
+                want_notice_kind = NOTICE_ACKED;
+                want_notice_psn  = select_lead_psn - 24'd1;
+              end
             end else if (!behind_upsn) begin
               loop_write      = 1'b1;
               want_walk       = 1'b1;
@@ -1043,16 +1060,19 @@ module tsa_qp_unit
         end
       endcase
 
-      // RTRY would reach 7: the chain is freed
+      // RTRY would reach 7: the chain is freed. An ACKED notice of the same
+      // event is sent first and the ERROR notice follows it.
       if (retry_charge && select_record.rtry == 3'd6) begin
-        updated.state    = QP_ERROR;
-        updated.rtry     = '0;
-        want_walk_mode   = WALK_FREE_ALL;
-        want_notice      = 1'b1;
-        want_notice_kind = NOTICE_ERROR;
-        want_discard     = select_record.read != 3'd0;
-        count_failure    = 1'b1;
-        lead_clear       = 1'b1;
+        updated.state     = QP_ERROR;
+        updated.rtry      = '0;
+        want_walk_mode    = WALK_FREE_ALL;
+        want_error_follow = want_notice;
+        want_notice       = 1'b1;
+        if (!want_error_follow)
+          want_notice_kind = NOTICE_ERROR;
+        want_discard      = select_record.read != 3'd0;
+        count_failure     = 1'b1;
+        lead_clear        = 1'b1;
       end else if (retry_charge) begin
         updated.rtry = select_record.rtry + 3'd1;
         count_retry  = 1'b1;
@@ -1111,12 +1131,21 @@ module tsa_qp_unit
     end
   end
 
+  // An ERROR notice that follows an ACKED one waits for a cycle with room
+  // and without a verdict. Chain events are held until it has gone, so a
+  // verdict is the only other event that can want a notice meanwhile.
+  logic [7:0]          error_follow_qpn_q;
+  logic                notice_follow;
+
+  assign notice_follow = error_follow_q && notice_room && !take_verdict;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       verdict_valid             <= 1'b0;
       read_entry_valid          <= 1'b0;
       read_cancel               <= 1'b0;
       notice_valid              <= 1'b0;
+      error_follow_q            <= 1'b0;
       walk_valid                <= 1'b0;
       append_result_valid       <= 1'b0;
       resp_release_valid        <= 1'b0;
@@ -1128,7 +1157,8 @@ module tsa_qp_unit
       read_entry_valid    <= want_read_entry;
       // Received READs of the QP are cancelled where its lead entries are cleared
       read_cancel         <= lead_clear;
-      notice_valid        <= want_notice;
+      notice_valid        <= want_notice || notice_follow;
+      error_follow_q      <= want_error_follow || (error_follow_q && !notice_follow);
       walk_valid          <= want_walk;
       append_result_valid <= want_append_result;
       resp_release_valid  <= want_release || want_discard;
@@ -1159,9 +1189,11 @@ module tsa_qp_unit
     read_entry_psn            <= loop_event.psn;
     read_entry_count          <= loop_event.arg_b;
     read_entry_duplicate      <= deliver_duplicate;
-    notice_kind               <= want_notice_kind;
-    notice_qpn                <= loop_event.qpn;
-    notice_psn                <= loop_event.psn;
+    notice_kind               <= notice_follow ? NOTICE_ERROR : want_notice_kind;
+    notice_qpn                <= notice_follow ? error_follow_qpn_q : loop_event.qpn;
+    notice_psn                <= want_notice_psn;
+    if (want_error_follow)
+      error_follow_qpn_q <= loop_event.qpn;
     walk_qpn                  <= loop_event.qpn;
     walk_head                 <= loop_valid ? current.head : '0;
     walk_limit                <= want_walk_limit;
@@ -1335,9 +1367,7 @@ module tsa_qp_unit
                               {entry_q[i].chn, entry_q[i].state, entry_q[i].dln};
   end
 
-  // chn 127, state 84:83, dln 90:85
-  assign sweep_fields   = sweep_second_cached_q ? sweep_second_fields_q :
-                          {fill_data_q[127], fill_data_q[84:83], fill_data_q[90:85]};
+  assign sweep_fields   = sweep_second_cached_q ? sweep_second_fields_q : read_fields_q;
   assign sweep_expired  = sweep_second_valid_q && sweep_fields[8] &&
                           (sweep_fields[7:6] == QP_READY || sweep_fields[7:6] == QP_NAK_SENT) &&
                           tick_passed(now_q, sweep_fields[5:0]);
@@ -1410,8 +1440,8 @@ module tsa_qp_unit
   logic                fill_start;
   logic                slot_assign;
   logic                macro_free;
-  qp_record_t          victim_record;
   logic [7:0]          victim_tag;
+  qp_record_t          writeback_record;
 
   // The oldest slot that will need a fill is chosen a cycle ahead, from the
   // slot state as it will be next cycle, so that the macro address comes
@@ -1459,7 +1489,7 @@ module tsa_qp_unit
       pinned_ways = pinned_ways | (timer_match & valid_q);
   end
 
-  assign macro_free           = !clearing_q && !fill_read_next_q;
+  assign macro_free           = !clearing_q && !writeback_q;
   assign fill_for_slot        = candidate_valid_q;
   assign fill_candidate_valid = candidate_valid_q || timer_fill ||
                                 (select_valid_q && !select_hit_q && ready_q);
@@ -1523,13 +1553,14 @@ module tsa_qp_unit
   end
 
   always_comb begin
-    victim_record = '0;
-    victim_tag    = '0;
-    for (int i = 0; i < WAYS; i++)
-      if (victim[i]) begin
-        victim_record = victim_record | entry_q[i];
-        victim_tag    = victim_tag | tag_q[i*8 +: 8];
-      end
+    victim_tag       = '0;
+    writeback_record = '0;
+    for (int i = 0; i < WAYS; i++) begin
+      if (victim[i])
+        victim_tag = victim_tag | tag_q[i*8 +: 8];
+      if (writeback_way_q[i])
+        writeback_record = writeback_record | entry_q[i];
+    end
   end
 
   // Macro port
@@ -1546,7 +1577,7 @@ module tsa_qp_unit
     ram_enable_high = 1'b0;
     ram_write       = 1'b0;
     ram_address     = fill_candidate_qpn;
-    ram_write_data  = victim_record;
+    ram_write_data  = writeback_record;
     ram_read_fill   = 1'b0;
     if (clearing_q) begin
       ram_enable_low  = 1'b1;
@@ -1554,16 +1585,11 @@ module tsa_qp_unit
       ram_write       = 1'b1;
       ram_address     = clear_address_q;
       ram_write_data  = '0;
-    end else if (fill_read_next_q) begin
-      ram_enable_low  = 1'b1;
-      ram_enable_high = 1'b1;
-      ram_address     = fill_qpn_q;
-      ram_read_fill   = 1'b1;
-    end else if (fill_start && victim_dirty) begin
+    end else if (writeback_q) begin
       ram_enable_low  = 1'b1;
       ram_enable_high = 1'b1;
       ram_write       = 1'b1;
-      ram_address     = victim_tag;
+      ram_address     = writeback_tag_q;
     end else if (fill_start) begin
       ram_enable_low  = 1'b1;
       ram_enable_high = 1'b1;
@@ -1592,30 +1618,32 @@ module tsa_qp_unit
     .read_data  (ram_read_data[127:64])
   );
 
+  // A fill reads its QP in its first cycle and writes the evicted record
+  // back in the next, from a registered way and tag. The way keeps the old
+  // record through that cycle, because the read data replace it only at
+  // its end, and no event can pick a way that is not valid.
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_read_next_q <= 1'b0;
-      read_pending_q   <= 1'b0;
-      read_for_fill_q  <= 1'b0;
-      install_q        <= 1'b0;
+      writeback_q     <= 1'b0;
+      read_pending_q  <= 1'b0;
+      read_for_fill_q <= 1'b0;
     end else begin
-      fill_read_next_q <= fill_start && victim_dirty;
-      read_pending_q   <= (ram_enable_low || ram_enable_high) && !ram_write;
-      read_for_fill_q  <= ram_read_fill;
-      install_q        <= read_pending_q && read_for_fill_q;
+      writeback_q     <= fill_start && victim_dirty;
+      read_pending_q  <= (ram_enable_low || ram_enable_high) && !ram_write;
+      read_for_fill_q <= ram_read_fill;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill_start) begin
-      fill_qpn_q <= fill_candidate_qpn;
-      fill_way_q <= victim;
+      writeback_tag_q <= victim_tag;
+      writeback_way_q <= victim;
     end
     if (ram_read_fill)
-      read_way_q <= fill_read_next_q ? fill_way_q : victim;
+      read_way_q <= victim;
+    // chn 127, state 84:83, dln 90:85 for the sweep
     if (read_pending_q)
-      fill_data_q <= ram_read_data;
-    install_way_q <= read_way_q;
+      read_fields_q <= {ram_read_data[127], ram_read_data[84:83], ram_read_data[90:85]};
   end
 
   // ============================================================
@@ -1631,7 +1659,7 @@ module tsa_qp_unit
   logic [WAYS-1:0]     used_if_idle;
   logic [WAYS-1:0]     used_if_written;
 
-  assign install_mark    = install_q ? install_way_q : '0;
+  assign install_mark    = install ? read_way_q : '0;
   assign write_mark      = loop_way | install_mark;
   assign used_idle       = used_q | install_mark;
   assign used_written    = used_q | write_mark;
@@ -1648,7 +1676,7 @@ module tsa_qp_unit
         if (fill_start && victim[i]) begin
           valid_q[i]   <= 1'b0;
           filling_q[i] <= 1'b1;
-        end else if (install_q && install_way_q[i]) begin
+        end else if (install && read_way_q[i]) begin
           valid_q[i]   <= 1'b1;
           filling_q[i] <= 1'b0;
         end
@@ -1657,12 +1685,15 @@ module tsa_qp_unit
     end
   end
 
+  // A fill installs the macro's output without a register stage, so that a
+  // verdict waiting on it is taken in the next cycle. The path is one mux
+  // from the macro pins and stays off the update loop.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WAYS; i++) begin
       if (fill_start && victim[i])
         tag_q[i*8 +: 8] <= fill_candidate_qpn;
-      if (install_q && install_way_q[i])
-        entry_q[i] <= fill_data_q;
+      if (install && read_way_q[i])
+        entry_q[i] <= ram_read_data;
       else if (loop_write && loop_way[i])
         entry_q[i] <= updated;
     end
@@ -1850,6 +1881,8 @@ module tsa_qp_unit
         else $error("prepared READ match of the verdict is stale");
       assert (!take_select || select_lead_match_q == select_lead_direct)
         else $error("prepared READ match of the selected event is stale");
+      assert (!(notice_follow && want_notice))
+        else $error("a following ERROR notice met another notice");
     end
   end
 

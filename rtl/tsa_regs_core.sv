@@ -57,6 +57,12 @@ module tsa_regs_core
     return delay > 6'd31 ? 6'd31 : delay;
   endfunction
 
+  // A tick of fewer than 32 cycles would let a passed deadline, which reads
+  // as passed for 32 ticks, fall between two visits of the timer sweep
+  function automatic logic [15:0] limit_timebase(input logic [15:0] cycles);
+    return cycles < 16'd32 ? 16'd32 : cycles;
+  endfunction
+
   // ============================================================
   // Request handshake
   // ============================================================
@@ -175,17 +181,15 @@ module tsa_regs_core
       cfg_rnr_delay   <= 6'd4;
     end else if (start && request_write) begin
       if (request_address == ADDRESS_TIMEBASE) begin
-        if (request_strobe[0]) begin
-          cfg_timebase_hi[7:0] <= request_data[7:0];
+        if (request_strobe[1:0] != 2'b00) begin
+          cfg_timebase_hi <= limit_timebase({
+            request_strobe[1] ? request_data[15:8] : cfg_timebase_hi[15:8],
+            request_strobe[0] ? request_data[7:0]  : cfg_timebase_hi[7:0]});
         end
-        if (request_strobe[1]) begin
-          cfg_timebase_hi[15:8] <= request_data[15:8];
-        end
-        if (request_strobe[2]) begin
-          cfg_timebase_lo[7:0] <= request_data[23:16];
-        end
-        if (request_strobe[3]) begin
-          cfg_timebase_lo[15:8] <= request_data[31:24];
+        if (request_strobe[3:2] != 2'b00) begin
+          cfg_timebase_lo <= limit_timebase({
+            request_strobe[3] ? request_data[31:24] : cfg_timebase_lo[15:8],
+            request_strobe[2] ? request_data[23:16] : cfg_timebase_lo[7:0]});
         end
       end
       if (request_address == ADDRESS_TIMEOUT) begin
