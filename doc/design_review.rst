@@ -8,7 +8,7 @@ tsa design review
 The architecture plan was reviewed against the requirements before any design
 work, by reviewers who had no part in it. They worked concrete cases through
 the plan and reported only faults that they could show. Table 1 lists the
-faults, the fix now in doc/plan.rst and doc/interface.rst, and the test or run
+faults, the fix now in the plan and the interface specification, and the test or run
 that covers each. A covering test that does not exist yet is marked open.
 
 .. list-table:: Table 1. Findings on the architecture plan
@@ -100,7 +100,7 @@ that covers each. A covering test that does not exist yet is marked open.
        timeout.
      - medium
      - The block sets AckReq on the requests that it sends, by the rule of
-       doc/interface.rst Section 4.3.
+       the interface specification, Section 4.3.
      - +test=ack_request, a 64 KB WRITE to a responder model that acknowledges
        only on AckReq. Passes.
    * - DR-08
@@ -126,7 +126,7 @@ that covers each. A covering test that does not exist yet is marked open.
      - The cell counts of the first syntheses and placements, recorded in
        runs/synth_1.rst and runs/place_1.rst. The count came out above the
        planned 50,000 even at 8 cache entries, so the planned size is
-       corrected in doc/plan.rst Section 8.
+       corrected in the plan, Section 8.
    * - DR-10
      - The kit's macro views already charge 2.8 mW each at 1 GHz, so the
        stated 2 mW could not be entered, and adding the stated figures on top
@@ -149,7 +149,7 @@ that covers each. A covering test that does not exist yet is marked open.
        stacked pair of 84 um staging macros and the feedthrough bands.
      - low
      - The core height is set by the staging column, at least 178 um, and the
-       width by the 52% (doc/plan.rst Section 12.1).
+       width by the 52% (the plan, Section 12.1).
      - The project's floorplan check (make check-floorplan) in CI.
 
 Two further cases were worked and showed no fault. The glitch-free switch keeps
@@ -164,7 +164,7 @@ it, and does not exist yet.
 
 A second review worked five more cases through the plan. Table 2 gives each,
 with what the specification now says and the covering test. Cases 1, 2, 3 and
-5 are fixed in doc/interface.rst. Case 4 is only partly addressed and stays
+5 are fixed in the interface specification. Case 4 is only partly addressed and stays
 open.
 
 .. list-table:: Table 2. Findings of the second review
@@ -185,7 +185,7 @@ open.
      - A packet that finds no room is still checked and acts on its QP, since
        ACKs, NAKs and CNPs need no lines. Only a request is refused with an RNR
        NAK. A read response is lost and the READ is sent again at its deadline
-       (doc/interface.rst Section 6).
+       (the interface specification, Section 6).
      - +test=reads, with an ACK and a read response that meet a receive half
        with fewer than 37 free lines. This part passes.
    * - SR-02
@@ -193,7 +193,7 @@ open.
        transmit pages now belonged to other packets.
      - high
      - After rst_core_n all QP records are written FREE before any packet or
-       set-up is taken, and the staging halves are emptied (doc/interface.rst
+       set-up is taken, and the staging halves are emptied (the interface specification
        Table 9).
      - +test=resets, with a core reset while a QP that is not set up again
        holds a chain and a running deadline. Passes.
@@ -202,7 +202,7 @@ open.
        still to read, so other data could leave with a valid ICRC.
      - high
      - A packet selected for sending keeps its pages until its last beat has
-       been read, even when it is acknowledged meanwhile (doc/interface.rst
+       been read, even when it is acknowledged meanwhile (the interface specification
        Section 6).
      - +test=replay, with an ACK that arrives while the replay of its packet
        waits behind a long packet held by mac_tx_tready. Passes.
@@ -229,7 +229,7 @@ open.
      - high
      - Beats are counted and writing stops after 36. The frame fails the
        length check and its remaining beats are discarded up to tlast
-       (doc/interface.rst Section 6 and Table 3).
+       (the interface specification, Section 6 and Table 3).
      - +test=errors, with 282-beat frames behind waiting packets, one of them
        with headers that state 64 bytes of payload. Passes.
 
@@ -590,8 +590,8 @@ the grants (Table 5) leaves GR-03 and GR-04 open.
 
 The two points found while the plan's budgets were derived are settled in
 the specification: emulator events on uncached QPs wait in the bridge FIFO
-while every received packet misses (doc/plan.rst Section 9.3), and a READ
-finds an RNR NAK when the outstanding-read table is full (doc/interface.rst
+while every received packet misses (the plan, Section 9.3), and a READ
+finds an RNR NAK when the outstanding-read table is full (the interface specification
 Section 4.2).
 
 Of the findings on the later changes (Table 3), LR-05, LR-11 and LR-12 are

@@ -197,8 +197,12 @@ glitch-free mux. Each source clocks its own pair of enable flops on its
 falling edge, and the two enables interlock, so the old clock stops low
 before the new one starts. Both sources must therefore run throughout a
 switch. During the switch clk_core and mac_clk have no edge, and no beat is
-lost on the MAC interface. After presetn the mux is on clk_hi, and while
-presetn is low clk_core and mac_clk do not run.
+lost on the MAC interface. After presetn the mux is on clk_hi. clk_core and
+mac_clk stop within two clk_lo cycles (3.2 ns) of presetn falling, after up
+to two more pulses of full width, and stay stopped while presetn is low. The
+mux enables start unknown at power-up, so in the same time after the clocks
+start both sources can reach clk_core and mac_clk together, with low pulses
+narrower than half a period. The MAC client must be held in reset until then.
 
 Table 5 gives the register fields that a switch uses (interface specification,
 Section 7).
@@ -442,8 +446,9 @@ is given in the interface specification, Table 9.
                emptied. The link keeps running. A delivery cut short       flit of code 3, answer that flit with a
                ends with an aborted END flit, then an ERROR flit of code   RESUME, discard the aborted packet, and
                3 is sent before any other flit. The page counts are        treat as unknown the QPs of deliveries
-               cleared and no GRANT is sent until a RESUME.                that were whole in the FIFO
-               STATUS.CORE_RESET shows the reset on the APB.
+               cleared and no GRANT is sent until a RESUME. TIMEBASE,      that were whole in the FIFO, and write
+               TIMEOUT and the counters return to their reset values.      TIMEBASE and TIMEOUT again if the reset
+               STATUS.CORE_RESET shows the reset on the APB.               values do not suit
    rst_emu_n   The credits restart and the FIFO toward the emulator is     apply the same reset to the emulator's own
                emptied. Deliveries whose END flit was not sent are sent    link logic as Section 4.4 says, hand again
                again whole. ACKED, ERROR of codes 1 and 2, CNP_RECEIVED    every packet whose END flit it had not
@@ -452,8 +457,9 @@ is given in the interface specification, Table 9.
    rst_ft_n    Both valid stages clear and dma_out_valid is low. The       nothing
                data registers have no reset.
    presetn     pclk registers return to their reset values and the clock   write CONTROL again if clk_lo is wanted
-               mux returns to clk_hi. clk_core and mac_clk stop while
-               presetn is low, and core state is kept.
+               mux returns to clk_hi. clk_core and mac_clk stop within
+               two clk_lo cycles of presetn falling, and core state is
+               kept.
    ==========  ==========================================================  ==========================================
 
 4.4 Link reset at both ends

@@ -141,7 +141,7 @@ Table 3 fails. The first failing check names the counter.
    Check                                                 Counter
    ====================================================  ======================================================================
    tuser clear on the last beat                          RX_ERRORS
-   EtherType IPv4 or IPv6, UDP, destination port 4791    RX_DROPPED
+   IPv4 with IHL 5 or IPv6, UDP, destination port 4791   RX_DROPPED
    opcode in Table 2, BTH transport version 0            RX_DROPPED
    destination QP below 256                              RX_DROPPED
    frame at least as long as the IP length implies,      RX_ERRORS
@@ -247,8 +247,8 @@ A request on a QP in READY or NAK_SENT is judged against EPSN:
 An ACK is due for an accepted SEND or WRITE packet when its AckReq bit is set
 or when it is the last or only packet of its message. A READ is answered by its
 read responses, which the emulator builds. The block may coalesce due ACKs of
-one QP: an ACK that has not started on the MAC is replaced by a newer one of
-the same QP. Every due ACK is therefore covered by an ACK with an equal or
+one QP: an ACK that is still queued is replaced by a newer one of the same
+QP. Every due ACK is therefore covered by an ACK with an equal or
 later PSN, unless it was held and then discarded as stated below.
 
 Responses on one QP leave in PSN order. While READ is not zero, every ACK,
@@ -270,7 +270,7 @@ peer can see. A set-up or tear-down of the QP
 READ response can release it any more.
 
 An accepted request whose IP ECN field is CE causes a CNP to its sender. CNPs
-of one QP that have not started on the MAC are coalesced into one.
+of one QP that are still queued are coalesced into one.
 
 Responses wait for the MAC in a queue of eight entries, each of which keeps
 the addresses of the packet that it answers. A new ACK, NAK (PSN) or RNR NAK
@@ -282,9 +282,10 @@ started. The queue sends the oldest entry that is not held and whose QP has no
 older ACK, NAK or RNR NAK waiting, and a replacing response keeps the place of
 the one that it replaces. This keeps the responses of one QP in PSN order.
 CNPs are not ordered against the other responses of their QP, and the order
-between QPs is not specified. An entry is freed when its packet starts toward
-the MAC, so with mac_tx_tready low one more response, or an ACK with its CNP,
-waits in the transmit path.
+between QPs is not specified. An entry starts when its packet begins to be
+built and is freed when the packet's last beat is built, so with
+mac_tx_tready low up to three responses can wait beyond the queue in the
+transmit path.
 
 A request needs up to two entries, one for its response and one for its CNP.
 Its verdict counts as taken the entries that earlier verdicts have claimed but
@@ -332,7 +333,12 @@ PSN ``p`` on a QP that has a chain acts as follows:
   sent again from ``p`` in order (go-back-N). RTRY advances.
 * RNR NAK (syndrome 0b001xxxxx): packets behind ``p`` are freed, and the chain
   is sent again from ``p`` once the RNR delay has passed. RTRY is not charged.
-  A NAK or RNR NAK whose ``p`` is behind UPSN is stale and ignored.
+  A NAK (PSN) during the RNR wait ends the wait. It sends the chain again at
+  once and advances RTRY as above, and the next replay comes at the retry
+  deadline. A NAK or RNR NAK whose ``p`` is behind UPSN is stale and ignored.
+* Any other syndrome (NAK codes 0x61 to 0x63 and the reserved classes): the
+  response is ignored and not counted, and the chain is sent again at its
+  deadline.
 * READ response: taken only in order, when its PSN equals UPSN, or equals the
   first PSN of the oldest unanswered READ when only SEND and WRITE packets
   precede that READ in the chain. A taken response is delivered to the
@@ -378,9 +384,11 @@ set up again. On one QP, requests leave in PSN order: a replay never lets a
 later packet overtake an earlier one.
 
 The block sets the BTH AckReq bit of a request that it sends when the request's
-PSN is four or more ahead of UPSN, or when 48 or more of the 64 transmit pages
-are in use, because many requesters ask for an ACK only at the end of a
-message.
+PSN is four or more ahead of UPSN as the packet joins its chain after its END
+flit, a bit that its replays keep, or when 48 or more of the 64 transmit pages
+are in use as it is read for sending. With mac_tx_tready low that read can
+come long before the packet's first beat. The bit is set because many
+requesters ask for an ACK only at the end of a message.
 
 4.4 Deadlines
 -------------
@@ -389,8 +397,13 @@ A time base counts ticks of TIMEBASE core cycles, using the value for the
 selected clock, so that ticks have the same length in both modes. Deadlines
 are stored modulo 64 ticks. A deadline set at tick ``t`` with delay ``d``
 expires at the first tick ``u`` with ``(u - (t + d)) mod 64 < 32``. Every QP's
-deadline is examined at least once every 768 core cycles, so a deadline is acted
-on at most 768 cycles after the tick at which it expires.
+deadline is examined by a sweep that visits every QP in 512 core cycles while
+the record port is free and in about 768 at the heaviest receive load. Fills
+for events go ahead of the sweep, so a round has no fixed bound, and the
+longest gap between two visits of one QP seen in the testbench is 782 cycles.
+A deadline is acted on one sweep round after the tick at which it expires, at
+the latest. A tick is at least 32 core cycles (Table 7), so an expired deadline
+reads as expired for at least 1,024 cycles, longer than a round.
 
 A request leaves the block when mac_tx takes its last beat. While the oldest
 packet of a chain waits to be sent, an expiry of its deadline starts no replay
@@ -539,8 +552,11 @@ and opcode, and LENGTH is the IP length plus the Ethernet header, less the ICRC.
 
 The emulator hands the block requests and read responses in the same form. The
 PACKET flit's QPN names the local QP, and its PSN and opcode must equal the
-packet's BTH. A packet whose END flit has the abort bit set is discarded.
-Requests on one QP must be handed in PSN order. A packet handed for a QP that
+packet's BTH. Packets from the emulator carry at most one VLAN tag, and IPv4
+without options or IPv6 without extension headers, because the block sets
+AckReq and computes the ICRC at the offsets of these headers. A packet whose
+END flit has the abort bit set is discarded. Requests on one QP must be handed
+in PSN order. A packet handed for a QP that
 is not READY or NAK_SENT is discarded, and an ERROR notice with code 2 is
 returned. It is not counted in RX_DROPPED. READ responses must be handed in the
 order in which their READs were delivered, over all QPs, because each is
@@ -613,39 +629,46 @@ PSLVERR. Writes honour PSTRB.
 
 .. table:: Table 7. Register map
 
-   =======  ===============  ======  ======  ======================================================================
-   Offset   Name             Access  Domain  Fields
-   =======  ===============  ======  ======  ======================================================================
-   0x000    ID               RO      pclk    0x7354_0100
-   0x004    CONTROL          RW      pclk    0 CLOCK_SELECT (0 clk_hi, 1 clk_lo)
-   0x008    STATUS           RO      pclk    0 CLOCK_ACTIVE (1 clk_lo), 1 SWITCHING, 2 CORE_RESET, 3 LINK_RESET
-   0x00C    TIMEBASE         RW      core    15:0 cycles a tick on clk_hi (reset 1000), 31:16 on clk_lo (reset 625)
-   0x010    TIMEOUT          RW      core    5:0 retry delay in ticks (reset 16), 13:8 RNR delay in ticks (reset 4)
-   0x020    RX_PACKETS       RO      core    frames received
-   0x024    RX_DROPPED       RO      core    frames dropped by Table 3, requests dropped for want of response
-                                             entries (Section 4.2), received ACKs and NAKs dropped for want of
-                                             a waiting place (Section 4.3), and READ responses from the
-                                             emulator that answer no outstanding READ (Section 5.2)
-   0x028    RX_ERRORS        RO      core    frames with tuser or a length fault
-   0x02C    ICRC_ERRORS      RO      core    ICRC faults
-   0x030    SEQ_NAKS         RO      core    NAK (PSN) sent
-   0x034    RNR_NAKS         RO      core    RNR NAKs sent
-   0x038    ACKS_SENT        RO      core    ACKs sent
-   0x03C    CNPS_SENT        RO      core    CNPs sent
-   0x040    TX_PACKETS       RO      core    emulator packets sent, replays included
-   0x044    RETRIES          RO      core    chains sent again
-   0x048    CNPS_RECEIVED    RO      core    CNPs received
-   0x04C    RETRY_FAILURES   RO      core    chains freed at retry exhaustion
-   0x080    QP_INDEX         RW      pclk    7:0 QPN
-   0x084    QP_DATA0         RW      pclk    record bits 31:0
-   0x088    QP_DATA1         RW      pclk    record bits 63:32
-   0x08C    QP_DATA2         RW      pclk    record bits 95:64
-   0x090    QP_DATA3         RW      pclk    record bits 127:96
-   0x094    QP_COMMAND       WO      core    1 set up from QP_DATA, 2 read into QP_DATA, 3 tear down
-   =======  ===============  ======  ======  ======================================================================
+   =======  ===============  ================  ======  ======================================================================
+   Offset   Name             Access            Domain  Fields
+   =======  ===============  ================  ======  ======================================================================
+   0x000    ID               RO                pclk    0x7354_0100
+   0x004    CONTROL          RW                pclk    0 CLOCK_SELECT (0 clk_hi, 1 clk_lo)
+   0x008    STATUS           RO                pclk    0 CLOCK_ACTIVE (1 clk_lo), 1 SWITCHING, 2 CORE_RESET, 3 LINK_RESET.
+                                                       CORE_RESET is 1 from the second rising edge of pclk after rst_core_n
+                                                       falls until the second after edge 1 of clk_core (Section 8).
+                                                       LINK_RESET follows rst_emu_n and clk_emu in the same way.
+   0x00C    TIMEBASE         RW                core    15:0 cycles a tick on clk_hi (reset 1000), 31:16 on clk_lo (reset 625).
+                                                       A field written below 32, after PSTRB is applied, is held at 32.
+   0x010    TIMEOUT          RW                core    5:0 retry delay in ticks (reset 16), 13:8 RNR delay in ticks (reset 4).
+                                                       A field written above 31 is held at 31.
+   0x020    RX_PACKETS       RO, write clears  core    frames received
+   0x024    RX_DROPPED       RO, write clears  core    frames dropped by Table 3, requests dropped for want of response
+                                                       entries (Section 4.2), received ACKs and NAKs dropped for want of
+                                                       a waiting place (Section 4.3), and READ responses from the
+                                                       emulator that answer no outstanding READ (Section 5.2)
+   0x028    RX_ERRORS        RO, write clears  core    frames with tuser or a length fault
+   0x02C    ICRC_ERRORS      RO, write clears  core    ICRC faults
+   0x030    SEQ_NAKS         RO, write clears  core    NAK (PSN) sent
+   0x034    RNR_NAKS         RO, write clears  core    RNR NAKs sent
+   0x038    ACKS_SENT        RO, write clears  core    ACKs sent
+   0x03C    CNPS_SENT        RO, write clears  core    CNPs sent
+   0x040    TX_PACKETS       RO, write clears  core    emulator packets sent, replays included
+   0x044    RETRIES          RO, write clears  core    chains sent again
+   0x048    CNPS_RECEIVED    RO, write clears  core    CNPs received
+   0x04C    RETRY_FAILURES   RO, write clears  core    chains freed at retry exhaustion
+   0x080    QP_INDEX         RW                pclk    7:0 QPN
+   0x084    QP_DATA0         RW                pclk    record bits 31:0
+   0x088    QP_DATA1         RW                pclk    record bits 63:32
+   0x08C    QP_DATA2         RW                pclk    record bits 95:64
+   0x090    QP_DATA3         RW                pclk    record bits 127:96
+   0x094    QP_COMMAND       WO                core    1 set up from QP_DATA, 2 read into QP_DATA, 3 tear down
+   =======  ===============  ================  ======  ======================================================================
 
-Counters are 32 bits, wrap, and clear on a write of any value. Delay fields
-are limited to 31 ticks.
+Counters are 32 bits and wrap. Any write clears a counter, whatever PSTRB
+holds, without PSLVERR. A read of QP_COMMAND returns 0. QP_COMMAND decodes
+bits 1:0 only and 0 does nothing, so a stray write of 7 tears the QP down.
+Bits outside the fields read as 0 and ignore writes.
 
 7.2 Clock switch
 ----------------
@@ -709,7 +732,8 @@ Table 9 gives what each reset does alone.
    ===========  ======================================================================
    rst_core_n   Every core unit returns to idle. All 256 QP records are cleared to
                 zero, STATE FREE, before any packet or set-up is taken, so a QP
-                must be set up again. The staging halves are emptied.
+                must be set up again. The staging halves are emptied. TIMEBASE,
+                TIMEOUT and the counters return to their reset values.
                 mac_rx_tready and mac_tx_tvalid are low. The bridge FIFOs, credits
                 and emulator side are not reset. While the reset is asserted the
                 core side reads and drops every flit from the emulator, and
@@ -758,10 +782,16 @@ Table 9 gives what each reset does alone.
    rst_ft_n     Both valid stages clear and dma_out_valid is low. Data registers
                 have no reset.
    presetn      Registers in the pclk domain return to their reset values, and the
-                clock mux returns to clk_hi. Both mux enables are held off while
-                presetn is low, so clk_core and mac_clk have no edge then; core
-                state is kept and no beat is lost. presetn must be low for at
-                least 20 ns.
+                clock mux returns to clk_hi. clk_core and mac_clk stop low at the
+                first falling edge of clk_hi after presetn falls when clk_hi
+                drives them, or at the second falling edge of clk_lo when clk_lo
+                does, so within two clk_lo cycles (3.2 ns). Up to one more clk_hi
+                pulse or two more clk_lo pulses pass, all of full width, and none
+                while presetn stays low. Core state is kept and no beat is lost.
+                At power-up the mux enables start unknown, so in the same time
+                after the clocks start both sources can pass together, with low
+                pulses narrower than half a period. The MAC client must be in
+                reset until then. presetn must be low for at least 20 ns.
    ===========  ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset.

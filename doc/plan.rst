@@ -19,7 +19,7 @@ The block is one flat level with top module ``tsa``, built in the ASAP7 PDK
 for a 1.0 GHz core clock. It is planned at about 50,000 placed cells and 11
 SRAM macros, and the three modes FUNC_HI, FUNC_LO and SHIFT are timed on one
 routed database. What is seen at the ports and registers is specified in
-doc/interface.rst. This document derives the sizes, budgets and margins, and
+the interface specification. This document derives the sizes, budgets and margins, and
 gives the clocking and the floorplan.
 
 In normal operation a request from the MAC is parsed as its beats arrive and
@@ -133,7 +133,7 @@ contends. Table 3 gives the budget by stage.
 
 The first beat leaves in cycle 9, which is 9 ns in FUNC_HI and 14.4 ns in
 FUNC_LO, and 4 cycles of the 13 are kept as margin. A request on a QP with an
-outstanding READ waits for the READ's last response (doc/interface.rst
+outstanding READ waits for the READ's last response (the interface specification
 Section 4.2), and a response behind a frame already on the MAC waits up to 35
 cycles, because frames are never interleaved. Both count as contention, so the
 latency figure is taken on QPs without an outstanding READ and with the
@@ -202,7 +202,7 @@ mux selects clk_hi or clk_lo. Each source has a pair of enable flops clocked on
 its falling edge, and the two enables interlock, so the old clock stops low
 before the new one starts. The gating and the scan mux are one AO222 level
 whose enables carry scan_mode, because the insertion budget has no room for
-three levels. The select is CONTROL.CLOCK_SELECT (doc/interface.rst
+three levels. The select is CONTROL.CLOCK_SELECT (the interface specification
 Section 7.2), and after presetn the mux is on clk_hi. A switch ends within 8
 clk_lo cycles (12.8 ns) of the select's change at the mux, and no pulse at the
 clk_core root is narrower than 450 ps, in both directions under traffic. Half a
@@ -291,7 +291,7 @@ synchronous reset from the synchronizer output, so that all registers except
 the synchronizers and the clock mux has a scan twin. Table 8 lists the resets
 and the synchronized copies that other domains read. What each reset does
 alone, and the first cycle in which each port accepts a transfer afterwards,
-are given in doc/interface.rst Tables 8 and 9.
+are given in the interface specification, Tables 8 and 9.
 
 .. table:: Table 8. Resets
 
@@ -466,7 +466,7 @@ leaf after the tree, route_6 held 123,680 cells, of them 23,444 hold buffers
 9.1 Record layout
 -----------------
 
-Each QP has a 128-bit record (doc/interface.rst Table 5), stored across the two
+Each QP has a 128-bit record (the interface specification, Table 5), stored across the two
 256x64 macros at the QP's address. Bits 63:0 form word 0 and bits 127:64 form
 word 1. Table 11 shows where the fields fall.
 
@@ -526,8 +526,10 @@ cycles a packet allows, and the third is left for the timer sweep.
 The sweep reads word 1 of one QP in each free cycle and fills a QP whose
 deadline has passed, so that QPs outside the cache still time out and retry.
 With one free cycle in three it reaches all 256 QPs in 256 x 3 = 768 cycles,
-which is 768 ns in FUNC_HI and 1,229 ns in FUNC_LO. doc/interface.rst Section
-4.4 makes 768 cycles the bound.
+which is 768 ns in FUNC_HI and 1,229 ns in FUNC_LO. Timer and requester
+fills, and a found deadline read again while the timer event is busy, also go
+ahead of it, so a round has no fixed bound. The longest gap between two visits
+of one QP in the testbench is 782 cycles, at a miss on every received packet.
 
 Events from the emulator (COMPLETION, QP_SETUP and packets handed to the block)
 also need the record. On a cached QP they use no macro cycle, but on an
@@ -560,8 +562,8 @@ Only two events write the record macros. After core reset the unit clears
 all 256 addresses of both macros to zero, one address a cycle, before it takes
 any event. When a fill evicts a valid entry, both words of that entry are
 written back at its QP, whether the loop changed the entry or not, since the
-cache keeps no dirty flag. The RTL makes this write in the cycle before the
-fill read, not after it as the last rule above states. Fills read both
+cache keeps no dirty flag. The write follows the fill read by a cycle, and the
+read record goes into the entry straight from the macro output. Fills read both
 macros, the sweep reads word 1 only, and set-ups, tear-downs and QP_COMMAND
 reads work on the cache entry. Entries held at a core reset are dropped
 without a write-back, as the clear follows. Every non-zero word is therefore
@@ -578,15 +580,23 @@ Deadlines count ticks of a time base of TIMEBASE core cycles. The reset values,
 deadlines mean the same time in both modes. DLN holds a deadline modulo 64
 ticks, and a deadline has passed once (now - DLN) mod 64 < 32. A deadline at
 most 32 ticks ahead therefore reads as not yet passed, and the retry and RNR
-delays, limited to 31 ticks, stay inside that range with a tick to spare. Once
-passed, a deadline stays recognisable for 32 ticks, which is 32 us against a
-sweep period of at most 1.229 us, so the sweep cannot miss it. A deadline is
-acted on at most one tick plus one sweep late, 1.77 us in FUNC_HI and 2.23 us
-in FUNC_LO.
+delays, limited to 31 ticks, stay inside that range with a tick to spare.
+Once passed, a deadline stays recognisable for 32 ticks, and the sweep must
+reach its QP in that time. The sweep reaches every QP in about 768 core
+cycles, and in at most 782 in the testbench (Section 9.3). A tick is TIMEBASE
+cycles of the running core clock, and each TIMEBASE field is held at 32 or
+more, so the window is at least 32 x 32 = 1,024 core cycles in either mode,
+242 more than the longest round seen. A round longer than the window is not
+ruled out by the design, and then the deadline is acted on 64 ticks later.
+At the reset values the window is 32 us against a sweep round of about
+1.25 us. A deadline is acted on about one tick plus one round (TIMEBASE + 768
+core cycles) late, 1.77 us in FUNC_HI and 2.23 us in FUNC_LO
+at the reset values.
 
 With the reset values the retry delay is 16 us and the RNR delay 4 us, and the
-longest delay at a 1 us tick is 31 us. TIMEBASE fields of up to 65,535 cycles
-stretch the tick to 65.5 us on clk_hi, which allows delays up to about 2.0 ms.
+longest delay at a 1 us tick is 31 us. TIMEBASE fields of 32 to 65,535 cycles
+give ticks of 32 ns to 65.5 us on clk_hi, which allows delays up to about
+2.0 ms.
 
 10 Staging and emulator link
 ============================
@@ -625,7 +635,7 @@ again, and the lines of skipped packets behind it wait with it.
 A packet is written only when 37 lines are free at its first beat, so the ring
 takes new packets while at most 512 - 37 = 475 lines are in use, and it can
 hold 13 longest packets (13 x 37 = 481 lines). What happens to a packet
-that finds no room is specified in doc/interface.rst Section 6. The number of
+that finds no room is specified in the interface specification, Section 6. The number of
 waiting packets is otherwise limited by the lines alone. Two-beat frames take
 3 lines each, so a burst of them holds up to floor(475 / 3) + 1 = 159 packets.
 
@@ -669,7 +679,7 @@ The request pool holds 10 longest requests (50 pages), which take
 rate with longest requests as long as the fabric's acknowledgments come back
 within about 3.6 us.
 The block sets AckReq on the requests that it sends by the rule of
-doc/interface.rst Section 4.3, so a responder that acknowledges only on AckReq
+the interface specification, Section 4.3, so a responder that acknowledges only on AckReq
 cannot leave the half full.
 
 10.3 Bridge FIFOs and credits

@@ -11,8 +11,8 @@ adapters that send requests to each other. All three are checked by rumur, an
 explicit-state model checker, and run by ``proto/run_models.sh``
 (``make model``), outside CI.
 
-Each model carries the behaviour that doc/interface.rst (Sections 4 to 6) and
-doc/plan.rst (Sections 4 and 5) state, plus the rules that the models needed.
+Each model carries the behaviour that the interface specification (Sections 4 to 6) and
+the plan (Sections 4 and 5) state, plus the rules that the models needed.
 A constant named ``WRITTEN_...`` puts one rule back exactly as the document
 words it, and a constant named ``MUTANT_...`` seeds a fault. The script runs
 the models as they stand, which must pass, and every such variant, which must
@@ -136,7 +136,7 @@ expiry of the deadline that a sweep read returns. In each cycle, in order:
    read, a sweep read.
 4. A new header starts its lookup and asks for a fill on a miss. Its verdict
    is due 4 cycles later, which is the shortest case of the latency budget in
-   doc/plan.rst, Section 4 (a 2-beat packet with the QPN in its last beat).
+   the plan, Section 4 (a 2-beat packet with the QPN in its last beat).
 
 The record is represented by the count of events applied to it, modulo 2,
 which is enough to show a single lost update.
@@ -304,7 +304,7 @@ are lost by a core reset, which the specification should state.
 ===========
 
 The models needed the rules below, which the documents do not state. Each is
-written as a proposed sentence for doc/interface.rst (I) or doc/plan.rst (P).
+written as a proposed sentence for the interface specification (I) or the plan (P).
 
 Message rules:
 

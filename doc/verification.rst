@@ -638,9 +638,12 @@ below.
   may finish. Only requests that start later are faults. A request that has
   only been read for sending still waits to be sent, so after retry
   exhaustion it must not leave (+test=replay, QP 92).
-* A response keeps its queue entry until the MAC takes its first beat, so a
-  response presented on mac_tx_tdata while tready is low still fills an
-  entry.
+* A response frees its queue entry when the last beat of its packet is built,
+  so with tready low up to three responses can wait beyond the queue
+  (interface specification, Section 4.2). The model frees the entry of only
+  the first response behind a low tready, so it can expect a drop that the
+  design does not make. The held-queue case of Section 9 is built to avoid
+  that.
 * A response of a READ that was sent again is taken only from UPSN on. The
   clause for the READ's first PSN applies only while UPSN is behind that PSN,
   so a response that was taken before is dropped.
@@ -802,9 +805,9 @@ state.
 
 The same probe showed that with mac_tx_tready low the ACK and the CNP of one
 CE-marked request, which reach the queue in consecutive cycles, both leave it
-for the transmit path, so two responses wait there. Each entry is still freed
-when its packet starts toward the MAC, but the interface specification (Section 4.2)
-says that one more response waits in the transmit path, and the model takes
+for the transmit path, so two responses wait there. Each entry is freed when
+the last beat of its packet is built, so up to three responses can wait in the
+transmit path (the interface specification, Section 4.2), but the model takes
 one. A program that fills the queue in that order therefore expects a drop
 that the design does not make. The held-queue case avoids that order.
 

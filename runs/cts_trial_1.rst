@@ -7,7 +7,7 @@ cts_trial_1   trial clock tree against the insertion budget
 
 The trial tree on the placed netlist (``flow/cts_trial.tcl``, SLVT buffers,
 skew bound 60 ps, slow corner with 5% OCV) missed the 350 ps insertion budget
-of doc/plan.rst Section 4.3. The insertion is read in each functional mode on the
+of the plan, Section 4.3. The insertion is read in each functional mode on the
 trial database by ``flow/timing.tcl``, as the latest arrival at every
 rising-edge register from the clock pin, macros apart. The tree below the mux
 was inside its 250 ps share, and the pin-to-root part was not::
@@ -67,6 +67,6 @@ over its 100 ps share, covered by the tree's margin. The trial makes no
 repair: after it, setup reads -53.0 ps in FUNC_HI and hold -63.9 ps (-172.3
 ps and -70.0 ps on the latest RTL), which the clock tree stage's repair has to
 close. Macro clock pins are not taken early
-here, and the scripted H-tree of doc/plan.rst Table 6 is not built; the stock tree builder
+here, and the scripted H-tree of the plan's Table 6 is not built; the stock tree builder
 met the budget without them. Latencies come from placement estimates of the
 wires, not from routed parasitics.

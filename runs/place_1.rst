@@ -33,11 +33,11 @@ Three changes were made, one run each:
 2. The QP macros were moved to the middle of the west third, so that the QP
    unit surrounds them and the channel beside the staging pair is gone.
 3. The core clock mux (the AO222 that drives ``mac_clk``) is placed at the
-   core centre in ``flow/floorplan.tcl``, where doc/plan.rst Section 12.2
+   core centre in ``flow/floorplan.tcl``, where the plan, Section 12.2
    puts the clock root. The placer then no longer pulls the QP unit towards
    the mux.
 4. The pins, placed by the pin placer until then, are placed in the order of
-   doc/integration.rst Section 6, with bit i of dma_out under bit i of
+   the integration notes, Section 6, with bit i of dma_out under bit i of
    dma_in.
 
 Table 1 gives the placed slack at the slow corner after each run.

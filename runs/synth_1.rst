@@ -5,7 +5,7 @@ synth_1   cell counts at synthesis and placement
 1 Cause
 =======
 
-doc/plan.rst estimates 44,700 cells of logic and 53,700 to 56,700 placed
+The plan estimates 44,700 cells of logic and 53,700 to 56,700 placed
 cells at 16 QP cache entries (Section 8, Table 10), and the first synthesis
 and placement set the sizing parameter. The counts below were taken from the full RTL at
 ``QP_CACHE_ENTRIES`` = 16, synthesized at the slow corner with register names
@@ -49,6 +49,6 @@ moves cells to SLVT on late paths.
 The placed count is 82,530 standard cells, 65% over the planned 50,000 and
 within the specification's ceiling of 100,000. Even the smallest accepted
 cache (8 entries, about 2,080 cells less) does not bring it near 50,000, so by
-doc/plan.rst Section 8 the planned size is to be corrected; this run changed
+the plan's Section 8 the planned size is to be corrected; this run changed
 neither the parameter nor the plan. The count has no clock tree, hold buffers
 or routing repair in it yet.
