@@ -405,7 +405,8 @@ synchronizer samples the reset high (interface specification, Table 8).
 
 A reset must stay low over two rising edges of its own running clock,
 because the datapath registers reset synchronously. For rst_core_n that clock
-is clk_core, which has no edge during a clock switch or while presetn is low.
+is clk_core, which has no edge during a clock switch, nor while presetn is low
+once the two clk_lo cycles after its fall have passed (Section 3.4).
 
 4.2 Power-up order
 ------------------
