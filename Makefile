@@ -484,8 +484,8 @@ CELL_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*
                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 .PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case mux-switch mux-switch-case \
-        sync-check sync-check-case index-check index-check-case clock-switch-report clock-switch-report-case \
-        switch-traffic switch-traffic-case
+        sync-check sync-check-case reset-steering reset-steering-case index-check index-check-case \
+        clock-switch-report clock-switch-report-case switch-traffic switch-traffic-case
 
 # Every chain shifted end to end on the netlist
 scan-shift:
@@ -566,6 +566,38 @@ sync-check-case:
 	grep -q 'first error of sync_unit_tb.u_reset_check: reset is 0 after 1 rising edges since release' \
 	    $(CHECKS)/sync_check_case/reset/sync_check.rpt
 	test "$$(grep -c '^Seed [0-9]*: FAIL$$' $(CHECKS)/sync_check_case/reset/sync_check.rpt)" = 2
+
+# Registers that an asynchronously asserted reset steers without
+# clearing them, on the RTL
+reset-steering:
+	$(PYTHON) scripts/reset_steering.py --out $(CHECKS)/reset_steering
+
+# The transmit writer gated by link_reset_core, and the request
+# handshake reset by core_reset, must each fail
+reset-steering-case:
+	@mkdir -p $(CHECKS)/reset_steering_case
+	$(PYTHON) tests/cases/reset_steering_gen.py write-open rtl/tsa_emu_bridge.sv \
+	    > $(CHECKS)/reset_steering_case/tsa_emu_bridge.sv
+	$(PYTHON) tests/cases/reset_steering_gen.py handshake rtl/tsa_regs_core.sv \
+	    > $(CHECKS)/reset_steering_case/tsa_regs_core.sv
+	if $(PYTHON) scripts/reset_steering.py --source rtl/tsa_emu_bridge.sv=$(CHECKS)/reset_steering_case/tsa_emu_bridge.sv \
+	    --out $(CHECKS)/reset_steering_case/bridge > $(CHECKS)/reset_steering_case/bridge.log 2>&1; then \
+	    echo "reset_steering passed the transmit writer gated by link_reset_core"; exit 1; \
+	fi
+	grep -q '^HIT u_emu_bridge.tx_write_pointer\[7:0\] (clk_core, register) steered by link_reset_core ' \
+	    $(CHECKS)/reset_steering_case/bridge/reset_steering.rpt
+	grep -q '^HIT u_emu_bridge.hold_valid (clk_core, register) steered by link_reset_core ' \
+	    $(CHECKS)/reset_steering_case/bridge/reset_steering.rpt
+	grep -q '^RESET STEERING FAIL$$' $(CHECKS)/reset_steering_case/bridge/reset_steering.rpt
+	if $(PYTHON) scripts/reset_steering.py --source rtl/tsa_regs_core.sv=$(CHECKS)/reset_steering_case/tsa_regs_core.sv \
+	    --out $(CHECKS)/reset_steering_case/handshake > $(CHECKS)/reset_steering_case/handshake.log 2>&1; then \
+	    echo "reset_steering passed the handshake reset by core_reset"; exit 1; \
+	fi
+	grep -q '^HIT u_regs.u_core.state\[1:0\] (clk_core, register) steered by core_reset ' \
+	    $(CHECKS)/reset_steering_case/handshake/reset_steering.rpt
+	grep -q '^HIT u_regs.u_core.acknowledge (clk_core, register) steered by core_reset ' \
+	    $(CHECKS)/reset_steering_case/handshake/reset_steering.rpt
+	grep -q '^RESET STEERING FAIL$$' $(CHECKS)/reset_steering_case/handshake/reset_steering.rpt
 
 # The main bench with the index checks of type_image and spill_crc
 # bound into the design, on runs with three-beat responses and ICRC
@@ -705,7 +737,7 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff/tsa
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_CHECKS := timing-final check-final check-floorplan-case scan-shift scan-shift-case \
                   reset-xcheck reset-xcheck-case mux-switch mux-switch-case sync-check sync-check-case \
-                  index-check index-check-case \
+                  reset-steering reset-steering-case index-check index-check-case \
                   clock-switch-report clock-switch-report-case switch-traffic switch-traffic-case \
                   handoff-check handoff-sdc-case \
                   handoff-shift-case clock-pairs clock-pairs-case cell-kinds mac-pin-case

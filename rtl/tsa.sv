@@ -84,6 +84,9 @@ module tsa
   logic link_reset;
   logic apb_reset;
   logic link_reset_core;
+  logic core_reset_late;
+  logic link_reset_core_late;
+  logic link_reset_late;
   logic core_reset_apb;
   logic link_reset_apb;
 
@@ -105,22 +108,25 @@ module tsa
   );
 
   tsa_resets u_resets (
-    .clk_core        (clk_core),
-    .clk_ft          (clk_ft),
-    .clk_link        (clk_link),
-    .clk_apb         (clk_apb),
-    .scan_mode       (scan_mode),
-    .rst_core_n      (rst_core_n),
-    .rst_ft_n        (rst_ft_n),
-    .rst_emu_n       (rst_emu_n),
-    .presetn         (presetn),
-    .core_reset      (core_reset),
-    .ft_reset        (ft_reset),
-    .link_reset      (link_reset),
-    .apb_reset       (apb_reset),
-    .link_reset_core (link_reset_core),
-    .core_reset_apb  (core_reset_apb),
-    .link_reset_apb  (link_reset_apb)
+    .clk_core             (clk_core),
+    .clk_ft               (clk_ft),
+    .clk_link             (clk_link),
+    .clk_apb              (clk_apb),
+    .scan_mode            (scan_mode),
+    .rst_core_n           (rst_core_n),
+    .rst_ft_n             (rst_ft_n),
+    .rst_emu_n            (rst_emu_n),
+    .presetn              (presetn),
+    .core_reset           (core_reset),
+    .ft_reset             (ft_reset),
+    .link_reset           (link_reset),
+    .apb_reset            (apb_reset),
+    .link_reset_core      (link_reset_core),
+    .core_reset_late      (core_reset_late),
+    .link_reset_core_late (link_reset_core_late),
+    .link_reset_late      (link_reset_late),
+    .core_reset_apb       (core_reset_apb),
+    .link_reset_apb       (link_reset_apb)
   );
 
   assign mac_clk = clk_core;
@@ -243,7 +249,8 @@ module tsa
   ) u_engine (
     .clk                (clk_core),
     .reset              (core_reset),
-    .link_reset         (link_reset_core),
+    .reset_late         (core_reset_late),
+    .link_reset         (link_reset_core_late),
     .clock_lo_active    (clock_lo_active),
     .rx_ready           (rx_ready),
     .beat_valid         (rx_beat_valid),
@@ -375,31 +382,34 @@ module tsa
   // ============================================================
 
   tsa_emu_bridge u_emu_bridge (
-    .clk_core          (clk_core),
-    .core_reset        (core_reset),
-    .link_reset_core   (link_reset_core),
-    .clk_link          (clk_link),
-    .link_reset        (link_reset),
-    .to_link_valid     (to_link_valid),
-    .to_link_ready     (to_link_ready),
-    .to_link_data      (to_link_data),
-    .to_link_two       (to_link_two),
-    .to_link_end       (to_link_end),
-    .from_link_valid   (from_link_valid),
-    .from_link_ready   (from_link_ready),
-    .from_link_data    (from_link_data),
-    .from_link_two     (from_link_two),
-    .from_link_kind    (from_link_kind),
-    .from_link_pages   (from_link_pages),
-    .link_resume       (link_resume),
-    .link_resume_epoch (link_resume_epoch),
-    .sent_end_report   (sent_end_report),
-    .emu_rx_data       (emu_rx_data),
-    .emu_rx_valid      (emu_rx_valid),
-    .emu_rx_credit     (emu_rx_credit),
-    .emu_tx_data       (emu_tx_data),
-    .emu_tx_valid      (emu_tx_valid),
-    .emu_tx_credit     (emu_tx_credit)
+    .clk_core             (clk_core),
+    .core_reset           (core_reset),
+    .core_reset_late      (core_reset_late),
+    .link_reset_core      (link_reset_core),
+    .link_reset_core_late (link_reset_core_late),
+    .clk_link             (clk_link),
+    .link_reset           (link_reset),
+    .link_reset_late      (link_reset_late),
+    .to_link_valid        (to_link_valid),
+    .to_link_ready        (to_link_ready),
+    .to_link_data         (to_link_data),
+    .to_link_two          (to_link_two),
+    .to_link_end          (to_link_end),
+    .from_link_valid      (from_link_valid),
+    .from_link_ready      (from_link_ready),
+    .from_link_data       (from_link_data),
+    .from_link_two        (from_link_two),
+    .from_link_kind       (from_link_kind),
+    .from_link_pages      (from_link_pages),
+    .link_resume          (link_resume),
+    .link_resume_epoch    (link_resume_epoch),
+    .sent_end_report      (sent_end_report),
+    .emu_rx_data          (emu_rx_data),
+    .emu_rx_valid         (emu_rx_valid),
+    .emu_rx_credit        (emu_rx_credit),
+    .emu_tx_data          (emu_tx_data),
+    .emu_tx_valid         (emu_tx_valid),
+    .emu_tx_credit        (emu_tx_credit)
   );
 
   // ============================================================

@@ -7,9 +7,12 @@ module tsa_emu_bridge
 (
   input  logic         clk_core,
   input  logic         core_reset,
+  input  logic         core_reset_late,
   input  logic         link_reset_core,
+  input  logic         link_reset_core_late,
   input  logic         clk_link,
   input  logic         link_reset,
+  input  logic         link_reset_late,
 
   // Core side. A word with two flits carries data flits of one packet.
   input  logic         to_link_valid,
@@ -229,11 +232,14 @@ module tsa_emu_bridge
                               ? rx_write_next : rx_boundary;
 
   // Both resets together empty the FIFO, which is how it starts at power-up
-  assign rx_flush_now = link_reset && core_reset_link;
+  assign rx_flush_now = link_reset_late && core_reset_link;
 
   // Write pointer and message boundary. A link reset rolls the pointer back
   // to the last boundary. The rollback point given to the reader changes only
-  // once the reader has settled from the reset before.
+  // once the reader has settled from the reset before. The port register
+  // stops taking flits at the reset itself, and the writer rolls back two
+  // edges later, when at most the flit taken at the edge of the reset has
+  // been written.
   always_ff @(posedge clk_link) begin
     if (rx_flush_now) begin
       rx_write_pointer <= '0;
@@ -242,7 +248,7 @@ module tsa_emu_bridge
       rx_write_stream  <= '0;
       rx_rollback      <= '0;
       rx_flush         <= 1'b1;
-    end else if (link_reset) begin
+    end else if (link_reset_late) begin
       rx_write_pointer <= rx_boundary_next;
       rx_write_gray    <= binary_to_gray(rx_boundary_next);
       rx_boundary      <= rx_boundary_next;
@@ -261,8 +267,8 @@ module tsa_emu_bridge
 
   // Handshake with the reader
   always_ff @(posedge clk_link) begin
-    rx_writer_busy_q <= link_reset;
-    if (link_reset) begin
+    rx_writer_busy_q <= link_reset_late;
+    if (link_reset_late) begin
       rx_reader_free <= 1'b0;
     end else if (rx_reader_ready_link) begin
       rx_reader_free <= 1'b1;
@@ -270,8 +276,8 @@ module tsa_emu_bridge
   end
 
   // Both are gated by the reset itself, so that they drop at once when the
-  // reset comes, whatever the clocks do
-  assign rx_writer_busy = link_reset || rx_writer_busy_q;
+  // reset comes, whatever the clocks do. They only cross to the reader.
+  assign rx_writer_busy = link_reset || link_reset_late || rx_writer_busy_q;
   assign rx_writer_ack  = rx_reader_free && !link_reset;
 
   // Credits: one for every free entry, one a cycle
@@ -329,6 +335,7 @@ module tsa_emu_bridge
 
   pointer_t     rx_write_gray_core;
   pointer_t     rx_write_pointer_core;
+  pointer_t     rx_fill_core;
   logic         rx_writer_busy_core;
   logic         rx_writer_ack_core;
   pointer_t     rx_pop_pointer;
@@ -366,23 +373,27 @@ module tsa_emu_bridge
     .data_out ({rx_writer_busy_core, rx_writer_ack_core})
   );
 
+  // A writer that has rolled back behind the reader leaves nothing to read
   assign rx_write_pointer_core = gray_to_binary(rx_write_gray_core);
-  assign rx_empty              = rx_read_pointer == rx_write_pointer_core;
+  assign rx_fill_core          = rx_write_pointer_core - rx_read_pointer;
+  assign rx_empty              = rx_fill_core == '0 || rx_fill_core > pointer_t'(FIFO_DEPTH);
 
   // After a link reset the reader waits until the writer has rolled back.
   // It then drops the message that it was reading if that message was cut,
   // raises ready one cycle after its pointer has moved, and reads again
   // once the writer has seen it. The rollback point and the flush mark are
-  // stable from the writer's reset on and are sampled here directly.
-  assign rx_reader_decide = rx_reader_state == READER_WAIT_WRITER && !link_reset_core
+  // stable from the writer's reset on and are sampled here directly. The
+  // reader's state follows the copy of the reset that asserts at an edge,
+  // and only ready, which crosses to the writer, drops at the reset itself.
+  assign rx_reader_decide = rx_reader_state == READER_WAIT_WRITER && !link_reset_core_late
                          && !rx_writer_busy_core;
   assign rx_rewind        = rx_flush || !behind(rx_pop_pointer, rx_rollback, pointer_t'(FIFO_DEPTH));
   assign rx_reader_rewind = rx_reader_decide && rx_rewind;
-  assign rx_reader_run    = rx_reader_state == READER_RUN && !link_reset_core;
+  assign rx_reader_run    = rx_reader_state == READER_RUN && !link_reset_core_late;
   assign rx_reader_ready  = rx_reader_ready_q && !link_reset_core;
 
   always_ff @(posedge clk_core) begin
-    if (link_reset_core) begin
+    if (link_reset_core_late) begin
       rx_reader_state   <= READER_WAIT_WRITER;
       rx_reader_ready_q <= 1'b0;
     end else begin
@@ -412,7 +423,7 @@ module tsa_emu_bridge
   // The pop pointer frees entries and survives the link reset. The read
   // pointer runs ahead of it by the queue, which the reset empties.
   always_ff @(posedge clk_core) begin
-    if (link_reset_core) begin
+    if (link_reset_core_late) begin
       rx_read_pointer <= rx_pop_pointer;
       rx_read_issued  <= 1'b0;
     end else if (rx_reader_rewind) begin
@@ -433,7 +444,7 @@ module tsa_emu_bridge
 
   // Two-flit queue, loaded straight from the macro outputs
   always_ff @(posedge clk_core) begin
-    if (link_reset_core) begin
+    if (link_reset_core_late) begin
       rx_queue_count <= '0;
       rx_queue_head  <= 1'b0;
       rx_queue_tail  <= 1'b0;
@@ -482,7 +493,7 @@ module tsa_emu_bridge
 
   // While the core is in reset, and after it up to the next message,
   // flits are read and dropped so that their credits return
-  assign rx_dropping   = core_reset || (rx_discard && rx_position != AT_CONTROL);
+  assign rx_dropping   = core_reset_late || (rx_discard && rx_position != AT_CONTROL);
   assign rx_out_free   = !rx_out_valid || from_link_ready;
   assign rx_send_abort = rx_abort_pending && rx_out_free;
 
@@ -521,7 +532,7 @@ module tsa_emu_bridge
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (core_reset_late) begin
       rx_discard <= 1'b1;
     end else if (rx_pop && rx_position == AT_CONTROL) begin
       rx_discard <= 1'b0;
@@ -530,7 +541,7 @@ module tsa_emu_bridge
 
   // Output word
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (core_reset_late) begin
       rx_out_valid     <= 1'b0;
       rx_partial       <= 1'b0;
       rx_delivering    <= 1'b0;
@@ -589,7 +600,7 @@ module tsa_emu_bridge
     end
   end
 
-  assign from_link_valid = rx_out_valid && !core_reset;
+  assign from_link_valid = rx_out_valid && !core_reset_late;
 
   // Word data, no reset
   always_ff @(posedge clk_core) begin
@@ -699,7 +710,7 @@ module tsa_emu_bridge
   assign hold_flit  = hold_high ? hold_data[255:128] : hold_data[127:0];
   assign hold_last  = hold_high || !hold_two;
 
-  assign tx_write_open = !link_reset_core && tx_reader_free && !tx_full;
+  assign tx_write_open = !link_reset_core_late && tx_reader_free && !tx_full;
   assign hold_write    = hold_valid && tx_write_open;
   assign hold_taken    = hold_write && hold_last;
 
@@ -708,10 +719,10 @@ module tsa_emu_bridge
   // announced. Nothing is taken from the engine before the announcement.
   assign tx_pad_write      = tx_announce && !hold_valid && tx_write_stream.position != AT_CONTROL
                           && tx_write_open;
-  assign tx_announce_write = tx_announce && !core_reset && !hold_valid
+  assign tx_announce_write = tx_announce && !core_reset_late && !hold_valid
                           && tx_write_stream.position == AT_CONTROL && tx_write_open;
 
-  assign to_link_ready  = !core_reset && !link_reset_core && tx_reader_free && !tx_announce
+  assign to_link_ready  = !core_reset_late && !link_reset_core_late && tx_reader_free && !tx_announce
                        && (!hold_valid || hold_taken);
   assign to_link_accept = to_link_valid && to_link_ready;
 
@@ -730,11 +741,11 @@ module tsa_emu_bridge
   assign tx_write_stream_next = tx_write ? stream_step(tx_write_stream, tx_write_flit[127:124], tx_write_flit[39:24])
                                         : tx_write_stream;
 
-  assign tx_flush_now = link_reset_core && core_reset;
+  assign tx_flush_now = link_reset_core_late && core_reset_late;
 
   // Words from the engine
   always_ff @(posedge clk_core) begin
-    if (link_reset_core) begin
+    if (link_reset_core_late) begin
       hold_valid <= 1'b0;
       hold_high  <= 1'b0;
     end else if (to_link_accept) begin
@@ -758,11 +769,11 @@ module tsa_emu_bridge
   // An announcement that a link reset flushed before it was sent is
   // written again once the reader has settled. The sent count is final
   // then, because nothing is sent from the reset until the writer answers.
-  assign tx_reader_settled = !tx_reader_free && tx_reader_ready_core && !link_reset_core;
+  assign tx_reader_settled = !tx_reader_free && tx_reader_ready_core && !link_reset_core_late;
   assign tx_announce_lost  = tx_reader_settled && tx_announce_written != tx_announce_sent_core;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset || tx_announce_lost) begin
+    if (core_reset_late || tx_announce_lost) begin
       tx_announce <= 1'b1;
     end else if (tx_announce_write) begin
       tx_announce <= 1'b0;
@@ -811,7 +822,7 @@ module tsa_emu_bridge
       tx_write_pointer <= '0;
       tx_write_gray    <= '0;
       tx_write_stream  <= '0;
-    end else if (link_reset_core) begin
+    end else if (link_reset_core_late) begin
       tx_write_stream <= '0;
     end else begin
       tx_write_pointer <= tx_write_next;
@@ -822,16 +833,18 @@ module tsa_emu_bridge
 
   // Handshake with the reader. Busy stays up two cycles after the reset, so
   // that the write pointer has settled at the reader before busy drops there.
+  // Busy rises at the reset itself, also while clk_core is stopped, so the
+  // reader never takes up the pointer while the writer may still write.
   always_ff @(posedge clk_core) begin
-    tx_writer_busy_q <= {tx_writer_busy_q[0], link_reset_core};
-    if (link_reset_core) begin
+    tx_writer_busy_q <= {tx_writer_busy_q[0], link_reset_core_late};
+    if (link_reset_core_late) begin
       tx_reader_free <= 1'b0;
     end else if (tx_reader_ready_core) begin
       tx_reader_free <= 1'b1;
     end
   end
 
-  assign tx_writer_busy = link_reset_core || tx_writer_busy_q != 2'd0;
+  assign tx_writer_busy = link_reset_core || link_reset_core_late || tx_writer_busy_q != 2'd0;
   assign tx_writer_ack  = tx_reader_free && !link_reset_core;
 
   // ============================================================
@@ -884,6 +897,8 @@ module tsa_emu_bridge
   stream_t      tx_commit_stream;
   logic         tx_sent_end;
   logic         tx_sent_announce;
+  logic         tx_sent_end_late;
+  logic         tx_sent_announce_late;
   logic [5:0]   tx_end_count;
   logic [5:0]   tx_end_next;
   logic [1:0]   tx_announce_count;
@@ -956,11 +971,17 @@ module tsa_emu_bridge
 
   // A flit counts as sent, and its entry as free, at the edge that takes it
   // from the port. The read pointer runs ahead by the two pipeline stages,
-  // which the link reset empties.
+  // which the link reset empties. While the reset lasts the pointers are
+  // loaded as the settled reader loads them, so that an edge of the reset's
+  // assertion leaves nothing behind in them.
   always_ff @(posedge clk_link) begin
     if (link_reset) begin
-      tx_read_issued <= 1'b0;
-      emu_tx_valid   <= 1'b0;
+      tx_read_issued    <= 1'b0;
+      emu_tx_valid      <= 1'b0;
+      tx_read_pointer   <= tx_write_pointer_link;
+      tx_commit_pointer <= tx_write_pointer_link;
+      tx_commit_gray    <= binary_to_gray(tx_write_pointer_link);
+      tx_commit_stream  <= '0;
     end else begin
       tx_read_issued <= tx_read;
       emu_tx_valid   <= tx_read_issued;
@@ -1000,11 +1021,22 @@ module tsa_emu_bridge
   assign tx_end_next      = tx_end_count + 6'd1;
   assign tx_announce_next = tx_announce_count + 2'd1;
 
+  // Whether a flit was sent is decided at the edge that takes it, against
+  // the reset itself, and that edge can fall in the reset's setup window.
+  // The decision passes two flops before it steps the kept counts.
+  tsa_sync #(
+    .WIDTH (2)
+  ) u_tx_sent_late (
+    .clock    (clk_link),
+    .data_in  ({tx_sent_end, tx_sent_announce}),
+    .data_out ({tx_sent_end_late, tx_sent_announce_late})
+  );
+
   always_ff @(posedge clk_link) begin
     if (link_reset && core_reset_link) begin
       tx_end_count <= '0;
       tx_end_gray  <= '0;
-    end else if (tx_sent_end) begin
+    end else if (tx_sent_end_late) begin
       tx_end_count <= tx_end_next;
       tx_end_gray  <= tx_end_next ^ (tx_end_next >> 1);
     end
@@ -1014,7 +1046,7 @@ module tsa_emu_bridge
     if (link_reset && core_reset_link) begin
       tx_announce_count <= '0;
       tx_announce_gray  <= '0;
-    end else if (tx_sent_announce) begin
+    end else if (tx_sent_announce_late) begin
       tx_announce_count <= tx_announce_next;
       tx_announce_gray  <= tx_announce_next ^ (tx_announce_next >> 1);
     end

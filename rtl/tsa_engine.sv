@@ -9,6 +9,7 @@ module tsa_engine
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    reset_late,
   input  logic                    link_reset,
   input  logic                    clock_lo_active,
   output logic                    rx_ready,
@@ -380,6 +381,7 @@ module tsa_engine
   tsa_reissue u_reissue (
     .clk                  (clk),
     .reset                (reset),
+    .reset_late           (reset_late),
     .link_reset           (link_reset),
     .rx_record_valid      (rx_record_valid),
     .rx_head_line         (rx_head_line),

@@ -1318,19 +1318,23 @@ module tsa_qp_unit
       request_head_q  <= '0;
       request_count_q <= '0;
     end else begin
-      if (want_request_push && request_coalesce) begin
-        if (!psn_behind(front_psn_q, request_psn_q[request_match]))
-          request_psn_q[request_match] <= front_psn_q;
-      end else if (want_request_push) begin
-        request_qpn_q[request_tail]  <= front_qpn_q;
-        request_kind_q[request_tail] <= request_push_kind;
-        request_psn_q[request_tail]  <= request_push_psn;
-      end
       if (request_pop)
         request_head_q <= request_head_q + 2'd1;
       request_count_q <= request_count_q +
                          {2'd0, want_request_push && !request_coalesce} -
                          {2'd0, request_pop};
+    end
+  end
+
+  // Entries have no reset, because the count qualifies them
+  always_ff @(posedge clk) begin
+    if (want_request_push && request_coalesce) begin
+      if (!psn_behind(front_psn_q, request_psn_q[request_match]))
+        request_psn_q[request_match] <= front_psn_q;
+    end else if (want_request_push) begin
+      request_qpn_q[request_tail]  <= front_qpn_q;
+      request_kind_q[request_tail] <= request_push_kind;
+      request_psn_q[request_tail]  <= request_push_psn;
     end
   end
 
@@ -1390,14 +1394,8 @@ module tsa_qp_unit
       else if (sweep_half_q && sweep_credit_q != 2'd3 && ready_q)
         sweep_credit_q <= sweep_credit_q + 2'd1;
 
-      sweep_first_valid_q   <= sweep_issue;
-      sweep_first_qpn_q     <= sweep_pointer_q;
-      sweep_first_cached_q  <= |sweep_match;
-      sweep_first_fields_q  <= sweep_cached_fields;
-      sweep_second_valid_q  <= sweep_first_valid_q && !sweep_rewind;
-      sweep_second_qpn_q    <= sweep_first_qpn_q;
-      sweep_second_cached_q <= sweep_first_cached_q;
-      sweep_second_fields_q <= sweep_first_fields_q;
+      sweep_first_valid_q  <= sweep_issue;
+      sweep_second_valid_q <= sweep_first_valid_q && !sweep_rewind;
 
       // A found deadline that cannot be queued is looked at again
       if (sweep_rewind)
@@ -1412,6 +1410,16 @@ module tsa_qp_unit
         timer_qpn_q   <= sweep_second_qpn_q;
       end
     end
+  end
+
+  // The stages' fields have no reset, because their valid bits qualify them
+  always_ff @(posedge clk) begin
+    sweep_first_qpn_q     <= sweep_pointer_q;
+    sweep_first_cached_q  <= |sweep_match;
+    sweep_first_fields_q  <= sweep_cached_fields;
+    sweep_second_qpn_q    <= sweep_first_qpn_q;
+    sweep_second_cached_q <= sweep_first_cached_q;
+    sweep_second_fields_q <= sweep_first_fields_q;
   end
 
   // ============================================================

@@ -68,6 +68,7 @@ module tsa_regs_core
   // ============================================================
 
   logic       request_core;
+  logic       handshake_reset;
   logic [1:0] state;
   logic       abandoned;
   logic       start;
@@ -82,7 +83,16 @@ module tsa_regs_core
     .data_out (request_core)
   );
 
-  assign start           = state == STATE_IDLE && request_core && !core_reset;
+  // The handshake keeps an answer through the reset, so it takes the reset
+  // from two flops. core_reset itself can change in the setup window of an
+  // edge and leave STATE_DONE with no acknowledge.
+  tsa_sync u_handshake_reset_sync (
+    .clock    (clk_core),
+    .data_in  (core_reset),
+    .data_out (handshake_reset)
+  );
+
+  assign start           = state == STATE_IDLE && request_core && !handshake_reset;
   assign request_op      = request_strobe[0] ? request_data[1:0] : 2'd0;
   assign request_counter = request_address >= ADDRESS_COUNTER_FIRST
                         && request_address < ADDRESS_COUNTER_FIRST + 6'(COUNT_EVENTS);
@@ -96,7 +106,7 @@ module tsa_regs_core
   // so the handshake itself is not reset by core_reset. An answer already
   // given is left as it is, because the APB side may be sampling it.
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (handshake_reset) begin
       abandoned        <= 1'b0;
       qp_command_valid <= 1'b0;
       if (state != STATE_DONE) begin

@@ -7,6 +7,7 @@ module tsa_reissue
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    reset_late,
   input  logic                    link_reset,
 
   // Receive half
@@ -212,7 +213,7 @@ module tsa_reissue
   // more than one message, and a stream of small grants cannot starve them.
   assign others_waiting = notice_count_q != 3'd0 || cnp_found ||
                           (rx_record_valid && held_room && !rewind_pending_q && !cnp_any);
-  assign grant_taken    = state_q == SEND_IDLE && !reset && !link_reset && grant_valid &&
+  assign grant_taken    = state_q == SEND_IDLE && !reset_late && !link_reset && grant_valid &&
                           (grant_turn_q || !others_waiting);
 
   always_ff @(posedge clk) begin
@@ -516,12 +517,13 @@ module tsa_reissue
     end
   end
 
-  // A core reset writes off every END taken before it
+  // A core reset writes off every END taken before it. The count of ENDs
+  // taken is kept, so the reset's copy that asserts at an edge selects here.
   always_ff @(posedge clk) begin
     if (rx_rewind) begin
       ends_taken_q <= report_count;
       ends_freed_q <= report_count;
-    end else if (reset) begin
+    end else if (reset_late) begin
       ends_freed_q <= ends_taken_q;
     end else begin
       if (end_taken)

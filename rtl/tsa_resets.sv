@@ -17,6 +17,9 @@ module tsa_resets (
   output logic link_reset,
   output logic apb_reset,
   output logic link_reset_core,
+  output logic core_reset_late,
+  output logic link_reset_core_late,
+  output logic link_reset_late,
   output logic core_reset_apb,
   output logic link_reset_apb
 );
@@ -59,6 +62,32 @@ module tsa_resets (
     .reset_n   (rst_emu_n),
     .scan_mode (scan_mode),
     .reset     (link_reset_core)
+  );
+
+  // ============================================================
+  // Copies asserted at an edge
+  // ============================================================
+
+  // A synchronizer output asserts at once, so it can change inside the
+  // setup window of an edge of its own clock. State that a reset keeps is
+  // steered only from these copies, two flops behind, so that every bit of
+  // it sees the same value at each edge.
+  tsa_sync u_core_reset_late (
+    .clock    (clk_core),
+    .data_in  (core_reset),
+    .data_out (core_reset_late)
+  );
+
+  tsa_sync u_link_reset_core_late (
+    .clock    (clk_core),
+    .data_in  (link_reset_core),
+    .data_out (link_reset_core_late)
+  );
+
+  tsa_sync u_link_reset_late (
+    .clock    (clk_link),
+    .data_in  (link_reset),
+    .data_out (link_reset_late)
   );
 
   // ============================================================

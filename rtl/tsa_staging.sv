@@ -676,16 +676,23 @@ module tsa_staging
       next_free_q  <= bit_index(lowest_bit(page_free_q & ~page_taken));
 
       if (freeing_q) begin
-        freeing_page_q <= page_next_q[freeing_page_q];
-        freeing_left_q <= freeing_left_q - 3'd1;
         if (freeing_left_q == 3'd1)
           freeing_q <= 1'b0;
       end else if (|free_candidates) begin
-        freeing_q          <= 1'b1;
-        freeing_response_q <= packet_response_q[free_index];
-        freeing_page_q     <= free_index;
-        freeing_left_q <= pages_of(packet_length_q[free_index]);
+        freeing_q <= 1'b1;
       end
+    end
+  end
+
+  // The page walk itself has no reset, because freeing_q qualifies it
+  always_ff @(posedge clk) begin
+    if (freeing_q) begin
+      freeing_page_q <= page_next_q[freeing_page_q];
+      freeing_left_q <= freeing_left_q - 3'd1;
+    end else if (|free_candidates) begin
+      freeing_response_q <= packet_response_q[free_index];
+      freeing_page_q     <= free_index;
+      freeing_left_q     <= pages_of(packet_length_q[free_index]);
     end
   end
 
@@ -845,37 +852,46 @@ module tsa_staging
       if (walk_done_taken)
         walk_done_q <= 1'b0;
       if (walk_valid) begin
-        walking_q       <= 1'b1;
-        walk_replay_q   <= walk_mode == WALK_REPLAY_ALL;
-        walk_cursor_q   <= walk_head;
-        walk_limit_q    <= walk_limit;
-        walk_mode_q     <= walk_mode;
-        walk_qpn_q      <= walk_qpn;
-        walk_new_head_q <= walk_head;
+        walking_q <= 1'b1;
       end else if (walk_step && !walk_replay_q) begin
-        if (walk_freeable && walk_linked) begin
-          walk_cursor_q <= packet_next_q[walk_cursor_q];
-        end else if (walk_freeable) begin
-          walking_q       <= 1'b0;
-          walk_done_q     <= 1'b1;
-          walk_done_empty <= 1'b1;
-        end else if (walk_mode_q == WALK_FREE_REPLAY) begin
-          walk_replay_q   <= 1'b1;
-          walk_new_head_q <= walk_cursor_q;
-        end else begin
-          walking_q       <= 1'b0;
-          walk_done_q     <= 1'b1;
-          walk_done_empty <= 1'b0;
-          walk_new_head_q <= walk_cursor_q;
+        if ((walk_freeable && !walk_linked) || (!walk_freeable && walk_mode_q != WALK_FREE_REPLAY)) begin
+          walking_q   <= 1'b0;
+          walk_done_q <= 1'b1;
         end
-      end else if (walk_step) begin
-        if (walk_linked) begin
-          walk_cursor_q <= packet_next_q[walk_cursor_q];
-        end else begin
-          walking_q       <= 1'b0;
-          walk_done_q     <= 1'b1;
-          walk_done_empty <= 1'b0;
-        end
+      end else if (walk_step && !walk_linked) begin
+        walking_q   <= 1'b0;
+        walk_done_q <= 1'b1;
+      end
+    end
+  end
+
+  // The walk's fields have no reset, because walking_q and walk_done_q
+  // qualify every use of them
+  always_ff @(posedge clk) begin
+    if (walk_valid) begin
+      walk_replay_q   <= walk_mode == WALK_REPLAY_ALL;
+      walk_cursor_q   <= walk_head;
+      walk_limit_q    <= walk_limit;
+      walk_mode_q     <= walk_mode;
+      walk_qpn_q      <= walk_qpn;
+      walk_new_head_q <= walk_head;
+    end else if (walk_step && !walk_replay_q) begin
+      if (walk_freeable && walk_linked) begin
+        walk_cursor_q <= packet_next_q[walk_cursor_q];
+      end else if (walk_freeable) begin
+        walk_done_empty <= 1'b1;
+      end else if (walk_mode_q == WALK_FREE_REPLAY) begin
+        walk_replay_q   <= 1'b1;
+        walk_new_head_q <= walk_cursor_q;
+      end else begin
+        walk_done_empty <= 1'b0;
+        walk_new_head_q <= walk_cursor_q;
+      end
+    end else if (walk_step) begin
+      if (walk_linked) begin
+        walk_cursor_q <= packet_next_q[walk_cursor_q];
+      end else begin
+        walk_done_empty <= 1'b0;
       end
     end
   end

@@ -54,6 +54,10 @@ step mux-switch make -s mux-switch mux-switch-case
 # copies that must fail
 step sync-check make -s sync-check sync-check-case
 
+# Registers steered by an asynchronously asserted reset without being
+# cleared by it, and the two copies with a hazard put back that must fail
+step reset-steering make -s reset-steering reset-steering-case
+
 # Index checks of the two array reads in the main bench, and the two
 # changed copies that must fail
 step index-check make -s index-check index-check-case
