@@ -765,8 +765,9 @@ Table 9 gives what each reset does alone.
                 were emptied with the receive half. The ACKED, ERROR,
                 CNP_RECEIVED and GRANT flits in the FIFO are lost and not sent
                 again, except an ERROR flit of code 3, which is sent again. The
-                core side writes nothing into the FIFO from the assertion of
-                rst_emu_n, which reaches it without a clock, until the emulator
+                core side stops writing into the FIFO by the third rising edge
+                of clk_core after rst_emu_n falls, and what it writes in those
+                edges is discarded. It writes nothing more until the emulator
                 side has settled after the release, and that side then starts
                 reading at the last write, so a flit written before the reset is
                 never sent after it. The held and granted page counts and the

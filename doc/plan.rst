@@ -306,6 +306,17 @@ are given in the interface specification, Tables 8 and 9.
    presetn     pclk            clock mux enable flops                      APB register file, clock select
    ==========  ==============  ==========================================  ====================================
 
+A synchronizer's output asserts without a clock, so it can change inside the
+setup window of an edge of its own clock. It therefore only clears registers.
+State that a reset keeps (the bridge FIFO pointers and their Gray copies, the
+sent END count and the APB handshake in the core) is steered only by a copy of
+the reset taken through two more flops of the same clock, which changes at an
+edge. The core-side FIFO writer thus stops up to three clk_core edges after
+rst_emu_n falls, and the emulator side, which sees the busy flag rise at the
+reset itself, discards what it writes meanwhile. ``make reset-steering`` lists
+every register that a synchronizer output can change while it keeps its own
+value through the reset, and fails on any.
+
 After rst_core_n the core writes all 256 QP records FREE, one a cycle, before
 it takes a packet or a set-up. The count of delivery END flits sent on the link
 (Section 10.3) is cleared only when rst_core_n and rst_emu_n are asserted

@@ -208,6 +208,15 @@ they stood when those results were taken.
                            a fifth ACK or NAK that finds the requester places taken, ACKs
                            with their CNPs behind tready, and last a replay whose last beat
                            is placed at 27 offsets against the sweep's read of its deadline.
+   +test=walks_and_ticks   One SEND each to 40 QPs in turn, 300 to 1,000 ns apart, so that     Section 8
+                           every request misses the QP cache, in FUNC_HI and FUNC_LO, each a
+                           latency probe of at most 13 cycles. Then ACKs whose walk frees
+                           SENDs and stops at an unanswered READ, with the READ last or not,
+                           each owing an ACKED notice of the last freed PSN, and a second
+                           ACK that frees nothing. Last TIMEBASE fields written below 32
+                           cycles, which read back as 32, and a silent peer at a 32-cycle
+                           tick: six replays, each within the retry delay and 968 cycles of
+                           the last send, then retry exhaustion, in both modes.
    +test=deadlock          The block's side of two adapters whose request credits are used     SR-04, LR-05,
                            up while each holds its ACKs behind a READ. Then the page grants:   Section 15
                            request credits used up by 5-page WRITEs to a silent peer while     Section 18

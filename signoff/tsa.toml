@@ -134,10 +134,43 @@ to     = ["u_clocks.u_gfm_hi_reset.u_stage1", "u_clocks.u_gfm_hi_reset.u_stage2"
 reason = "APB reset, released through synchronizers in pclk and in each source of the glitch-free mux"
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_emu_bridge.rx_writer_busy_q", "u_emu_bridge.tx_writer_busy_q", "u_resets.u_core_reset.u_stage2",
-          "u_resets.u_link_reset.u_stage2", "u_resets.u_link_reset_core.u_stage2"]
-reason = "synchronized resets and the FIFO writers' busy flags, which reach the other side only as the asynchronous set or clear of its reset synchronizers"
+scheme = "synchroniser"
+from   = ["u_resets.u_core_reset.u_stage2", "u_resets.u_link_reset.u_stage2"]
+to     = ["u_resets.u_status_sync.g_bit[0].u_stage1", "u_resets.u_status_sync.g_bit[1].u_stage1"]
+reason = "the core and link resets as their domains see them, each into a two-stage pclk synchronizer for STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_resets.u_core_reset.u_stage2"]
+to     = ["u_emu_bridge.u_rx_reader_sync.g_bit[0].u_stage1"]
+reason = "core reset into a two-stage clk_link synchronizer, so that the receive writer holds while the core side restarts"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_emu_bridge.rx_writer_busy_q", "u_resets.u_link_reset.u_stage2", "u_resets.u_link_reset_late.g_bit[0].u_stage2"]
+to       = ["u_emu_bridge.u_rx_writer_sync.g_bit[1].u_stage1", "u_emu_bridge.u_rx_writer_sync.g_bit[0].u_stage1"]
+gated_by = ["u_resets.u_link_reset.u_stage2", "u_resets.u_link_reset_late.g_bit[0].u_stage2", "u_emu_bridge.rx_writer_busy_q"]
+reason   = "receive writer busy, the OR of the link reset, its two-flop copy and the busy flag, all in clk_link, and the writer's acknowledge, rx_reader_free gated off by the link reset, each into a two-stage clk_core synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_emu_bridge.tx_writer_busy_q", "u_resets.u_link_reset_core.u_stage2", "u_resets.u_link_reset_core_late.g_bit[0].u_stage2"]
+to       = ["u_emu_bridge.u_tx_writer_sync.g_bit[1].u_stage1", "u_emu_bridge.u_tx_writer_sync.g_bit[0].u_stage1"]
+gated_by = ["u_resets.u_link_reset_core.u_stage2", "u_resets.u_link_reset_core_late.g_bit[0].u_stage2", "u_emu_bridge.tx_writer_busy_q"]
+reason   = "transmit writer busy, the OR of the core-side link reset, its two-flop copy and both busy flags, all in clk_core, and the writer's acknowledge, tx_reader_free gated off by the core-side link reset, each into a two-stage clk_link synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_resets.u_link_reset.u_stage2", "u_resets.u_link_reset_core.u_stage2"]
+to     = ["u_emu_bridge.u_tx_reader_sync.g_bit[0].u_stage1", "u_emu_bridge.u_rx_reader_sync.g_bit[1].u_stage1"]
+reason = "the link reset of the reader's side, which gates the reader's ready flag off ahead of its two-stage synchronizer into the writer's clock"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_emu_bridge.rx_reader_ready_q", "u_emu_bridge.tx_reader_ready_q", "u_emu_bridge.rx_reader_free",
+            "u_emu_bridge.tx_reader_free"]
+gated_by = ["u_resets.u_link_reset_core.u_stage2", "u_resets.u_link_reset.u_stage2"]
+reason   = "the readers' ready and free flags, gated off by the link reset of their own side, each into a two-stage synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"
