@@ -176,10 +176,12 @@ arrival that the budgets of Section 5 count from.
 3.3 Forwarded MAC clock
 -----------------------
 
-The MAC client runs on mac_clk, which is clk_core forwarded from a leaf of the
-block's core tree. That leaf is balanced to the mean arrival at the block's
+The MAC client runs on mac_clk, which is clk_core forwarded by one buffer
+beside the pin. The buffer is fed from the net of the core tree near the pin
+that brings the pin's edge closest to the mean clock arrival at the block's
 registers, so the edge at the mac_clk pin is the edge that the MAC budgets of
-Section 5 count from.
+Section 5 count from. On route_15 the pin's edge comes 8.6 ps before that mean
+at the slow corner and 3.7 ps before it at the fast corner.
 
 mac_clk follows a clock switch. It stops for up to 12.8 ns and then runs at
 the new period, so the MAC client must accept a stopped clock and a change of
@@ -488,8 +490,11 @@ this (Section 11, LR-11).
 
 The block was closed to the port budgets of Table 11. A budget is the share
 of the period that lies outside the block. Budgets are maxima and count from
-the mean clock arrival at the block's registers, which for the MAC interface
-is the edge at the mac_clk pin. An input must be stable at its pin no later
+the mean clock arrival at the block's registers. For the MAC interface the
+reference is the edge at the mac_clk pin, which lies within 9 ps of that mean
+(Section 3.3). The routed block is therefore also timed with the MAC budgets
+counted from the pin's own edge and a client hold time of 0 (Table 11a). An
+input must be stable at its pin no later
 than its budget after that edge, and an output leaves its budget before the
 next edge for the neighbour's wire and setup. The MAC budgets are 40% of the
 mode's period. The time left inside is the period less the budget and the
@@ -504,6 +509,21 @@ that edge. In signoff_8 the clock arrival of every port register lies within
 The block meets its timing only with the driving cells and loads of Table 11
 at its ports. The chip must drive each input with a cell no weaker than the
 one named and load each output with no more than the load given.
+
+Table 11a gives the worst MAC slacks of route_15 counted from the mac_clk pin,
+in ps, from ``make timing-final``.
+
+.. table:: Table 11a. MAC port slack from the mac_clk pin, route_15
+
+   ===============  =========  =========  =========  =========
+   Check            FUNC_HI    FUNC_HI    FUNC_LO    FUNC_LO
+                    slow       fast       slow       fast
+   ===============  =========  =========  =========  =========
+   Input setup      103.6      300.6      442.8      639.7
+   Input hold       41.6       12.4       40.8       11.4
+   Output setup     303.7      438.8      648.9      778.8
+   Output hold      56.9       27.1       69.8       27.1
+   ===============  =========  =========  =========  =========
 
 .. table:: Table 11. Port budgets, drivers and loads
 

@@ -225,9 +225,12 @@ otherwise need about five hold buffers on each macro input. The cost is 50 ps
 of setup on paths into the macros, and the macros' inputs and registered
 outputs keep over 600 ps of setup slack.
 
-The MAC client runs on clk_core, which the block forwards on mac_clk from a
-leaf of the core tree balanced to the registers' mean arrival. The MAC budgets
-of Table 4 can then be timed against mac_clk at the pin. While clk_core is
+The MAC client runs on clk_core, which the block forwards on mac_clk through
+one buffer beside the pin. After the tree is built, the flow feeds that buffer
+from whichever of the ten core-tree nets nearest the pin brings the pin's
+edge closest to the registers' mean arrival at both corners, so the MAC
+budgets of Table 4, counted from that mean, hold at the pin. The routed block
+is also timed with the budgets moved by the pin's offset from the mean. While clk_core is
 stopped during a switch, neither side of the MAC interface has an edge, so no
 beat is lost.
 
