@@ -7,10 +7,17 @@ clk_lo (625 MHz) in ``tsa_clocks``. Each source has enable flops clocked on its
 falling edge, and the two enables interlock, so the old clock stops low before
 the new one starts. The gating and the scan mux are one AO222 cell,
 u_clocks.u_core_mux.u_cell, whose output Y is the clk_core root. The block
-forwards clk_core on mac_clk from a leaf of the core tree. This document gives
-the pulse widths and switch times at the root and at mac_clk of the route_12
-layout, built by the flow of commit 34228e6 from the RTL of commit 4e2db36,
-with the cell and wire delays of the routed clock path.
+forwards clk_core on mac_clk through one buffer beside the pin, fed from a
+net of the core tree near it (integration notes, Section 3.3). This document
+gives the pulse widths and switch times at the root and at mac_clk of the
+route_12 layout, built by the flow of commit 34228e6 from the RTL of commit
+4e2db36, with the cell and wire delays of the routed clock path.
+
+The same report on route_15 (commit 4d3d8d2, record run signoff_10) passed in
+every mode and corner. Its narrowest pulse at mac_clk is 459.8 ps low (FUNC_HI
+slow, timer check), 0.7 ps wider than on route_12, at the root 477.5 ps, and a
+switch takes at most 4.67 clk_lo periods in the timed simulation. The tables
+below give route_12.
 
 1 Requirements
 ==============

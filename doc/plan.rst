@@ -448,8 +448,11 @@ an inverted output (about 15,000 inverters).
 The routed design of release 1.0, route_12, held 109,287 standard cells,
 over the specification's ceiling of 100,000. Each kind of added cell was
 then taken back to its cause (Section 13.2), and route_14 holds 99,396.
-Table 10a gives the cells by kind, from ``make cell-kinds``, with the
-synthesized netlist of each. Before the scan chains were stitched by clock
+route_15 holds 90,017 (77,826 synthesized), because the data fields that
+their valid bits qualify left the synchronous reset branches (Section 6) and
+lost their reset multiplexers (runs/route_15.rst, Table 2). Table 10a gives
+the cells by kind, from ``make cell-kinds``, with the synthesized netlist of
+each. Before the scan chains were stitched by clock
 leaf after the tree, route_6 held 123,680 cells, of them 23,444 hold buffers
 (runs/route_7.rst).
 
