@@ -628,7 +628,7 @@ below.
 * Which notices were in the FIFO toward the emulator at rst_emu_n cannot be
   seen at the ports, so every notice still owed at the reset may be lost.
 * An ACK whose walk frees packets and then stops at a READ sends an ACKED
-  notice with the PSN of the last packet freed.
+  notice with the PSN of the last packet freed (+test=walks_and_ticks).
 * RX_PACKETS counts every frame received, dropped ones and responses included.
 * A write to a counter clears it and completes without PSLVERR.
 * ACKs replace only ACKs outside a held READ. A NAK never overtakes a due ACK
@@ -674,8 +674,7 @@ RNR NAK that meets four waiting requester events (dropped and counted in
 RX_DROPPED by Section 4.3 of the interface specification, but reached by no
 case), a CNP dropped for want of an entry or behind the one waiting CNP, a
 frame that starts less than 3 cycles after the one before it, RTRY after an
-RNR NAK whose walk stops at a READ, an ACK whose walk frees packets before it
-stops at a READ, counter wrap, the READ field of a QP whose READ was
+RNR NAK whose walk stops at a READ, counter wrap, the READ field of a QP whose READ was
 cancelled by tear-down or retry exhaustion, whether cancelled READs count
 toward the 128 entries of the outstanding-read table until they would be the
 oldest, and a deadline restarted by an ACK while the rest of the chain waits
