@@ -29,6 +29,11 @@ module fakeram_256x64 (
   // address, so a non-zero word goes only where the macro was read
   // since its last write. A scan shift drives the pins with chain
   // data, so the shift check turns the rule off (+no_access_rule).
+  // The rule starts at each address's first write: before the first
+  // edge of core reset the write-back flag can hold any value, so a
+  // gate-level run from random register values may write once, and
+  // the clear after reset then writes every address before the table
+  // takes an event.
   reg     read_since_write [0:255];
   reg     access_rule;
   integer address;
@@ -36,7 +41,7 @@ module fakeram_256x64 (
   initial begin
     access_rule = !$test$plusargs("no_access_rule");
     for (address = 0; address < 256; address = address + 1)
-      read_since_write[address] = 1'b0;
+      read_since_write[address] = 1'b1;
   end
 
   always @(posedge clk) begin
