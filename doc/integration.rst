@@ -41,6 +41,10 @@ Table 1 gives the main figures of the routed block.
                     passed, every recorded figure unchanged
    ===============  ==================================================  ==========================
 
+The tables of this document give release 1.0 (route_12) unless they name
+another run. The current layout, route_15 with its record run signoff_11,
+is compared with them in the README's Tables 1 and 1a.
+
 route_12 is the routed database that the flow of commit 34228e6 builds from
 the RTL of commit 4e2db36. That RTL has the transmit page grants with numbered
 epochs of Section 7, the macro clock pins hang on tap buffers (Section 9) and

@@ -43,3 +43,4 @@ route_13g,2026-12-21,working tree of ac6fb0c (delay cell trim after the ECO),fin
 route_13h,2026-12-21,working tree = 189272d (hold margins on the uncertainty),final database; timing-final,25.7,0.0,6.8,17 edges,0,99447,31469,58
 route_13,2026-12-21,e4bf370 (clean clone; record run stopped),project checks; all but handoff-check passed,30.5,0.0,5.6,6 edges,0,99642,31484,58
 route_14,2026-12-21,f9feeb8 (clean clone; record run),routed and GDS; signoff_9 SIGNOFF PASS,45.2,0.0,6.3,3 edges,0,99396,31477,58
+route_15,2026-12-22,4d3d8d2 (clean clone; record runs signoff_10 and signoff_11),routed and GDS; signoff_11 SIGNOFF PASS,54.0,0.0,6.4,6 edges,0,90017,30923,57
