@@ -394,16 +394,25 @@ requesters ask for an ACK only at the end of a message.
 -------------
 
 A time base counts ticks of TIMEBASE core cycles, using the value for the
-selected clock, so that ticks have the same length in both modes. Deadlines
-are stored modulo 64 ticks. A deadline set at tick ``t`` with delay ``d``
-expires at the first tick ``u`` with ``(u - (t + d)) mod 64 < 32``. Every QP's
-deadline is examined by a sweep that visits every QP in 512 core cycles while
-the record port is free and in about 768 at the heaviest receive load. Fills
-for events go ahead of the sweep, so a round has no fixed bound, and the
-longest gap between two visits of one QP seen in the testbench is 782 cycles.
-A deadline is acted on one sweep round after the tick at which it expires, at
-the latest. A tick is at least 32 core cycles (Table 7), so an expired deadline
-reads as expired for at least 1,024 cycles, longer than a round.
+selected clock, so that ticks have the same length in both modes. A deadline
+set during tick ``t`` with a delay of ``d`` ticks expires at tick ``t + d``, or
+at ``t + d - 1`` when it is set in the first cycle of tick ``t``. An expired
+deadline stays expired until the QP is acted on or the deadline is set again,
+however late that comes.
+
+A sweep visits the QPs in turn, one every two core cycles, and finds the
+expired deadlines. A round of all 256 QPs takes 512 core cycles while the record
+port serves nothing else. Each cycle in which the port serves a fill or a
+write-back ahead of the sweep lengthens the round by a cycle, and so does each
+cycle in which a found deadline waits to be taken by the QP table. The table
+holds back a found deadline while a chain walk runs, while an ERROR notice
+waits to follow an ACKED one, and while three or more notices wait for the
+emulator link. A deadline is found within one round after the later of the
+tick at which it expires and the end of such a wait, and the QP is acted on a
+few cycles later. The notices wait for as long as the emulator withholds its
+credits (Section 5.1), and no deadline is acted on meanwhile. Every deadline
+that expired during the wait is then acted on within one round after the
+notices have left, each one's chain walk adding to the round.
 
 A request leaves the block when mac_tx takes its last beat. While the oldest
 packet of a chain waits to be sent, an expiry of its deadline starts no replay

@@ -544,14 +544,16 @@ The sweep reads word 1 of one QP in each free cycle and fills a QP whose
 deadline has passed, so that QPs outside the cache still time out and retry.
 With one free cycle in three it reaches all 256 QPs in 256 x 3 = 768 cycles,
 which is 768 ns in FUNC_HI and 1,229 ns in FUNC_LO. Timer and requester
-fills, and a found deadline read again while the timer event is busy, also go
-ahead of it, so a round has no fixed bound. The longest gap between two visits
-of one QP in the testbench is 782 cycles, at a miss on every received packet.
+fills also go ahead of it, and it stays on a found deadline while the timer
+event waits for the table, so a round can be longer. The longest gap between
+two visits of one QP in the testbench was 782 cycles, at a miss on every
+received packet. A longer round delays a deadline's action but loses no
+deadline, because a passed deadline stays passed (Section 9.4).
 
 Events from the emulator (COMPLETION, QP_SETUP and packets handed to the block)
 also need the record. On a cached QP they use no macro cycle, but on an
-uncached one they need a fill. To keep the 768-cycle bound the sweep keeps its
-cycle in three, and emulator fills take only the cycles that receive misses
+uncached one they need a fill. To keep rounds near 768 cycles the sweep keeps
+its cycle in three, and emulator fills take only the cycles that receive misses
 leave. At the fastest 200GbE rate, one minimum frame every 3.36 cycles, 768
 cycles hold 228 frames, whose misses take 456 cycles. With 256 for the sweep,
 56 cycles (28 fills) remain for the emulator side, and the bridge FIFO
@@ -595,20 +597,30 @@ write-back of an all-zero word look alike at the pins.
 Deadlines count ticks of a time base of TIMEBASE core cycles. The reset values,
 1,000 cycles of 1.0 ns and 625 cycles of 1.6 ns, both give a tick of 1 us, so
 deadlines mean the same time in both modes. DLN holds a deadline modulo 64
-ticks, and a deadline has passed once (now - DLN) mod 64 < 32. A deadline at
-most 32 ticks ahead therefore reads as not yet passed, and the retry and RNR
-delays, limited to 31 ticks, stay inside that range with a tick to spare.
-Once passed, a deadline stays recognisable for 32 ticks, and the sweep must
-reach its QP in that time. The sweep reaches every QP in about 768 core
-cycles, and in at most 782 in the testbench (Section 9.3). A tick is TIMEBASE
-cycles of the running core clock, and each TIMEBASE field is held at 32 or
-more, so the window is at least 32 x 32 = 1,024 core cycles in either mode,
-242 more than the longest round seen. A round longer than the window is not
-ruled out by the design, and then the deadline is acted on 64 ticks later.
-At the reset values the window is 32 us against a sweep round of about
-1.25 us. A deadline is acted on about one tick plus one round (TIMEBASE + 768
-core cycles) late, 1.77 us in FUNC_HI and 2.23 us in FUNC_LO
-at the reset values.
+ticks. On its own it tells a passed deadline from a future one only within 32
+ticks of the deadline, and a QP that the sweep cannot reach in that time
+would read as not yet passed again. Each QP therefore has a 2-bit age in
+registers, outside the record, which the loop clears whenever it sets DLN and
+which counts the 16-tick boundaries of the time base after that, up to 3. A
+deadline lies at most 31 ticks after the tick at which it is set, so an age
+of 3 (33 ticks or more) means passed. Below that the age bounds the time since
+the setting, and (now - DLN) mod 64 decides exactly. At ages 0 and 1 at most
+31 ticks have passed, so now - DLN lies between -31 and 32 and the deadline
+has passed below 33. At age 2, 17 to 47 ticks have passed, now - DLN lies
+between -14 and 48, and the deadline has passed below 49.
+
+The sweep takes the age and the tick with the record it reads, and the table
+checks the deadline again with the age of the cycle in which it takes the
+timer event. The clear reaches the age register a cycle after the loop's write,
+and both readers see the cleared value in that cycle. Ticks of at least 32
+cycles keep two boundaries at least 512 cycles apart, which the clear relies
+on. The 256 ages cost 512 registers.
+
+A deadline is therefore acted on once the sweep reaches its QP and the table
+takes the event, however long a wait of chain events or a lengthened round
+has held them back. Between the setting and the action lie the delay, less up
+to one tick, and up to one round, which at 768 cycles is 768 ns in FUNC_HI and
+1.23 us in FUNC_LO.
 
 With the reset values the retry delay is 16 us and the RNR delay 4 us, and the
 longest delay at a 1 us tick is 31 us. TIMEBASE fields of 32 to 65,535 cycles

@@ -661,8 +661,7 @@ class Model:
 
     # Registers
     def write_timebase(self, data, strobe=0xF):
-        """TIMEBASE after a write. A field written below 32 cycles holds 32, so
-        that a deadline stays passed for longer than one sweep of the QPs."""
+        """TIMEBASE after a write. A field written below 32 cycles holds 32."""
         value = 0
         for byte in range(4):
             source = data if strobe >> byte & 1 else self.timebase

@@ -217,9 +217,19 @@ module tsa_qp_unit
     psn_behind = psn - reference >= 24'h800000;
   endfunction
 
-  // Deadline passed, modulo 64 ticks
-  function automatic logic tick_passed(input logic [5:0] now, input logic [5:0] deadline);
-    tick_passed = now - deadline < 6'd32;
+  // Deadline passed. DLN holds the deadline modulo 64 ticks and the age counts
+  // the 16-tick boundaries since it was set, up to 3. A deadline is at most 31
+  // ticks after the tick at which it is set, so from age 3 it has passed, and
+  // below that the age narrows how late it can be enough to read the modulus.
+  function automatic logic tick_passed(input logic [5:0] now, input logic [5:0] deadline,
+                                       input logic [1:0] age);
+    logic [5:0] late;
+    late = now - deadline;
+    case (age)
+      2'd3:    tick_passed = 1'b1;
+      2'd2:    tick_passed = late < 6'd49;
+      default: tick_passed = late < 6'd33;
+    endcase
   endfunction
 
   // ============================================================
@@ -276,6 +286,28 @@ module tsa_qp_unit
       deadline_rnr_q   <= now_q + cfg_rnr_delay;
     end
   end
+
+  // ============================================================
+  // Deadline ages
+  // ============================================================
+
+  // The loop's setting of a deadline clears its QP's age a cycle later, and
+  // until then age_of() gives the cleared value. A boundary in either of
+  // the two cycles counts, and at least 512 cycles lie between boundaries.
+  logic        age_boundary;
+  logic        age_boundary_q;
+  logic        deadline_set;
+  logic        age_clear_q;
+  logic [7:0]  age_clear_qpn_q;
+  logic [1:0]  age_q [QP_COUNT];
+  logic [1:0]  age_cleared;
+
+  assign age_boundary = tick_count_q + 16'd1 >= tick_period && now_q[3:0] == 4'hF;
+  assign age_cleared  = {1'b0, age_boundary_q};
+
+  function automatic logic [1:0] age_of(input logic [7:0] qpn);
+    age_of = (age_clear_q && age_clear_qpn_q == qpn) ? age_cleared : age_q[qpn];
+  endfunction
 
   // ============================================================
   // Cache entries
@@ -431,6 +463,8 @@ module tsa_qp_unit
   // Timer expiry found by the sweep
   logic                timer_valid_q;
   logic [7:0]          timer_qpn_q;
+  logic [1:0]          timer_age_q;
+  logic [1:0]          timer_age;
   logic [WAYS-1:0]     timer_match;
   logic                timer_present;
   logic                timer_fill;
@@ -438,6 +472,20 @@ module tsa_qp_unit
   assign timer_match   = compare_tags(tag_q, timer_qpn_q);
   assign timer_present = |(timer_match & present_ways);
   assign timer_fill    = timer_valid_q && !(|(timer_match & (valid_q | filling_q)));
+
+  // The timer QP's age, taken a cycle early and brought up to date
+  always_ff @(posedge clk) begin
+    timer_age_q <= age_of(timer_qpn_q);
+  end
+
+  always_comb begin
+    if (age_clear_q && age_clear_qpn_q == timer_qpn_q)
+      timer_age = age_cleared;
+    else if (age_boundary_q && timer_age_q != 2'd3)
+      timer_age = timer_age_q + 2'd1;
+    else
+      timer_age = timer_age_q;
+  end
 
   logic [3:0]          link_type;
   assign link_type = link_event_flit[127:124];
@@ -637,7 +685,7 @@ module tsa_qp_unit
 
   assign upsn_distance   = select_event.psn - select_record.upsn;
   assign behind_upsn     = upsn_distance[23];
-  assign deadline_passed = tick_passed(now_q, select_record.dln);
+  assign deadline_passed = tick_passed(now_q, select_record.dln, timer_age);
   assign qp_live         = select_record.state == QP_READY || select_record.state == QP_NAK_SENT;
   assign head_waiting    = packet_waiting[select_record.head];
   assign head_marked     = packet_rnr[select_record.head];
@@ -796,6 +844,7 @@ module tsa_qp_unit
     lead_retire        = 1'b0;
     lead_clear         = 1'b0;
     retry_charge       = 1'b0;
+    deadline_set       = 1'b0;
 
     if (loop_valid) begin
       case (loop_event.kind)
@@ -867,6 +916,7 @@ module tsa_qp_unit
               updated.upsn      = front_psn_q + 24'd1;
               updated.rtry      = '0;
               updated.dln       = deadline_retry_q;
+              deadline_set      = 1'b1;
               lead_start        = 1'b1;
               lead_retire       = op_read_last;
               want_request_push = at_lead || op_read_last;
@@ -949,6 +999,7 @@ module tsa_qp_unit
               loop_write      = 1'b1;
               updated.upsn    = select_lead_started ? select_record.upsn : select_lead_psn;
               updated.dln     = deadline_retry_q;
+              deadline_set    = 1'b1;
               want_walk       = 1'b1;
               want_walk_mode  = WALK_FREE_REPLAY;
               want_walk_limit = select_lead_psn - 24'd1;
@@ -967,18 +1018,21 @@ module tsa_qp_unit
                 REQ_NAK: begin
                   updated.upsn   = select_event.psn;
                   updated.dln    = deadline_retry_q;
+                  deadline_set   = 1'b1;
                   want_walk_mode = WALK_FREE_REPLAY;
                   retry_charge   = 1'b1;
                 end
                 REQ_RNR: begin
                   updated.upsn   = select_event.psn;
                   updated.dln    = deadline_rnr_q;
+                  deadline_set   = 1'b1;
                   want_walk_mode = WALK_FREE_MARK;
                 end
                 default: begin
                   updated.upsn     = select_event.psn + 24'd1;
                   updated.rtry     = '0;
                   updated.dln      = deadline_retry_q;
+                  deadline_set     = 1'b1;
                   want_walk_mode   = WALK_FREE;
                   want_walk_limit  = select_event.psn;
                   want_notice      = 1'b1;
@@ -1009,6 +1063,7 @@ module tsa_qp_unit
             end else begin
               updated.head = select_event.page;
               updated.dln  = deadline_retry_q;
+              deadline_set = 1'b1;
             end
           end
         end
@@ -1026,13 +1081,15 @@ module tsa_qp_unit
         // again without a charge.
         EV_TIMER: begin
           if (qp_live && select_record.chn && deadline_passed && head_waiting) begin
-            loop_write  = 1'b1;
-            updated.dln = deadline_retry_q;
+            loop_write   = 1'b1;
+            updated.dln  = deadline_retry_q;
+            deadline_set = 1'b1;
           end else if (qp_live && select_record.chn && deadline_passed) begin
             loop_write     = 1'b1;
             want_walk      = 1'b1;
             want_walk_mode = WALK_REPLAY_ALL;
             updated.dln    = deadline_retry_q;
+            deadline_set   = 1'b1;
             retry_charge   = !head_marked;
             count_retry    = head_marked;
           end
@@ -1042,8 +1099,9 @@ module tsa_qp_unit
         // after an RNR NAK leave the RNR deadline as it is.
         EV_SENT: begin
           if (qp_live && select_record.chn && !head_marked) begin
-            loop_write  = 1'b1;
-            updated.dln = deadline_retry_q;
+            loop_write   = 1'b1;
+            updated.dln  = deadline_retry_q;
+            deadline_set = 1'b1;
           end
         end
 
@@ -1076,6 +1134,29 @@ module tsa_qp_unit
       end else if (retry_charge) begin
         updated.rtry = select_record.rtry + 3'd1;
         count_retry  = 1'b1;
+      end
+    end
+  end
+
+  // Deadline ages
+  always_ff @(posedge clk) begin
+    age_clear_qpn_q <= loop_event.qpn;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      age_boundary_q <= 1'b0;
+      age_clear_q    <= 1'b0;
+      for (int q = 0; q < QP_COUNT; q++)
+        age_q[q] <= '0;
+    end else begin
+      age_boundary_q <= age_boundary;
+      age_clear_q    <= loop_write && deadline_set;
+      for (int q = 0; q < QP_COUNT; q++) begin
+        if (age_clear_q && age_clear_qpn_q == 8'(q))
+          age_q[q] <= {1'b0, age_boundary_q || age_boundary};
+        else if (age_boundary && age_q[q] != 2'd3)
+          age_q[q] <= age_q[q] + 2'd1;
       end
     end
   end
@@ -1349,10 +1430,14 @@ module tsa_qp_unit
   logic [7:0]          sweep_first_qpn_q;
   logic                sweep_first_cached_q;
   logic [8:0]          sweep_first_fields_q;
+  logic [1:0]          sweep_first_age_q;
+  logic [5:0]          sweep_first_now_q;
   logic                sweep_second_valid_q;
   logic [7:0]          sweep_second_qpn_q;
   logic                sweep_second_cached_q;
   logic [8:0]          sweep_second_fields_q;
+  logic [1:0]          sweep_second_age_q;
+  logic [5:0]          sweep_second_now_q;
   logic [WAYS-1:0]     sweep_match;
   logic [8:0]          sweep_cached_fields;
   logic [8:0]          sweep_fields;
@@ -1374,7 +1459,7 @@ module tsa_qp_unit
   assign sweep_fields   = sweep_second_cached_q ? sweep_second_fields_q : read_fields_q;
   assign sweep_expired  = sweep_second_valid_q && sweep_fields[8] &&
                           (sweep_fields[7:6] == QP_READY || sweep_fields[7:6] == QP_NAK_SENT) &&
-                          tick_passed(now_q, sweep_fields[5:0]);
+                          tick_passed(sweep_second_now_q, sweep_fields[5:0], sweep_second_age_q);
   assign sweep_rewind   = sweep_expired && timer_valid_q;
   assign sweep_read     = sweep_issue && !(|sweep_match);
 
@@ -1412,14 +1497,19 @@ module tsa_qp_unit
     end
   end
 
-  // The stages' fields have no reset, because their valid bits qualify them
+  // The stages' fields have no reset, because their valid bits qualify them.
+  // Age and time are those of the cycle in which the record is read.
   always_ff @(posedge clk) begin
     sweep_first_qpn_q     <= sweep_pointer_q;
     sweep_first_cached_q  <= |sweep_match;
     sweep_first_fields_q  <= sweep_cached_fields;
+    sweep_first_age_q     <= age_of(sweep_pointer_q);
+    sweep_first_now_q     <= now_q;
     sweep_second_qpn_q    <= sweep_first_qpn_q;
     sweep_second_cached_q <= sweep_first_cached_q;
     sweep_second_fields_q <= sweep_first_fields_q;
+    sweep_second_age_q    <= sweep_first_age_q;
+    sweep_second_now_q    <= sweep_first_now_q;
   end
 
   // ============================================================

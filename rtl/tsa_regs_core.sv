@@ -57,8 +57,8 @@ module tsa_regs_core
     return delay > 6'd31 ? 6'd31 : delay;
   endfunction
 
-  // A tick of fewer than 32 cycles would let a passed deadline, which reads
-  // as passed for 32 ticks, fall between two visits of the timer sweep
+  // Ticks of at least 32 cycles keep the 16-tick boundaries of the QP unit's
+  // deadline ages at least 512 cycles apart
   function automatic logic [15:0] limit_timebase(input logic [15:0] cycles);
     return cycles < 16'd32 ? 16'd32 : cycles;
   endfunction

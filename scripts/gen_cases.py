@@ -3394,6 +3394,124 @@ def run_walks_and_ticks():
     return p
 
 
+# ==============================================================
+# Deadlines that expire while timer events are held
+# ==============================================================
+
+HELD_SILENT = list(range(0, 240, 8))
+HELD_ACKED = [3, 11, 19]
+HELD_RECEIVER = 255
+
+# Ticks from the expiry to the credits' return, more than the 32 ticks for
+# which a deadline stored modulo 64 reads as passed
+HELD_TICKS = 35
+
+SWEEP_ROUND = 512
+
+# Core cycles that each found deadline adds to the sweep round: the fill of
+# its QP for the timer event, the event itself, the walk of a one-packet
+# chain and the walk's done event, during which the next timer event waits
+REPLAY_WALK = 16
+
+
+def replay_bound(count):
+    """Core cycles after the hold ends by which count one-packet chains
+    whose deadlines have expired are all sent again: one sweep round,
+    lengthened by each replay's walk, and the replays' beats on mac_tx in
+    case they leave back to back."""
+    return SWEEP_ROUND + count * (REPLAY_WALK + request_beats(8))
+
+
+def deadlines_behind_notices(p, delay, tick):
+    """The emulator withholds its credits while deliveries to the receiver
+    fill the link, and one SEND leaves on each of 33 QPs. ACKs of three of
+    them leave their ACKED notices waiting for the link, and three waiting
+    notices hold back every timer event of the block. The deadlines of the
+    other 30 expire during that hold, which lasts HELD_TICKS ticks more.
+    Once the credits return and the notices have reached the emulator,
+    every one of the 30 chains must be sent again within replay_bound, and
+    no replay may come before its deadline."""
+    p.mark()
+    p.apb_write(m.REG_TIMEOUT, (4 << 8) | delay)
+    p.model.timeout = (4 << 8) | delay
+    p.clear_counters()
+    for qpn in HELD_SILENT + HELD_ACKED:
+        p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
+
+    # 25 deliveries of 12 flits stop in the block's FIFO. Pacing stays off
+    # until the ACKs, which must arrive before the first deadline.
+    p.set(SET_CREDITS, 0)
+    p.pace = False
+    for i in range(25):
+        p.request(HELD_RECEIVER, m.SEND_ONLY, 100, gap=4)
+    last_delivery = m.psn_add(p.fabric_psn[HELD_RECEIVER], -1)
+    p.phase(PHASE_RX_IDLE, 600)
+
+    # The requests wait behind tready, so that all of them leave within a tick
+    p.set(SET_TREADY, 0)
+    sent = {}
+    for qpn in HELD_ACKED + HELD_SILENT:
+        sent[qpn] = p.block_psn[qpn]
+        p.hand(qpn, m.SEND_ONLY, 8)
+    p.phase(PHASE_WAIT_CREDITS, 20000)
+    p.set(SET_TREADY, 1)
+    for qpn in HELD_ACKED + HELD_SILENT:
+        p.phase(PHASE_SENT, qpn, sent[qpn], 20000)
+
+    # Three ACKED notices wait, then the deadlines expire
+    for qpn in HELD_ACKED:
+        p.send(peer_ack_frame(p, qpn, sent[qpn]))
+    p.pace = True
+    p.phase(PHASE_RX_IDLE, 0)
+    p.wait((delay + HELD_TICKS) * tick)
+
+    # The hold ends when the notices are written to the link, before the
+    # emulator reads the last of them, so the bound counts from that read
+    p.set(SET_CREDITS, 1)
+    p.phase(PHASE_NOTICES, 4000)
+    bound = replay_bound(len(HELD_SILENT))
+    p.wait(bound)
+
+    # A block that acts on deadlines during the hold as well sends a chain
+    # again at the expiry and then at most once a retry delay. Six ticks
+    # cover the spread of the sends, the ACKs and the drain of the FIFO.
+    late = (HELD_TICKS + 6) * tick + bound
+    allowed = 1 + -(-late // tick) // (delay - 1)
+    for qpn in HELD_SILENT:
+        p.phase(PHASE_NO_REPLAY, qpn, allowed, 1)
+
+    # The peer answers the next replay
+    for qpn in HELD_SILENT:
+        p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
+    p.wait_delivery(HELD_RECEIVER, last_delivery)
+    p.quiet()
+
+    # Every replay a retry delay or more after the send before it
+    for qpn in HELD_SILENT:
+        p.phase(PHASE_NO_REPLAY, qpn, allowed + 1, 2)
+        p.phase(PHASE_RETRY_GAPS, qpn, (delay - 1) * tick, delay * tick + late)
+        qp = p.model.qps[qpn]
+        qp.upsn = m.psn_add(sent[qpn], 1)
+        qp.rtry = 0
+        qp.chain = []
+    p.check_counters(["RX_PACKETS", "RX_DROPPED"])
+    p.phase(PHASE_COUNTERS)
+    p.phase(PHASE_POOLS, 20000)
+    for qpn in (HELD_SILENT[0], HELD_SILENT[-1], HELD_ACKED[0], HELD_RECEIVER):
+        p.read_qp(qpn)
+
+
+def run_held_deadlines():
+    p = Program("held_deadlines", "deadlines that expire while ACKED notices hold back timer events")
+    tick = 100
+    p.start(timebase=(tick << 16) | tick)
+    setup_many(p, HELD_SILENT + HELD_ACKED + [HELD_RECEIVER])
+    deadlines_behind_notices(p, 20, tick)
+    p.phase(PHASE_CLOCK_SWITCH, 1)
+    deadlines_behind_notices(p, 16, tick)
+    return p
+
+
 RUNS = {
     "workload": run_workload,
     "errors": run_errors,
@@ -3407,6 +3525,7 @@ RUNS = {
     "deadlock": run_deadlock,
     "tx_windows": run_tx_windows,
     "walks_and_ticks": run_walks_and_ticks,
+    "held_deadlines": run_held_deadlines,
 }
 
 

@@ -8,8 +8,10 @@ cd "$(dirname "$0")/.."
 out=${SIM_OUT:-build/sim}
 mkdir -p "$out"
 
-# Runs of the sign-off list, then the known misses
+# Runs of the sign-off list, the runs after it, then the known misses
 runs=$(python3 -c 'import json; print(" ".join(a.split("=",1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+[ -f tests/extra_runs.txt ] || { echo "tests/extra_runs.txt not found"; echo "0 passed, 1 failed"; exit 1; }
+extra=$(grep -v '^#' tests/extra_runs.txt | awk '{print $1}')
 misses=$(grep -v '^#' tests/known_misses.txt | awk '{print $1}')
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,7 +30,7 @@ verilator --binary --timing --assert -j "${THREADS:-4}" -O1 --top-module tsa_tb 
 
 passed=0
 failed=0
-for run in $runs $misses; do
+for run in $runs $extra $misses; do
   log="$out/$run.log"
   timeout 300 "$out/obj/Vtsa_tb" "+test=$run" +period_ns=1 > "$log" 2>&1
   # The simulator's own report lines start with '- '
