@@ -114,8 +114,12 @@ Table 1 lists the runs. Each ends with ``BENCH PASS`` when every check passed,
 and with ``BENCH FAIL`` and ``$error`` otherwise. A watchdog ends a run after
 3 ms of simulated time. A quiet point that is not reached within 60 us is
 reported and passed over, and the third such miss ends the run, because the
-design is then taken to be stuck. Every run of the table is in the bench's
-list for sign-off, and no run is listed in tests/known_misses.txt. Every run
+design is then taken to be stuck. Every run of the table but
++test=held_deadlines is in the bench's list for sign-off, which holds twelve
+at most. +test=held_deadlines is listed in tests/extra_runs.txt, which the
+project's simulation target runs after the twelve, and sign-off's coverage and
+mutants checks run it as an extra bench. No run is listed in
+tests/known_misses.txt. Every run
 ends by waiting up to 100 us for the emulator's page credits to read exactly
 54 and 10 with nothing left to hand. Programs of a kind share one run,
 because the sign-off design check accepts at most 12 runs. The four reset
@@ -227,6 +231,10 @@ they stood when those results were taken.
                            GRANTs of the old one wait in the block's FIFO, and the joint
                            reset of Section 18.1 in six variants. Credits back to 54 and 10
                            after each case.
+   +test=held_deadlines    Deadlines of 30 silent QPs that expire while three ACKED notices    Section 22
+                           wait for credits that the emulator withholds, in FUNC_HI and
+                           FUNC_LO. Every chain sent again within 1,082 cycles of the
+                           notices' arrival. Run after the twelve (tests/extra_runs.txt).
    ======================  ==================================================================  ==============
 
 The 64-page burst holds mac_tx_tready low and hands ten 5-page WRITEs and one
@@ -1104,8 +1112,9 @@ that time spent waiting behind mac_tx_tready is not charged. Table 14 gives
 the three cases of +test=replay that hold requests of QPs 93 to 95 behind
 tready for longer than a deadline could take. Each case sets the retry delay
 to 4 ticks of 100 cycles. By Section 4.4 of the interface specification a
-deadline set at any moment is acted on within five ticks and 768 cycles, which
-is 1,268 cycles, so every hold lasts at least 1,668 cycles. A deadline that
+deadline set at any moment expires within four ticks and is found within one
+sweep round after that, 1,168 cycles with a round of 768, so every hold lasts
+at least 1,668 cycles. A deadline that
 is charged for the wait has therefore passed before the record is read. The
 record is read through QP_COMMAND while tready is still low, and RTRY, STATE
 and the chain bit are compared. Cycles are core cycles.

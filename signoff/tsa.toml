@@ -58,6 +58,16 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after placement"
 
 # ==============================================================
+# Testbench runs after the twelve of design.json
+# ==============================================================
+
+[[extra_bench]]
+top       = "tsa_tb"
+files     = ["tb/tsa_tb_pkg.sv", "tb/tsa_tb.sv"]
+plusargs  = ["+test=held_deadlines"]
+timescale = "1ns/1ps"
+
+# ==============================================================
 # Coverage exclusions
 # ==============================================================
 
