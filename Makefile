@@ -171,12 +171,17 @@ TRIM_MARGIN      := 8.0
 ECO_FINAL_PASSES := SHIFT:fast:hold FUNC_LO:fast:hold FUNC_HI:fast:hold \
                     SHIFT:slow:hold FUNC_LO:slow:hold FUNC_HI:slow:hold
 
+# On route_16 the final extraction read three scan paths 2.6 ps below
+# the passes' own 7.6 ps at the fast corner, under the 5 ps timing
+# margin. The last passes therefore keep 9 ps.
+ECO_FINAL_HOLD_MARGIN := 9.0
+
 define eco_passes
 	for pass in $(2); do \
 	    IFS=: read -r mode corner kind <<< "$$pass"; \
 	    log=$(FLOW)/eco$(1)_$${mode}_$${corner}_$$kind; \
 	    MODE=$$mode CORNER=$$corner KIND=$$kind MODE_SDC=constraints/tsa_$${mode,,}.sdc \
-	    ECO_IN=$(FLOW)/eco_pass.odb ECO_OUT=$(FLOW)/eco_next.odb \
+	    ECO_IN=$(FLOW)/eco_pass.odb ECO_OUT=$(FLOW)/eco_next.odb $(if $(3),HOLD_MARGIN=$(3)) \
 	    $(LAYOUT) flow/eco.tcl > $$log.log 2>&1 || exit 1; \
 	    mv $(FLOW)/eco_next.odb $(FLOW)/eco_pass.odb; \
 	    mv $(FLOW)/eco_next.def $(FLOW)/eco.def; \
@@ -202,7 +207,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	STEP=remove TRIM_IN=$(FLOW)/eco_pass.odb TRIM_LIST=$(FLOW)/hold_trim_cells.txt \
 	    TRIM_RESULT=$(FLOW)/eco_trimmed.odb $(LAYOUT) flow/hold_trim.tcl > $(FLOW)/hold_trim.log 2>&1
 	mv $(FLOW)/eco_trimmed.odb $(FLOW)/eco_pass.odb
-	$(call eco_passes,_final,$(ECO_FINAL_PASSES))
+	$(call eco_passes,_final,$(ECO_FINAL_PASSES),$(ECO_FINAL_HOLD_MARGIN))
 	mv $(FLOW)/eco_pass.odb $(FLOW)/eco.odb
 	touch $@
 

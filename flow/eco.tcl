@@ -43,8 +43,13 @@ unset_dont_use $hold_cells
 remove_fillers
 
 # The router's own routed repair, with its extraction and rerouting
-# of the changed nets, is kept with the other tool files.
-set_hold_margin $eco_hold_margin
+# of the changed nets, is kept with the other tool files. The last
+# passes may ask for a larger hold margin (HOLD_MARGIN).
+set hold_margin $eco_hold_margin
+if {[info exists ::env(HOLD_MARGIN)]} {
+    set hold_margin $::env(HOLD_MARGIN)
+}
+set_hold_margin $hold_margin
 source [file join [file dirname [info script]] .. tools eco_repair.tcl]
 set_hold_margin 0
 
