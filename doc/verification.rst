@@ -231,9 +231,10 @@ they stood when those results were taken.
                            GRANTs of the old one wait in the block's FIFO, and the joint
                            reset of Section 18.1 in six variants. Credits back to 54 and 10
                            after each case.
-   +test=held_deadlines    Deadlines of 30 silent QPs that expire while three ACKED notices    Section 22
-                           wait for credits that the emulator withholds, in FUNC_HI and
-                           FUNC_LO. Every chain sent again within 1,082 cycles of the
+   +test=held_deadlines    Deadlines of silent QPs that expire while three ACKED notices       Section 22
+                           wait for credits that the emulator withholds, in nine rounds of
+                           28 QPs that take every QP but four in turn, FUNC_HI and FUNC_LO
+                           alternately. Every chain sent again within 1,044 cycles of the
                            notices' arrival. Run after the twelve (tests/extra_runs.txt).
    ======================  ==================================================================  ==============
 
@@ -2325,3 +2326,101 @@ that each beat of that output is seen one cycle late, and passes only when
 both runs fail with the expected errors. Run switch_traffic_1 gives the
 results on route_12: both corners pass with 210 frames, 966 transmit beats
 and 28,055 feedthrough cycles checked, and both bad inputs fail.
+
+
+22 Deadlines held behind waiting notices
+========================================
+
+Section 4.4 of the interface specification keeps an expired deadline expired
+until its QP is acted on, and bounds the action by one sweep round after the
+later of the expiry and the end of a wait of chain events. +test=held_deadlines
+makes the wait longer than the 32 ticks in which a deadline stored modulo 64
+ticks reads as passed on its own. It runs after the twelve runs of the
+sign-off list (Section 2).
+
+22.1 Case
+---------
+
+TIMEBASE is 100 cycles in both fields and the RNR delay 4 ticks. Every QP is
+set up. QPs 3, 11 and 19 carry the notices and QP 255 receives, and the other
+252 are split into nine rounds of 28 (QP n falls in round n mod 9 of that
+list), so that the age of every one of them is exercised. The rounds run in
+FUNC_HI with a retry delay of 20 ticks and in FUNC_LO with 16 ticks in turn,
+switched by CONTROL. Each round runs as follows.
+
+1. The emulator stops returning credits, and the peer sends 25 SEND only
+   requests of 100 bytes to QP 255, whose deliveries fill the link.
+2. With mac_tx_tready held low, the emulator hands one SEND only of 8 bytes
+   on each of the round's 28 QPs and on QPs 3, 11 and 19. tready then rises
+   and all of them leave.
+3. The peer ACKs the requests of QPs 3, 11 and 19. Their three ACKED notices
+   cannot be written, and the three waiting notices hold back every timer
+   event. The peer answers none of the 28 others.
+4. The run waits the retry delay and 35 ticks more, so the 28 deadlines
+   expired 35 to 36 ticks before the emulator returns credits, one a cycle.
+5. The reference point is the arrival of the last of the three ACKED notices
+   at the emulator. The hold ends when the notices are written to the link,
+   a little earlier, so a bound counted from the arrival is looser than the
+   rule, never stricter.
+
+1,044 cycles after the reference each of the 28 QPs must have sent its chain
+again at least once: one round of 512 cycles, and 19 cycles for each of the
+28 replays (the fill of its QP, the timer event, the walk of a one-packet
+chain and its done event, during which the next timer event waits, estimated
+from the RTL's stages at 16 cycles, and the three beats of the SEND on
+mac_tx). The peer then answers, QP 255's deliveries must all arrive, and at
+the quiet point every replay must have come at least one retry delay less a
+tick after the send before it, with at most as many replays as a block that
+also acted during the wait would make. The counters, the page credits (54
+and 10) and four QP records are checked last. Rounds of 42 QPs were tried
+first: at five of eight other clock phases the peer's answers to the burst
+of replays then found the requester's waiting places full, and RX_DROPPED
+read 3 where the program expected 0.
+
+22.2 Results
+------------
+
+Table 40 gives the replay of each silent QP in core cycles after the
+reference, from +trace runs of the testbench built by the project's
+simulation target on the RTL of commit 1187811 and on that of d8b0d73
+(Verilator 5.046, -O1). A negative figure is a replay before the last notice
+reached the emulator.
+
+.. table:: Table 40. First replay after the last ACKED notice, 252 QPs in nine rounds, core cycles
+
+   ============  ==========================  ==========================
+   RTL           FUNC_HI (5 rounds, 140)     FUNC_LO (4 rounds, 112)
+   ============  ==========================  ==========================
+   d8b0d73       2,437 to 3,021              2,576 to 3,121
+   1187811       -318 to 164                 -193 to 290
+   ============  ==========================  ==========================
+
+On d8b0d73 the run fails and first reports "QP 0 sent its chain again 0
+times, at least 1 expected". On 1187811 it passes at its own clock phases
+and at phase seeds 1 to 8, and takes about 3.6 s of wall time (135 us
+simulated). A first form of the case, one round of 30 QPs (0, 8, ..., 232)
+in each mode, ran in the record run signoff_12 and left mutant 27 of its
+mutants check alive: bit 1 of QP 151's age stuck at 1 in the count's
+saturation test, which stops that age at 1. Its command, run again with the
+present program, fails with "QP 151 sent its chain again 0 times, at least 1
+expected", and passes without the mutant.
+
+22.3 Limits of the case
+-----------------------
+
+- The 31 requests of a round are handed while tready is low, so that they
+  leave within about 100 cycles. At link rate they would spread over about
+  1,000 cycles, and the first deadlines would expire before the ACKs arrive.
+- The retry delays are 20 and 16 ticks. At 10 ticks a block that also acted
+  during the wait would replay about six times in a round and come near
+  retry exhaustion.
+- A block that does not hold timer events behind waiting notices passes,
+  since the case allows the replays that such a block would make. A copy of
+  the RTL without that hold, made outside the repository, passed the first
+  form of the case.
+- The check that no replay comes before its deadline is blunted by the
+  sweep's rounds: on the first form of the case a copy that set deadlines 3
+  ticks early passed and one that set them 6 ticks early failed. Neither copy
+  is kept.
+- The 16 cycles of each replay's walk were estimated from the RTL, not
+  measured stage by stage.

@@ -3398,9 +3398,14 @@ def run_walks_and_ticks():
 # Deadlines that expire while timer events are held
 # ==============================================================
 
-HELD_SILENT = list(range(0, 240, 8))
 HELD_ACKED = [3, 11, 19]
 HELD_RECEIVER = 255
+
+# Every other QP is silent in one of nine rounds, so that each QP's own
+# deadline is held back once. Rounds of 28 keep the peer's answers to the
+# replays within the requester's waiting places.
+HELD_SILENT = [qpn for qpn in range(256) if qpn not in HELD_ACKED + [HELD_RECEIVER]]
+HELD_ROUNDS = [HELD_SILENT[start::9] for start in range(9)]
 
 # Ticks from the expiry to the credits' return, more than the 32 ticks for
 # which a deadline stored modulo 64 reads as passed
@@ -3422,20 +3427,20 @@ def replay_bound(count):
     return SWEEP_ROUND + count * (REPLAY_WALK + request_beats(8))
 
 
-def deadlines_behind_notices(p, delay, tick):
+def deadlines_behind_notices(p, delay, tick, silent):
     """The emulator withholds its credits while deliveries to the receiver
-    fill the link, and one SEND leaves on each of 33 QPs. ACKs of three of
-    them leave their ACKED notices waiting for the link, and three waiting
-    notices hold back every timer event of the block. The deadlines of the
-    other 30 expire during that hold, which lasts HELD_TICKS ticks more.
-    Once the credits return and the notices have reached the emulator,
-    every one of the 30 chains must be sent again within replay_bound, and
-    no replay may come before its deadline."""
+    fill the link, and one SEND leaves on each silent QP and on three more.
+    ACKs of the three leave their ACKED notices waiting for the link, and
+    three waiting notices hold back every timer event of the block. The
+    deadlines of the silent QPs expire during that hold, which lasts
+    HELD_TICKS ticks more. Once the credits return and the notices have
+    reached the emulator, every silent QP's chain must be sent again within
+    replay_bound, and no replay may come before its deadline."""
     p.mark()
     p.apb_write(m.REG_TIMEOUT, (4 << 8) | delay)
     p.model.timeout = (4 << 8) | delay
     p.clear_counters()
-    for qpn in HELD_SILENT + HELD_ACKED:
+    for qpn in silent + HELD_ACKED:
         p.set(SET_RESP_MODE, qpn | (MODE_SILENT << 8))
 
     # 25 deliveries of 12 flits stop in the block's FIFO. Pacing stays off
@@ -3450,12 +3455,12 @@ def deadlines_behind_notices(p, delay, tick):
     # The requests wait behind tready, so that all of them leave within a tick
     p.set(SET_TREADY, 0)
     sent = {}
-    for qpn in HELD_ACKED + HELD_SILENT:
+    for qpn in HELD_ACKED + silent:
         sent[qpn] = p.block_psn[qpn]
         p.hand(qpn, m.SEND_ONLY, 8)
     p.phase(PHASE_WAIT_CREDITS, 20000)
     p.set(SET_TREADY, 1)
-    for qpn in HELD_ACKED + HELD_SILENT:
+    for qpn in HELD_ACKED + silent:
         p.phase(PHASE_SENT, qpn, sent[qpn], 20000)
 
     # Three ACKED notices wait, then the deadlines expire
@@ -3469,7 +3474,7 @@ def deadlines_behind_notices(p, delay, tick):
     # emulator reads the last of them, so the bound counts from that read
     p.set(SET_CREDITS, 1)
     p.phase(PHASE_NOTICES, 4000)
-    bound = replay_bound(len(HELD_SILENT))
+    bound = replay_bound(len(silent))
     p.wait(bound)
 
     # A block that acts on deadlines during the hold as well sends a chain
@@ -3477,17 +3482,17 @@ def deadlines_behind_notices(p, delay, tick):
     # cover the spread of the sends, the ACKs and the drain of the FIFO.
     late = (HELD_TICKS + 6) * tick + bound
     allowed = 1 + -(-late // tick) // (delay - 1)
-    for qpn in HELD_SILENT:
+    for qpn in silent:
         p.phase(PHASE_NO_REPLAY, qpn, allowed, 1)
 
     # The peer answers the next replay
-    for qpn in HELD_SILENT:
+    for qpn in silent:
         p.set(SET_RESP_MODE, qpn | (MODE_NORMAL << 8))
     p.wait_delivery(HELD_RECEIVER, last_delivery)
     p.quiet()
 
     # Every replay a retry delay or more after the send before it
-    for qpn in HELD_SILENT:
+    for qpn in silent:
         p.phase(PHASE_NO_REPLAY, qpn, allowed + 1, 2)
         p.phase(PHASE_RETRY_GAPS, qpn, (delay - 1) * tick, delay * tick + late)
         qp = p.model.qps[qpn]
@@ -3497,7 +3502,7 @@ def deadlines_behind_notices(p, delay, tick):
     p.check_counters(["RX_PACKETS", "RX_DROPPED"])
     p.phase(PHASE_COUNTERS)
     p.phase(PHASE_POOLS, 20000)
-    for qpn in (HELD_SILENT[0], HELD_SILENT[-1], HELD_ACKED[0], HELD_RECEIVER):
+    for qpn in (silent[0], silent[-1], HELD_ACKED[0], HELD_RECEIVER):
         p.read_qp(qpn)
 
 
@@ -3506,9 +3511,11 @@ def run_held_deadlines():
     tick = 100
     p.start(timebase=(tick << 16) | tick)
     setup_many(p, HELD_SILENT + HELD_ACKED + [HELD_RECEIVER])
-    deadlines_behind_notices(p, 20, tick)
-    p.phase(PHASE_CLOCK_SWITCH, 1)
-    deadlines_behind_notices(p, 16, tick)
+    for number, silent in enumerate(HELD_ROUNDS):
+        mode = number % 2
+        if number > 0:
+            p.phase(PHASE_CLOCK_SWITCH, mode)
+        deadlines_behind_notices(p, 16 if mode else 20, tick, silent)
     return p
 
 
