@@ -435,7 +435,9 @@ while the clocks run. The resets are then released in this order:
    TIMEOUT first if the reset values do not suit.
 
 Only step 2 must come before step 4, because rst_core_n acts only while
-clk_core runs.
+clk_core runs. mac_rx_tready and mac_tx_tvalid are held low by the asserted
+rst_core_n itself, so the MAC sees neither of them high during power-up,
+whatever the registers' first values.
 
 4.3 Each reset alone
 --------------------

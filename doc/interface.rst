@@ -743,12 +743,13 @@ Table 9 gives what each reset does alone.
                 zero, STATE FREE, before any packet or set-up is taken, so a QP
                 must be set up again. The staging halves are emptied. TIMEBASE,
                 TIMEOUT and the counters return to their reset values.
-                mac_rx_tready and mac_tx_tvalid are low. The bridge FIFOs, credits
-                and emulator side are not reset. While the reset is asserted the
-                core side reads and drops every flit from the emulator, and
-                after it the rest of a message that the reset cut, finding the
-                end of each message from its LENGTH. The credits of these flits
-                return as usual. A delivery to the emulator cut short by the
+                mac_rx_tready and mac_tx_tvalid are low from the assertion on,
+                also at power-up while clk_core does not yet run. The bridge
+                FIFOs, credits and emulator side are not reset. While the reset
+                is asserted the core side reads and drops every flit from the
+                emulator, and after it the rest of a message that the reset cut,
+                finding the end of each message from its LENGTH. The credits of
+                these flits return as usual. A delivery to the emulator cut short by the
                 reset is completed with zero data flits to its LENGTH and an END
                 flit with abort set. Then an ERROR flit with QPN 0 and code 3 is
                 sent before any other flit, at power-up too, so that the

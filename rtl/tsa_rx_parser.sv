@@ -48,18 +48,24 @@ module tsa_rx_parser
   logic         rx_offered;
   logic         rx_taken;
   logic         accepted;
+  logic         tready_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      mac_rx_tready <= 1'b0;
+      tready_q <= 1'b0;
       rx_taken <= 1'b0;
       rx_offered <= 1'b0;
     end else begin
-      mac_rx_tready <= rx_ready;
+      tready_q <= rx_ready;
       rx_taken <= mac_rx_tready;
       rx_offered <= mac_rx_tvalid;
     end
   end
+
+  // clk_core does not run while presetn is low, so at power-up the register
+  // can keep its first value until the reset sees an edge. The reset's
+  // asynchronous assertion holds the port low meanwhile.
+  assign mac_rx_tready = tready_q && !reset;
 
   always_ff @(posedge clk) begin
     rx_data <= mac_rx_tdata;

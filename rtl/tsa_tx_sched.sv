@@ -454,11 +454,17 @@ module tsa_tx_sched
   logic                    load_direct;
   logic                    push;
   logic                    mac_txq;
+  logic                    tvalid_q;
+
+  // clk_core does not run while presetn is low, so at power-up the register
+  // can keep its first value until the reset sees an edge. The reset's
+  // asynchronous assertion holds the port low meanwhile.
+  assign mac_tx_tvalid = tvalid_q && !reset;
 
   // Dropped beats leave at the head of the queue, or at the write stage
   // when the queue is empty, whether or not the MAC takes a beat
   assign queue_void = queue_txq[queue_read] && slot_void_q[queue_slot[queue_read]];
-  assign output_free = !mac_tx_tvalid || mac_tx_tready;
+  assign output_free = !tvalid_q || mac_tx_tready;
   assign drop_queue = queue_count != 2'd0 && queue_void;
   assign drop_direct = queue_count == 2'd0 && write_valid && write_void;
   assign load_queue = output_free && queue_count != 2'd0 && !queue_void;
@@ -482,7 +488,7 @@ module tsa_tx_sched
       queue_read <= '0;
       queue_count <= '0;
       advance <= 1'b0;
-      mac_tx_tvalid <= 1'b0;
+      tvalid_q <= 1'b0;
     end else begin
       if (push) begin
         queue_write <= !queue_write;
@@ -496,7 +502,7 @@ module tsa_tx_sched
       // cover the one-cycle lag of this registered enable.
       advance <= queue_count_next == 2'd0 && !(merge_valid && spill);
       if (output_free) begin
-        mac_tx_tvalid <= load_queue || load_direct;
+        tvalid_q <= load_queue || load_direct;
       end
     end
   end
@@ -532,7 +538,7 @@ module tsa_tx_sched
     if (reset) begin
       txq_sent <= 1'b0;
     end else begin
-      txq_sent <= mac_tx_tvalid && mac_tx_tready && mac_tx_tlast && mac_txq;
+      txq_sent <= tvalid_q && mac_tx_tready && mac_tx_tlast && mac_txq;
     end
   end
 
