@@ -13,10 +13,10 @@ gives the pulse widths and switch times at the root and at mac_clk of the
 route_12 layout, built by the flow of commit 34228e6 from the RTL of commit
 4e2db36, with the cell and wire delays of the routed clock path.
 
-The same report on route_15 (commit 4d3d8d2, record run signoff_10) passed in
-every mode and corner. Its narrowest pulse at mac_clk is 459.8 ps low (FUNC_HI
-slow, timer check), 0.7 ps wider than on route_12, at the root 477.5 ps, and a
-switch takes at most 4.67 clk_lo periods in the timed simulation. The tables
+The same report on route_17 (commit 2e4700c, record run signoff_13) passed in
+every mode and corner. Its narrowest pulse at mac_clk is 464.5 ps low (FUNC_HI
+slow, timer check), 5.4 ps wider than on route_12, at the root 477.5 ps, and a
+switch takes at most 4.68 clk_lo periods in the timed simulation. The tables
 below give route_12.
 
 1 Requirements

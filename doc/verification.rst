@@ -2403,7 +2403,9 @@ in each mode, ran in the record run signoff_12 and left mutant 27 of its
 mutants check alive: bit 1 of QP 151's age stuck at 1 in the count's
 saturation test, which stops that age at 1. Its command, run again with the
 present program, fails with "QP 151 sent its chain again 0 times, at least 1
-expected", and passes without the mutant.
+expected", and passes without the mutant. The mutants check of the record
+run signoff_13, on the RTL of commit 2e4700c with the present program,
+caught it.
 
 22.3 Limits of the case
 -----------------------

@@ -44,3 +44,5 @@ route_13h,2026-12-21,working tree = 189272d (hold margins on the uncertainty),fi
 route_13,2026-12-21,e4bf370 (clean clone; record run stopped),project checks; all but handoff-check passed,30.5,0.0,5.6,6 edges,0,99642,31484,58
 route_14,2026-12-21,f9feeb8 (clean clone; record run),routed and GDS; signoff_9 SIGNOFF PASS,45.2,0.0,6.3,3 edges,0,99396,31477,58
 route_15,2026-12-22,4d3d8d2 (clean clone; record runs signoff_10 and signoff_11),routed and GDS; signoff_11 SIGNOFF PASS,54.0,0.0,6.4,6 edges,0,90017,30923,57
+route_16,2026-12-23,06e8110 (working build; clean clone in record run signoff_12),routed and GDS; signoff_12 SIGNOFF FAIL (gatesim),55.0,0.0,8.4,1 edge,0,96805,31619,58
+route_17,2026-12-23,2e4700c (working build; record run signoff_13 in a clean clone),routed and GDS; signoff_13 SIGNOFF PASS,49.9,0.0,7.0,22 edges,0,94997,31537,58
